@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row is a failing case they worked through, its
+severity, what the plan does about it and the test or run that covers it. Bench
+runs are named by their plusargs (``test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - FIR pre-sum ``X0+X1`` and ``H0+H1`` are 17 bits. With
+       ``x(2k) = x(2k+1) = 30000`` the pre-sum is 60000, which a 16-bit
+       multiplier wraps, so every odd output is wrong.
+     - serious
+     - Lane multiplier takes 18-bit signed operands. ``H2`` is stored as
+       17-bit values, one per T1 word. The 40-bit accumulator bound for
+       17-bit operands and 64 taps is derived in the plan.
+     - ``test=fullscale`` (fir_fullscale case), model's subfilter check
+   * - R2
+     - Pass 0 had no read shift. DC input of 16384 gives ``X[0]`` = 65536 in
+       pass 0, which saturates.
+     - serious
+     - The input interface measures the largest input magnitude while
+       loading; it sets pass 0's read shift, counted in the exponent.
+     - ``test=fullscale`` (fft_fullscale case)
+   * - R3
+     - FIR lanes refilled one sample a cycle at each accumulation: 7.125
+       cycles an output at 32 taps instead of 6.
+     - serious
+     - All lane sample registers load in parallel from the block register at
+       the first cycle of each accumulation; no bubble between accumulations.
+     - ``test=fir32`` prints ``fir32_cycles_per_output`` (goal at most 6.0)
+   * - R4
+     - A configuration packet accepted during an unload lets FIR history or a
+       new size overwrite a result that is still leaving.
+     - serious
+     - A configuration header waits until the last result has been sent into
+       the FIFO and the engine is idle; the output path keeps its own size and
+       mode.
+     - ``test=switch``
+   * - R5
+     - A reset of one domain alone races the FIFO pointers, and a pointer
+       jump changes several Gray bits at once.
+     - serious
+     - Both resets are synchronized into both domains; the FIFO reset
+       handshake clears a pointer only while the peer has stopped; each side
+       stays idle until both pointers read zero.
+     - ``test=reset_core``, ``test=reset_noc``
+   * - R6
+     - The synchronous reset never reaches flops behind root clock gates,
+       because reset turns the gates off.
+     - serious
+     - The synchronized reset forces every root gate open; a reset lasts at
+       least four cycles of its clock.
+     - four-state reset simulation; ``test=reset_core``
+   * - R7
+     - Delaying the SRAM clock behind the wrapper registers makes the 50 ps
+       input hold worse (about 3,700 hold buffers).
+     - serious
+     - SRAM clock pins hang on the register tree about two buffer stages
+       ahead of their wrapper registers.
+     - clock tree run: hold at FF on SRAM pins and hold buffer count, in
+       runs/
+   * - R8
+     - Back-to-back 2048-point transforms come one every about 4,580 cycles,
+       not 3,100, because a transform holds both buffers.
+     - serious
+     - Not changed. In-place computation in one buffer needs more bank
+       accesses than four banks give. The 3,100 cycles is the transform time;
+       the interface and plan state both figures.
+     - ``test=workload`` prints ``fft2048_cycles`` (goal at most 3,200) and
+       ``fft2048_period_cycles``
+   * - R9
+     - Only the Gray pointers had a crossing bound; FIFO data words and reset
+       notices would be timed as synchronous paths.
+     - moderate
+     - ``set_max_delay -ignore_clock_latency`` of 904 ps and a hold false path
+       on every crossing; no clock groups.
+     - sign-off checks crossings and constrained
+   * - R10
+     - After a core reset in the middle of a configuration packet, the next
+       beat is decoded as a header and can reconfigure the block.
+     - moderate
+     - The header carries a fixed check field; a packet start without it is
+       dropped up to ``tlast`` and flagged.
+     - ``test=reset_core``, ``test=malformed``
+   * - R11
+     - The plan said a butterfly's words always lie in four banks; in the last
+       pass of a ``4^k`` size and in the radix-2 pass they are two words.
+     - moderate
+     - Plan corrected.
+     - model's bank check over every pass, size and legal LANES
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - FIR lanes round and saturate the subfilter sums before the
+       post-adders. With ``h = {0x7FFF, 0, 0, 0}`` and a constant input of
+       30000, ``Y2`` saturates and odd outputs read 2768 instead of 29999.
+     - serious
+     - Lanes pass unrounded 40-bit sums; the 42-bit post-adders form ``y``,
+       and shift, rounding and saturation are applied once. The model checks
+       the subfilter form against the direct convolution.
+     - ``test=fullscale`` (fir_fullscale case)
+   * - S2
+     - Synchronizing only the release of a reset lets its assertion reach
+       running logic inside a setup window, so one-hot state can lose its bit.
+     - serious
+     - Both edges of each reset are synchronized into each domain before
+       logic, port gating or the peer use it.
+     - sign-off crossings (reset scheme); ``test=reset_core``,
+       ``test=reset_noc``
+   * - S3
+     - A core reset withdraws a beat already offered on ``m_axis`` while
+       ``m_axis_tready`` is low, which AXI4-Stream forbids.
+     - serious
+     - The east output register keeps an offered beat until it is accepted;
+       only the FIFO words behind it are flushed.
+     - ``test=reset_core`` with ``m_axis_tready`` low and a port assertion
+   * - S4
+     - FIR packets had no defined length and history between packets was
+       undefined, so two antenna streams could mix.
+     - moderate
+     - ``tlast`` ends a FIR packet of any length; the result has the same
+       length; history starts at zero unless ``continue`` is set.
+     - ``test=fir_sizes``
+   * - S5
+     - After a core reset, the rest of a cut input packet is taken as a new
+       packet in an undefined mode.
+     - serious
+     - After a core reset, sample beats are discarded until a valid mode
+       packet and its table load have completed.
+     - ``test=reset_core``

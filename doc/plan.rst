@@ -1,0 +1,469 @@
+Bareilly-DSPC plan
+==================
+
+The ``dspc`` block is a complex-arithmetic SIMD cluster: four complex
+multiply-accumulate lanes, an inter-lane network that forms them into a
+radix-4 butterfly or a 2-parallel fast FIR, a bank crossbar with conflict-free
+address generators and ten 256x64 SRAMs. It is closed flat on ASAP7 with the
+approved cell list at 1105.92 MHz (904 ps), nine times the 122.88 MHz sample
+rate, at the SS corner (0.63 V, 100 C). What is seen at the ports is in the
+interface document.
+
+The mapping follows the pipelined radix-4 FFT with memory used as the delay
+commutator and the 2-by-2 fast FIR of three subfilters (Adaptation of The ePUMA
+DSP Platform for Coarse Grain Configurability, sections 4.3, 5.1.2, 6.1 and
+7.1).
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - input interface
+     - ``dspc_stream_in``
+     - AXI4-Stream slave with a skid buffer, packet decoder, FFT load into the
+       data banks, largest input magnitude, FIR sample words to the engine
+   * - sequencer
+     - ``dspc_sequencer``
+     - configuration state, buffer ownership, transform and result handover,
+       unit clock-gate enables, result flags
+   * - engine
+     - ``dspc_engine``
+     - passes and filter blocks: address generators, crossbar, network, lanes,
+       twiddle path
+   * - address generators
+     - ``dspc_agu``
+     - bank and word addresses for every pass and every filter block
+   * - bank crossbar
+     - ``dspc_crossbar``
+     - eight data banks into the lanes, lane results into eight banks
+   * - inter-lane network
+     - ``dspc_network``
+     - radix-4 add/subtract tree and radix-2 pairs; FIR pre-adder, sample
+       shift chain and post-adders
+   * - lane (x4)
+     - ``dspc_lane``
+     - complex multiplier with 18-bit signed operands, two 40-bit
+       accumulators, rounding and saturation
+   * - twiddle path
+     - ``dspc_twiddle``
+     - twiddle and coefficient reads from T0 and T1, ``W^3m`` request to lane 0
+   * - output path
+     - ``dspc_stream_out``
+     - natural-order unload, FIR result words, flags, FIFO write side
+   * - asynchronous FIFO
+     - ``dspc_async_fifo``
+     - 16 entries of 73 bits, Gray pointers, core to noc, reset flush
+       handshake, east skid buffer
+   * - wrappers
+     - ``dspc_sram``, ``dspc_clock_gate``, ``dspc_sync``, ``dspc_reset_sync``
+     - the only modules that instantiate kit cells or macros
+
+LANES is the sizing parameter of the requirements (planned 4, accepted 2 to
+6). The RTL is built for four lanes: one radix-4 butterfly needs exactly four
+lane outputs a cycle, and the bank mapping serves four words a cycle. The
+other legal values were judged from the per-lane cell count of the first
+synthesis (see the runs). Their issue orders are checked by the model's
+schedule check: with two lanes a butterfly pair's words are read in two halves
+two cycles apart (words of ``q`` = 0, 1, then 2, 3), and with six lanes three
+four-word jobs issue in four cycles; a six-word FIR block writes four words in
+the first cycle of its first accumulation and two in that of the second.
+
+Memories
+--------
+
+Ten ``fakeram_256x64`` macros (single port, 256 words of 64 bits, typical
+timing view only) sit behind ``dspc_sram``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Index
+     - Instance
+     - Holds
+   * - 0 to 3
+     - ``u_sram_a0`` to ``u_sram_a3``
+     - data buffer A banks 0 to 3; FIR history in FIR mode
+   * - 4 to 7
+     - ``u_sram_b0`` to ``u_sram_b3``
+     - data buffer B banks 0 to 3
+   * - 8
+     - ``u_sram_t0``
+     - twiddles ``m`` < 256; FIR ``H0`` and ``H1``
+   * - 9
+     - ``u_sram_t1``
+     - twiddles 256 <= ``m`` < 512; FIR ``H0+H1``
+
+The wrapper registers the request (chip enable, write enable, address, write
+data), so the macro sees it in the next cycle, and registers the read data in
+the cycle after that. A request presented in cycle ``c`` is written at the end
+of cycle ``c+1``, and its read data is valid in the wrapper's output register
+during cycle ``c+3``. The output register loads only after an enabled read,
+because the macro's output is undefined after a cycle without chip enable. The
+macro's write is a plain write (the kit's behavioural model ORs the old word
+in; the testbench uses a model of its own).
+
+Data word ``w`` of a buffer holds samples ``2w`` (bits 31:0) and ``2w+1``
+(bits 63:32). Write ``w`` in radix-4 digits ``w = d0 + 4 d1 + 16 d2 + 64 d3 +
+256 d4``. Then
+
+- bank(``w``) = (``d0 + d1 + d2 + d3 + d4``) mod 4
+- address(``w``) = ``w >> 2``
+
+The words that one cycle of a pass, of the load or of the unload touches then
+lie in different banks, for every size from 64 to 2048. The reference model
+checks this for every pass of every size.
+
+T0 word ``m`` holds ``{W^2m, W^m}`` for ``m`` < 256 and T1 word ``m-256`` the
+same for 256 <= ``m`` < 512, as the load twiddles packet gives them. In FIR
+mode T0 word ``i`` holds ``{h[2i+1], h[2i]}`` = ``{H1[i], H0[i]}`` as loaded,
+and T1 word ``i`` holds ``H2[i] = H0[i] + H1[i]`` as 17-bit values, real part
+in bits 16:0 and imaginary part in bits 48:32, sign-extended to 32 bits per
+half. The input interface forms ``H2`` while the coefficients are loaded.
+
+FFT arithmetic
+--------------
+
+For ``N = 2^n`` points (``n`` = 6 to 11) the transform makes ``floor(n/2)``
+radix-4 passes of decimation in frequency and, for odd ``n``, a radix-2 pass
+last. Each pass reads one buffer and writes the other, at the same sample
+positions. Every pass takes ``N/4`` cycles, one radix-4 butterfly or two
+radix-2 butterflies a cycle.
+
+Read shift
+   Every sample that a pass reads is first shifted right by the pass's read
+   shift ``s`` (0 to 3) with rounding: ``v' = (v + 2^(s-1)) >>> s`` for ``s``
+   > 0. Let ``M`` be the largest ``|v|`` over every real and imaginary part
+   written by the previous pass, or loaded from the sample packet for pass 0
+   (``|-32768|`` = 32768; for pass 0 over the ``N`` samples loaded, so the
+   dropped beats of a long packet do not count). Then ``s`` = 0 if ``M`` <
+   5793, 1 if ``M`` < 11584, 2 if ``M`` < 23167, else 3, so a shifted part is
+   at most 5792 and no rotation of ``B_q`` (at most ``4 sqrt(2) 5792`` =
+   32764 in magnitude) reaches 32768. The block exponent ``e`` is the sum of
+   the shifts of all passes.
+
+Radix-4 pass ``p``
+   ``L = N / 4^p``. For each group ``g`` (0 to ``N/L-1``) and ``j`` (0 to
+   ``L/4-1``) the butterfly reads ``a_q = x[gL + j + q L/4]``, ``q`` = 0 to 3,
+   shifted, and forms (``-j (x + iy) = y - ix``)
+
+   - ``B0 = a0 + a1 + a2 + a3``
+   - ``B1 = a0 - j a1 - a2 + j a3``
+   - ``B2 = a0 - a1 + a2 - a3``
+   - ``B3 = a0 + j a1 - a2 - j a3``
+
+   as 18-bit values. With ``m = j * 2048 / L`` (always below 512) it writes
+   ``y0 = sat(B0)`` and, for ``q`` = 1 to 3, ``y_q = cmul(B_q, W^(qm))`` when
+   ``m`` > 0 and ``y_q = sat(B_q)`` when ``m`` = 0, back to positions
+   ``gL + j + q L/4``. ``W^3m = cmul(W^m, W^2m)``, formed in lane 0, whose own
+   output takes no multiply.
+
+Radix-2 pass
+   For each pair ``(2i, 2i+1)`` it writes ``sat(a0 + a1)`` and
+   ``sat(a0 - a1)`` to the same positions, with no twiddle.
+
+Complex multiply
+   ``cmul(a, w)``: ``re = a.re w.re - a.im w.im`` and ``im = a.re w.im +
+   a.im w.re`` exactly, then each part is rounded, ``(v + 2^14) >>> 15``, and
+   saturated. ``sat`` clips to -32768 to 32767. With the read shift above no
+   value reaches the clip; it only guards.
+
+Output order
+   After the passes, ``X[k]`` lies at position ``pos(k)``, the digit reversal
+   of ``k`` over the pass radices: with ``k = k0 + 4 k1 + 16 k2 + ...`` (the
+   last digit of radix 2 for odd ``n``), ``pos(k) = k0 N/4 + k1 N/16 + ...``.
+   The output path reads ``X[2t]`` and ``X[2t+1]`` for beat ``t``; they lie in
+   two different banks.
+
+Butterfly order
+   Pass cycle ``c`` (0 to ``N/4-1``) handles butterfly ``g = c / (L/4)``,
+   ``j = c mod (L/4)``. Where ``L/4`` >= 2, butterflies ``j`` and ``j+1``
+   share their four words, which are read in the even cycle and written
+   together once both are done, so the read buffer is read in all four banks
+   every second cycle and the write buffer written the same way. Where ``L``
+   = 4 a butterfly reads and writes two words, and the radix-2 pass cycle
+   ``c`` reads and writes words ``2c`` and ``2c+1``.
+
+Error bound
+   For full-scale random input at every size, the result scaled by ``2^e``
+   has a root-mean-square error against the double-precision transform of at
+   most 1e-3 of the root-mean-square of that transform. The model measures it
+   for every generated case.
+
+FFT schedule
+------------
+
+Pipeline from bank read to bank write, in cycles from the request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - request register, macro read, output register in the wrapper
+     - 3
+   * - crossbar to lane input register, read shift
+     - 1
+   * - add/subtract tree
+     - 2
+   * - complex multiply
+     - 3
+   * - rounding, saturation, magnitude detect
+     - 1
+   * - crossbar to the wrapper's write register (one cycle held for the
+       partner butterfly)
+     - 1 + 1
+   * - total, request to write request
+     - 12
+
+Pass ``p+1`` starts only after the last write of pass ``p``, because its reads
+depend on those writes and its read shift on their magnitude. A 2048-point
+transform takes ``6 x 512`` butterfly cycles plus six drains of 11 to 14
+cycles, 3,140 to 3,160 cycles (the model's schedule gives 3,138). This is the transform time that the requirement's
+3,100 cycles refers to (goal: at most 3,200 cycles from the last input beat to
+the first output beat).
+
+Every pass writes the other buffer, so a transform holds both buffers while it
+computes. Load and unload overlap each other but not the computation: while
+transform ``n`` is unloaded from one buffer, transform ``n+1`` is loaded into
+the other, and pass 0 of ``n+1`` waits until the unload has read the buffer it
+writes. The unload runs at the network clock's rate of one beat per 1.25 ns
+(1,416 core cycles for 2048 points), so back-to-back 2048-point transforms come
+one every 3,160 + 1,416, about 4,580 core cycles. The testbench prints both
+figures.
+
+FIR arithmetic and schedule
+---------------------------
+
+For ``T`` taps (even, 4 to 64) let ``K = T/2``. Input word ``k`` holds
+``X0(k) = x(2k)`` and ``X1(k) = x(2k+1)``; ``X2(k) = X0(k) + X1(k)`` is formed
+on entry as a 17-bit value. The three subfilters are
+
+- ``Y0(k) = sum H0[i] X0(k-i)``
+- ``Y1(k) = sum H1[i] X1(k-i)``
+- ``Y2(k) = sum H2[i] X2(k-i)``
+
+over ``i`` = 0 to ``K-1``, each product exact and accumulated in 40 bits. The
+outputs are ``y(2k) = Y0(k) + Y1(k-1)`` and ``y(2k+1) = Y2(k) - Y0(k) -
+Y1(k)``, formed by the post-adders in 42 bits from the unrounded lane sums.
+Shift, rounding and saturation are applied once, to ``y``. The result equals
+the direct convolution exactly. With operands of at most 17 bits, each product
+part is at most ``2^33`` in magnitude and 32 accumulations at most ``2^38``,
+so the 40-bit accumulators cannot overflow.
+
+The filter is output-stationary. Words are taken in blocks of four
+(``k0`` to ``k0+3``). A block makes three accumulations of ``K`` cycles, one
+per subfilter. In accumulation cycle ``i`` the coefficient ``Hs[i]`` is
+broadcast to all lanes and lane ``l`` accumulates ``Hs[i] Xs(k0+l-i)``. At
+cycle 0 all lane sample registers load in parallel from the block register;
+afterwards samples shift from lane ``l-1`` to lane ``l`` and lane 0 takes
+``Xs(k0-i)`` from the history. The next accumulation starts in the following
+cycle, with no bubble. A block therefore takes ``3K`` cycles for eight output
+samples, ``3T/16`` cycles an output: six cycles for 32 taps.
+
+History is a circular buffer of 1,024 words in banks A0 to A3: word ``k`` in
+bank ``k mod 4`` at address ``(k >> 2) mod 256``. In request time, a block's
+four words are written in its first cycle, when no history read takes place,
+and history reads fall in cycles 1 to ``K-1`` of each accumulation, one bank a
+cycle. A read reaches the lane four cycles after its request, so reads are
+requested ahead of use (for 4 and 6 taps, for the accumulation after next).
+Words before the start of the history read as zero, and ``Y1(k0-1)`` is
+carried from the previous block (zero at the start). A packet whose length is
+not a multiple of four words ends with a partial block whose missing words are
+zero; only the words of the packet are sent. With ``continue`` set, the next
+packet's first word takes the history position after the previous packet's
+last word, and ``Y1`` of that word is carried, so the zero words of a partial
+block never enter the history.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period in func
+     - Period in shift
+     - Setup / hold uncertainty
+     - Domain
+   * - ``core_clk``
+     - 904 ps
+     - 10 ns
+     - 27 / 8 ps
+     - all but the FIFO read side
+   * - ``noc_clk``
+     - 1250 ps
+     - 10 ns
+     - 38 / 8 ps
+     - FIFO read side and the east port registers
+
+The clocks are asynchronous in ``func``. What crosses: the FIFO's Gray
+pointers (two-flop synchronizers), the FIFO data words read by the noc side
+(qualified by the synchronized write pointer), both resets into both domains,
+and the two flush flags of the FIFO's reset handshake (two-flop
+synchronizers). Every crossing gets ``set_max_delay -ignore_clock_latency`` of
+one ``core_clk`` period (904 ps) and a false path for hold, never a clock
+group.
+
+Each raw reset goes through a two-flop synchronizer (``dspc_reset_sync``) in
+each domain, so both its edges are synchronous there; functional flip-flops
+use the synchronized reset synchronously, because no ASAP7 scan flop has an
+asynchronous reset. The synchronized reset forces every root clock gate open,
+so gated flip-flops see it. In test mode the synchronizers are bypassed.
+
+FIFO reset handshake. Each side has a flush flag, set while either domain's
+synchronized reset is active and cleared as below; its port is idle while the
+flag is set.
+
+- The noc side clears its read pointer only while both flags are set (the core
+  side has stopped writing), and clears its flag once no reset is active, its
+  read pointer is zero and the synchronized write pointer is zero.
+- The core side clears its write pointer only while both flags are set (the
+  noc side has stopped reading), and clears its flag once no reset is active,
+  its write pointer is zero, the synchronized read pointer is zero and the noc
+  side's flag has cleared.
+
+So no pointer changes while the peer still uses it, and the noc side always
+resumes first. The east output register keeps a beat already offered until it
+is accepted, whatever the core side does.
+
+Modes, named ``func`` and ``shift`` in the constraints and in sign-off:
+
+- ``func``: test_mode = 0, scan_en = 0, both clocks at speed.
+- ``shift``: test_mode = 1, scan_en = 1, both clocks at 100 MHz from the
+  tester, timed as related clocks of one phase. Eight chains of equal length
+  (within 2%), stitched by placement after global placement. The noc flops sit
+  at the end of one chain behind a lockup latch. Synchronizer flops are not on
+  the chains.
+
+Clock gating
+------------
+
+One ``ICGx*`` gate per unit near the root of ``core_clk``: each lane, the
+network, the crossbar, the twiddle path, the FIR history and the output path.
+Each gate's enable comes straight from a flop next to the gate, with no logic
+after it, and is raised one cycle ahead, because the enable launches at leaf
+insertion and is captured near the root. The gates' test enable is
+``test_mode | scan_en``. The engine's and output path's control registers run
+on the free-running clock, so a start never waits for a clock. Idle means no
+packet in flight: every unit gate is off, and only the input interface, the
+sequencer, the engine's control, the FIFO and the synchronizers are clocked.
+
+SRAM clock pins are taken off the macro tree and hung on the register tree
+about two buffer stages ahead of their wrapper registers (about 55 ps at SS,
+34 ps at FF), which meets the macro's 50 ps input hold without hold buffers
+and leaves the read path (240 ps derated clock to output) about 550 ps of
+slack.
+
+Internal interfaces
+-------------------
+
+All internal control is active high and synchronous to ``core_clk``; ``rst``
+is the synchronized core reset.
+
+Engine and sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir (engine)
+     - Meaning
+   * - ``cfg_fir``, ``cfg_log2n[3:0]``, ``cfg_half[5:0]``,
+       ``cfg_shift[4:0]``, ``cfg_continue``
+     - in
+     - mode and arguments, stable while the engine is busy (``cfg_half`` =
+       ``taps``/2)
+   * - ``fft_start``, ``fft_src``, ``fft_shift0[1:0]``
+     - in
+     - one-cycle start of a transform held in buffer ``fft_src`` (0 = A,
+       1 = B), with the read shift of pass 0
+   * - ``fft_done``, ``fft_dst``, ``fft_exp[4:0]``
+     - out
+     - one-cycle pulse after the last write of the last pass; buffer that
+       holds the result; block exponent
+   * - ``fir_clear``
+     - in
+     - one-cycle pulse: history and ``Y1`` carry are cleared
+   * - ``fir_in_valid``, ``fir_in_ready``, ``fir_in_data[63:0]``,
+       ``fir_in_first``, ``fir_in_last``
+     - in, out, in, in, in
+     - sample words of a FIR packet; ``first`` clears the history unless
+       ``cfg_continue``
+   * - ``fir_out_valid``, ``fir_out_ready``, ``fir_out_data[63:0]``,
+       ``fir_out_last``
+     - out, in, out, out
+     - result words, one per input word, ``last`` on the packet's last
+   * - ``busy``
+     - out
+     - a transform or filter block is in flight, or a FIR result word is held
+   * - ``clk_en_next``
+     - out
+     - the gated units need their clock from the next cycle on
+
+Memory requests, one set per macro (index as in Memories), from the engine,
+the input interface and the output path; the sequencer's owner select picks
+one set per macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Meaning
+   * - ``ce[9:0]``, ``we[9:0]``, ``addr[9:0][7:0]``, ``wdata[9:0][63:0]``
+     - request in this cycle
+   * - ``rdata[9:0][63:0]``
+     - wrapper output register: the data of the read requested three cycles
+       earlier
+
+Ownership: while the engine is busy, or in FIR mode, the engine owns every
+macro it uses (all ten in FFT, A0 to A3 and T0/T1 in FIR). Otherwise the input
+interface owns the buffer that it loads and T0/T1, and the output path owns the
+buffer that it unloads. An owner change happens only when neither side has a
+request or a read in flight.
+
+Floorplan
+---------
+
+Outline 1.4 : 1 (width : height), 53% utilization at the floorplan, counted as
+standard cells plus macros over the core. It is fixed at RTL freeze.
+
+- North row, flush with the core edge: A0, A1, T0, A2, A3. South row: B0, B1,
+  T1, B2, B3, mirrored in y. Macros stand upright (16.72 x 42 um) with their
+  pin edge to the west; a 10 um channel on that side holds each wrapper's
+  registers.
+- Centre band: lanes side by side, with the network between them and the
+  crossbar above and below, so every bank is about the same distance from
+  every lane. T0 and T1 sit at the middle of their rows, next to the lane
+  multipliers.
+- West end: input interface and packet decoder, next to the west ports. East
+  end: output path and the FIFO, with the noc domain at the east edge.
+- Clock entry on the south edge at the middle, the root gates at the centre.
+- Signals on M1 to M7; M8 and M9 carry only power. Grid: M1 rails, straps on
+  M5 and M6 over the whole core and over the macros (whose supply pins are on
+  M4), M7 joins to M8 and M9, and the block's supply pins are the M9 straps.
+  Static drop at most 3% per rail, with each SRAM drawing 2 mW.
+
+Timing plan
+-----------
+
+- Lane multiplier (18-bit operands): partial products and first compression,
+  compression and final add, complex add, in three stages. The accumulate loop
+  (40-bit add and register) is one cycle.
+- Crossbar: registered at the SRAM wrapper and at the lane input, so one cycle
+  holds only the 16-to-1 select and the wire across the centre band.
+- No SLVT flops, latches or clock gates. SLVT logic is used only where a path
+  needs it, at most 25% of instances.
+- Placed timing at SS with scan flops, clock gates, 5% OCV and the
+  uncertainties must be within 5% of the period (45 ps) before RTL freeze.
+
+Port budgets in ``func``: west inputs 360 ps and ``s_axis_tready`` 360 ps output
+delay; east outputs 625 ps and ``m_axis_tready`` 625 ps input delay, all from
+the mean clock arrival at the port registers, minimum delay 0. Every port has
+a flip-flop right behind it (a skid buffer on both streams, so no ``tready``
+reaches a ``tvalid`` through logic). Drivers are ``BUFx4_ASAP7_75t_R``, loads
+10 fF west and 30 fF east.
