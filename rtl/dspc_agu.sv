@@ -1,0 +1,268 @@
+// Address generators: bank requests and crossbar selects for FFT passes and FIR blocks.
+module dspc_agu (
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                fir,
+  input  logic                active,             // a transform or filter block is in flight
+  input  logic                source,             // buffer read by pass 0
+  // FFT ENTRIES
+  input  logic                twiddle_valid,
+  input  logic [3:0]          twiddle_span,
+  input  logic [8:0]          twiddle_cycle,
+  input  logic                read_valid,
+  input  logic [3:0]          read_span,
+  input  logic                read_odd,
+  input  logic [8:0]          read_cycle,
+  input  logic [3:0]          tree_span,
+  input  logic [8:0]          tree_cycle,
+  input  logic                write_valid,
+  input  logic [3:0]          write_span,
+  input  logic                write_odd,
+  input  logic [8:0]          write_cycle,
+  // FIR REQUEST
+  input  logic                fir_valid,
+  input  logic [1:0]          fir_stage,
+  input  logic [4:0]          fir_tap,
+  input  logic                fir_history,
+  input  logic [9:0]          fir_history_word,
+  input  logic                fir_write,
+  input  logic [9:0]          fir_base,
+  input  logic [2:0]          fir_count,
+  // MEMORY REQUESTS
+  output logic [9:0]          mem_ce,
+  output logic [9:0]          mem_we,
+  output logic [9:0][7:0]     mem_addr,
+  output logic [3:0]          history_returned,
+  output logic [1:0]          table_returned,
+  // CROSSBAR AND TREE SELECTS
+  output logic [3:0][2:0]     read_bank,
+  output logic [3:0]          read_high,
+  output logic                read_spare,
+  output logic                unit_twiddle,
+  output logic                radix2,
+  output logic [3:0][1:0]     write_low,
+  output logic [3:0][1:0]     write_high,
+  output logic                write_pair,
+  output logic [1:0]          write_rotate
+);
+
+  import dspc_pkg::*;
+
+  // PASS GEOMETRY
+  // A pass of span s = log2n - 2p has butterflies of L = 2^s points. Spans of
+  // 3 and more share each word between butterflies j and j+1; span 2 is the
+  // last radix-4 pass and span 1 the radix-2 pass.
+  function automatic logic shared_of(input logic [3:0] span);
+    shared_of = span >= 4'd3;
+  endfunction
+
+  function automatic logic [8:0] mask_of(input logic [3:0] span);
+    mask_of = 9'((10'd1 << (span - 4'd2)) - 10'd1);
+  endfunction
+
+  // Word of slot q: the sample index g L + q L/4 + j without its bit 0.
+  function automatic logic [9:0] slot_word(input logic [3:0] span, input logic [8:0] cycle, input logic [1:0] slot);
+    logic [8:0] high;
+    logic [8:0] low;
+    high = cycle & ~mask_of(span);
+    low = cycle & mask_of(span);
+    if (shared_of(span)) begin
+      slot_word = {high, 1'b0} | (10'(slot) << (span - 4'd3)) | ({1'b0, low} >> 1);
+    end else begin
+      slot_word = {cycle, slot[0]};
+    end
+  endfunction
+
+  // m = j 2048 / L
+  function automatic logic [8:0] twiddle_of(input logic [3:0] span, input logic [8:0] cycle);
+    if (shared_of(span)) begin
+      twiddle_of = (cycle & mask_of(span)) << (4'd11 - span);
+    end else begin
+      twiddle_of = '0;
+    end
+  endfunction
+
+  // REQUESTS FOR THE NEXT CYCLE
+  logic [9:0]      next_ce;
+  logic [9:0]      next_we;
+  logic [9:0][7:0] next_addr;
+  logic [8:0]      twiddle_index;
+  logic            read_buffer;
+  logic            write_buffer;
+  logic [3:0][9:0] read_words;
+  logic [3:0][9:0] write_words;
+  logic [3:0]      read_slots;
+  logic [3:0]      write_slots;
+  logic [9:0]      block_word;
+
+  assign twiddle_index = twiddle_of(twiddle_span, twiddle_cycle);
+  assign read_buffer = source ^ read_odd;
+  assign write_buffer = ~(source ^ write_odd);
+
+  // A shared word is read with the even butterfly and written with the odd one.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      read_words[slot] = slot_word(read_span, read_cycle, 2'(slot));
+      write_words[slot] = slot_word(write_span, write_cycle, 2'(slot));
+    end
+    if (shared_of(read_span)) begin
+      read_slots = {4{read_valid & ~read_cycle[0]}};
+    end else begin
+      read_slots = {2'b00, {2{read_valid}}};
+    end
+    if (shared_of(write_span)) begin
+      write_slots = {4{write_valid & ~write_cycle[0]}};
+    end else begin
+      write_slots = {2'b00, {2{write_valid}}};
+    end
+  end
+
+  always_comb begin
+    next_ce = '0;
+    next_we = '0;
+    next_addr = '0;
+    block_word = '0;
+    if (fir) begin
+      if (fir_valid) begin
+        next_ce[MACRO_T0 + 32'(fir_stage == 2'd2)] = 1'b1;
+        next_addr[MACRO_T0 + 32'(fir_stage == 2'd2)] = 8'(fir_tap);
+      end
+      if (fir_valid && fir_history) begin
+        next_ce[{2'b00, fir_history_word[1:0]}] = 1'b1;
+        next_addr[{2'b00, fir_history_word[1:0]}] = fir_history_word[9:2];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        block_word = fir_base + 10'(slot);
+        if (fir_valid && fir_write && 3'(slot) < fir_count) begin
+          next_ce[{2'b00, block_word[1:0]}] = 1'b1;
+          next_we[{2'b00, block_word[1:0]}] = 1'b1;
+          next_addr[{2'b00, block_word[1:0]}] = block_word[9:2];
+        end
+      end
+    end else begin
+      if (twiddle_valid) begin
+        next_ce[MACRO_T0 + 32'(twiddle_index[8])] = 1'b1;
+        next_addr[MACRO_T0 + 32'(twiddle_index[8])] = twiddle_index[7:0];
+      end
+      for (int slot = 0; slot < 4; slot++) begin
+        if (read_slots[slot]) begin
+          next_ce[{1'b0, read_buffer, bank_of(read_words[slot])}] = 1'b1;
+          next_addr[{1'b0, read_buffer, bank_of(read_words[slot])}] = addr_of(read_words[slot]);
+        end
+        if (write_slots[slot]) begin
+          next_ce[{1'b0, write_buffer, bank_of(write_words[slot])}] = 1'b1;
+          next_we[{1'b0, write_buffer, bank_of(write_words[slot])}] = 1'b1;
+          next_addr[{1'b0, write_buffer, bank_of(write_words[slot])}] = addr_of(write_words[slot]);
+        end
+      end
+    end
+  end
+
+  // Read data of a macro is used only in the third cycle after its read.
+  // Only the history banks and the tables are tracked: {T1, T0, A3..A0}.
+  logic [5:0] read_issued;
+  logic [5:0] read_waiting;
+  logic [5:0] read_returned;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mem_ce <= '0;
+      mem_we <= '0;
+      read_issued <= '0;
+      read_waiting <= '0;
+      read_returned <= '0;
+    end else begin
+      mem_ce <= next_ce;
+      mem_we <= next_we;
+      read_issued <= {mem_ce[MACRO_T1:MACRO_T0] & ~mem_we[MACRO_T1:MACRO_T0], mem_ce[3:0] & ~mem_we[3:0]};
+      read_waiting <= read_issued;
+      read_returned <= read_waiting;
+    end
+  end
+
+  assign history_returned = read_returned[3:0];
+  assign table_returned = read_returned[5:4];
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      mem_addr <= next_addr;
+      write_rotate <= fir_base[1:0];
+    end
+  end
+
+  // READ SELECTS
+  // Worked out with the read request and carried to the cycle in which the
+  // data reaches the lane input registers.
+  logic [3:0][2:0] bank_select;
+  logic [3:0]      high_select;
+  logic            spare_select;
+
+  always_comb begin
+    logic [1:0] low_bank;
+    logic [1:0] high_bank;
+    low_bank = bank_of(read_words[0]);
+    high_bank = bank_of(read_words[1]);
+    spare_select = 1'b0;
+    if (shared_of(read_span)) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        bank_select[lane] = {read_buffer, bank_of(read_words[lane])};
+        high_select[lane] = 1'b0;
+      end
+      spare_select = read_cycle[0];
+    end else if (read_span == 4'd2) begin
+      bank_select = {{read_buffer, high_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, low_bank}};
+      high_select = 4'b1010;
+    end else begin
+      bank_select = {{read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}};
+      high_select = 4'b1100;
+    end
+  end
+
+  logic [2:0][3:0][2:0] bank_delay;
+  logic [2:0][3:0]      high_delay;
+  logic [2:0]           spare_delay;
+
+  always_ff @(posedge clk) begin
+    if (active) begin
+      bank_delay[0] <= bank_select;
+      high_delay[0] <= high_select;
+      spare_delay[0] <= spare_select;
+      for (int stage = 1; stage < 3; stage++) begin
+        bank_delay[stage] <= bank_delay[stage - 1];
+        high_delay[stage] <= high_delay[stage - 1];
+        spare_delay[stage] <= spare_delay[stage - 1];
+      end
+      read_bank <= bank_delay[2];
+      read_high <= high_delay[2];
+      read_spare <= spare_delay[2];
+    end
+  end
+
+  // TREE AND TWIDDLE MODES
+  always_ff @(posedge clk) begin
+    if (active) begin
+      unit_twiddle <= twiddle_of(tree_span, tree_cycle) == 9'd0;
+      radix2 <= tree_span == 4'd1;
+    end
+  end
+
+  // WRITE SELECTS
+  always_ff @(posedge clk) begin
+    if (active) begin
+      if (shared_of(write_span)) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          write_low[bank_of(write_words[lane])] <= 2'(lane);
+          write_high[bank_of(write_words[lane])] <= 2'(lane);
+        end
+        write_pair <= 1'b0;
+      end else begin
+        write_low[bank_of(write_words[0])] <= 2'd0;
+        write_high[bank_of(write_words[0])] <= 2'd1;
+        write_low[bank_of(write_words[1])] <= 2'd2;
+        write_high[bank_of(write_words[1])] <= 2'd3;
+        write_pair <= 1'b1;
+      end
+    end
+  end
+
+endmodule

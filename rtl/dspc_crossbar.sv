@@ -1,0 +1,64 @@
+// Bank crossbar between the eight data banks and the four lanes.
+module dspc_crossbar (
+  input  logic             clk_crossbar,
+  input  logic [7:0][63:0] bank_data,     // read data of A0 to A3, B0 to B3
+  input  logic [3:0][2:0]  read_bank,     // per lane: buffer and bank
+  input  logic [3:0]       read_high,     // per lane: sample in bits 63:32
+  input  logic             read_spare,    // second butterfly of a shared read
+  input  logic [1:0]       read_shift,
+  output logic [3:0][33:0] lane_input,    // {im, im round, re, re round} per lane
+  input  logic [3:0][31:0] result,        // {im, re} per lane
+  input  logic [3:0][1:0]  write_low,     // per bank: lane of bits 31:0
+  input  logic [3:0][1:0]  write_high,    // per bank: lane of bits 63:32
+  input  logic             write_pair,    // both halves from the hold registers
+  output logic [3:0][63:0] write_data     // per bank of the written buffer
+);
+
+  // Arithmetic right shift by s, with the last bit shifted out beside it: the
+  // tree adds that bit, which gives (v + 2^(s-1)) >>> s.
+  function automatic logic [16:0] scale(input logic [15:0] value, input logic [1:0] shift);
+    logic signed [15:0] part;
+    part = value;
+    case (shift)
+      2'd1: scale = {16'(part >>> 1), value[0]};
+      2'd2: scale = {16'(part >>> 2), value[1]};
+      2'd3: scale = {16'(part >>> 3), value[2]};
+      default: scale = {value, 1'b0};
+    endcase
+  endfunction
+
+  // READ SIDE
+  logic [3:0][33:0] spare;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_read
+    logic [63:0] word;
+    logic [31:0] sample;
+
+    assign word = bank_data[read_bank[lane]];
+    assign sample = read_high[lane] ? word[63:32] : word[31:0];
+
+    always_ff @(posedge clk_crossbar) begin
+      spare[lane] <= {scale(word[63:48], read_shift), scale(word[47:32], read_shift)};
+      if (read_spare) begin
+        lane_input[lane] <= spare[lane];
+      end else begin
+        lane_input[lane] <= {scale(sample[31:16], read_shift), scale(sample[15:0], read_shift)};
+      end
+    end
+  end
+
+  // WRITE SIDE
+  // The first butterfly of a shared word waits one cycle in the hold register
+  // because the macro has no write mask.
+  logic [3:0][31:0] hold;
+
+  always_ff @(posedge clk_crossbar) begin
+    hold <= result;
+  end
+
+  for (genvar bank = 0; bank < 4; bank++) begin : gen_write
+    assign write_data[bank][31:0] = hold[write_low[bank]];
+    assign write_data[bank][63:32] = write_pair ? hold[write_high[bank]] : result[write_high[bank]];
+  end
+
+endmodule
