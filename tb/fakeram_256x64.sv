@@ -1,0 +1,23 @@
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input  [7:0]      addr_in,
+  input             we_in,
+  input  [63:0]     wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  // The write is a plain write, unlike the kit's model, which ORs the old word in.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
