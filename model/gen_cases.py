@@ -47,6 +47,11 @@ def fft_sizes(rng):
     beats = model.load_twiddles()
     for log2n in range(6, 11):
         beats += model.set_fft(log2n) + fft_packet(rng, log2n)
+    beats += model.set_fft(6)
+    for scale, peak in ((3000, 5792), (3000, -5793), (8000, 11583), (8000, 11584), (15000, -23166), (15000, 23167)):
+        values = uniform(rng, 64, scale)
+        values[0][5] = peak
+        beats += model.samples(*values)
     return beats
 
 
