@@ -20,27 +20,36 @@ module dspc_lane (
   assign b_re = operand_b[17:0];
   assign b_im = operand_b[35:18];
 
-  // STAGE 1: HALF PRODUCTS
-  // Each product is split on the low nine bits of b, taken unsigned, and the
-  // signed upper nine bits.
-  logic signed [27:0] re_re_low;
-  logic signed [27:0] im_im_low;
-  logic signed [27:0] re_im_low;
-  logic signed [27:0] im_re_low;
-  logic signed [26:0] re_re_high;
-  logic signed [26:0] im_im_high;
-  logic signed [26:0] re_im_high;
-  logic signed [26:0] im_re_high;
+  // STAGE 1: SLICE PRODUCTS
+  // Each product is split on three six-bit slices of b: the low and middle
+  // slices taken unsigned and the upper slice signed. Nine-bit halves missed
+  // the clock after placement.
+  logic signed [24:0] re_re_low;
+  logic signed [24:0] im_im_low;
+  logic signed [24:0] re_im_low;
+  logic signed [24:0] im_re_low;
+  logic signed [24:0] re_re_middle;
+  logic signed [24:0] im_im_middle;
+  logic signed [24:0] re_im_middle;
+  logic signed [24:0] im_re_middle;
+  logic signed [23:0] re_re_high;
+  logic signed [23:0] im_im_high;
+  logic signed [23:0] re_im_high;
+  logic signed [23:0] im_re_high;
 
   always_ff @(posedge clk_lane) begin
-    re_re_low <= a_re * $signed({1'b0, b_re[8:0]});
-    im_im_low <= a_im * $signed({1'b0, b_im[8:0]});
-    re_im_low <= a_re * $signed({1'b0, b_im[8:0]});
-    im_re_low <= a_im * $signed({1'b0, b_re[8:0]});
-    re_re_high <= a_re * $signed(b_re[17:9]);
-    im_im_high <= a_im * $signed(b_im[17:9]);
-    re_im_high <= a_re * $signed(b_im[17:9]);
-    im_re_high <= a_im * $signed(b_re[17:9]);
+    re_re_low <= a_re * $signed({1'b0, b_re[5:0]});
+    im_im_low <= a_im * $signed({1'b0, b_im[5:0]});
+    re_im_low <= a_re * $signed({1'b0, b_im[5:0]});
+    im_re_low <= a_im * $signed({1'b0, b_re[5:0]});
+    re_re_middle <= a_re * $signed({1'b0, b_re[11:6]});
+    im_im_middle <= a_im * $signed({1'b0, b_im[11:6]});
+    re_im_middle <= a_re * $signed({1'b0, b_im[11:6]});
+    im_re_middle <= a_im * $signed({1'b0, b_re[11:6]});
+    re_re_high <= a_re * $signed(b_re[17:12]);
+    im_im_high <= a_im * $signed(b_im[17:12]);
+    re_im_high <= a_re * $signed(b_im[17:12]);
+    im_re_high <= a_im * $signed(b_re[17:12]);
   end
 
   // STAGE 2: PRODUCTS
@@ -50,10 +59,10 @@ module dspc_lane (
   logic signed [35:0] im_re;
 
   always_ff @(posedge clk_lane) begin
-    re_re <= (re_re_high <<< 9) + 36'(re_re_low);
-    im_im <= (im_im_high <<< 9) + 36'(im_im_low);
-    re_im <= (re_im_high <<< 9) + 36'(re_im_low);
-    im_re <= (im_re_high <<< 9) + 36'(im_re_low);
+    re_re <= (36'(re_re_high) <<< 12) + (36'(re_re_middle) <<< 6) + 36'(re_re_low);
+    im_im <= (36'(im_im_high) <<< 12) + (36'(im_im_middle) <<< 6) + 36'(im_im_low);
+    re_im <= (36'(re_im_high) <<< 12) + (36'(re_im_middle) <<< 6) + 36'(re_im_low);
+    im_re <= (36'(im_re_high) <<< 12) + (36'(im_re_middle) <<< 6) + 36'(im_re_low);
   end
 
   // STAGE 3: COMPLEX ADD
