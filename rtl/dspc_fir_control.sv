@@ -213,8 +213,8 @@ module dspc_fir_control #(
 
   // RESULT WORDS
   // The post-adders hold a block's four result pairs; one lane a cycle is
-  // shifted and saturated into the network's output register and written to
-  // the result buffer in the cycle after.
+  // shifted, then saturated into the network's output register, and written
+  // to the result buffer in the cycle after.
   logic       draining;
   logic [2:0] drain_count;
   logic       drain_last;
@@ -241,16 +241,22 @@ module dspc_fir_control #(
     end
   end
 
+  logic shift_write;
+  logic shift_last;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      shift_write <= 1'b0;
       result_write <= 1'b0;
     end else begin
-      result_write <= draining && 3'(output_lane) < drain_count;
+      shift_write <= draining && 3'(output_lane) < drain_count;
+      result_write <= shift_write;
     end
   end
 
   always_ff @(posedge clk) begin
-    result_last <= drain_last && 3'(output_lane) == drain_count - 3'd1;
+    shift_last <= drain_last && 3'(output_lane) == drain_count - 3'd1;
+    result_last <= shift_last;
   end
 
   // RESULT BUFFER

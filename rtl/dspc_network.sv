@@ -233,29 +233,37 @@ module dspc_network (
   end
 
   // OUTPUT SHIFT AND SATURATION
-  function automatic logic [15:0] shift_saturate(input logic signed [41:0] value, input logic [4:0] amount);
-    logic signed [41:0] shifted;
-    shifted = value >>> amount;
-    if (shifted > 42'sd32767) begin
-      shift_saturate = 16'h7fff;
-    end else if (shifted < -42'sd32768) begin
-      shift_saturate = 16'h8000;
+  // The shift and the saturation take a cycle each; in one cycle they missed
+  // the clock after placement.
+  function automatic logic [15:0] saturate_part(input logic signed [41:0] value);
+    if (value > 42'sd32767) begin
+      saturate_part = 16'h7fff;
+    end else if (value < -42'sd32768) begin
+      saturate_part = 16'h8000;
     end else begin
-      shift_saturate = shifted[15:0];
+      saturate_part = value[15:0];
     end
   endfunction
 
   logic [83:0] even_selected;
   logic [83:0] odd_selected;
+  logic signed [3:0][41:0] shifted;
 
   assign even_selected = even_output[output_lane];
   assign odd_selected = odd_output[output_lane];
 
   always_ff @(posedge clk_network) begin
-    output_word <= {shift_saturate(odd_selected[83:42], shift),
-                    shift_saturate(odd_selected[41:0], shift),
-                    shift_saturate(even_selected[83:42], shift),
-                    shift_saturate(even_selected[41:0], shift)};
+    shifted[0] <= $signed(even_selected[41:0]) >>> shift;
+    shifted[1] <= $signed(even_selected[83:42]) >>> shift;
+    shifted[2] <= $signed(odd_selected[41:0]) >>> shift;
+    shifted[3] <= $signed(odd_selected[83:42]) >>> shift;
+  end
+
+  always_ff @(posedge clk_network) begin
+    output_word <= {saturate_part(shifted[3]),
+                    saturate_part(shifted[2]),
+                    saturate_part(shifted[1]),
+                    saturate_part(shifted[0])};
   end
 
 endmodule
