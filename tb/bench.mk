@@ -1,6 +1,6 @@
 # TESTBENCH
-# One build, then every run from the repository root with the core clock period last.
 
+BUILD ?= build
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_RUNS := fft2048 fft_sizes fullscale fir32 fir_sizes switch malformed backpressure reset_core reset_noc workload
@@ -14,10 +14,11 @@ BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_T
 $(BENCH_DIR)/dspc_tb: tb/bench.f $(BENCH_FILES)
 	@test -f "$(BENCH_CELLS)" || { echo "bench: cell models not found at $(BENCH_CELLS)"; exit 1; }
 	mkdir -p $(BENCH_DIR)
-	verilator --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps --top-module dspc_tb -f tb/bench.f $(BENCH_CELLS) \
+	$(SIM_BUILD) --top-module dspc_tb -f tb/bench.f $(BENCH_CELLS) \
 	  -Mdir $(BENCH_DIR) -o dspc_tb > $(BENCH_DIR)/build.log 2>&1 || { tail -40 $(BENCH_DIR)/build.log; exit 1; }
 
-# Verilator's own closing lines start with "- " and are not the bench's.
+# Every run starts from the repository root with the core clock period last. Lines
+# that start with "- " are the simulator's own closing notes, not the bench's.
 bench: $(BENCH_DIR)/dspc_tb
 	@status=0; \
 	for run in $(BENCH_RUNS); do \
