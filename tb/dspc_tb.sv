@@ -344,6 +344,8 @@ module dspc_tb;
           note_error($sformatf("%0d beat(s) of result packet %0d offered before the reset never left",
                                cut_min - cut_seen, cut_packet));
         end
+        $display("[%0.3f ns] %0d beat(s) of result packet %0d left after the reset cut it",
+                 $realtime, cut_seen, cut_packet);
         while (expect_queue.size() > 0 && expect_packet[0] == cut_packet) begin
           pop_expected();
         end
@@ -990,7 +992,9 @@ module dspc_tb;
     target = expect_popped + 4;
     queue_case(other_in, other_out, 1'b0);
     wait_results(target);
-    cut_result(0, 4);
+    // Beats keep leaving for the two edges that the reset takes to reach the network
+    // side, and the beat offered then still leaves. Five leaves two edges of margin.
+    cut_result(0, 5);
     reset_core(6);
     queue_results(other_out, in_queue.size() > 0);
     queue_beats(other_in, 0, other_in.size() - 1);
@@ -1054,6 +1058,7 @@ module dspc_tb;
     target = expect_popped + 4;
     queue_case(other_in, other_out, 1'b0);
     wait_results(target);
+    // Beats may leave until the synchronized reset closes the port.
     cut_result(0, 4);
     queue_beats(other_in, last_config + 1, other_in.size() - 1);
     reset_noc(6);
