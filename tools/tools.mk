@@ -1,0 +1,20 @@
+# SYNTHESIS
+SYNTH         = gatesyn
+SYNTH_SCRIPT  = tools/synth.tcl
+SYNTH_EFFORT ?= high
+SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT) -threads $(THREADS) -effort $(SYNTH_EFFORT)
+
+# LAYOUT
+PNR       = laypnr
+PNR_HOOKS = tools/pnr_hooks.tcl
+PNR_RUN   = $(PNR) -threads $(THREADS) -no_splash -exit
+
+# SIMULATION
+SIM     = poppy
+SIM_RUN = $(SIM) sim
+# Verilator's options, as sign-off builds the bench
+SIM_BUILD = $(SIM) verilate --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps
+
+# EQUIVALENCE
+EQUIV     = eqcheck
+EQUIV_RUN = $(EQUIV) --config
