@@ -1,0 +1,144 @@
+set stage_input $::env(BUILD_DIR)/place/dspc.odb
+source [file join [file dirname [info script]] session.tcl]
+set block [ord::get_db_block]
+
+# ROOT GATES
+# The unit clock gates go to the middle of the core, where the trunk from the south pin ends.
+# A register that drives a gate's enable goes beside it, since the enable is launched at
+# leaf insertion delay and captured near the root.
+set core [$block getCoreArea]
+set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
+set step [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+set row_step [expr {round($row_height * [$block getDbUnitsPerMicron])}]
+set gates [lsort [lmap inst [$block getInsts] {
+    expr {[string match u_cg_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+}]]
+proc output_driver {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+    return ""
+}
+set offset [expr {-([llength $gates] - 1) * $step / 2}]
+foreach gate $gates {
+    set x [expr {$middle_x + $offset}]
+    $gate setLocation $x $middle_y
+    # the scan flops have only QN, so an inverter may stand between register and gate
+    set driver [output_driver [[$gate findITerm ENA] getNet]]
+    set between {}
+    while {$driver ne "" && [regexp {^(INV|BUF)} [[$driver getMaster] getName]] && [llength $between] < 2} {
+        lappend between $driver
+        set driver [output_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver ne "" && [string match SDFH* [[$driver getMaster] getName]]} {
+        set row 0
+        foreach inst [concat $between [list $driver]] {
+            $inst setLocation $x [expr {$middle_y + [incr row] * $row_step}]
+        }
+    } else {
+        puts "cts: the enable of [$gate getName] does not come straight from a register"
+    }
+    incr offset $step
+}
+detailed_placement
+
+# SRAM CLOCKS
+# The macros come off the tree so that it balances the registers alone. Each is hung back on
+# its own wrapper's branch, a few buffers ahead of the wrapper registers, which gives the SRAM
+# its early clock for the 50 ps input hold.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks $inst [$pin getNet]
+    $pin disconnect
+}
+
+# TREE
+# Clock nets take only the approved clock cells, so every other buffer and inverter is
+# barred while the tree is built.
+set barred [lmap cell $approved {
+    expr {[regexp {^(BUF|INV|CKINV|HB)} $cell] && $cell ni $clock_cells ? $cell : [continue]}
+}]
+set_dont_use [get_lib_cells $barred]
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -repair_clock_nets {*}$::cts_tool_options
+unset_dont_use [get_lib_cells $barred]
+
+# SRAM CLOCK BUFFERS
+# Each SRAM gets a clock buffer of its own beside its pins, driven from the branch one stage
+# above the planned lead, so that the 25 fF pin and its wire load no branch of the tree. The
+# walk up the branch stops at a clock gate, which must gate the SRAM as it gates its wrapper.
+proc driver_input {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]]} { return [[$inst findITerm A] getNet] }
+    }
+    return ""
+}
+set sram_report {}
+set lead_master [[ord::get_db] findMaster $sram_clock_buffer]
+dict for {macro root} $sram_clocks {
+    set name [$macro getName]
+    set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
+    set net $root
+    foreach inst [$block getInsts] {
+        if {[string match "$wrapper.*" [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm CLK] getNet]
+            break
+        }
+    }
+    set stages 0
+    while {$stages < $sram_clock_lead + 1} {
+        set up [driver_input $net]
+        if {$up eq ""} break
+        set net $up
+        incr stages
+    }
+    set buffer [odb::dbInst_create $block $lead_master "$wrapper.sram_clock_buffer"]
+    set sram_net [odb::dbNet_create $block "$wrapper.sram_clock"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $sram_net
+    [$macro findITerm clk] connect $sram_net
+    set box [$macro getBBox]
+    $buffer setLocation [expr {[$box xMin] - $step}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+    set lead [expr {$stages - 1}]
+    if {$stages < $sram_clock_lead + 1} {
+        lappend sram_report "$name from [$net getName], a lead of $lead buffers (the branch ends there)"
+    } else {
+        lappend sram_report "$name from [$net getName], a lead of $lead buffers"
+    }
+}
+detailed_placement
+
+# TIMING REPAIR
+# The port budgets count from the tree's mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# REPORT
+estimate_parasitics -placement
+set report [open $build/cts/report.txt w]
+puts $report [join $sram_report \n]
+foreach side {max min} name {setup hold} {
+    puts $report "$name worst slack [format %.1f [worst_slack -$side]] ps, total [format %.1f [total_negative_slack -$side]] ps"
+}
+close $report
+report_clock_skew > $build/cts/skew.txt
+report_clock_latency >> $build/cts/skew.txt
+report_checks -path_delay max -group_path_count 5 > $build/cts/setup.txt
+report_checks -path_delay min -group_path_count 5 > $build/cts/hold.txt
+
+global_connect
+
+write_db $build/cts/dspc.odb
+write_def $build/cts/dspc.def

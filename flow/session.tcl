@@ -1,0 +1,41 @@
+source [file join [file dirname [info script]] settings.tcl]
+set ::cts_tool_options {}
+set ::extract_tool_options {}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} { source $::env(FLOW_HOOKS) }
+set_thread_count $::env(THREADS)
+set build $::env(BUILD_DIR)
+
+# LIBRARIES
+define_corners {*}[dict keys $corners]
+dict for {corner tag} $corners {
+    foreach vt $thresholds {
+        foreach group {AO INVBUF OA SEQ SIMPLE} {
+            # the kit ships two fast SIMPLE RVT views; the older one matches the other corners
+            read_liberty -corner $corner [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0]
+        }
+    }
+    # the SRAM has one timing view, which both corners take
+    read_liberty -corner $corner $macro_lib
+}
+
+# DESIGN
+# stage_input is the stage's netlist or the checkpoint of the stage before
+if {[string match *.odb $stage_input]} {
+    read_db $stage_input
+} else {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $macro_lef
+    read_verilog $stage_input
+    link_design $top_module
+}
+
+# CONSTRAINTS
+set ::scan_pins_free 1                 ;# see the test pins in the SDC
+read_sdc $::env(SDC_FILE)
+source $platform/setRC.tcl
+
+# CELLS
+set approved [split [string trim [read [open $::env(CELL_DIR)/approved.txt]]] \n]
+set clock_cells [split [string trim [read [open $::env(CELL_DIR)/clock_cells.txt]]] \n]
+set_dont_use [get_lib_cells -quiet [split [string trim [read [open $::env(CELL_DIR)/dont_use.txt]]] \n]]

@@ -1,0 +1,76 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lef $platform/lef/fakeram_256x64.lef
+set macro_lib $platform/lib/NLDM/fakeram_256x64.lib
+set corners {slow SS fast FF}
+set thresholds {LVT RVT SLVT}
+set site asap7sc7p5t
+set site_width 0.054
+set row_height 0.270
+set top_module dspc
+
+# FLOORPLAN
+set utilization 0.53                 ;# standard cells and macros over the core
+set aspect_ratio 1.4                 ;# core width over height
+set outline {}                       ;# {width height} of the core in um, pinned at RTL freeze
+set core_margin_x 1.296              ;# 24 sites between die and core for the pins
+set core_margin_y 1.350              ;# 5 rows
+set north_row {u_sram_a0 u_sram_a1 u_sram_t0 u_sram_a2 u_sram_a3}
+set south_row {u_sram_b0 u_sram_b1 u_sram_t1 u_sram_b2 u_sram_b3}
+set macro_channel 10.0               ;# west of each macro, for its wrapper's registers
+set macro_halo_x 0.540
+set macro_halo_y 0.540
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0                ;# the rule is 30 um from any cell
+set west_pins {s_axis_*}
+set east_pins {m_axis_* noc_clk noc_rst_n}
+set south_pins {core_rst_n test_mode scan_en}
+set pin_layer_horizontal M4
+set pin_layer_vertical M3
+set sync_patterns {*u_sync_* *u_rsync_*}
+set scan_chains 8
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.540
+# M5 straps at half the kit's pitch hold the rails' static drop under 3% at the slow corner.
+set grid_layers {
+    M5 {width 0.120 spacing 0.072 pitch 2.700 offset 0.300}
+    M6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
+    M7 {width 0.544 spacing 0.160 pitch 10.800 offset 1.000}
+    M8 {width 1.600 spacing 1.000 pitch 21.600 offset 2.000}
+    M9 {width 1.600 spacing 1.000 pitch 21.600 offset 2.000}
+}
+# Denser cuts break the V6 spacing and the M8 to M9 wire rules of the deck.
+set cut_pitch {M6 0.078 M8 0.114}
+# M8 and M9 have no resistance in the kit, which stops the grid analysis.
+set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# PLACEMENT
+set place_density 0.55
+set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set lockup_cell DLLx1_ASAP7_75t_R
+set max_fanout 24
+set port_buffer BUFx2_ASAP7_75t_R
+
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set sram_clock_lead 2                ;# buffer stages ahead of the wrapper registers
+set sram_clock_buffer BUFx8_ASAP7_75t_R
+set hold_margin 10
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# every threshold needs fill of its own implant
+set fill_cells {}
+foreach tag {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
+}
