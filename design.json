@@ -22,16 +22,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.904, "target_ns": 0.904},
-    {"port": "noc_clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "core_clk",
+      "period_ns": 0.904,
+      "target_ns": 0.904
+    },
+    {
+      "port": "noc_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "noc_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "noc_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "dspc_tb",
-    "files": ["tb/dspc_tb.sv"],
+    "files": [
+      "tb/dspc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -43,6 +65,7 @@
       "+test=switch",
       "+test=malformed",
       "+test=backpressure",
+      "+test=ratio",
       "+test=reset_core",
       "+test=reset_noc",
       "+test=workload"
@@ -50,9 +73,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/dspc_model.py",
-  "macros": ["fakeram_256x64"],
+  "macros": [
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_fft2048_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Adaptation of The ePUMA DSP Platform for Coarse Grain Configurability"]}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fft2048_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Adaptation of The ePUMA DSP Platform for Coarse Grain Configurability"
+    ]
+  }
 }

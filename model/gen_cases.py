@@ -145,6 +145,9 @@ def malformed(rng):
     beats += model.packet([beat[0] for beat in twiddles] + [0, 0], 1) + fft_packet(rng, 7)
     beats += twiddles + fft_packet(rng, 7)
 
+    # FIR mode with the twiddles still loaded and no coefficients: samples are dropped
+    beats += model.set_fir(8, 15) + model.samples(*uniform(rng, 10))
+
     # odd taps, then a short coefficient load in FIR mode
     beats += model.set_fir(5, 15) + fft_packet(rng, 7)
     beats += model.set_fir(8, 15) + cut(model.load_coefficients(*uniform(rng, 8, 8192)), 3)

@@ -3,7 +3,7 @@
 BUILD ?= build
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(shell cat tb/bench.f)
-BENCH_RUNS := fft2048 fft_sizes fullscale fir32 fir_sizes switch malformed backpressure reset_core reset_noc workload
+BENCH_RUNS := fft2048 fft_sizes fullscale fir32 fir_sizes switch malformed backpressure ratio reset_core reset_noc workload
 BENCH_PERIOD_NS := 0.904
 
 # The root clock gates instantiate the kit's ICG cell, whose model comes from the platform.

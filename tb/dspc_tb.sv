@@ -14,6 +14,10 @@ module dspc_tb;
   initial begin
     core_period = 0.904;
     void'($value$plusargs("period_ns=%f", core_period));
+    // The ratio run slows the core clock six times, so that the network side is the faster one.
+    if ($test$plusargs("test=ratio")) begin
+      core_period = core_period * 6.0;
+    end
     core_clk = 1'b0;
     forever #(core_period / 2.0) core_clk = ~core_clk;
   end
@@ -839,6 +843,18 @@ module dspc_tb;
     end
   endtask
 
+  // The clocks are asynchronous, so the FIFO must also keep every word when the network side
+  // drains several entries between two core edges.
+  task automatic test_ratio();
+    in_gap_percent = 10;
+    ready_mode = READY_RANDOM;
+    stall_limit = 40000;
+    load_case("fir_sizes", case_in, case_out);
+    set_watchdog(case_in.size() + case_out.size(), 400);
+    queue_case(case_in, case_out, 1'b1);
+    wait_done();
+  endtask
+
   task automatic test_workload();
     int in_base;
     int out_base;
@@ -1065,6 +1081,11 @@ module dspc_tb;
     queue_results(other_out, 1'b0);
     not_before[packets_pushed - 1] = in_pushed - (other_in.size() - 1 - last_config) + 1;
     wait_done();
+
+    // A network reset of an idle block still closes s_axis until the FIFO is flushed.
+    repeat (20) @(negedge core_clk);
+    reset_noc(8);
+    repeat (40) @(negedge core_clk);
   endtask
 
   // MAIN
@@ -1103,6 +1124,7 @@ module dspc_tb;
         run_case("fft_length");
       end
       "backpressure": test_backpressure();
+      "ratio": test_ratio();
       "reset_core": test_reset_core();
       "reset_noc": test_reset_noc();
       "workload": test_workload();
