@@ -1,4 +1,4 @@
-set stage_input $::env(BUILD_DIR)/route/dspc.odb
+set stage_input $::env(BUILD_DIR)/eco/dspc.odb
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] session.tcl]
 set_propagated_clock [all_clocks]

@@ -18,7 +18,7 @@ CELL_LISTS = $(addprefix $(BUILD)/cells/,approved.txt dont_use.txt clock_cells.t
 FLOW_COMMON = flow/settings.tcl flow/session.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS) $(CELL_LISTS)
 FLOW_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v SDC_FILE=$(FLOW_SDC) CELL_DIR=$(BUILD)/cells \
            THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS)
-STAGES = floorplan pdn place cts route finish
+STAGES = floorplan pdn place cts route eco finish
 
 # STAGE INPUTS
 INPUTS_cells     = scripts/cell_list.tcl
@@ -28,7 +28,8 @@ INPUTS_pdn       = flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON)
 INPUTS_place     = flow/place.tcl $(BUILD)/pdn/$(TOP).odb $(FLOW_COMMON)
 INPUTS_cts       = flow/cts.tcl $(BUILD)/place/$(TOP).odb $(FLOW_COMMON)
 INPUTS_route     = flow/route.tcl $(BUILD)/cts/$(TOP).odb $(FLOW_COMMON)
-INPUTS_finish    = flow/finish.tcl $(BUILD)/route/$(TOP).odb $(FLOW_COMMON)
+INPUTS_eco       = flow/eco.tcl $(BUILD)/route/$(TOP).odb $(FLOW_COMMON)
+INPUTS_finish    = flow/finish.tcl $(BUILD)/eco/$(TOP).odb $(FLOW_COMMON)
 INPUTS_gds       = flow/gds.py $(BUILD)/finish/$(TOP).def
 INPUTS_picture   = flow/picture.py $(BUILD)/finish/$(TOP).def
 
@@ -88,3 +89,17 @@ early: $(BUILD)/place/$(TOP).odb
 check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 	$(FLOW_ENV) CHECK_STAGE=floorplan CHECK_INPUT=$(BUILD)/floorplan/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
 	$(FLOW_ENV) CHECK_STAGE=place CHECK_INPUT=$(BUILD)/place/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
+
+# HAND-OFF VIEWS
+# Each timing view comes from a session with its corner alone.
+HANDOFF = $(BUILD)/handoff
+$(HANDOFF)/dspc_slow.lib $(HANDOFF)/dspc_fast.lib $(HANDOFF)/dspc.lef &: $(BUILD)/finish/$(TOP).odb flow/handoff.tcl
+	@mkdir -p $(HANDOFF)
+	$(FLOW_ENV) ONLY_CORNER=slow $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1
+	$(FLOW_ENV) ONLY_CORNER=fast $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1
+
+.PHONY: handoff
+handoff: $(HANDOFF)/dspc_slow.lib $(BUILD)/finish/$(TOP).gds
+	cp $(BUILD)/finish/$(TOP).gds $(HANDOFF)/$(TOP).gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)

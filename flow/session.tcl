@@ -6,6 +6,9 @@ set_thread_count $::env(THREADS)
 set build $::env(BUILD_DIR)
 
 # LIBRARIES
+# A timing view is written in a session with its corner alone, so that no other corner's
+# delays reach it.
+if {[info exists ::env(ONLY_CORNER)]} { set corners [dict filter $corners key $::env(ONLY_CORNER)] }
 define_corners {*}[dict keys $corners]
 dict for {corner tag} $corners {
     foreach vt $thresholds {

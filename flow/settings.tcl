@@ -64,6 +64,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 set sram_clock_lead 2                ;# buffer stages ahead of the wrapper registers
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set hold_margin 10
+set eco_hold_margin 20                 ;# ports and scan inputs read 5 to 15 ps worse once extracted
 
 # ROUTING
 set signal_layers M2-M7
