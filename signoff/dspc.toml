@@ -88,6 +88,13 @@ scheme = "qualified"
 from = ["u_fifo.memory*"]
 reason = "FIFO words, read by the noc side only behind the synchronized write pointer"
 
+[[crossing]]
+scheme = "other"
+from = ["scan_lockup_7.out"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the last chain ends on its network-clock lockup latch; scan_out carries data only in shift, where both clocks are one"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
