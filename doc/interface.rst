@@ -134,8 +134,12 @@ Ports
 Both streams follow the AXI4-Stream handshake. A beat moves in a cycle in which
 ``tvalid`` and ``tready`` are both high. Once ``m_axis_tvalid`` is high, it and
 the beat's payload hold until the beat is accepted. The block never waits for
-``s_axis_tvalid`` before raising ``s_axis_tready``, and never waits for
-``m_axis_tready`` before raising ``m_axis_tvalid``.
+``m_axis_tready`` before raising ``m_axis_tvalid``. Within a packet, and at the
+start of a packet while the block is idle, it never waits for
+``s_axis_tvalid`` before raising ``s_axis_tready``. At the start of a packet
+while the block is busy, ``s_axis_tready`` rises only after the first beat is
+offered, because the block reads that beat's ``tuser`` to decide whether it may
+be taken. Between packets the port takes no beat for at least two cycles.
 
 Sample format
 -------------
@@ -304,9 +308,13 @@ Flow control and acceptance
 - on the header of a configuration packet, until the block is idle: no
   transform loaded or computing, no result left to send into the FIFO, and no
   FIR sample in the filter;
-- on the first beat of an FFT sample packet while a transform is computing,
-  and on any beat while no buffer is free;
+- on the first beat of an FFT sample packet while a transform is computing or
+  a loaded transform waits for its start, and on any beat while no buffer is
+  free;
 - in FIR mode, while the filter has no room for another sample word.
+
+Within a packet up to two beats can be accepted after the block stops taking
+them, since the port has a two-entry skid buffer.
 
 An FFT transform is loaded into one buffer while the previous result is sent
 from the other; its computation starts once that result has left the buffer.
@@ -368,9 +376,11 @@ A core reset alone:
 
 A network reset alone:
 
-- clears the network side's output register and FIFO read pointer;
-- on the core side, drops the rest of the result packet in progress and
-  continues with the next packet, keeping the configuration;
+- clears the network side's output register and FIFO read pointer, and so
+  discards the result beats inside the FIFO, which can be whole short packets;
+- on the core side, drops the rest of the result packet whose reading had
+  started and continues with the next packet, keeping the configuration; a
+  result whose reading had not started is sent whole;
 - holds both sides of the FIFO idle until both pointers have been cleared.
 
 The first beat of every result packet is marked in ``m_axis_tuser[0]``, so the

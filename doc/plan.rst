@@ -214,11 +214,17 @@ Pipeline from bank read to bank write, in cycles from the request:
      - 3
    * - rounding, saturation, magnitude detect
      - 1
-   * - crossbar to the wrapper's write register (one cycle held for the
-       partner butterfly)
-     - 1 + 1
+   * - crossbar to the wrapper's write register
+     - 1
    * - total, request to write request
-     - 12
+     - 11
+
+A shared word's write request follows its read request by 11 cycles: the even
+butterfly's results wait one cycle in the crossbar's hold register, and the
+word is written in the cycle the odd butterfly's results are rounded. The read
+shift is split across two stages: the crossbar stage shifts each part right by
+``s`` and keeps the last bit shifted out, and the first tree stage adds that
+bit, which gives ``(v + 2^(s-1)) >>> s``.
 
 Pass ``p+1`` starts only after the last write of pass ``p``, because its reads
 depend on those writes and its read shift on their magnitude. A 2048-point
@@ -259,7 +265,9 @@ The filter is output-stationary. Words are taken in blocks of four
 (``k0`` to ``k0+3``). A block makes three accumulations of ``K`` cycles, one
 per subfilter. In accumulation cycle ``i`` the coefficient ``Hs[i]`` is
 broadcast to all lanes and lane ``l`` accumulates ``Hs[i] Xs(k0+l-i)``. At
-cycle 0 all lane sample registers load in parallel from the block register;
+cycle 0 all lane sample registers load in parallel from the preload register,
+which takes that accumulation's ``Xs`` from the block register in the cycle
+before;
 afterwards samples shift from lane ``l-1`` to lane ``l`` and lane 0 takes
 ``Xs(k0-i)`` from the history. The next accumulation starts in the following
 cycle, with no bubble. A block therefore takes ``3K`` cycles for eight output
@@ -274,7 +282,11 @@ requested ahead of use (for 4 and 6 taps, for the accumulation after next).
 Words before the start of the history read as zero, and ``Y1(k0-1)`` is
 carried from the previous block (zero at the start). A packet whose length is
 not a multiple of four words ends with a partial block whose missing words are
-zero; only the words of the packet are sent. With ``continue`` set, the next
+zero; only the words of the packet are sent. The post-adders' results leave
+one lane a cycle: the output shift takes one cycle and the saturation the
+next, into a result buffer of 16 words, enough for one block every ``3K``
+cycles at every tap count. A block starts only when the buffer has room for its
+four results, counting blocks in flight. With ``continue`` set, the next
 packet's first word takes the history position after the previous packet's
 last word, and ``Y1`` of that word is carried, so the zero words of a partial
 block never enter the history.
@@ -381,14 +393,17 @@ Engine and sequencer:
    * - ``fft_start``, ``fft_src``, ``fft_shift0[1:0]``
      - in
      - one-cycle start of a transform held in buffer ``fft_src`` (0 = A,
-       1 = B), with the read shift of pass 0
+       1 = B), with the read shift of pass 0; ``fft_src`` and ``fft_shift0``
+       are sampled in the ``fft_start`` cycle
    * - ``fft_done``, ``fft_dst``, ``fft_exp[4:0]``
      - out
-     - one-cycle pulse after the last write of the last pass; buffer that
-       holds the result; block exponent
+     - one-cycle pulse in the cycle after the last write request of the last
+       pass; buffer that holds the result; block exponent, held until the
+       next ``fft_start``
    * - ``fir_clear``
      - in
-     - one-cycle pulse: history and ``Y1`` carry are cleared
+     - one-cycle pulse, given while ``busy`` is low: the next block starts a
+       new history with a zero ``Y1`` carry
    * - ``fir_in_valid``, ``fir_in_ready``, ``fir_in_data[63:0]``,
        ``fir_in_first``, ``fir_in_last``
      - in, out, in, in, in
@@ -400,7 +415,8 @@ Engine and sequencer:
      - result words, one per input word, ``last`` on the packet's last
    * - ``busy``
      - out
-     - a transform or filter block is in flight, or a FIR result word is held
+     - a transform is running, or the engine holds a FIR sample word, a block
+       in flight or a result word
    * - ``clk_en_next``
      - out
      - the gated units need their clock from the next cycle on

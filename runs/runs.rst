@@ -1,0 +1,95 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. WNS and TNS are setup
+slack at the SS corner in ``func``, hold is the worst hold slack, all in ps;
+area is the standard-cell area in um2. Placement figures use estimated wires
+and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area
+   * - synth-01
+     - 0e9bcda
+     - synthesis
+     - -76 (estimate)
+     -
+     -
+     -
+     -
+     - 56,362
+     - 7,312
+   * - place-01
+     - 0e9bcda
+     - placement
+     - -76.5
+     - -6,919
+     - 0.0
+     -
+     -
+     -
+     - 8,252
+   * - place-02
+     - 6-bit slices
+     - placement
+     - -97.9
+     - -7,730
+     - 1.3
+     -
+     -
+     -
+     -
+   * - place-03
+     - synthesis margin 60 ps
+     - placement
+     - -101.2
+     - -5,400
+     - 0.1
+     -
+     -
+     - 58,180
+     -
+   * - place-04
+     - synthesis margin 100 ps
+     - placement
+     - -62.1
+     - -2,951
+     - -0.3
+     -
+     -
+     - 60,884
+     -
+   * - place-05
+     - margin 100 ps, two-stage FIR output, setup repair at placement
+     - placement
+     - +39.5
+     - 0
+     - 0.4
+     -
+     -
+     - 58,828
+     - 9,109
+   * - flow-01
+     - 71b6f94
+     - finish, GDS
+     - +20.5
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 65,880
+     - see signoff-01
+
+Records: synth-01.rst (first synthesis and the lane count), place-01.rst
+(placement timing, runs place-01 to place-05), flow-01.rst (first routed
+layout) and signoff-01.rst (first whole sign-off).
