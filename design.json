@@ -5,6 +5,7 @@
     "rtl/dspc_sync.sv",
     "rtl/dspc_reset_sync.sv",
     "rtl/dspc_clock_gate.sv",
+    "rtl/dspc_enable_gate.sv",
     "rtl/dspc_sram.sv",
     "rtl/dspc_async_fifo.sv",
     "rtl/dspc_stream_in.sv",

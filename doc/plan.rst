@@ -361,7 +361,10 @@ Each gate's enable comes straight from a flop next to the gate, with no logic
 after it, and is raised one cycle ahead, because the enable launches at leaf
 insertion and is captured near the root. The gates' test enable is
 ``test_mode | scan_en``. The engine's and output path's control registers run
-on the free-running clock, so a start never waits for a clock. Idle means no
+on the free-running clock, so a start never waits for a clock. The register
+arrays on the free-running clock (the FIFO's sixteen entries, the FIR result
+buffer's sixteen words and the four staging words) get one ``ICGx1`` gate per
+word, opened by that word's write, so they hold still between writes. Idle means no
 packet in flight: every unit gate is off, and only the input interface, the
 sequencer, the engine's control, the FIFO and the synchronizers are clocked.
 

@@ -345,6 +345,7 @@ module dspc
   dspc_engine u_engine (
     .clk           (core_clk),
     .rst           (core_rst),
+    .test_enable   (test_enable),
     .clk_lane      (clk_lane),
     .clk_network   (clk_network),
     .clk_crossbar  (clk_crossbar),
@@ -411,6 +412,7 @@ module dspc
   dspc_async_fifo u_fifo (
     .core_clk      (core_clk),
     .core_rst      (core_rst),
+    .test_enable   (test_enable),
     .core_peer_rst (noc_rst_core),
     .write_valid   (fifo_valid),
     .write_data    (fifo_data),

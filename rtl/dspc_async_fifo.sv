@@ -2,6 +2,7 @@
 module dspc_async_fifo (
   input  logic         core_clk,
   input  logic         core_rst,
+  input  logic         test_enable,
   input  logic         core_peer_rst,   // network reset in the core domain
   input  logic         write_valid,
   input  logic [72:0] write_data,
@@ -33,7 +34,7 @@ module dspc_async_fifo (
     binary_of = binary;
   endfunction
 
-  logic [72:0] memory [DEPTH];
+  logic [DEPTH-1:0][72:0] memory;
   logic        core_reset_any;
   logic        write_flag;
   logic [4:0]  write_pointer;
@@ -101,11 +102,24 @@ module dspc_async_fifo (
   end
 
   // An entry can be written while the pointer stands still, because the network side
-  // cannot see it until the pointer moves past it.
-  always_ff @(posedge core_clk) begin
-    if (write_valid) begin
-      memory[write_pointer[3:0]] <= write_data;
+  // cannot see it until the pointer moves past it. Each entry has a clock gate of its own,
+  // so the entries hold still between writes.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : gen_entry
+    logic        entry_clk;
+    logic [72:0] word;
+
+    dspc_enable_gate u_gate (
+      .clk         (core_clk),
+      .enable      (write_valid && write_pointer[3:0] == 4'(entry)),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= write_data;
     end
+
+    assign memory[entry] = word;
   end
 
   // CREDIT RETURN

@@ -2,6 +2,7 @@
 module dspc_engine (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,     // opens the word clock gates in test
   input  logic [3:0]       clk_lane,
   input  logic             clk_network,
   input  logic             clk_crossbar,
@@ -133,6 +134,7 @@ module dspc_engine (
   dspc_fir_control u_fir_control (
     .clk                  (clk),
     .rst                  (rst),
+    .test_enable          (test_enable),
     .fir                  (cfg_fir),
     .half                 (cfg_half),
     .continued            (cfg_continue),

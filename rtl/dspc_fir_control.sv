@@ -4,6 +4,7 @@ module dspc_fir_control #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,
   input  logic             fir,
   input  logic [5:0]       half,
   input  logic             continued,
@@ -74,10 +75,23 @@ module dspc_fir_control #(
   assign accept = in_valid && in_ready;
   assign staged_base = emptying ? 3'd0 : staged;
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      staging[staged_base[1:0]] <= in_data;
+  for (genvar word = 0; word < 4; word++) begin : gen_staging
+    logic word_clk;
+
+    dspc_enable_gate u_gate (
+      .clk         (clk),
+      .enable      (accept && staged_base[1:0] == 2'(word)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    logic [63:0] data;
+
+    always_ff @(posedge word_clk) begin
+      data <= in_data;
     end
+
+    assign staging[word] = data;
   end
 
   // BLOCK START
@@ -266,11 +280,27 @@ module dspc_fir_control #(
   logic [POINTER_BITS-1:0]       read_pointer;
   logic [COUNT_BITS-1:0]         occupancy;
 
-  always_ff @(posedge clk) begin
-    if (result_write) begin
-      buffer_data[write_pointer] <= output_word;
-      buffer_last[write_pointer] <= result_last;
+  // Each word has a clock gate of its own, so the buffer holds still between writes.
+  for (genvar word = 0; word < OUTPUT_DEPTH; word++) begin : gen_result
+    logic word_clk;
+
+    dspc_enable_gate u_gate (
+      .clk         (clk),
+      .enable      (result_write && write_pointer == POINTER_BITS'(word)),
+      .test_enable (test_enable),
+      .gated_clk   (word_clk)
+    );
+
+    logic [63:0] data;
+    logic        last;
+
+    always_ff @(posedge word_clk) begin
+      data <= output_word;
+      last <= result_last;
     end
+
+    assign buffer_data[word] = data;
+    assign buffer_last[word] = last;
   end
 
   assign out_valid = occupancy != '0;

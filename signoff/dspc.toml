@@ -85,7 +85,7 @@ reason = "Gray-coded FIFO pointers and the flush flags of the FIFO reset handsha
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_fifo.memory*"]
+from = ["u_fifo.gen_entry*"]
 reason = "FIFO words, read by the noc side only behind the synchronized write pointer"
 
 [[crossing]]

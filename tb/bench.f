@@ -3,6 +3,7 @@ rtl/dspc.sv
 rtl/dspc_agu.sv
 rtl/dspc_async_fifo.sv
 rtl/dspc_clock_gate.sv
+rtl/dspc_enable_gate.sv
 rtl/dspc_crossbar.sv
 rtl/dspc_engine.sv
 rtl/dspc_fft_control.sv
