@@ -86,7 +86,10 @@ lset chains end [concat [lindex $chains end] [lmap entry $noc_flops { lindex $en
 # The first and last flop of a chain are port registers, held to the mean clock arrival. A
 # flop behind a root gate sits on a later branch of the tree, so each chain starts and ends
 # on the nearest flop of the free-running clock.
-proc free_running {inst} { expr {![behind_gate [[$inst findITerm CLK] getNet]]} }
+proc free_running {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    expr {[clock_source $net] eq "core_clk" && ![behind_gate $net]}
+}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [lindex $chains $chain]
     set head [lsearch -exact [lmap inst $flops { free_running $inst }] 1]
