@@ -449,7 +449,12 @@ Floorplan
 ---------
 
 Outline 1.4 : 1 (width : height), 53% utilization at the floorplan, counted as
-standard cells plus macros over the core. It is fixed at RTL freeze.
+standard cells plus macros over the core. At RTL freeze the synthesized
+netlist with scan flops held 8,421 um2 of standard cells and 7,022 um2 of
+SRAM, so the core is 202.014 x 144.450 um (1.399 : 1, 52.92%) and the die,
+with a margin of 1.296 um on each side for the pins and 1.350 um above and
+below, is 204.606 x 147.150 um (30,108 um2). The outline is pinned in the flow
+settings from then on.
 
 - North row, flush with the core edge: A0, A1, T0, A2, A3. South row: B0, B1,
   T1, B2, B3, mirrored in y. Macros stand upright (16.72 x 42 um) with their
@@ -486,3 +491,12 @@ the mean clock arrival at the port registers, minimum delay 0. Every port has
 a flip-flop right behind it (a skid buffer on both streams, so no ``tready``
 reaches a ``tvalid`` through logic). Drivers are ``BUFx4_ASAP7_75t_R``, loads
 10 fF west and 30 fF east.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that pins the outline. It passed the whole
+sign-off at that point (runs/signoff-02.rst): 99.5% of lines and 98.2% of
+branches covered over all bench runs, 90% of all mutants and 75% of control
+mutants caught. A later RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.

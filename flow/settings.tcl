@@ -16,7 +16,7 @@ set top_module dspc
 # FLOORPLAN
 set utilization 0.53                 ;# standard cells and macros over the core
 set aspect_ratio 1.4                 ;# core width over height
-set outline {}                       ;# {width height} of the core in um, pinned at RTL freeze
+set outline {202.014 144.450}         ;# core width and height in um, pinned at RTL freeze
 set core_margin_x 1.296              ;# 24 sites between die and core for the pins
 set core_margin_y 1.350              ;# 5 rows
 set north_row {u_sram_a0 u_sram_a1 u_sram_t0 u_sram_a2 u_sram_a3}

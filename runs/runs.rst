@@ -88,8 +88,19 @@ and ideal clocks.
      - 0
      - 0
      - 65,880
-     - see signoff-01
+     - 9,216
+   * - flow-02
+     - 0df3e2b
+     - finish, GDS, whole sign-off
+     - +26.4 (sign-off)
+     - 0
+     - +19.2 (sign-off, FF)
+     - 0
+     - 0
+     - 69,392
+     - 9,407
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
-(placement timing, runs place-01 to place-05), flow-01.rst (first routed
-layout) and signoff-01.rst (first whole sign-off).
+(placement timing, runs place-01 to place-05), flow-01.rst (the first two
+routed layouts and the first whole sign-off) and signoff-02.rst (the whole
+sign-off that passed).
