@@ -58,7 +58,7 @@ module dspc_async_fifo (
   logic        pop;
   logic [72:0] read_word;
   logic        out_valid;
-  logic [72:0] out_word;
+  logic [63:0] out_data;
   logic        skid_valid;
   logic [72:0] skid_word;
   logic        out_free;
@@ -202,12 +202,31 @@ module dspc_async_fifo (
     end
   end
 
+  // The output register loads only a beat that it offers. Its tlast and tuser have a reset,
+  // so no control output is unknown after a reset, whatever the entries hold.
+  logic       out_load;
+  logic [8:0] out_side;
+
+  assign out_load = out_free & ((skid_valid & ~read_hold) | pop);
+
   always_ff @(posedge noc_clk) begin
-    if (out_free) begin
+    if (noc_rst) begin
+      out_side <= 9'd0;
+    end else if (out_load) begin
       if (skid_valid) begin
-        out_word <= skid_word;
+        out_side <= skid_word[72:64];
       end else begin
-        out_word <= read_word;
+        out_side <= read_word[72:64];
+      end
+    end
+  end
+
+  always_ff @(posedge noc_clk) begin
+    if (out_load) begin
+      if (skid_valid) begin
+        out_data <= skid_word[63:0];
+      end else begin
+        out_data <= read_word[63:0];
       end
     end
     if (pop) begin
@@ -215,9 +234,10 @@ module dspc_async_fifo (
     end
   end
 
+
   assign m_axis_tvalid = out_valid & ~noc_rst;
-  assign m_axis_tdata = out_word[63:0];
-  assign m_axis_tuser = out_word[71:64];
-  assign m_axis_tlast = out_word[72];
+  assign m_axis_tdata = out_data;
+  assign m_axis_tuser = out_side[7:0];
+  assign m_axis_tlast = out_side[8];
 
 endmodule
