@@ -10,22 +10,38 @@ THREADS ?= 8
 PYTHON ?= /usr/bin/python3
 
 include tools/tools.mk
+include tools/equiv.mk
 include model/model.mk
 include tb/bench.mk
 include flow/flow.mk
+include scripts/checks.mk
 
-.PHONY: all ci signoff clean
+.PHONY: all ci signoff signoff-function clean
 all: gds
 
 # CI: function, the flow through global placement, equivalence and the early checks
 ci:
-	$(MAKE) model-check
+	$(MAKE) model-check cases-check
 	$(MAKE) bench
 	$(MAKE) signoff-function
 	$(MAKE) place
 	$(MAKE) equiv-place
 	$(MAKE) early
 	$(MAKE) check-floorplan
+
+SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
+
+# The whole sign-off and the project's own checks, from a clean build to GDS. Every
+# check runs; the target fails if any of them failed.
+signoff: gds handoff
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
+	for check in check-cells check-vt check-power-ratio check-scan check-reset check-timing; do \
+	  $(MAKE) $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

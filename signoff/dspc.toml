@@ -108,7 +108,12 @@ names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain changes clock"
 
 # POWER
+# The window is the sustained transforms; the idle check runs again with the idle window.
 [power]
 workload = "test=workload"
-from_ns = "sustained_start_ns"
-to_ns = "sustained_end_ns"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
+[vars]
+power_from = "sustained_start_ns"
+power_to = "sustained_end_ns"
