@@ -5,6 +5,9 @@ import klayout.db as db
 import klayout.lay as lay
 
 layout_file, picture = sys.argv[1], sys.argv[2]
+width = int(sys.argv[3]) if len(sys.argv) > 3 else 1200
+# a small picture shows the cells, the macros and the top straps, without the signal wires
+small = width < 1000
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 # DEF READER
@@ -31,6 +34,8 @@ view.load_layout(layout_file, options, True)
 view.max_hier()
 view.add_missing_layers()
 shown = {"OUTLINE": "#303030", "M3": "#4878c8", "M4": "#d09030", "M7": "#40a080", "M9": "#b0b0b0"}
+if small:
+    shown = {"OUTLINE": "#404040", "M9": "#c08030"}
 layers = view.begin_layers()
 while not layers.at_end():
     node = layers.current().dup()
@@ -43,4 +48,4 @@ while not layers.at_end():
     view.set_layer_properties(layers, node)
     layers.next()
 view.zoom_fit()
-view.save_image(picture, 1200, 880)
+view.save_image(picture, width, width * 11 // 15)
