@@ -15,6 +15,3 @@ SIM_RUN = $(SIM) sim
 # Verilator's options, as sign-off builds the bench
 SIM_BUILD = $(SIM) verilate --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps
 
-# EQUIVALENCE
-EQUIV     = eqcheck
-EQUIV_RUN = $(EQUIV) --config
