@@ -68,7 +68,7 @@ module reset_tb;
   end
 
   // SAMPLES
-  // Each output is sampled just before the rising edge of its own clock.
+  // Each output is sampled at the falling edge of its own clock, half a cycle after it changes.
   int core_seen = 0;
   int noc_seen = 0;
   int unknown_ready = 0;
@@ -118,6 +118,7 @@ module reset_tb;
     $finish;
   end
 
+  // WATCHDOG
   initial begin
     #2000;
     $fatal(1, "RESET FAIL: watchdog");

@@ -52,7 +52,7 @@ physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 lines = ["`timescale 1ns/1ps", ""]
 missing = []
 for cell in used:
-    base, flavour = re.match(r"(\w+)_ASAP7_75t_(\w+)$", cell).groups()
+    base = re.match(r"(\w+)_ASAP7_75t_\w+$", cell).group(1)
     family = re.match(r"[A-Z]*", base).group(0)
     if family in sequential:
         ports, body = sequential[family]
