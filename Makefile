@@ -19,15 +19,16 @@ include scripts/checks.mk
 .PHONY: all ci signoff signoff-function clean
 all: gds
 
-# CI: function, the flow through global placement, equivalence and the early checks
+# CI: function, the flow through global placement, equivalence and the early checks.
+# Every step runs, and the last line counts them.
+CI_STEPS = model-check cases-check bench signoff-function place equiv-place early check-floorplan
 ci:
-	$(MAKE) model-check cases-check
-	$(MAKE) bench
-	$(MAKE) signoff-function
-	$(MAKE) place
-	$(MAKE) equiv-place
-	$(MAKE) early
-	$(MAKE) check-floorplan
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
