@@ -99,8 +99,19 @@ and ideal clocks.
      - 0
      - 69,392
      - 9,407
+   * - flow-03
+     - 5f7f4a9
+     - finish, GDS, whole sign-off
+     - +27.1 (sign-off)
+     - 0
+     - +19.5 (sign-off, FF)
+     - 0
+     - 0
+     - 69,203
+     - 9,357
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
-routed layouts and the first whole sign-off) and signoff-02.rst (the whole
-sign-off that passed).
+routed layouts and the first whole sign-off), signoff-02.rst (the first whole
+sign-off that passed) and signoff-03.rst (the sign-off of the layout that is
+handed off).
