@@ -59,3 +59,15 @@ list and every clock cell on the clock list (check-cells), SLVT 5.2%
 (check-vt), all eight chains shift a pattern end to end (check-scan), no
 control output unknown after reset (check-reset), and flat timing from the
 sign-off netlist and its SPEF, func and shift at SS, TT and FF (check-timing).
+
+check-power-ratio ran sign-off's power check twice on this layout, over the
+sustained window and over the idle window of the workload::
+
+    window            ns  total mW  macro mW  cells mW
+    sustained    12348.7    75.771    49.644    26.128
+    idle          2500.1    24.957    21.289     3.668
+    idle standard-cell power 14.0% of sustained (limit 15%)
+    check_power_ratio: PASS
+
+The margin to the limit is one point; the idle power is mostly the
+free-running clock tree (1.9 mW) and leakage (1.3 mW).

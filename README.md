@@ -21,7 +21,7 @@ RTL is frozen; the outline is 202.014 x 144.450 um of core in a die of 204.606 x
 | Hold at FF, extracted | >= 0 | +19.5 ps | signoff-03 |
 | Instances outside the approved list after routing | 0 | 0 of 69,203 | flow-03, check-cells |
 | SLVT instances | at most 25% | 5.2% | flow-03, check-vt |
-| Idle standard-cell power against sustained FFT | at most 15% | see runs/signoff-03.rst | check-power-ratio |
+| Idle standard-cell power against sustained FFT | at most 15% | 14.0% (3.67 of 26.13 mW) | flow-03, check-power-ratio |
 | Static IR drop per rail | at most 3% | 0.79% | signoff-03 |
 | 2048-point FFT, last input to first output | at most 3,200 cycles | 3,155 | bench, test=workload |
 | Back-to-back 2048-point FFT period | stated, not bounded | 4,553 cycles | bench, test=workload |
