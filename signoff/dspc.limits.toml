@@ -58,3 +58,8 @@ max = 3200
 [[goal]]
 figure = "bench_fir32_cycles_per_output"   # FIGURE fir32_cycles_per_output: 32-tap complex filter
 max = 6.0
+
+# OUTLINE, FIXED AT RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # die 204.606 x 147.150 um, core 202.014 x 144.450 um at 53%
+max = 30108
