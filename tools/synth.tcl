@@ -1,7 +1,8 @@
 # Usage: gatesyn tools/synth.tcl -sources FILE -sdc FILE -cells DIR -out DIR ?-top NAME? ?-threads N? ?-effort E? ?-period PS?
+#        ?-registers keep|free?
 # FILE after -sources is design.json or a list of RTL files, one a line.
 
-array set option {-top dspc -threads 8 -period "" -effort high}
+array set option {-top dspc -threads 8 -period "" -effort high -registers keep}
 foreach {name value} $argv { set option($name) $value }
 foreach name {-sources -sdc -cells -out} {
     if {![info exists option($name)]} { error "synth.tcl: $name is missing" }
@@ -65,8 +66,10 @@ set_dont_use -quiet $barred
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # REGISTERS
-set_register_policy keep
-set_keep_registers
+if {$option(-registers) eq "keep"} {
+    set_register_policy keep
+    set_keep_registers
+}
 set_design_rules -same_polarity
 
 # DESIGN
