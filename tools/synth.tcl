@@ -2,7 +2,7 @@
 #        ?-registers keep|free?
 # FILE after -sources is design.json or a list of RTL files, one a line.
 
-array set option {-top dspc -threads 8 -period "" -effort high -registers keep}
+array set option {-top dspc -threads 8 -period "" -effort high -registers free}
 foreach {name value} $argv { set option($name) $value }
 foreach name {-sources -sdc -cells -out} {
     if {![info exists option($name)]} { error "synth.tcl: $name is missing" }
@@ -66,6 +66,8 @@ set_dont_use -quiet $barred
 set_tie_cells -per_port -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # REGISTERS
+# Since the outline was frozen, registers that are constant or equal from reset on are dropped
+# or merged (101 on the frozen RTL). keep holds every one of them, as before the freeze.
 if {$option(-registers) eq "keep"} {
     set_register_policy keep
     set_keep_registers
