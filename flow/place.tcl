@@ -3,7 +3,9 @@ source [file join [file dirname [info script]] session.tcl]
 set block [ord::get_db_block]
 
 # FIRST PLACEMENT
-global_placement -timing_driven -density $place_density
+# Repair and the clock tree add about a fifth more cells after this step, so the placer makes
+# room for routes up to 90% of capacity rather than all of it.
+global_placement -timing_driven -routability_driven -routability_target_rc_metric $route_fill -density $place_density
 
 # SCAN CHAINS
 proc clock_source {net} {

@@ -52,6 +52,7 @@ set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.55
+set route_fill 0.90                   ;# routing demand over capacity that placement aims at
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1_ASAP7_75t_R
 set max_fanout 24
@@ -69,7 +70,10 @@ set eco_hold_margin 20                 ;# ports and scan inputs read 5 to 15 ps 
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustments {M2 0.50 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# Share of each layer's tracks that global routing leaves to detailed routing. M2 and M3 take
+# the cell pins and most vias and keep the platform's 0.25. M6 is the only horizontal layer over
+# the SRAMs and at their pin edges, where every edge over its margin sat with 0.25 on it.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.20 M5 0.20 M6 0.10 M7 0.10}
 # every threshold needs fill of its own implant
 set fill_cells {}
 foreach tag {L R SL} {
