@@ -272,23 +272,27 @@ module dspc_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_HELD = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_COUNTED = 3;
 
   int ready_mode;
   bit ready_level;
   int ready_left;
   int ready_kind;
+  int ready_budget;
 
   initial begin
     ready_mode = READY_HIGH;
     ready_level = 1'b1;
     ready_left = 0;
     ready_kind = 0;
+    ready_budget = 0;
     m_axis_tready = 1'b0;
     forever begin
       @(negedge noc_clk);
       case (ready_mode)
         READY_HIGH: m_axis_tready <= 1'b1;
         READY_HELD: m_axis_tready <= ready_level;
+        READY_COUNTED: m_axis_tready <= ready_budget > 0;
         default: begin
           // stretches of ready, short stalls, long stalls and ready on random cycles
           if (ready_left == 0) begin
@@ -308,6 +312,13 @@ module dspc_tb;
           endcase
         end
       endcase
+    end
+  end
+
+  // beats still to accept in the counted mode
+  always @(posedge noc_clk) begin
+    if (ready_mode == READY_COUNTED && m_axis_tvalid && m_axis_tready) begin
+      ready_budget <= ready_budget - 1;
     end
   end
 
@@ -1065,6 +1076,30 @@ module dspc_tb;
     join
     queue_results(case_out, 1'b0);
     not_before[packets_pushed - 1] = in_pushed;
+    wait_done();
+
+    // UNLOAD WAITING FOR A CREDIT
+    // With m_axis_tready low the FIFO, the skid register and the output register hold 18
+    // beats, so 14 accepted beats let the first 32-beat result finish its reads with no
+    // credit left. The second result's unload then starts and waits, so when the reset
+    // comes none of its words has been read, and it must be sent whole.
+    ready_mode = READY_COUNTED;
+    ready_budget = 14;
+    target = expect_popped + 14;
+    queue_results(case_out, 1'b0);
+    queue_results(case_out, 1'b0);
+    queue_beats(case_in, last_config + 1, case_in.size() - 1);
+    queue_beats(case_in, last_config + 1, case_in.size() - 1);
+    wait_results(target);
+    repeat (600) @(negedge core_clk);
+    if (!m_axis_tvalid || in_queue.size() > 0) begin
+      stop_now("the second transform was not waiting for its unload before the network reset");
+      return;
+    end
+    cut_result(0, 0);
+    reset_noc(6);
+    ready_mode = READY_HELD;
+    ready_level = 1'b1;
     wait_done();
 
     // FIR UNLOAD
