@@ -19,3 +19,4 @@ rtl/dspc_sync.sv
 rtl/dspc_twiddle.sv
 tb/fakeram_256x64.sv
 tb/dspc_tb.sv
+tb/dspc_gate_check.sv

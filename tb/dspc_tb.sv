@@ -95,6 +95,7 @@ module dspc_tb;
 
   string  test_name;
   bit     checks_on;
+  bit     idle_window;      // the workload's idle power window, where every clock gate must stay shut
   int     error_count;
   int     header_errors;
   int     assertion_errors;
@@ -105,6 +106,7 @@ module dspc_tb;
 
   initial begin
     checks_on = 1'b0;
+    idle_window = 1'b0;
     error_count = 0;
     header_errors = 0;
     assertion_errors = 0;
@@ -924,9 +926,11 @@ module dspc_tb;
       @(negedge core_clk);
     end
     $display("FIGURE idle_start_ns %0.1f", idle_start);
+    idle_window = 1'b1;
     while ($realtime < idle_start + 2500.0) begin
       @(negedge core_clk);
     end
+    idle_window = 1'b0;
     $display("FIGURE idle_end_ns %0.1f", $realtime);
   endtask
 
