@@ -8,15 +8,22 @@ module fakeram_256x64 (
 );
 
   reg [63:0] mem [0:255];
+  reg [63:0] noise;
+
+  initial noise = 64'h9E37_79B9_7F4A_7C15;
 
   // The write is a plain write, unlike the kit's model, which ORs the old word in.
+  // The output is undefined after any edge that is not a read, so it takes a new noise
+  // word then, and a word that no read asked for cannot pass for the data.
   always @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        mem[addr_in] <= wd_in;
-      end else begin
-        rd_out <= mem[addr_in];
-      end
+    noise <= {noise[62:0], noise[63] ^ noise[62] ^ noise[60] ^ noise[59]};
+    if (ce_in && !we_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= noise;
+    end
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
     end
   end
 
