@@ -492,6 +492,146 @@ a flip-flop right behind it (a skid buffer on both streams, so no ``tready``
 reaches a ``tvalid`` through logic). Drivers are ``BUFx4_ASAP7_75t_R``, loads
 10 fF west and 30 fF east.
 
+Verification
+------------
+
+The testbench compares every result beat with the reference model's cases and
+checks the port rules of the interface document with assertions. Its twelve
+runs are named by their plusargs (``test=NAME``). Sign-off builds it alone in
+Verilator with the kit's SRAM model, whose output after a cycle without chip
+enable is unknown, and runs it for the bench, coverage and mutant checks. The
+project's own build (``make bench``) uses the testbench's SRAM model and adds
+the clock-gate checker below.
+
+The testbench's SRAM model writes plainly and puts a changing noise word on its
+output after every edge that is not a read, because the macro's output is
+undefined then. A unit that takes a word that no read asked for therefore gets
+wrong data.
+
+Clock-gate checks
+~~~~~~~~~~~~~~~~~
+
+The idle-power target (idle standard-cell power at most 15% of sustained)
+makes a gate left open in idle a failure, and a gate shut on an edge that a
+register needs loses data. Sign-off's bench must not reach inside the design,
+so these assertions sit in a checker that only the project's build binds to
+the testbench. The idle window is the one that ``test=workload`` prints as
+``idle_start_ns`` and ``idle_end_ns``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Fails when
+   * - idle, root gates
+     - the enable flop of any of the nine root gates is high in the idle window
+   * - idle, word gates
+     - the enable of any FIFO entry, staging word or FIR result word gate is
+       high in the idle window
+   * - crossbar gate
+     - a data bank wrapper has a request at its input, a request for the macro
+       or a read pending, and the crossbar gate's enable flop is low
+   * - twiddle gate
+     - the same for T0 or T1 and the twiddle gate
+   * - output gate
+     - the beat register loads an unload word or a FIR word and the output
+       gate's enable flop is low
+
+Each assertion was seen to fail on a hand-made fault in a copy of the RTL: the
+crossbar look-ahead tied high (root gates, mutant 111), a FIFO entry gate
+enabled by its pointer alone (word gates), the input interface's look-ahead
+without its request flops (crossbar gate), the twiddle enable without the
+table look-ahead (twiddle gate) and the output look-ahead without the unload
+terms (output gate).
+
+Mutants
+~~~~~~~
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. The
+run ``tbcheck`` (sign-off's bench, coverage and mutant checks at commit
+ececb27) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Caught
+     - Proved equivalent
+     - Survived
+     - Figure (bar)
+   * - all
+     - 28
+     - 2
+     - 2
+     - 93.3% (85%)
+   * - control
+     - 15
+     - 2
+     - 5
+     - 75% (70%)
+
+Lines were 99.49% covered and branches 98.21% in the same run. Mutant 13, a
+flush that drops a result whose unload has started but read nothing, is caught
+by ``test=reset_noc``. That run holds ``m_axis_tready`` low after exactly 14
+beats of a 64-point result, so the next result's unload starts with no FIFO
+credit and the network reset finds it unread. The other seven survive
+sign-off, because no port shows them. Three of them are caught by the
+clock-gate checker in the project's build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Line and change
+     - Why no input shows it
+     - Tests tried
+   * - 29, 92
+     - ``dspc_sram.sv:22``, ``read_pending`` of ``u_sram_b3`` held high, and of
+       ``u_sram_b2`` high outside reset
+     - The output register then loads the macro's output on every edge. Every
+       unit takes it only in the cycle after a requested read (the crossbar by
+       the read pipeline, the history and tables by their returned flags, the
+       output path by its capture stage), when both agree.
+     - All runs, with ``read_pending`` held high in all ten wrappers and the
+       noise model. The waiting unload in ``test=reset_noc`` reads the B banks
+       from the first cycle after the flush. After a core reset no bank is
+       read before a mode and a 513-beat twiddle load, which
+       ``test=reset_core`` sends after each of its four resets. The crossbar
+       gate assertion catches both.
+   * - 111
+     - ``dspc_stream_out.sv:300``, ``active`` held high in
+       ``memory_lookahead``
+     - The crossbar gate stays open, which costs power only.
+     - The idle root gate assertion in ``test=workload`` catches it.
+   * - 100
+     - ``dspc_stream_out.sv:105``, ``active`` held high in ``issue``
+     - ``issuing`` rises only with ``active``, and ``active`` falls only after
+       ``issuing`` has fallen, so the term is redundant.
+     - All runs. An assertion of ``issuing`` implies ``active``, tried
+       outside the bench, held over all twelve runs.
+   * - 27
+     - ``dspc_sequencer.sv:180``, the other buffer not freed at ``fft_done``
+     - A start frees both buffers, and no load starts and no unload ends
+       while a transform computes, so the other buffer is already free.
+     - All runs. An assertion of a free buffer at each ``fft_done``, tried
+       outside the bench, held at all 66 of them.
+   * - 108
+     - ``dspc_sequencer.sv:219``, a load into buffer B also writes buffer
+       A's dropped flag
+     - A load into B starts only while A holds a result, whose flag was taken
+       when its transform started. A's flag is written again when A's next
+       load starts, before it is read.
+     - All runs. An assertion that A holds a result at each load into B, tried outside the bench,
+       held at the 4 such loads (``test=fullscale``, ``test=workload``).
+   * - 94
+     - ``dspc_agu.sv:226``, the spare-select delay line shifting while the
+       engine is idle
+     - Only the first three lane-input cycles after a start take the stale
+       entries. No read of the transform reaches the lanes before the fourth,
+       and FIR mode does not use the lane inputs.
+     - All runs, among them back-to-back sizes in ``test=fft_sizes`` and the
+       mode change in ``test=switch``.
+
 RTL freeze
 ----------
 
