@@ -32,6 +32,7 @@ INPUTS_eco       = flow/eco.tcl $(BUILD)/route/$(TOP).odb $(FLOW_COMMON)
 INPUTS_finish    = flow/finish.tcl $(BUILD)/eco/$(TOP).odb $(FLOW_COMMON)
 INPUTS_gds       = flow/gds.py $(BUILD)/finish/$(TOP).def
 INPUTS_picture   = flow/picture.py $(BUILD)/finish/$(TOP).def
+INPUTS_units     = flow/placement_picture.py $(BUILD)/finish/$(TOP).def
 
 # CONTENT STAMPS
 # A stage's sum file is written again only when the sums of its inputs change, so a stage
@@ -74,13 +75,17 @@ $(BUILD)/finish/$(TOP).gds: $(BUILD)/sums/gds.sum
 $(BUILD)/finish/$(TOP).png: $(BUILD)/sums/picture.sum
 	$(PYTHON_EXE) flow/picture.py $(BUILD)/finish/$(TOP).def $@
 
+$(BUILD)/finish/$(TOP)_units.png: $(BUILD)/sums/units.sum
+	$(PYTHON_EXE) flow/placement_picture.py $(BUILD)/finish/$(TOP).def $@
+
 # TARGETS
-.PHONY: cells synth $(STAGES) gds picture check-floorplan early
+.PHONY: cells synth $(STAGES) gds picture placement-picture check-floorplan early
 cells: $(CELL_LISTS)
 synth: $(BUILD)/synth/$(TOP).v
 $(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(stage)/$(TOP).odb))
 gds: $(BUILD)/finish/$(TOP).gds
 picture: $(BUILD)/finish/$(TOP).png
+placement-picture: $(BUILD)/finish/$(TOP)_units.png
 
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 early: $(BUILD)/place/$(TOP).odb
