@@ -95,16 +95,50 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 	$(FLOW_ENV) CHECK_STAGE=floorplan CHECK_INPUT=$(BUILD)/floorplan/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
 	$(FLOW_ENV) CHECK_STAGE=place CHECK_INPUT=$(BUILD)/place/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
 
-# HAND-OFF VIEWS
-# Each timing view comes from a session with its corner alone.
-HANDOFF = $(BUILD)/handoff
-$(HANDOFF)/dspc_slow.lib $(HANDOFF)/dspc_fast.lib $(HANDOFF)/dspc.lef &: $(BUILD)/finish/$(TOP).odb flow/handoff.tcl
-	@mkdir -p $(HANDOFF)
-	$(FLOW_ENV) ONLY_CORNER=slow $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/slow.log 2>&1
-	$(FLOW_ENV) ONLY_CORNER=fast $(PNR_RUN) flow/handoff.tcl > $(HANDOFF)/fast.log 2>&1
+# HAND-OFF
+# Everything the chip takes of the routed layout, under build/handoff/.
+HANDOFF        = $(BUILD)/handoff
+HANDOFF_WORK   = $(HANDOFF)/work
+OPENROAD       ?= openroad
 
+HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(TOP)_slow.lib $(TOP)_fast.lib $(TOP).lef)
+HANDOFF_SPEF  = $(addprefix $(HANDOFF)/,$(TOP)_slow.spef $(TOP)_fast.spef)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS)
+# The pin order, the cell list and the cell-usage report join HANDOFF_FILES here, each file
+# with a rule of its own.
+
+$(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds: $(HANDOFF)/%: $(BUILD)/finish/%
+	@mkdir -p $(@D)
+	cp $< $@
+
+# PARASITICS
+# One extraction serves the slow corner (maximum RC) and the fast one (minimum RC), because the
+# kit has a single set of rules.
+$(HANDOFF_SPEF) &: $(BUILD)/finish/$(TOP).def scripts/handoff_spef.tcl flow/settings.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	HANDOFF_DEF=$(BUILD)/finish/$(TOP).def HANDOFF_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_spef.tcl \
+	    > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spef.log; exit 1; }
+	cp $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
+
+# TIMING VIEWS, ABSTRACT AND NETLIST
+# Each timing view comes from a session with its corner alone. The SDC of the views has no input
+# drivers, which write_timing_model would count into every arc.
+HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/views/func.sdc
+$(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(BUILD)/finish/$(TOP).odb $(HANDOFF_SPEF) flow/handoff.tcl $(FLOW_COMMON) \
+                                      scripts/check_views.py
+	@mkdir -p $(HANDOFF_WORK)/views
+	cp constraints/func.sdc $(HANDOFF_VIEW_SDC)
+	sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF_WORK)/views/ports.sdc
+	@for corner in slow fast; do \
+	  echo "hand-off views: $$corner"; \
+	  $(FLOW_ENV) SDC_FILE=$(HANDOFF_VIEW_SDC) ONLY_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
+	      > $(HANDOFF_WORK)/views/$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_views.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib
+
+# TARGETS
 .PHONY: handoff
-handoff: $(HANDOFF)/dspc_slow.lib $(BUILD)/finish/$(TOP).gds
-	cp $(BUILD)/finish/$(TOP).gds $(HANDOFF)/$(TOP).gds
+handoff: $(HANDOFF_FILES)
 	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
