@@ -99,11 +99,13 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 # Everything the chip takes of the routed layout, under build/handoff/.
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_WORK   = $(HANDOFF)/work
+HANDOFF_MODES  = func shift
 OPENROAD       ?= openroad
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(TOP)_slow.lib $(TOP)_fast.lib $(TOP).lef)
 HANDOFF_SPEF  = $(addprefix $(HANDOFF)/,$(TOP)_slow.spef $(TOP)_fast.spef)
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS)
+HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) $(HANDOFF_SDC)
 # The pin order, the cell list and the cell-usage report join HANDOFF_FILES here, each file
 # with a rule of its own.
 
@@ -137,8 +139,32 @@ $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(BUILD)/finish/$(TOP).odb $(HANDOFF_SPE
 	done
 	$(PYTHON) scripts/check_views.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib
 
+# SDC
+# Each mode's SDC is read at SS and at FF as sign-off reads it, and the two are joined into one
+# file whose port budgets hold numbers and pins only.
+HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
+HANDOFF_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,\
+                       $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib*)))))
+$(HANDOFF_LIBERTY)/copied: scripts/icg_liberty.py
+	$(PYTHON) scripts/icg_liberty.py --out $(@D) $(HANDOFF_SEQ_LIBS)
+	touch $@
+
+define handoff_sdc_rule
+$(HANDOFF_WORK)/sdc/$(1)_$(2).tsv: constraints/$(1).sdc constraints/ports.sdc $(BUILD)/finish/$(TOP).def $(3) \
+                                   scripts/handoff_sdc.tcl scripts/handoff_libs.tcl $(HANDOFF_LIBERTY)/copied
+	@mkdir -p $$(@D)
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_DEF=$(BUILD)/finish/$(TOP).def HANDOFF_SPEF=$(3) \
+	    ICG_LIBERTY=$(HANDOFF_LIBERTY) HANDOFF_OUT=$(HANDOFF_WORK)/sdc/$(1)_$(2) \
+	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
+	    > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode),SS,$(HANDOFF)/$(TOP)_slow.spef)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode),FF,$(HANDOFF)/$(TOP)_fast.spef)))
+
+$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc/%_SS.tsv $(HANDOFF_WORK)/sdc/%_FF.tsv scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/sdc/$*_SS $(HANDOFF_WORK)/sdc/$*_FF --mode $* --out $@
+
 # TARGETS
 .PHONY: handoff
 handoff: $(HANDOFF_FILES)
-	cp constraints/func.sdc constraints/shift.sdc constraints/ports.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
