@@ -100,7 +100,9 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_WORK   = $(HANDOFF)/work
 HANDOFF_MODES  = func shift
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
 OPENROAD       ?= openroad
+STA            ?= sta
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(TOP)_slow.lib $(TOP)_fast.lib $(TOP).lef)
 HANDOFF_SPEF  = $(addprefix $(HANDOFF)/,$(TOP)_slow.spef $(TOP)_fast.spef)
@@ -165,6 +167,30 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc/%_SS.tsv $(HANDOFF_WORK)/sdc/%_FF.t
 	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/sdc/$*_SS $(HANDOFF_WORK)/sdc/$*_FF --mode $* --out $@
 
 # TARGETS
-.PHONY: handoff
+.PHONY: handoff check-handoff-sdc
 handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF)
+
+# HAND-OFF SDC AGAINST SIGN-OFF
+# OpenSTA reads each hand-off SDC with the hand-off netlist and parasitics, and the slack of the
+# paths from inputs and to outputs must equal sign-off's on the same layout. CHECK_HANDOFF_SDC_DIR
+# points it at other copies of the SDC.
+CHECK_HANDOFF_SDC_DIR ?= $(HANDOFF)
+CHECK_HANDOFF_MODES   ?= $(HANDOFF_MODES)
+CHECK_HANDOFF_CORNERS ?= SS FF
+CHECK_HANDOFF_OUT     ?= $(BUILD)/checks/handoff_sdc
+
+check-handoff-sdc: $(HANDOFF_LIBERTY)/copied $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF)
+	@rm -rf $(CHECK_HANDOFF_OUT) && mkdir -p $(CHECK_HANDOFF_OUT)
+	@for mode in $(CHECK_HANDOFF_MODES); do \
+	  for corner in $(CHECK_HANDOFF_CORNERS); do \
+	    spef=$(HANDOFF)/$(TOP)_$$( [ $$corner = SS ] && echo slow || echo fast ).spef; \
+	    CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
+	    CHECK_SPEF=$$spef CHECK_OUT=$(CHECK_HANDOFF_OUT)/$${mode}_$$corner.tsv ICG_LIBERTY=$(HANDOFF_LIBERTY) \
+	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl \
+	        > $(CHECK_HANDOFF_OUT)/$${mode}_$$corner.log 2>&1; \
+	    grep -h '^check_handoff_sdc' $(CHECK_HANDOFF_OUT)/$${mode}_$$corner.log || true; \
+	  done; \
+	done
+	$(PYTHON) scripts/check_handoff_sdc.py --signoff $(HANDOFF_SIGNOFF) --runs $(CHECK_HANDOFF_OUT) \
+	    --modes $(CHECK_HANDOFF_MODES) --corners $(CHECK_HANDOFF_CORNERS)
