@@ -96,11 +96,14 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 	$(FLOW_ENV) CHECK_STAGE=place CHECK_INPUT=$(BUILD)/place/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 # HAND-OFF
-# Everything the chip takes of the routed layout, under build/handoff/.
+# Everything the chip takes of the routed layout, under build/handoff/. The parasitics, SDC and
+# views need only the layout. The reports are sign-off's and need its whole run of this layout
+# and the power runs of check-power-ratio.
 HANDOFF        = $(BUILD)/handoff
 HANDOFF_WORK   = $(HANDOFF)/work
 HANDOFF_MODES  = func shift
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_POWER  ?= $(BUILD)/checks/power
 OPENROAD       ?= openroad
 STA            ?= sta
 
@@ -109,7 +112,7 @@ HANDOFF_SPEF  = $(addprefix $(HANDOFF)/,$(TOP)_slow.spef $(TOP)_fast.spef)
 HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) $(HANDOFF_SDC)
 # The pin order, the cell list and the cell-usage report join HANDOFF_FILES here, each file
-# with a rule of its own.
+# with a rule of its own; NOTES.txt lists whatever the folder holds.
 
 $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds: $(HANDOFF)/%: $(BUILD)/finish/%
 	@mkdir -p $(@D)
@@ -166,9 +169,17 @@ $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode),FF,$(HAND
 $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc/%_SS.tsv $(HANDOFF_WORK)/sdc/%_FF.tsv scripts/handoff_sdc.py
 	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/sdc/$*_SS $(HANDOFF_WORK)/sdc/$*_FF --mode $* --out $@
 
-# TARGETS
-.PHONY: handoff check-handoff-sdc
-handoff: $(HANDOFF_FILES)
+# REPORTS AND NOTES
+# handoff-files is all that needs the layout alone, which a whole sign-off run reads first.
+.PHONY: handoff handoff-files handoff-reports check-handoff-sdc
+handoff-files: $(HANDOFF_FILES)
+
+handoff-reports:
+	$(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) \
+	    --layout $(BUILD)/finish/$(TOP).def --modes $(HANDOFF_MODES) --out $(HANDOFF)/reports
+
+handoff: $(HANDOFF_FILES) handoff-reports
+	$(PYTHON) scripts/handoff_notes.py $(HANDOFF) --top $(TOP)
 	ls -l $(HANDOFF)
 
 # HAND-OFF SDC AGAINST SIGN-OFF
