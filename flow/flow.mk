@@ -171,7 +171,7 @@ $(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc/%_SS.tsv $(HANDOFF_WORK)/sdc/%_FF.t
 
 # REPORTS AND NOTES
 # handoff-files is all that needs the layout alone, which a whole sign-off run reads first.
-.PHONY: handoff handoff-files handoff-reports check-handoff-sdc
+.PHONY: handoff handoff-files handoff-reports views check-handoff-sdc
 handoff-files: $(HANDOFF_FILES)
 
 handoff-reports:
@@ -181,6 +181,10 @@ handoff-reports:
 handoff: $(HANDOFF_FILES) handoff-reports
 	$(PYTHON) scripts/handoff_notes.py $(HANDOFF) --top $(TOP)
 	ls -l $(HANDOFF)
+
+# COMMITTED VIEWS
+views: $(HANDOFF_VIEWS)
+	cp $(HANDOFF_VIEWS) views/
 
 # HAND-OFF SDC AGAINST SIGN-OFF
 # OpenSTA reads each hand-off SDC with the hand-off netlist and parasitics, and the slack of the

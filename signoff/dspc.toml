@@ -107,6 +107,20 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain changes clock"
 
+# HAND-OFF VIEWS
+# make views copies them from build/handoff, where make handoff writes them.
+[[rebuilt]]
+committed = "views/dspc_slow.lib"
+built = "build/handoff/dspc_slow.lib"
+
+[[rebuilt]]
+committed = "views/dspc_fast.lib"
+built = "build/handoff/dspc_fast.lib"
+
+[[rebuilt]]
+committed = "views/dspc.lef"
+built = "build/handoff/dspc.lef"
+
 # POWER
 # The window is the sustained transforms; the idle check runs again with the idle window.
 [power]
