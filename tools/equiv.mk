@@ -28,6 +28,12 @@ EQUIV_PLACE_NETLIST ?=
 EQUIV_PLACE_STAGES  ?= $(BUILD)/synth/stages
 EQUIV_PLACE_DIR     ?= $(BUILD)/equiv/place
 
+# FINAL NETLIST
+# The routed netlist after the ECO stage, as it is handed off, compared in the same way.
+EQUIV_FINAL_DB     ?= $(BUILD)/finish/$(TOP).odb
+EQUIV_FINAL_STAGES ?= $(BUILD)/synth/stages
+EQUIV_FINAL_DIR    ?= $(BUILD)/equiv/final
+
 # SYNTHESIZED NETLIST
 # Synthesis adds no scan, so every input stays free and scan_out is compared as the RTL ties it.
 EQUIV_SYNTH_NETLIST ?= $(BUILD)/synth/$(TOP).v
@@ -64,7 +70,7 @@ define equiv_run
 	exit $$status
 endef
 
-.PHONY: equiv-place equiv-synth
+.PHONY: equiv-place equiv-final equiv-synth
 
 equiv-place: $(if $(EQUIV_PLACE_NETLIST),$(EQUIV_PLACE_NETLIST),$(EQUIV_PLACE_DB))
 	@rm -rf $(EQUIV_PLACE_DIR) && mkdir -p $(EQUIV_PLACE_DIR)/input
@@ -76,6 +82,13 @@ else
 	@cp $(EQUIV_PLACE_NETLIST) $(EQUIV_PLACE_DIR)/placed.v
 endif
 	$(call equiv_run,$(EQUIV_PLACE_DIR),$(EQUIV_PLACE_DIR)/placed.v,$(EQUIV_PLACE_STAGES),scan_out,scan_en: 0$(equiv_comma) test_mode: 0)
+
+equiv-final: $(EQUIV_FINAL_DB)
+	@rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/input
+	@NETLIST_DB=$(EQUIV_FINAL_DB) NETLIST_OUT=$(EQUIV_FINAL_DIR)/final.v \
+	    laypnr -threads $(EQUIV_THREADS) -no_splash -exit scripts/write_netlist.tcl > $(EQUIV_FINAL_DIR)/netlist.log 2>&1 \
+	    || { tail -20 $(EQUIV_FINAL_DIR)/netlist.log; exit 1; }
+	$(call equiv_run,$(EQUIV_FINAL_DIR),$(EQUIV_FINAL_DIR)/final.v,$(EQUIV_FINAL_STAGES),scan_out,scan_en: 0$(equiv_comma) test_mode: 0)
 
 equiv-synth: $(EQUIV_SYNTH_NETLIST)
 	@rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/input
