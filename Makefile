@@ -13,6 +13,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include model/model.mk
 include tb/bench.mk
+include scripts/handoff.mk
 include flow/flow.mk
 include scripts/checks.mk
 
@@ -34,15 +35,20 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# The whole sign-off and the project's own checks, from a clean build to GDS. Every
-# check runs; the target fails if any of them failed.
-signoff: gds handoff
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) || status=1; \
-	for check in check-cells check-vt check-power-ratio check-scan check-reset check-timing; do \
-	  $(MAKE) $$check || status=1; \
+# The whole sign-off and the project's own checks, from a clean build to GDS, with the
+# routed netlist proved equal to the RTL. The hand-off is completed after the run, because
+# its reports are sign-off's. Every check runs; the target fails if any of them failed,
+# and the last line counts them.
+SIGNOFF_CHECKS = check-cells check-vt check-power-ratio check-scan check-reset check-timing equiv-final \
+                 handoff check-handoff-sdc
+signoff: gds handoff-files
+	@passed=0; failed=0; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS); then passed=1; else failed=1; echo "signoff: sign-off run failed"; fi; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
 	done; \
-	exit $$status
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 clean:
 	rm -rf $(BUILD)/*

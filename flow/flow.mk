@@ -110,9 +110,10 @@ STA            ?= sta
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(TOP)_slow.lib $(TOP)_fast.lib $(TOP).lef)
 HANDOFF_SPEF  = $(addprefix $(HANDOFF)/,$(TOP)_slow.spef $(TOP)_fast.spef)
 HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
-HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) $(HANDOFF_SDC)
-# The pin order, the cell list and the cell-usage report join HANDOFF_FILES here, each file
-# with a rule of its own; NOTES.txt lists whatever the folder holds.
+# The pin order, the cell list and the cell-usage report come from scripts/handoff.mk, which
+# the Makefile includes ahead of this file. NOTES.txt lists whatever the folder holds.
+HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) $(HANDOFF_SDC) \
+                $(HANDOFF_LISTS)
 
 $(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds: $(HANDOFF)/%: $(BUILD)/finish/%
 	@mkdir -p $(@D)

@@ -8,7 +8,7 @@ PYTHON  ?= /usr/bin/python3
 
 HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_LAYOUT  ?= $(BUILD)/finish/$(TOP).def
-HANDOFF_SDC     ?= constraints/func.sdc
+HANDOFF_PIN_SDC     ?= constraints/func.sdc
 HANDOFF_CELLS   ?= $(BUILD)/cells
 
 HANDOFF_PINS       = $(HANDOFF_DIR)/$(TOP)_pins.txt
@@ -21,9 +21,9 @@ handoff-lists: $(HANDOFF_LISTS)
 handoff-pins: $(HANDOFF_PINS)
 handoff-cells: $(HANDOFF_CELL_LIST) $(HANDOFF_CELL_USAGE)
 
-$(HANDOFF_PINS): $(HANDOFF_LAYOUT) $(HANDOFF_SDC) constraints/ports.sdc scripts/pin_order.py scripts/layout_reader.py
+$(HANDOFF_PINS): $(HANDOFF_LAYOUT) $(HANDOFF_PIN_SDC) constraints/ports.sdc scripts/pin_order.py scripts/layout_reader.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_order.py $(HANDOFF_LAYOUT) --sdc $(HANDOFF_SDC) --out $@
+	$(PYTHON) scripts/pin_order.py $(HANDOFF_LAYOUT) --sdc $(HANDOFF_PIN_SDC) --out $@
 
 $(HANDOFF_CELL_LIST) $(HANDOFF_CELL_USAGE) &: $(HANDOFF_LAYOUT) $(HANDOFF_CELLS)/approved.txt $(HANDOFF_CELLS)/clock_cells.txt \
                                               scripts/cell_report.py scripts/layout_reader.py
