@@ -152,3 +152,55 @@ Second round
      - After a core reset, sample beats are discarded until a valid mode
        packet and its table load have completed.
      - ``test=reset_core``
+
+Layout review
+-------------
+
+These findings came from reading the signed-off flow-03 layout and its flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The route stage accepted any global-route overflow and went on to
+       detailed routing, so a crowded layout would be judged only at the end.
+     - moderate
+     - The stage sums the tracks over the margins from the congestion report
+       and stops before detailed routing on any. Routability-driven placement
+       and graded margins took the frozen netlist from 267 tracks to none.
+     - route stage of flow-04; a copy of the settings with 0.85 margins
+       stopped it (runs/flow-04.rst)
+   * - L2
+     - Synthesis kept constant and equal registers after the freeze, which
+       cost cells, chain length and idle clock power.
+     - minor
+     - The register-keep policy is off: 101 register bits fewer. Sign-off's
+       RTL check pairs the rest with no ``[[retimed]]`` entry.
+     - signoff-04 (rtl, equiv, size)
+   * - L3
+     - Eight mutants survived every draw, two groups of them reachable.
+     - moderate
+     - The bench kills the flush survivor with a network reset during a
+       waiting unload. Clock-gate assertions in the project's bench build
+       catch the look-ahead and ``read_pending`` mutants. The others are
+       listed in the plan's verification section.
+     - ``test=reset_noc``, ``make bench``, signoff-04 (mutants)
+   * - L4
+     - The lane multipliers rested on random cycles at sign-off, and the
+       netlist after the ECO stage was never proved equal to the RTL.
+     - moderate
+     - ``make signoff`` proves the final netlist equal to the RTL with scan
+       held off.
+     - ``make equiv-final`` in signoff-04
+   * - L5
+     - The layout picture did not show where the units sit.
+     - minor
+     - runs/placement.png colours each cell by unit; the plan's floorplan
+       section reads it.
+     - ``make placement-picture``
