@@ -41,9 +41,10 @@ signoff-function:
 # and the last line counts them.
 SIGNOFF_CHECKS = check-cells check-vt check-power-ratio check-scan check-reset check-timing equiv-final \
                  handoff check-handoff-sdc
+SIGNOFF_FLAGS ?=                       # --record after a change that moves the figures
 signoff: gds handoff-files
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS); then passed=1; else failed=1; echo "signoff: sign-off run failed"; fi; \
+	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); then passed=1; else failed=1; echo "signoff: sign-off run failed"; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
 	done; \
