@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow on the full design. WNS and TNS are setup
 slack at the SS corner in ``func``, hold is the worst hold slack, all in ps;
 area is the standard-cell area in um2. Placement figures use estimated wires
-and ideal clocks.
+and ideal clocks. Overflow is the tracks over the global-route margins, which
+the route stage counts and stops on from flow-04 on. Up to flow-03 the column
+gave only edges short of physical tracks; flow-03 had 345 tracks over its
+margins.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +113,21 @@ and ideal clocks.
      - 69,203
      - 9,357
 
+   * - flow-04
+     - f68d39e
+     - finish, GDS, whole sign-off
+     - +38.2 (sign-off)
+     - 0
+     - +18.6 (sign-off, FF)
+     - 0
+     - 0
+     - 68,673
+     - 9,242
+
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
 routed layouts and the first whole sign-off), signoff-02.rst (the first whole
-sign-off that passed) and signoff-03.rst (the sign-off of the layout that is
-handed off).
+sign-off that passed), signoff-03.rst (the sign-off of flow-03), flow-04.rst
+(the layout review's findings and the closure at the frozen outline),
+signoff-04.rst (the clean sign-off of flow-04) and release-1.0.rst (the release
+runs).
