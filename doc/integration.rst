@@ -9,7 +9,7 @@ SRAMs stand in two rows along the north and south edges, and each supply rail
 comes out as ten M9 straps. The port behaviour is in the interface document
 and the derivations are in the plan.
 
-Every figure here is from layout flow-03 or from signoff-03, its whole
+Every figure here is from layout flow-04 or from signoff-04, its whole
 sign-off run, which passed. Figures taken from the sign-off report
 (``build/signoff/dspc/report.json``) name its key in the column "Figure", so
 that a later run can replace them row by row.
@@ -17,9 +17,13 @@ that a later run can replace them row by row.
 Hand-off
 --------
 
-``make handoff`` writes the files below into ``build/handoff/``. The abstract
-and the timing views of the signed-off layout are also committed under
-``views/``.
+``make handoff`` writes the files below into ``build/handoff/``. All but
+``reports/`` and ``NOTES.txt`` need the routed layout alone (``make
+handoff-files``). Those two are taken from the whole sign-off run of the same
+layout and from the two power runs of check-power-ratio, so ``make signoff``
+writes them after its run. The abstract and the timing views of the
+signed-off layout are also committed under ``views/``, and sign-off's
+``rebuilt`` check holds them to the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +43,8 @@ and the timing views of the signed-off layout are also committed under
      - abstract with pins, supply straps and obstructions
      - chip placement and routing
    * - ``dspc.v``
-     - routed netlist with the scan chains and lockup latches
+     - routed netlist with the scan chains and lockup latches, without the
+       tap, fill and decap cells
      - gate-level simulation, equivalence, flat timing
    * - ``dspc_slow.spef``, ``dspc_fast.spef``
      - parasitics for the SS and FF corners
@@ -53,7 +58,10 @@ and the timing views of the signed-off layout are also committed under
        without the sign-off helper
      - chip constraints, flat timing
    * - ``reports/``
-     - timing and power reports of the sign-off run
+     - sign-off's setup, hold, slew and capacitance reports of each mode at SS
+       and FF, the clock insertion delay and skew, and the power of the
+       sustained and idle windows with standard cells and SRAMs apart.
+       ``index.txt`` names the source of each.
      - comparison with the chip's own runs
    * - ``dspc_pins.txt``
      - every signal pin with its edge, place along the edge, layer, position,
@@ -66,14 +74,22 @@ and the timing views of the signed-off layout are also committed under
      - instances and area of the routed block by cell and by threshold, with
        tap, fill and decap cells apart
      - area and threshold accounting
+   * - ``NOTES.txt``
+     - what the chip must know of these files (SRAM abstracts, one extraction
+       for both corners, how the SDC counts its port budgets), and every file
+       with its size and SHA-256
+     - checking the delivery
 
-The last three are generated. ``scripts/pin_order.py`` reads the routed DEF and
-the functional constraints, ``scripts/cell_report.py`` reads the routed DEF, the
-kit's LEF sizes and the cell lists that ``scripts/cell_list.tcl`` builds from
-the kit's SS Liberty, and ``scripts/handoff.mk`` holds their make targets. Each
-file begins with a line that names its generator.
+The pin and cell lists are generated. ``scripts/pin_order.py`` reads the
+routed DEF and the functional constraints, ``scripts/cell_report.py`` reads the
+routed DEF, the kit's LEF sizes and the cell lists that
+``scripts/cell_list.tcl`` builds from the kit's SS Liberty, and
+``scripts/handoff.mk`` holds their make targets. Each of these files begins
+with a line that names its generator. ``scripts/handoff_reports.py`` gathers
+``reports/`` and stops if a run read another DEF or if the sign-off run failed
+or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 
-.. list-table:: Cell usage of flow-03
+.. list-table:: Cell usage of flow-04
    :header-rows: 1
 
    * - Group
@@ -81,44 +97,55 @@ file begins with a line that names its generator.
      - Area (um2)
      - Figure
    * - logic, LVT
-     - 12,103
-     - 1,604.4
+     - 11,546
+     - 1,492.6
      -
    * - logic, RVT
-     - 53,491
-     - 7,469.1
+     - 53,694
+     - 7,481.5
      -
    * - logic, SLVT
-     - 3,609 (5.2%)
-     - 283.4
+     - 3,433 (5.0%)
+     - 268.2
      -
    * - logic, all
-     - 69,203
-     - 9,356.9
+     - 68,673
+     - 9,242.3
      - ``placed_cells``, ``cell_area_um2``
    * - tap
      - 5,430
      - 158.3
      -
    * - fill
-     - 39,050
-     - 810.5
+     - 41,467
+     - 862.8
      -
    * - decap
-     - 55,597
-     - 11,239.4
+     - 56,472
+     - 11,301.6
      -
    * - SRAM
      - 10
      - 7,022.4
      - ``macro_area_um2``
 
+Each hand-off SDC counts the port budgets from one register of each clock, and
+its head gives how far the budgets can then be off at SS and FF. For flow-04
+that is 0.395 ps on ``core_clk`` and 0.094 ps on ``noc_clk``.
+``make check-handoff-sdc``, which ``make signoff`` runs, reads each mode's SDC
+in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For setup and for hold,
+the worst slack of the paths from inputs and of the paths to outputs, and the
+slack at each of their endpoints, must lie within 1 ps of sign-off's timing
+tables of the same layout. The largest difference in signoff-04's run of
+``make signoff`` was 0.722 ps **[placeholder: this is the flow-03 figure and
+must be replaced by that of signoff-04]**.
+
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
 on the south edge (0.018 x 0.038 um), each touching the die edge. The north
-edge has no pins. The table sums up ``dspc_pins.txt`` of flow-03 by bus. A
+edge has no pins. The table sums up ``dspc_pins.txt`` of flow-04 by bus. A
 position is the pin centre along its edge in um from the die's south-west
 corner, y on the west and east edges and x on the south edge. The clock is the
 one that the functional constraints time the pin against.
@@ -132,45 +159,45 @@ one that the functional constraints time the pin against.
      - Along the edge (um)
      - Clock
    * - west
-     - ``s_axis_tready``
-     - 1
-     - 104.076
-     - ``core_clk``
-   * - west
-     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
-     - 3
-     - 108.396 to 110.220
-     - ``core_clk``
-   * - west
      - ``s_axis_tdata``
      - 64
-     - 114.540 to 125.100
+     - 15.372 to 27.372
      - ``core_clk``
-   * - east
-     - ``m_axis_tdata``
-     - 64
-     - 62.604 to 97.164
-     - ``noc_clk``
-   * - east
-     - ``noc_clk``
+   * - west
+     - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
+     - 3
+     - 34.860 to 37.260
+     - ``core_clk``
+   * - west
+     - ``s_axis_tready``
      - 1
-     - 84.492, between data bits
-     - clock
-   * - east
-     - ``m_axis_tuser``, ``m_axis_tlast``
-     - 9
-     - 100.044 to 102.156
-     - ``noc_clk``
-   * - east
-     - ``m_axis_tready``, ``m_axis_tvalid``
-     - 2
-     - 102.348 and 102.636
-     - ``noc_clk``
+     - 39.660
+     - ``core_clk``
    * - east
      - ``noc_rst_n``
      - 1
-     - 102.732
+     - 44.556
      - asynchronous
+   * - east
+     - ``m_axis_tvalid``, ``m_axis_tready``
+     - 2
+     - 46.188 and 47.724
+     - ``noc_clk``
+   * - east
+     - ``m_axis_tuser``, ``m_axis_tlast``
+     - 9
+     - 48.492 to 52.044, with ``m_axis_tdata[16]`` among them
+     - ``noc_clk``
+   * - east
+     - ``m_axis_tdata``
+     - 64
+     - 50.796 to 85.836
+     - ``noc_clk``
+   * - east
+     - ``noc_clk``
+     - 1
+     - 64.620, between data bits
+     - clock
    * - south
      - ``scan_in[i]`` and ``scan_out[i]``, in pairs about 2 um apart
      - 16
@@ -185,22 +212,22 @@ one that the functional constraints time the pin against.
    * - south
      - ``scan_en``
      - 1
-     - 108.225
+     - 107.649
      - static in operation
    * - south
      - ``core_rst_n``
      - 1
-     - 176.913
+     - 179.433
      - asynchronous
    * - south
      - ``test_mode``
      - 1
-     - 185.481
+     - 181.953
      - static in operation
 
 The bits of a bus are not in index order. The pin placer ordered them by the
-logic behind them (the west data pins start with ``s_axis_tdata[52]``,
-``[10]`` and ``[60]``), so the chip's routing must take the order from
+logic behind them (the west data pins start with ``s_axis_tdata[62]``,
+``[30]`` and ``[54]``), so the chip's routing must take the order from
 ``dspc_pins.txt``.
 
 Every stream port has a flip-flop right behind it. The functional constraints
@@ -250,7 +277,7 @@ block should see its edge at the same time, and the port budgets above then
 hold as they stand. The same figures hold in shift mode (keys with ``shift``
 for ``func``).
 
-.. list-table:: Insertion delay, signoff-03
+.. list-table:: Insertion delay, signoff-04
    :header-rows: 1
 
    * - Clock
@@ -259,22 +286,22 @@ for ``func``).
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 319.6
-     - 223.2
-     - 169.2
+     - 299.1
+     - 208.9
+     - 158.8
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 86.9
-     - 60.8
-     - 46.7
+     - 80.6
+     - 56.6
+     - 43.6
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 11.0 ps of these means at SS (``port_skew_ns``,
-154 registers on ``core_clk`` and 76 on ``noc_clk``). The skew over the whole
-tree is 53.4 ps (``clock_skew_ns``) and the worst clock slew 32.5 ps at TT
-(``clock_slew_ps``). With these clocks the block meets setup by 27.1 ps in
-func at SS (``setup_slack_func_SS_ns``), 90.9 ps in shift
-(``setup_slack_shift_SS_ns``), and hold by 19.5 ps at FF
+The port registers lie within 10.7 ps of these means at SS (``port_skew_ns``,
+153 registers on ``core_clk`` and 76 on ``noc_clk``). The skew over the whole
+tree is 61.5 ps (``clock_skew_ns``) and the worst clock slew 30.1 ps at TT
+(``clock_slew_ps``). With these clocks the block meets setup by 38.2 ps in
+func at SS (``setup_slack_func_SS_ns``), 85.8 ps in shift
+(``setup_slack_shift_SS_ns``), and hold by 18.6 ps at FF
 (``hold_slack_func_FF_ns``).
 
 Power
@@ -292,7 +319,7 @@ power only.
 The static drop was analysed at TT over the sustained transforms of the
 workload, with ideal supplies on each rail's ten straps.
 
-.. list-table:: Static IR drop, signoff-03
+.. list-table:: Static IR drop, signoff-04
    :header-rows: 1
 
    * - Rail
@@ -301,20 +328,20 @@ workload, with ideal supplies on each rail's ten straps.
      - Worst at
      - Figure
    * - VDD
-     - 0.79% (5.53 mV of 0.7 V)
-     - 26%
-     - ``u_sram_a1``
+     - 0.76% (5.32 mV of 0.7 V)
+     - 25%
+     - ``u_sram_b1``
      - ``ir_drop_pct``, ``ir_drop_mv``
    * - VSS
-     - 0.70% (4.91 mV)
-     - 23%
-     - ``u_sram_a0``
+     - 0.67% (4.72 mV)
+     - 22%
+     - ``u_sram_a1``
      - item ``drop/VSS`` of the ir check
 
 If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
-drop at most 2.21% (15.5 mV) on VDD and 2.30% on VSS down to the straps.
+drop at most 2.24% (15.7 mV) on VDD and 2.33% on VSS down to the straps.
 
-.. list-table:: Power at TT, signoff-03 and the idle check on flow-03
+.. list-table:: Power at TT, signoff-04 and the idle check on flow-04
    :header-rows: 1
 
    * - Window
@@ -323,15 +350,18 @@ drop at most 2.21% (15.5 mV) on VDD and 2.30% on VSS down to the straps.
      - Clock tree (mW)
      - Figure
    * - sustained transforms
-     - 75.77
-     - 49.64
-     - 5.32
+     - 76.19
+     - 49.94
+     - 5.91
      - ``power_mw``, ``macro_power_mw``, ``clock_power_mw``
    * - idle
-     - 24.96
+     - 25.09
      - 21.29
-     - 1.56
+     - 1.70
      - the same keys in the idle run of check-power-ratio
+
+The standard cells draw 3.80 mW in the idle window against 26.24 mW in the
+sustained one, 14.5%, within the idle-power target of 15%.
 
 Resets and test mode
 --------------------
@@ -362,7 +392,7 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 odd length returns its pattern inverted. The synchronizer flops are not on the
 chains. The 159 ``noc_clk`` flops close chain 7, between two lockup latches
 (``DLLx1_ASAP7_75t_R``), which add no shift cycle. The lengths come from the
-placement report of flow-03 and agree with the chains that check-scan traced in
+placement report of flow-04 and agree with the chains that check-scan traced in
 the routed netlist and shifted end to end in simulation.
 
 .. list-table::
@@ -372,21 +402,21 @@ the routed netlist and shifted end to end in simulation.
      - Flops (shift cycles)
      - ``scan_out`` against ``scan_in``
      - Lockup latches
-   * - 0, 1
-     - 1,421
+   * - 0 to 5
+     - 1,410
+     - true
+     - none
+   * - 6
+     - 1,409
      - inverted
      - none
-   * - 2 to 6
-     - 1,420
-     - true
-     - none
    * - 7
-     - 1,420, of which 159 on ``noc_clk``
-     - true
+     - 1,409, of which 159 on ``noc_clk``
+     - inverted
      - ``scan_lockup_7.noc`` on ``core_clk`` ahead of the ``noc_clk`` flops,
        ``scan_lockup_7.out`` on ``noc_clk`` ahead of ``scan_out[7]``
 
-The eight chains hold 11,362 scan flops.
+The eight chains hold 11,278 scan flops.
 
 Estimates from the SRAM view
 ----------------------------
@@ -399,9 +429,9 @@ only. What rests on that view is an estimate:
   that touch an SRAM, and the arcs through them in ``dspc_slow.lib`` and
   ``dspc_fast.lib``, are estimates.
 - SRAM power. Sign-off counts each SRAM at its typical Liberty power plus
-  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.64 mW of SRAM
-  power in the sustained window (``macro_power_mw``), 29.64 mW is the Liberty
-  view's (3.1 to 3.2 mW for each data SRAM and 2.2 mW for T0 and T1, in
+  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.94 mW of SRAM
+  power in the sustained window (``macro_power_mw``), 29.94 mW is the Liberty
+  view's (3.1 to 3.3 mW for each data SRAM and 2.2 mW for T0 and T1, in
   ``power/instances.tsv`` of the run) and 20.0 mW the added 2.0 mW a macro.
   In the idle window the added power is 20.0 of the 21.29 mW.
 - IR drop. The same currents, about 5.2 mW for each data SRAM, feed the IR
@@ -416,18 +446,24 @@ What the checks covered
 - DRC. The KLayout deck of the kit's flow platform (258 rules) ran on 63 of
   the die's 315 windows of 10 um, drawn by the run's seed, and found no
   violation (``drc_violations``). The other 252 windows were not checked.
-  57,191 markers (``drc_stock_markers``) fell in 14 rules that the kit's stock
+  54,259 markers (``drc_stock_markers``) fell in 13 rules that the kit's stock
   blocks also break, and were counted but not judged.
 - LVS. The kit has no LVS deck. The GDS's metal and vias were traced to every
   cell pin (no opens, no shorts, all 167 port labels on their pins), and no
   device was extracted.
 - Antenna. The kit has no antenna rules, so none was checked.
 - Parasitics. ASAP7 has one set of extraction rules, so the SS and FF SPEF come
-  from the same extraction (85.96 pF of wire at both,
+  from the same extraction (82.76 pF of wire at both,
   ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
 - Equivalence. The routed netlist was proved equal to the synthesized one with
-  ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Shift mode rests
-  on the scan simulation of check-scan.
+  ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Sign-off's
+  check against the RTL left 1,073 of its 34,853 compare points to 20,000
+  random cycles (1,037 in the lane multipliers and 36 in the address generator
+  and the output stream, as listed in ``rtl/points.txt`` of the run).
+  ``make equiv-final`` in signoff-04's run of ``make signoff`` proved the
+  finished netlist equal to the RTL in the same mode without pairing its
+  registers, so the outputs no longer rest on those cycles. Shift mode rests on
+  the scan simulation of check-scan.
 
 Open items
 ----------
