@@ -137,14 +137,13 @@ in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For setup and for hold,
 the worst slack of the paths from inputs and of the paths to outputs, and the
 slack at each of their endpoints, must lie within 1 ps of sign-off's timing
 tables of the same layout. The largest difference in signoff-04's run of
-``make signoff`` was 0.722 ps **[placeholder: this is the flow-03 figure and
-must be replaced by that of signoff-04]**.
+``make signoff`` was 0.395 ps (func, FF, hold to outputs).
 
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
-on the south edge (0.018 x 0.038 um), each touching the die edge. The north
+on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The north
 edge has no pins. The table sums up ``dspc_pins.txt`` of flow-04 by bus. A
 position is the pin centre along its edge in um from the die's south-west
 corner, y on the west and east edges and x on the south edge. The clock is the

@@ -132,8 +132,8 @@ of flow-04 include the placement changes of L1 as well.
 
 Sign-off's RTL check pairs the remaining registers with the RTL without a
 ``[[retimed]]`` entry: it passed with 1,073 of 34,853 compare points resting on
-20,000 random cycles, all in the lane multipliers, as in signoff-03 (1,089 of
-35,009).
+20,000 random cycles (1,037 in the lane multipliers, 34 in the address
+generator, 2 in the output path), against 1,089 of 35,009 in signoff-03.
 
 L3: surviving mutants
 ---------------------

@@ -43,7 +43,8 @@ block's ten M9 supply pins; the chip's own grid adds its drop on top.
 
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
-check leaves 1,073 of its 34,853 compare points, all in the multipliers, to 20,000 random cycles.
+check leaves 1,073 of its 34,853 compare points to 20,000 random cycles: 1,037 in the lane
+multipliers, 34 in the address generator and 2 in the output path.
 
 ## Release 1.0
 
