@@ -124,6 +124,10 @@ margins.
      - 68,673
      - 9,242
 
+signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
+``signoff run --release`` from clean clones of the release commit 2204a19, on
+the same layout as flow-04, with the same figures.
+
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
 routed layouts and the first whole sign-off), signoff-02.rst (the first whole

@@ -9,11 +9,11 @@ approved cell list.
 
 ![Layout: ten SRAMs in two rows, standard cells between them, M9 supply straps](runs/layout.png)
 
-**Status:** released as 1.0. `make signoff` from a clean checkout rebuilds the block to GDS and
-ends with SIGNOFF PASS (29 checks passed, the rest not applicable, the record included), with every
-one of the project's own checks passing and the routed netlist proved equal to the RTL. No sign-off
-item is pending. The RTL is frozen; the outline is 202.014 x 144.450 um of core in a die of
-204.606 x 147.150 um.
+**Status:** released as 1.0 at commit 2204a19 (tag v1.0). `make signoff` from a clean checkout
+rebuilds the block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the
+rest not applicable), with every one of the project's own checks passing and the routed netlist
+proved equal to the RTL. No sign-off item is pending. The RTL is frozen; the outline is
+202.014 x 144.450 um of core in a die of 204.606 x 147.150 um.
 
 ## Targets
 
@@ -33,7 +33,9 @@ item is pending. The RTL is frozen; the outline is 202.014 x 144.450 um of core 
 | Utilization at the floorplan, outline 1.4:1 | 53% | 52.40%, 1.399:1 | flow-04 |
 | Scan chains | 8, equal within 2% | 1,409 to 1,410 flops | signoff-04, check-scan |
 
-Every figure comes from the layout flow-04 (`make finish gds` at commit f68d39e; the later commits
+From clean clones of the release commit, `make signoff` (signoff-05) and
+`signoff run signoff/dspc.toml --release` both ended with SIGNOFF PASS, 30 checks passed and the
+record included (runs/release-1.0.rst). Every figure comes from the layout flow-04 (`make finish gds` at commit f68d39e; the later commits
 change no input of the flow) and from signoff-04, `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone at commit 4edf24f, whose whole sign-off run took 32 minutes at eight threads.
 runs/runs.rst lists every run, and runs/signoff-04.rst compares signoff-04 with signoff-03. Power
