@@ -33,15 +33,16 @@ proved equal to the RTL. No sign-off item is pending. The RTL is frozen; the out
 | Utilization at the floorplan, outline 1.4:1 | 53% | 52.40%, 1.399:1 | flow-04 |
 | Scan chains | 8, equal within 2% | 1,409 to 1,410 flops | signoff-04, check-scan |
 
-From clean clones of the release commit, `make signoff` (signoff-05) and
-`signoff run signoff/dspc.toml --release` both ended with SIGNOFF PASS, 30 checks passed and the
-record included (runs/release-1.0.rst). Every figure comes from the layout flow-04 (`make finish gds` at commit f68d39e; the later commits
-change no input of the flow) and from signoff-04, `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone at commit 4edf24f, whose whole sign-off run took 32 minutes at eight threads.
-runs/runs.rst lists every run, and runs/signoff-04.rst compares signoff-04 with signoff-03. Power
-and IR are estimates where they rest on the SRAM, which has a typical view only: its Liberty power
-plus 2 mW a macro for the current that the view leaves out. The IR figure feeds each rail over the
-block's ten M9 supply pins; the chip's own grid adds its drop on top.
+From clean clones of the release commit, `make signoff` (signoff-05) and `signoff run
+signoff/dspc.toml --release` both ended with SIGNOFF PASS, 30 checks passed and the record
+included (runs/release-1.0.rst). Every figure comes from the layout flow-04 (`make finish gds` at
+commit f68d39e; the later commits change no input of the flow) and from signoff-04, `make signoff
+SIGNOFF_FLAGS=--record` from a clean clone at commit 4edf24f, whose whole sign-off run took 32
+minutes at eight threads. runs/runs.rst lists every run, and runs/signoff-04.rst compares
+signoff-04 with signoff-03. Power and IR are estimates where they rest on the SRAM, which has a
+typical view only: its Liberty power plus 2 mW a macro for the current that the view leaves out.
+The IR figure feeds each rail over the block's ten M9 supply pins; the chip's own grid adds its
+drop on top.
 
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
@@ -55,7 +56,8 @@ Closed:
 - the whole sign-off and the own checks from a clean checkout, in one command (`make signoff`);
 - the layout review's findings L1 to L5 (doc/design_review.rst, runs/flow-04.rst): the route
   stage stops on any global-route overflow, synthesis no longer keeps constant and equal
-  registers, the bench kills the reachable mutants, the final netlist is proved equal to the RTL,
+  registers, the bench gained a test and clock-gate assertions for the reachable mutants, the final
+  netlist is proved equal to the RTL,
   and runs/placement.png shows where each unit sits;
 - the hand-off (`make handoff`, doc/integration.rst), with the abstract and timing views
   committed in views/ and held to the layout by sign-off's `rebuilt` check.
@@ -72,6 +74,10 @@ Open, none of them a sign-off item:
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
   up to 0.4 ps from sign-off's in signoff-04 (`make check-handoff-sdc`).
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off draws them.
+- The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
+  route is the evidence that they suffice.
+- The placement departs from the plan's floorplan (lanes 1 to 3 at the west end, the input
+  interface in the south row's channels); the plan's floorplan section reads runs/placement.png.
 
 ## Use
 
