@@ -355,24 +355,126 @@ Modes, named ``func`` and ``shift`` in the constraints and in sign-off:
 Clock gating
 ------------
 
-One ``ICGx*`` gate per unit near the root of ``core_clk``: each lane, the
-network, the crossbar, the twiddle path, the FIR history and the output path.
-Each gate's enable comes straight from a flop next to the gate, with no logic
-after it, and is raised one cycle ahead, because the enable launches at leaf
-insertion and is captured near the root. The gates' test enable is
-``test_mode | scan_en``. The engine's and output path's control registers run
-on the free-running clock, so a start never waits for a clock. The register
-arrays on the free-running clock (the FIFO's sixteen entries, the FIR result
-buffer's sixteen words and the four staging words) get one ``ICGx1`` gate per
-word, opened by that word's write, so they hold still between writes. Idle means no
-packet in flight: every unit gate is off, and only the input interface, the
-sequencer, the engine's control, the FIFO and the synchronizers are clocked.
+One ``ICGx*`` gate per unit near the root of ``core_clk``. Each gate's enable
+comes straight from a flop next to the gate, with no logic after it, and is
+raised one cycle ahead, because the enable launches at leaf insertion and is
+captured near the root. So an enable term must be true in the cycle before the
+first edge that a register behind the gate needs, and the gate then stays open
+for one edge after the term falls. The synchronized reset holds every root gate
+open, and the gates' test enable is ``test_mode | scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Clocks
+     - Enable, one cycle ahead
+   * - ``u_cg_lane0`` to ``u_cg_lane3``
+     - the lanes' multiplier pipelines and results
+     - a transform running, or a FIR block in flight
+   * - ``u_cg_network``
+     - the butterfly network, twiddle operands and bypass
+     - as the lanes
+   * - ``u_cg_crossbar``
+     - the crossbar and the data bank wrappers
+     - as the lanes, or an input or output access to a data bank
+   * - ``u_cg_twiddle``
+     - the twiddle path and the table bank wrappers
+     - as the lanes, or a table load
+   * - ``u_cg_history``
+     - the FIR history, preload, capture and output registers
+     - a FIR block in flight
+   * - ``u_cg_output``
+     - the output path's beat register
+     - a result word on its way to the FIFO
+   * - ``u_cg_control``
+     - the FFT control and the address generator
+     - a transform start, a transform running, a FIR block start, or a FIR
+       block in flight
+
+The FIR-only registers of the network (the first and second sums, the carry,
+the even and odd outputs, the output shift and rounding, the shifted words and
+the output word) sit behind the history gate, which opens for FIR blocks alone,
+so that a transform does not clock them. Each lane's 80-bit FIR sum gets a word
+gate opened by ``accumulate``, the only condition under which it loads.
+
+The FFT control and the address generator hold still while no transform runs
+and no FIR block is planned. A transform starts from ``fft_start``, a register
+of the sequencer whose input (``start_now``) is the start term of the control
+gate, so the start edge always finds the gate open and a start never waits. A
+FIR block starts from the FIR control's combinational ``start``, which is the
+other start term, and the block's requests then keep the FIR term true until the
+last result has left the lanes. The address generator's read tracking runs
+three cycles behind its last request, which the transform's last four pipeline
+entries and the FIR block's capture stages cover. The configuration that these
+units read (``cfg_fir``, ``cfg_log2n``, ``cfg_half``) is set only between blocks
+and is read at a start or while a block runs.
+
+The FIR control stays on the free-running clock. Its input ready is high in FIR
+mode whenever the staging has room, and its result buffer offers words to the
+output path on its own, so gating it would need a handshake qualified by the
+gate, in the cycle that crosses the die from the gate to the input interface.
+The sequencer, the input interface's control and the FIFO's pointers also stay
+on the free-running clock, so that a packet or a reset is seen in the cycle it
+arrives.
+
+Register words that load only on their own enable get one ``ICGx1`` gate each,
+opened by that word's load, so they hold still between loads: the FIFO's
+sixteen entries, the FIR result buffer's sixteen words and the four staging
+words, the lanes' FIR sums, and the input interface's data words (head, skid,
+data bank write, table write and FIR sample, 64 bits each). The head and skid
+words load only with a beat. The head word's enable is its own (a free head
+and a beat at the port or in the skid), the skid word's is an accepted beat
+while the skid is empty, and both words are read only while their valid flag is
+set. Idle means no packet in flight: every root and word gate is off, and only
+the input interface's control, the sequencer, the FIR control's free-running
+registers, the FIFO's pointers and the synchronizers are clocked.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree
 about two buffer stages ahead of their wrapper registers (about 55 ps at SS,
 34 ps at FF), which meets the macro's 50 ps input hold without hold buffers
 and leaves the read path (240 ps derated clock to output) about 550 ps of
 slack.
+
+
+Power
+-----
+
+Power is measured at TT by sign-off over two windows of ``test=workload``: the
+sustained window runs 2048-point transforms back to back, and the idle window
+follows the last result with nothing in flight and both clocks running. The
+specification holds idle standard-cell power to 15% of sustained. Release 1.1
+aims lower, because the chip carries sixteen clusters:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.1
+     - Release 1.0 (signoff-04)
+   * - sustained standard-cell power
+     - none
+     - 25.0 mW at most
+     - 26.24 mW
+   * - idle standard-cell power
+     - none
+     - 3.15 mW at most
+     - 3.80 mW
+   * - idle share of sustained
+     - 15% at most
+     - 12% at most
+     - 14.5%
+
+In release 1.0, registers that hold still on a running clock made most of
+both windows. In the sustained window about 2,000 FIR-only registers of the
+network and 320 of the lanes' FIR sums were clocked by every transform (about
+2.2 mW with their share of the tree). In the idle window the FFT control and
+the address generator (about 500 registers, 0.68 mW) and the input interface's
+data words (384 registers, about 0.5 mW) ran on the free-running clock. Leakage
+is under 0.1 mW, so threshold swaps do not move these figures. The gates of
+the section above take these registers off the clock, and the breakdown of each
+run (``make power-breakdown``) books every instance to its unit and class.
 
 Internal interfaces
 -------------------
