@@ -34,17 +34,24 @@ check-vt: $(CHECK_LAYOUT)
 CHECK_POWER_CONFIG  ?= signoff/$(TOP).toml
 CHECK_POWER_DIR     ?= $(CHECK_DIR)/power
 CHECK_POWER_PERCENT ?= 15
+# release 1.1 targets, tighter than the specification
+CHECK_POWER_TARGETS ?= --target-share 12 --target-idle 3.15 --target-sustained 25.0
+CHECK_POWER_JOBS     = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
+# The two windows run side by side, each on half the threads.
 check-power-ratio: $(CHECK_POWER_CONFIG)
 	@mkdir -p $(CHECK_POWER_DIR)
-	signoff run $(CHECK_POWER_CONFIG) --only power --out $(CHECK_POWER_DIR)/sustained -j $(THREADS) \
-	    -D power_from=sustained_start_ns -D power_to=sustained_end_ns > $(CHECK_POWER_DIR)/sustained.log 2>&1 \
-	    || { tail -20 $(CHECK_POWER_DIR)/sustained.log; exit 1; }
-	signoff run $(CHECK_POWER_CONFIG) --only power --out $(CHECK_POWER_DIR)/idle -j $(THREADS) \
-	    -D power_from=idle_start_ns -D power_to=idle_end_ns > $(CHECK_POWER_DIR)/idle.log 2>&1 \
-	    || { tail -20 $(CHECK_POWER_DIR)/idle.log; exit 1; }
+	@signoff run $(CHECK_POWER_CONFIG) --only power --out $(CHECK_POWER_DIR)/sustained -j $(CHECK_POWER_JOBS) \
+	    -D power_from=sustained_start_ns -D power_to=sustained_end_ns > $(CHECK_POWER_DIR)/sustained.log 2>&1 & \
+	sustained=$$!; \
+	signoff run $(CHECK_POWER_CONFIG) --only power --out $(CHECK_POWER_DIR)/idle -j $(CHECK_POWER_JOBS) \
+	    -D power_from=idle_start_ns -D power_to=idle_end_ns > $(CHECK_POWER_DIR)/idle.log 2>&1; \
+	idle=$$?; wait $$sustained; sustained=$$?; \
+	if [ $$sustained -ne 0 ]; then tail -20 $(CHECK_POWER_DIR)/sustained.log; fi; \
+	if [ $$idle -ne 0 ]; then tail -20 $(CHECK_POWER_DIR)/idle.log; fi; \
+	test $$sustained -eq 0 -a $$idle -eq 0
 	$(PYTHON) scripts/check_power_ratio.py $(CHECK_POWER_DIR)/sustained/report.json $(CHECK_POWER_DIR)/idle/report.json \
-	    --limit $(CHECK_POWER_PERCENT)
+	    --limit $(CHECK_POWER_PERCENT) $(CHECK_POWER_TARGETS)
 
 # SCAN SHIFT
 # The netlist is simulated with the kit's gate models and registers of its own, in shift
