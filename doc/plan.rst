@@ -382,15 +382,16 @@ open, and the gates' test enable is ``test_mode | scan_en``.
      - the twiddle path and the table bank wrappers
      - as the lanes, or a table load
    * - ``u_cg_history``
-     - the FIR history, preload, capture and output registers
+     - the FIR block and preload registers, and the network's FIR capture and
+       output registers
      - a FIR block in flight
    * - ``u_cg_output``
      - the output path's beat register
      - a result word on its way to the FIFO
    * - ``u_cg_control``
      - the FFT control and the address generator
-     - a transform start, a transform running, a FIR block start, or a FIR
-       block in flight
+     - a transform start ahead and registered, a transform running, a FIR
+       block start, or a FIR block in flight
 
 The FIR-only registers of the network (the first and second sums, the carry,
 the even and odd outputs, the output shift and rounding, the shifted words and
@@ -400,11 +401,12 @@ gate opened by ``accumulate``, the only condition under which it loads.
 
 The FFT control and the address generator hold still while no transform runs
 and no FIR block is planned. A transform starts from ``fft_start``, a register
-of the sequencer whose input (``start_now``) is the start term of the control
-gate, so the start edge always finds the gate open and a start never waits. A
-FIR block starts from the FIR control's combinational ``start``, which is the
-other start term, and the block's requests then keep the FIR term true until the
-last result has left the lanes. The address generator's read tracking runs
+of the sequencer. Its input (``start_now``) opens the gate for the edge that
+registers the start, and ``fft_start`` itself for the edge after it, before
+``running`` is set, so a start never waits. A FIR block starts from the FIR
+control's combinational ``start``, which is the other start term, and the
+block's requests then keep the FIR term true until the last result has left
+the lanes. The address generator's read tracking runs
 three cycles behind its last request, which the transform's last four pipeline
 entries and the FIR block's capture stages cover. The configuration that these
 units read (``cfg_fir``, ``cfg_log2n``, ``cfg_half``) is set only between blocks
@@ -428,7 +430,8 @@ and a beat at the port or in the skid), the skid word's is an accepted beat
 while the skid is empty, and both words are read only while their valid flag is
 set. Idle means no packet in flight: every root and word gate is off, and only
 the input interface's control, the sequencer, the FIR control's free-running
-registers, the FIFO's pointers and the synchronizers are clocked.
+registers, the output path's control, the FIFO's pointers, the root gates'
+enable flops, the engine's mode copy and the synchronizers are clocked.
 
 SRAM clock pins are taken off the macro tree and hung on the register tree
 about two buffer stages ahead of their wrapper registers (about 55 ps at SS,
@@ -459,22 +462,26 @@ aims lower, because the chip carries sixteen clusters:
      - 26.24 mW
    * - idle standard-cell power
      - none
-     - 3.15 mW at most
+     - 3.15 mW at most, and 12% of sustained
      - 3.80 mW
    * - idle share of sustained
      - 15% at most
      - 12% at most
      - 14.5%
 
-In release 1.0, registers that hold still on a running clock made most of
-both windows. In the sustained window about 2,000 FIR-only registers of the
-network and 320 of the lanes' FIR sums were clocked by every transform (about
-2.2 mW with their share of the tree). In the idle window the FFT control and
-the address generator (about 500 registers, 0.68 mW) and the input interface's
-data words (384 registers, about 0.5 mW) ran on the free-running clock. Leakage
-is under 0.1 mW, so threshold swaps do not move these figures. The gates of
-the section above take these registers off the clock, and the breakdown of each
-run (``make power-breakdown``) books every instance to its unit and class.
+At a sustained power of 25.0 mW the idle share binds first, at 3.0 mW.
+
+In release 1.0 (signoff-04's power runs), registers that are clocked while
+they hold still were the part of both windows that gating can remove. In the
+sustained window the FIR-only registers of the network, the FIR block and
+preload registers and the lanes' FIR sums were clocked by every transform,
+2.21 mW of registers (8% of the window) before the clock tree that drives them.
+In the idle window the FFT control and the address generator (501 registers,
+0.68 mW) and the input interface's data words (384 registers, 0.52 mW) ran on
+the free-running clock, together 1.19 of the window's 3.80 mW. Leakage is 0.04 mW, so threshold swaps do not move
+these figures. The gates of the section above take these registers off the
+clock, and a breakdown of the power runs books every instance to its unit and
+class.
 
 Internal interfaces
 -------------------
