@@ -32,7 +32,7 @@ INPUTS_eco       = flow/eco.tcl $(BUILD)/route/$(TOP).odb $(FLOW_COMMON)
 INPUTS_finish    = flow/finish.tcl $(BUILD)/eco/$(TOP).odb $(FLOW_COMMON)
 INPUTS_gds       = flow/gds.py $(BUILD)/finish/$(TOP).def
 INPUTS_picture   = flow/picture.py $(BUILD)/finish/$(TOP).def
-INPUTS_units     = flow/placement_picture.py $(BUILD)/finish/$(TOP).def
+INPUTS_units     = flow/placement_picture.py flow/units.py $(BUILD)/finish/$(TOP).def
 
 # CONTENT STAMPS
 # A stage's sum file is written again only when the sums of its inputs change, so a stage

@@ -9,6 +9,8 @@ from collections import Counter, defaultdict
 import klayout.db as db
 import numpy as np
 
+from units import EXTRA, FILL_MASTERS, FLOW_ADDED, UNITS, UNTRACED, trace
+
 if len(sys.argv) != 3:
     sys.exit("usage: placement_picture.py DEF PNG")
 layout_file, picture = sys.argv[1], sys.argv[2]
@@ -17,29 +19,6 @@ layout_file, picture = sys.argv[1], sys.argv[2]
 def fail(message):
     sys.exit(f"placement_picture: {message}; no picture written")
 
-
-# UNITS
-# Instance-name prefixes after the DEF escapes are removed. u_engine.fir_mode is the
-# datapath's copy of the sequencer's mode flop.
-UNITS = [
-    ("input interface", ("u_stream_in.",), "#e6194b"),
-    ("sequencer", ("u_sequencer.", "u_engine.fir_mode"), "#f032e6"),
-    ("AGU, crossbar", ("u_engine.u_agu.", "u_engine.u_crossbar."), "#f58231"),
-    ("network", ("u_engine.u_network.",), "#911eb4"),
-    ("lane 0", ("u_engine.gen_lane[0].",), "#4363d8"),
-    ("lane 1", ("u_engine.gen_lane[1].",), "#42d4f4"),
-    ("lane 2", ("u_engine.gen_lane[2].",), "#3cb44b"),
-    ("lane 3", ("u_engine.gen_lane[3].",), "#bfef45"),
-    ("twiddle, FFT control", ("u_engine.u_twiddle.", "u_engine.u_fft_control."), "#ffe119"),
-    ("FIR control", ("u_engine.u_fir_control.",), "#9a6324"),
-    ("output path, FIFO", ("u_stream_out.", "u_fifo."), "#469990"),
-    ("SRAM wrappers", ("u_sram_",), "#000075"),
-    ("clock gates, reset sync", ("u_cg_", "u_rsync_"), "#808000"),
-]
-FLOW_ADDED = len(UNITS)
-UNTRACED = len(UNITS) + 1
-EXTRA = [("added by the flow", "#c4c4c4"), ("logic not traced", "#606060")]
-FILL_MASTERS = ("FILLER", "DECAP", "TAPCELL")
 
 # LIBRARY
 if "FLOW_HOME" not in os.environ:
@@ -184,9 +163,6 @@ for position, (label, prefixes, _) in enumerate(UNITS):
         fail(f"no cell of unit '{label}' ({', '.join(prefixes)}) in {layout_file}")
 
 # TRACING
-# Logic takes the unit of the nearest registers it feeds, by majority at equal depth,
-# passing through the flow's buffers. Logic that feeds no register (output ports, for
-# example) takes the unit of the registers that drive it.
 drivers = {}
 inputs = defaultdict(list)
 outputs = defaultdict(list)
@@ -209,22 +185,6 @@ for number, connected in inputs.items():
         sinks[net].append(number)
 
 
-def trace(frontier, neighbours):
-    traced = 0
-    while frontier:
-        votes = defaultdict(Counter)
-        for number in frontier:
-            for other in neighbours(number):
-                if unit[other] < 0 and kind[other] in ("logic", "flow"):
-                    votes[other][unit[number]] += 1
-        frontier = []
-        for other, ballot in votes.items():
-            unit[other] = min(ballot, key=lambda position: (-ballot[position], position))
-            frontier.append(other)
-            traced += kind[other] == "logic"
-    return traced
-
-
 def fed(number):
     return [drivers[net] for net in inputs[number] if net in drivers]
 
@@ -233,8 +193,8 @@ def driven(number):
     return [sink for net in outputs[number] for sink in sinks[net]]
 
 
-backward = trace([number for number in range(count) if unit[number] >= 0], fed)
-forward = trace([number for number in range(count) if unit[number] >= 0], driven)
+backward = trace([number for number in range(count) if unit[number] >= 0], fed, unit, kind)
+forward = trace([number for number in range(count) if unit[number] >= 0], driven, unit, kind)
 for number in range(count):
     if kind[number] == "flow":
         unit[number] = FLOW_ADDED
