@@ -46,6 +46,17 @@ check-power-ratio: $(CHECK_POWER_CONFIG)
 	$(PYTHON) scripts/check_power_ratio.py $(CHECK_POWER_DIR)/sustained/report.json $(CHECK_POWER_DIR)/idle/report.json \
 	    --limit $(CHECK_POWER_PERCENT)
 
+# POWER BREAKDOWN
+# The standard-cell power of the two runs above by unit and by cell class, with the clock of
+# every register traced in the routed netlist. It reads the runs and never starts them.
+CHECK_BREAKDOWN_NETLIST ?= $(BUILD)/finish/$(TOP).v
+
+.PHONY: power-breakdown
+power-breakdown: $(CHECK_BREAKDOWN_NETLIST)
+	@rm -f $(CHECK_POWER_DIR)/breakdown.txt
+	$(PYTHON) scripts/power_breakdown.py $(CHECK_POWER_DIR)/sustained $(CHECK_POWER_DIR)/idle $(CHECK_BREAKDOWN_NETLIST) \
+	    --out $(CHECK_POWER_DIR)/breakdown.txt
+
 # SCAN SHIFT
 # The netlist is simulated with the kit's gate models and registers of its own, in shift
 # mode, with every chain traced from the netlist. Tap, fill and decap cells are dropped
