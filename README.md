@@ -7,7 +7,7 @@ and configuration packets arrive on a 64-bit AXI4-Stream in the 1105.92 MHz core
 leave on a 64-bit AXI4-Stream in the 800 MHz network clock. It is closed flat on ASAP7 with the
 approved cell list.
 
-![Layout: ten SRAMs in two rows, standard cells between them, M9 supply straps](runs/layout.png)
+![Layout of flow-04: ten SRAMs in two rows (dark grey), the logic cells between them (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
 
 **Status:** released as 1.0 at commit 2204a19 (tag v1.0). `make signoff` from a clean checkout
 rebuilds the block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the
