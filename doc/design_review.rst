@@ -204,3 +204,125 @@ These findings came from reading the signed-off flow-03 layout and its flow.
      - runs/placement.png colours each cell by unit; the plan's floorplan
        section reads it.
      - ``make placement-picture``
+
+Power review
+------------
+
+These findings came from tracing the release 1.1 clock-gating change (the plan's
+clock gating section) cycle by cycle against the specification, with a bench
+copy that ran free-running copies of the FFT control and the address generator
+beside the gated ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Finding
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - P1
+     - The control gate lost the edge after every transform start. In the
+       ``fft_start`` cycle neither the look-ahead nor ``running`` was set, so
+       the FFT control and the address generator froze for one cycle and each
+       transform ran a cycle late (fft2048 3,156 cycles, period 4,555). Results
+       stayed exact.
+     - serious
+     - ``fft_start`` joins the control gate's enable. Figures are back to 3,155
+       and 4,553, and the gated units match their free-running copies on every
+       cycle of all twelve runs.
+     - power gate checker (control gate open on every edge that the units
+       need, and the free-running copies), ``make bench``
+   * - P2
+     - Nothing checked the new gates: the control gate, the FIR-only history
+       gate shut during transforms, the lane sum and input word gates. Power
+       faults such as the history enable put back to the old term would pass
+       the bench.
+     - moderate
+     - A second checker, bound only in the project's bench build beside the
+       locked one, asserts each new gate shut through the idle window and
+       open on every load. Each assertion was seen to fail on a faulty copy of
+       the RTL.
+     - ``make bench``
+   * - P3
+     - The lane and the input interface had no test enable for their word
+       gates, so shift mode would stop at a shut gate.
+     - serious
+     - Both take ``test_mode | scan_en`` like the other gates.
+     - ``make check-scan``
+   * - P4
+     - The post-adder paths from the lane sums to the even and odd outputs
+       had 41.7 and 44.2 ps of slack in release 1.0. They now launch behind
+       two gates in series and capture on the history branch.
+     - moderate
+     - None needed if sign-off's setup check holds them.
+     - sign-off's slack check
+   * - P5
+     - The head, table and FIR sample word gates take enables through the
+       input interface's ``take`` and the FIR control's input ready, which now
+       end at a clock-gate enable rather than a register's data pin.
+     - moderate
+     - None needed if sign-off's setup check holds them.
+     - sign-off's slack check
+   * - P6
+     - The plan stated that the start edge always found the gate open, gave
+       the idle cap without the share that binds at 25.0 mW, overstated the
+       share of holding registers in both windows and left the output path's
+       control out of the idle list.
+     - minor
+     - Plan corrected.
+     - plan, clock gating and power sections
+   * - P7
+     - History gate opened for FIR blocks alone: a block start, the last
+       output word, FFT-to-FIR and FIR-to-FFT changes, ``continue`` and a
+       configuration word. No fault: ``plan_valid`` covers the first block
+       load, ``draining`` the last output word, a mode change always clears the
+       carry through ``fir_clear``, and the shift and rounding copies reload
+       long before their first use.
+     - none
+     - none
+     - ``test=switch``, ``test=fir_sizes``, power gate checker
+   * - P8
+     - Lane sum gates. No fault: the enable is the sum's only load condition
+       and comes from a register that resets low.
+     - none
+     - none
+     - power gate checker
+   * - P9
+     - Control gate after done, at mode changes and at reset. No fault:
+       ``done`` clears on an edge that ``running`` still opens, the requests
+       and read tracking are empty by then, and the reset holds the gate open.
+       The FIR block start term is needed: without it eight FIR runs fail.
+     - none
+     - none
+     - power gate checker, ``make bench``
+   * - P10
+     - Input words holding their value where they used to load. No fault: the
+       head and skid words are read only while valid, and the other three
+       words load on the same conditions as before.
+     - none
+     - none
+     - ``test=malformed``, ``test=backpressure``, ``test=reset_core``
+   * - P11
+     - Four-state reset with the new gates. No fault: no unknown value after
+       600 core and 450 network cycles.
+     - none
+     - none
+     - ``make check-reset``
+   * - P12
+     - Look-ahead enable timing from the leaf flops to the gate. The new terms
+       are flops, apart from ``start_now`` (about three levels) and the FIR
+       control's ``start`` (about seven, with 239 ps to spare at
+       ``plan_valid`` in release 1.0).
+     - minor
+     - None needed if sign-off's setup check holds them.
+     - sign-off's slack check
+   * - P13
+     - Scan shift and capture with the new gates. No fault: the test enable
+       opens every gate in both, and the enable flops are on the chains.
+       The new enables cannot be observed in test mode, which costs fault
+       coverage only.
+     - none
+     - none
+     - ``make check-scan``

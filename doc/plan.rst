@@ -679,12 +679,51 @@ without its request flops (crossbar gate), the twiddle enable without the
 table look-ahead (twiddle gate) and the output look-ahead without the unload
 terms (output gate).
 
+The release 1.1 gates have a second checker of their own, bound beside the
+first in the project's bench build, because the first is locked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assertion
+     - Fails when
+   * - control gate
+     - the control gate's enable flop is low while ``fft_start``, a running
+       transform, its ``done`` pulse or issue pipeline, a FIR plan or a FIR
+       block start of the cycle before, the address generator's requests or
+       read tracking, or the engine's clock enable is high
+   * - control copies
+     - a register of the FFT control or the address generator differs from a
+       free-running copy of the unit that takes the same inputs
+   * - history gate
+     - the history gate's enable flop is low on a block load, preload,
+       capture, or a cycle of the FIR output path, or high while a transform
+       runs in FFT mode
+   * - lane sum gates
+     - ``accumulate`` finds a lane's root gate shut, or a sum gate's enable
+       differs from ``accumulate``
+   * - input word gates
+     - the head, skid, data, table or FIR sample gate's enable differs from the
+       load that its register must take
+   * - idle, power gates
+     - the control gate, a lane sum gate or an input word gate is open in the
+       idle window
+
+Each was seen to fail on a hand-made fault: the control enable without
+``fft_start`` (control gate and copies, in nine of the twelve runs), the
+history enable put back to the engine's clock enable (history gate), the lane
+sum gate opened in FIR mode (lane sum gates), the data, skid, FIR sample and
+table gates each given a wrong term (input word gates), and the control gate
+held open outside a transform (idle). In every case the bench without the
+checker passed. The idle window is idle in FFT mode, so an idle FIR
+configuration is not exercised, and the word-gate assertions read the same
+flags as the RTL.
+
 Mutants
 ~~~~~~~
 
-Sign-off draws 30 mutants over all modules and 20 more in control logic. The
-run ``tbcheck`` (sign-off's bench, coverage and mutant checks at commit
-ececb27) gave:
+Sign-off draws 30 mutants over all modules and 20 more in control logic. Its
+function checks on the release 1.1 RTL (power-01) gave:
 
 .. list-table::
    :header-rows: 1
@@ -695,23 +734,23 @@ ececb27) gave:
      - Survived
      - Figure (bar)
    * - all
-     - 28
+     - 27
      - 2
-     - 2
-     - 93.3% (85%)
+     - 3
+     - 90.0% (85%)
    * - control
      - 15
-     - 2
+     - 1
      - 5
      - 75% (70%)
 
-Lines were 99.49% covered and branches 98.21% in the same run. Mutant 13, a
+Lines were 99.49% covered and branches 98.16% in the same run. Mutant 13, a
 flush that drops a result whose unload has started but read nothing, is caught
 by ``test=reset_noc``. That run holds ``m_axis_tready`` low after exactly 14
 beats of a 64-point result, so the next result's unload starts with no FIFO
-credit and the network reset finds it unread. The other seven survive
-sign-off, because no port shows them. Three of them are caught by the
-clock-gate checker in the project's build.
+credit and the network reset finds it unread. The other eight survive
+sign-off, because no port shows them. Four of them are caught by the
+clock-gate checkers in the project's build.
 
 .. list-table::
    :header-rows: 1
@@ -733,11 +772,16 @@ clock-gate checker in the project's build.
        read before a mode and a 513-beat twiddle load, which
        ``test=reset_core`` sends after each of its four resets. The crossbar
        gate assertion catches both.
-   * - 111
+   * - 110
      - ``dspc_stream_out.sv:300``, ``active`` held high in
        ``memory_lookahead``
      - The crossbar gate stays open, which costs power only.
      - The idle root gate assertion in ``test=workload`` catches it.
+   * - 14
+     - ``dspc_engine.sv:187``, the control gate's running terms held high
+     - The control gate stays open, which costs power only.
+     - The idle assertion of the power gate checker in ``test=workload``
+       catches it.
    * - 100
      - ``dspc_stream_out.sv:105``, ``active`` held high in ``issue``
      - ``issuing`` rises only with ``active``, and ``active`` falls only after
@@ -745,13 +789,13 @@ clock-gate checker in the project's build.
      - All runs. An assertion of ``issuing`` implies ``active``, tried
        outside the bench, held over all twelve runs.
    * - 27
-     - ``dspc_sequencer.sv:180``, the other buffer not freed at ``fft_done``
+     - ``dspc_sequencer.sv:183``, the other buffer not freed at ``fft_done``
      - A start frees both buffers, and no load starts and no unload ends
        while a transform computes, so the other buffer is already free.
      - All runs. An assertion of a free buffer at each ``fft_done``, tried
        outside the bench, held at all 66 of them.
-   * - 108
-     - ``dspc_sequencer.sv:219``, a load into buffer B also writes buffer
+   * - 107
+     - ``dspc_sequencer.sv:222``, a load into buffer B also writes buffer
        A's dropped flag
      - A load into B starts only while A holds a result, whose flag was taken
        when its transform started. A's flag is written again when A's next
