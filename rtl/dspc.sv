@@ -40,12 +40,14 @@ module dspc
   logic              clk_twiddle;
   logic              clk_history;
   logic              clk_output;
+  logic              clk_control;
   logic              enable_lane;
   logic              enable_network;
   logic              enable_crossbar;
   logic              enable_twiddle;
   logic              enable_history;
   logic              enable_output;
+  logic              enable_control;
 
   logic              cfg_fir;
   logic [3:0]        cfg_log2n;
@@ -61,6 +63,8 @@ module dspc
   logic              fir_clear;
   logic              engine_busy;
   logic              clk_en_next;
+  logic              fir_en_next;
+  logic              control_en_next;
   logic              fir_in_valid;
   logic              fir_in_ready;
   logic [63:0]       fir_in_data;
@@ -239,10 +243,19 @@ module dspc
     .gated_clk   (clk_output)
   );
 
+  dspc_clock_gate u_cg_control (
+    .clk         (core_clk),
+    .rst         (core_rst),
+    .enable_next (enable_control),
+    .test_enable (test_enable),
+    .gated_clk   (clk_control)
+  );
+
   // UNITS
   dspc_stream_in u_stream_in (
     .clk             (core_clk),
     .rst             (core_rst),
+    .test_enable     (test_enable),
     .s_axis_tdata    (s_axis_tdata),
     .s_axis_tvalid   (s_axis_tvalid),
     .s_axis_tlast    (s_axis_tlast),
@@ -320,6 +333,8 @@ module dspc
     .fft_exp              (fft_exp),
     .engine_busy          (engine_busy),
     .clk_en_next          (clk_en_next),
+    .fir_en_next          (fir_en_next),
+    .control_en_next      (control_en_next),
     .unload_start         (unload_start),
     .unload_buffer        (unload_buffer),
     .unload_log2n         (unload_log2n),
@@ -339,7 +354,8 @@ module dspc
     .enable_crossbar      (enable_crossbar),
     .enable_twiddle       (enable_twiddle),
     .enable_history       (enable_history),
-    .enable_output        (enable_output)
+    .enable_output        (enable_output),
+    .enable_control       (enable_control)
   );
 
   dspc_engine u_engine (
@@ -351,7 +367,10 @@ module dspc
     .clk_crossbar  (clk_crossbar),
     .clk_twiddle   (clk_twiddle),
     .clk_history   (clk_history),
+    .clk_control   (clk_control),
     .clk_en_next   (clk_en_next),
+    .fir_en_next   (fir_en_next),
+    .control_en_next (control_en_next),
     .busy          (engine_busy),
     .cfg_fir       (cfg_fir),
     .cfg_log2n     (cfg_log2n),

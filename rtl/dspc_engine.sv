@@ -8,7 +8,10 @@ module dspc_engine (
   input  logic             clk_crossbar,
   input  logic             clk_twiddle,
   input  logic             clk_history,
+  input  logic             clk_control,
   output logic             clk_en_next,
+  output logic             fir_en_next,
+  output logic             control_en_next,
   output logic             busy,
   input  logic             cfg_fir,
   input  logic [3:0]       cfg_log2n,
@@ -75,7 +78,7 @@ module dspc_engine (
   logic [3:0][31:0] result;
 
   dspc_fft_control u_fft_control (
-    .clk           (clk),
+    .clk           (clk_control),
     .rst           (rst),
     .log2n         (cfg_log2n),
     .start         (fft_start),
@@ -130,6 +133,7 @@ module dspc_engine (
   logic [63:0]      output_word;
   logic             fir_busy;
   logic             fir_clocks_needed;
+  logic             fir_block_start;
 
   dspc_fir_control u_fir_control (
     .clk                  (clk),
@@ -173,11 +177,14 @@ module dspc_engine (
     .output_lane          (output_lane),
     .output_word          (output_word),
     .busy                 (fir_busy),
-    .clocks_needed        (fir_clocks_needed)
+    .clocks_needed        (fir_clocks_needed),
+    .block_start          (fir_block_start)
   );
 
   assign busy = fft_running | fir_busy;
   assign clk_en_next = fft_running | fir_clocks_needed;
+  assign fir_en_next = fir_clocks_needed;
+  assign control_en_next = fft_running | fir_clocks_needed | fir_block_start;
 
   // ADDRESS GENERATORS
   logic [3:0]      history_returned;
@@ -193,7 +200,7 @@ module dspc_engine (
   logic [1:0]      write_rotate;
 
   dspc_agu u_agu (
-    .clk              (clk),
+    .clk              (clk_control),
     .rst              (rst),
     .fir              (cfg_fir),
     .active           (clk_en_next),
@@ -327,6 +334,7 @@ module dspc_engine (
 
     dspc_lane u_lane (
       .clk_lane         (clk_lane[lane]),
+      .test_enable      (test_enable),
       .fir              (fir_mode),
       .operand_a        (network_operand[lane]),
       .operand_b        (twiddle_operand[lane]),

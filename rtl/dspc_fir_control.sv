@@ -45,7 +45,8 @@ module dspc_fir_control #(
   output logic [1:0]       output_lane,
   input  logic [63:0]      output_word,
   output logic             busy,
-  output logic             clocks_needed
+  output logic             clocks_needed,
+  output logic             block_start
 );
 
   localparam int POINTER_BITS = $clog2(OUTPUT_DEPTH);
@@ -327,5 +328,6 @@ module dspc_fir_control #(
   // STATUS
   assign busy = staged != 3'd0 || claimed != '0;
   assign clocks_needed = plan_valid || stage_valid != '0 || draining;
+  assign block_start = start;
 
 endmodule

@@ -1,6 +1,7 @@
 // One complex multiply-accumulate lane with FFT rounding and two FIR accumulators.
 module dspc_lane (
   input  logic        clk_lane,
+  input  logic        test_enable,       // opens the sum's word gate in test
   input  logic        fir,
   input  logic [35:0] operand_a,         // {im, re}, 18-bit signed each
   input  logic [35:0] operand_b,         // {im, re}, 18-bit signed each
@@ -97,12 +98,18 @@ module dspc_lane (
   // ACCUMULATORS
   logic signed [39:0] sum_re;
   logic signed [39:0] sum_im;
+  logic               sum_clk;
 
-  always_ff @(posedge clk_lane) begin
-    if (accumulate) begin
-      sum_re <= (accumulate_first ? 40'sd0 : sum_re) + 40'(product_re);
-      sum_im <= (accumulate_first ? 40'sd0 : sum_im) + 40'(product_im);
-    end
+  dspc_enable_gate u_sum_gate (
+    .clk         (clk_lane),
+    .enable      (accumulate),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_re <= (accumulate_first ? 40'sd0 : sum_re) + 40'(product_re);
+    sum_im <= (accumulate_first ? 40'sd0 : sum_im) + 40'(product_im);
   end
 
   assign sum = {sum_im, sum_re};

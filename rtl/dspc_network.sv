@@ -188,8 +188,9 @@ module dspc_network (
   logic [4:0]         shift;
 
   // The output shift is static while a filter runs; local copies keep the
-  // decoder and its fan-out out of the post-adder and output paths.
-  always_ff @(posedge clk_network) begin
+  // decoder and its fan-out out of the post-adder and output paths. The FIR
+  // registers from here on run on the history clock, which transforms leave shut.
+  always_ff @(posedge clk_history) begin
     shift <= output_shift;
     rounding <= (output_shift == 5'd0) ? 42'sd0 : (42'sd1 <<< (output_shift - 5'd1));
   end
@@ -218,7 +219,7 @@ module dspc_network (
     end
   end
 
-  always_ff @(posedge clk_network) begin
+  always_ff @(posedge clk_history) begin
     if (capture_first) begin
       first_sum <= sum;
     end
@@ -252,14 +253,14 @@ module dspc_network (
   assign even_selected = even_output[output_lane];
   assign odd_selected = odd_output[output_lane];
 
-  always_ff @(posedge clk_network) begin
+  always_ff @(posedge clk_history) begin
     shifted[0] <= $signed(even_selected[41:0]) >>> shift;
     shifted[1] <= $signed(even_selected[83:42]) >>> shift;
     shifted[2] <= $signed(odd_selected[41:0]) >>> shift;
     shifted[3] <= $signed(odd_selected[83:42]) >>> shift;
   end
 
-  always_ff @(posedge clk_network) begin
+  always_ff @(posedge clk_history) begin
     output_word <= {saturate_part(shifted[3]),
                     saturate_part(shifted[2]),
                     saturate_part(shifted[1]),

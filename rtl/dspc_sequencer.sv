@@ -41,6 +41,8 @@ module dspc_sequencer
   input  logic [4:0]  fft_exp,
   input  logic        engine_busy,
   input  logic        clk_en_next,
+  input  logic        fir_en_next,
+  input  logic        control_en_next,
 
   output logic        unload_start,
   output logic        unload_buffer,
@@ -63,7 +65,8 @@ module dspc_sequencer
   output logic        enable_crossbar,
   output logic        enable_twiddle,
   output logic        enable_history,
-  output logic        enable_output
+  output logic        enable_output,
+  output logic        enable_control
 );
 
   typedef enum logic [1:0] {
@@ -332,9 +335,10 @@ module dspc_sequencer
   // CLOCK-GATE ENABLES
   assign enable_lane = clk_en_next;
   assign enable_network = clk_en_next;
-  assign enable_history = clk_en_next;
+  assign enable_history = fir_en_next;
   assign enable_crossbar = clk_en_next | in_data_lookahead | out_memory_lookahead;
   assign enable_twiddle = clk_en_next | in_table_lookahead;
   assign enable_output = out_data_lookahead;
+  assign enable_control = control_en_next | start_now | fft_start_q;
 
 endmodule

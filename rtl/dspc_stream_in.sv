@@ -4,6 +4,7 @@ module dspc_stream_in
 (
   input  logic             clk,
   input  logic             rst,
+  input  logic             test_enable,     // opens the word gates in test
 
   input  logic [63:0]      s_axis_tdata,
   input  logic             s_axis_tvalid,
@@ -241,23 +242,40 @@ module dspc_stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (head_free) begin
-      if (skid_valid) begin
-        head_data <= skid_data;
-        head_last <= skid_last;
-        head_user <= skid_user;
-      end else begin
-        head_data <= s_axis_tdata;
-        head_last <= s_axis_tlast;
-        head_user <= s_axis_tuser;
-      end
+  // The head and skid words load only with a beat, since they are read only while valid.
+  logic head_clk;
+  logic skid_clk;
+
+  dspc_enable_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_free & (skid_valid | accept)),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  dspc_enable_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (~skid_valid & accept),
+    .test_enable (test_enable),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_valid) begin
+      head_data <= skid_data;
+      head_last <= skid_last;
+      head_user <= skid_user;
+    end else begin
+      head_data <= s_axis_tdata;
+      head_last <= s_axis_tlast;
+      head_user <= s_axis_tuser;
     end
-    if (!skid_valid) begin
-      skid_data <= s_axis_tdata;
-      skid_last <= s_axis_tlast;
-      skid_user <= s_axis_tuser;
-    end
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= s_axis_tdata;
+    skid_last <= s_axis_tlast;
+    skid_user <= s_axis_tuser;
   end
 
   // HEADER DECODE
@@ -499,14 +517,21 @@ module dspc_stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_write) begin
-      data_addr_q <= addr_of(word_index);
-      if (data_zero) begin
-        data_wdata_q <= 64'd0;
-      end else begin
-        data_wdata_q <= head_data;
-      end
+  logic data_clk;
+
+  dspc_enable_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_write),
+    .test_enable (test_enable),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    data_addr_q <= addr_of(word_index);
+    if (data_zero) begin
+      data_wdata_q <= 64'd0;
+    end else begin
+      data_wdata_q <= head_data;
     end
   end
 
@@ -547,16 +572,23 @@ module dspc_stream_in
 
   // The data registers load on every table beat and only the chip enables depend on the
   // count, to keep the count compare off the wide enable.
-  always_ff @(posedge clk) begin
-    if (take && (state == STATE_TWIDDLE || state == STATE_COEF)) begin
-      table_addr_q <= table_count[7:0];
-      table_wdata0_q <= head_data;
-      if (state == STATE_COEF) begin
-        table_wdata1_q <= {sum_half(head_data[31:16], head_data[63:48]),
-                           sum_half(head_data[15:0], head_data[47:32])};
-      end else begin
-        table_wdata1_q <= head_data;
-      end
+  logic table_clk;
+
+  dspc_enable_gate u_table_gate (
+    .clk         (clk),
+    .enable      (take && (state == STATE_TWIDDLE || state == STATE_COEF)),
+    .test_enable (test_enable),
+    .gated_clk   (table_clk)
+  );
+
+  always_ff @(posedge table_clk) begin
+    table_addr_q <= table_count[7:0];
+    table_wdata0_q <= head_data;
+    if (state == STATE_COEF) begin
+      table_wdata1_q <= {sum_half(head_data[31:16], head_data[63:48]),
+                         sum_half(head_data[15:0], head_data[47:32])};
+    end else begin
+      table_wdata1_q <= head_data;
     end
   end
 
@@ -579,10 +611,17 @@ module dspc_stream_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fir_load) begin
-      fir_data_q <= head_data;
-    end
+  logic fir_clk;
+
+  dspc_enable_gate u_fir_gate (
+    .clk         (clk),
+    .enable      (fir_load),
+    .test_enable (test_enable),
+    .gated_clk   (fir_clk)
+  );
+
+  always_ff @(posedge fir_clk) begin
+    fir_data_q <= head_data;
   end
 
   assign fir_in_valid = fir_valid_q;
