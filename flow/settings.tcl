@@ -52,7 +52,7 @@ set top_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # PLACEMENT
 set place_density 0.55
-set route_fill 0.90                   ;# routing demand over capacity that placement aims at
+set route_fill 0.88                   ;# routing demand over capacity that placement aims at
 set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1_ASAP7_75t_R
 set max_fanout 24
