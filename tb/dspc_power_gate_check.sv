@@ -1,0 +1,347 @@
+module dspc_power_gate_check (
+  input logic core_clk,
+  input bit   checks_on,
+  input bit   idle_window
+);
+
+  localparam logic [2:0] STATE_TWIDDLE = 3'd2;  // input interface states
+  localparam logic [2:0] STATE_COEF = 3'd3;
+
+  // CONTROL GATE
+  // Edges that the FFT control and the address generator need
+  logic       block_started;
+  logic [8:0] control_need;
+
+  always_ff @(posedge core_clk) begin
+    block_started <= dut.u_engine.fir_block_start;
+  end
+
+  assign control_need = {dut.u_engine.clk_en_next,
+                         |{dut.u_engine.u_agu.read_issued, dut.u_engine.u_agu.read_waiting,
+                           dut.u_engine.u_agu.read_returned},
+                         |dut.u_engine.u_agu.mem_ce,
+                         block_started,
+                         dut.u_engine.u_fir_control.plan_valid,
+                         dut.u_engine.u_fft_control.issuing | (|dut.u_engine.u_fft_control.entry_valid),
+                         dut.u_engine.u_fft_control.done,
+                         dut.u_engine.u_fft_control.running,
+                         dut.u_engine.fft_start};
+
+  // FREE-RUNNING COPIES
+  // Both units run again here on the ungated clock from the same inputs. A register
+  // that parts from its copy was held on an edge that would have moved it. Registers
+  // without a reset are compared too, so both must start from the same values, which
+  // the simulator's zero start gives.
+  dspc_fft_control free_fft_control (
+    .clk           (core_clk),
+    .rst           (dut.core_rst),
+    .log2n         (dut.u_engine.cfg_log2n),
+    .start         (dut.u_engine.fft_start),
+    .source        (dut.u_engine.fft_src),
+    .first_shift   (dut.u_engine.fft_shift0),
+    .result        (dut.u_engine.result),
+    .source_buffer (),
+    .twiddle_valid (),
+    .twiddle_span  (),
+    .twiddle_cycle (),
+    .read_valid    (),
+    .read_span     (),
+    .read_odd      (),
+    .read_cycle    (),
+    .tree_span     (),
+    .tree_cycle    (),
+    .write_valid   (),
+    .write_span    (),
+    .write_odd     (),
+    .write_cycle   (),
+    .read_shift    (),
+    .running       (),
+    .done          (),
+    .destination   (),
+    .exponent      ()
+  );
+
+  dspc_agu free_agu (
+    .clk              (core_clk),
+    .rst              (dut.core_rst),
+    .fir              (dut.u_engine.cfg_fir),
+    .active           (dut.u_engine.clk_en_next),
+    .source           (dut.u_engine.source_buffer),
+    .twiddle_valid    (dut.u_engine.twiddle_valid),
+    .twiddle_span     (dut.u_engine.twiddle_span),
+    .twiddle_cycle    (dut.u_engine.twiddle_cycle),
+    .read_valid       (dut.u_engine.read_valid),
+    .read_span        (dut.u_engine.read_span),
+    .read_odd         (dut.u_engine.read_odd),
+    .read_cycle       (dut.u_engine.read_cycle),
+    .tree_span        (dut.u_engine.tree_span),
+    .tree_cycle       (dut.u_engine.tree_cycle),
+    .write_valid      (dut.u_engine.write_valid),
+    .write_span       (dut.u_engine.write_span),
+    .write_odd        (dut.u_engine.write_odd),
+    .write_cycle      (dut.u_engine.write_cycle),
+    .fir_valid        (dut.u_engine.request_valid),
+    .fir_stage        (dut.u_engine.request_stage),
+    .fir_tap          (dut.u_engine.request_tap),
+    .fir_history      (dut.u_engine.request_history),
+    .fir_history_word (dut.u_engine.request_history_word),
+    .fir_write        (dut.u_engine.request_write),
+    .fir_base         (dut.u_engine.request_base),
+    .fir_count        (dut.u_engine.request_count),
+    .mem_ce           (),
+    .mem_we           (),
+    .mem_addr         (),
+    .history_returned (),
+    .table_returned   (),
+    .read_bank        (),
+    .read_high        (),
+    .read_spare       (),
+    .unit_twiddle     (),
+    .radix2           (),
+    .write_low        (),
+    .write_high       (),
+    .write_pair       (),
+    .write_rotate     ()
+  );
+
+  // REGISTER COMPARE
+  localparam int FFT_REGISTERS = 23;
+  localparam int AGU_REGISTERS = 18;
+
+  logic [FFT_REGISTERS-1:0] fft_differs;
+  logic [AGU_REGISTERS-1:0] agu_differs;
+  string                    fft_names [FFT_REGISTERS];
+  string                    agu_names [AGU_REGISTERS];
+
+  initial begin
+    fft_names = '{"issuing", "wait_count", "last_cycle", "issue_valid", "issue_span", "issue_odd",
+                  "issue_first_pass", "issue_cycle", "entry_valid", "entry_last", "entry_first",
+                  "entry_first_pass", "entry_odd", "entry_span", "entry_cycle", "pass_flags",
+                  "read_shift", "exponent", "running", "done", "source_buffer", "start_shift",
+                  "destination"};
+    agu_names = '{"mem_ce", "mem_we", "mem_addr", "read_issued", "read_waiting", "read_returned",
+                  "write_rotate", "bank_delay", "high_delay", "spare_delay", "read_bank", "read_high",
+                  "read_spare", "unit_twiddle", "radix2", "write_low", "write_high", "write_pair"};
+  end
+
+  assign fft_differs[0] = free_fft_control.issuing != dut.u_engine.u_fft_control.issuing;
+  assign fft_differs[1] = free_fft_control.wait_count != dut.u_engine.u_fft_control.wait_count;
+  assign fft_differs[2] = free_fft_control.last_cycle != dut.u_engine.u_fft_control.last_cycle;
+  assign fft_differs[3] = free_fft_control.issue_valid != dut.u_engine.u_fft_control.issue_valid;
+  assign fft_differs[4] = free_fft_control.issue_span != dut.u_engine.u_fft_control.issue_span;
+  assign fft_differs[5] = free_fft_control.issue_odd != dut.u_engine.u_fft_control.issue_odd;
+  assign fft_differs[6] = free_fft_control.issue_first_pass != dut.u_engine.u_fft_control.issue_first_pass;
+  assign fft_differs[7] = free_fft_control.issue_cycle != dut.u_engine.u_fft_control.issue_cycle;
+  assign fft_differs[8] = free_fft_control.entry_valid != dut.u_engine.u_fft_control.entry_valid;
+  assign fft_differs[9] = free_fft_control.entry_last != dut.u_engine.u_fft_control.entry_last;
+  assign fft_differs[10] = free_fft_control.entry_first != dut.u_engine.u_fft_control.entry_first;
+  assign fft_differs[11] = free_fft_control.entry_first_pass != dut.u_engine.u_fft_control.entry_first_pass;
+  assign fft_differs[12] = free_fft_control.entry_odd != dut.u_engine.u_fft_control.entry_odd;
+  assign fft_differs[13] = free_fft_control.entry_span != dut.u_engine.u_fft_control.entry_span;
+  assign fft_differs[14] = free_fft_control.entry_cycle != dut.u_engine.u_fft_control.entry_cycle;
+  assign fft_differs[15] = free_fft_control.pass_flags != dut.u_engine.u_fft_control.pass_flags;
+  assign fft_differs[16] = free_fft_control.read_shift != dut.u_engine.u_fft_control.read_shift;
+  assign fft_differs[17] = free_fft_control.exponent != dut.u_engine.u_fft_control.exponent;
+  assign fft_differs[18] = free_fft_control.running != dut.u_engine.u_fft_control.running;
+  assign fft_differs[19] = free_fft_control.done != dut.u_engine.u_fft_control.done;
+  assign fft_differs[20] = free_fft_control.source_buffer != dut.u_engine.u_fft_control.source_buffer;
+  assign fft_differs[21] = free_fft_control.start_shift != dut.u_engine.u_fft_control.start_shift;
+  assign fft_differs[22] = free_fft_control.destination != dut.u_engine.u_fft_control.destination;
+
+  assign agu_differs[0] = free_agu.mem_ce != dut.u_engine.u_agu.mem_ce;
+  assign agu_differs[1] = free_agu.mem_we != dut.u_engine.u_agu.mem_we;
+  assign agu_differs[2] = free_agu.mem_addr != dut.u_engine.u_agu.mem_addr;
+  assign agu_differs[3] = free_agu.read_issued != dut.u_engine.u_agu.read_issued;
+  assign agu_differs[4] = free_agu.read_waiting != dut.u_engine.u_agu.read_waiting;
+  assign agu_differs[5] = free_agu.read_returned != dut.u_engine.u_agu.read_returned;
+  assign agu_differs[6] = free_agu.write_rotate != dut.u_engine.u_agu.write_rotate;
+  assign agu_differs[7] = free_agu.bank_delay != dut.u_engine.u_agu.bank_delay;
+  assign agu_differs[8] = free_agu.high_delay != dut.u_engine.u_agu.high_delay;
+  assign agu_differs[9] = free_agu.spare_delay != dut.u_engine.u_agu.spare_delay;
+  assign agu_differs[10] = free_agu.read_bank != dut.u_engine.u_agu.read_bank;
+  assign agu_differs[11] = free_agu.read_high != dut.u_engine.u_agu.read_high;
+  assign agu_differs[12] = free_agu.read_spare != dut.u_engine.u_agu.read_spare;
+  assign agu_differs[13] = free_agu.unit_twiddle != dut.u_engine.u_agu.unit_twiddle;
+  assign agu_differs[14] = free_agu.radix2 != dut.u_engine.u_agu.radix2;
+  assign agu_differs[15] = free_agu.write_low != dut.u_engine.u_agu.write_low;
+  assign agu_differs[16] = free_agu.write_high != dut.u_engine.u_agu.write_high;
+  assign agu_differs[17] = free_agu.write_pair != dut.u_engine.u_agu.write_pair;
+
+  // Only the first cycle of a difference is reported, since a lost edge often leaves a
+  // unit one cycle behind its copy until it next goes idle.
+  logic fft_differed;
+  logic agu_differed;
+
+  always_ff @(posedge core_clk) begin
+    fft_differed <= fft_differs != '0;
+    agu_differed <= agu_differs != '0;
+  end
+
+  function automatic string differing(input logic [31:0] mask, input bit agu);
+    string text;
+    text = "";
+    for (int index = 0; index < (agu ? AGU_REGISTERS : FFT_REGISTERS); index++) begin
+      if (mask[index]) begin
+        text = {text, " ", agu ? agu_names[index] : fft_names[index]};
+      end
+    end
+    return text;
+  endfunction
+
+  // HISTORY GATE
+  logic [6:0] history_need;
+
+  assign history_need = {dut.u_engine.u_fir_control.shift_write,
+                         dut.u_engine.u_fir_control.draining,
+                         dut.u_engine.capture_last,
+                         dut.u_engine.capture_second,
+                         dut.u_engine.capture_first,
+                         dut.u_engine.preload_load,
+                         dut.u_engine.block_load};
+
+  // LANE SUM GATES
+  logic [3:0] lane_open;
+  logic [3:0] sum_open;
+
+  assign lane_open = {dut.u_cg_lane3.enable_q, dut.u_cg_lane2.enable_q,
+                      dut.u_cg_lane1.enable_q, dut.u_cg_lane0.enable_q};
+
+  for (genvar lane = 0; lane < 4; lane++) begin : gen_sum
+    assign sum_open[lane] = dut.u_engine.gen_lane[lane].u_lane.u_sum_gate.enable;
+  end
+
+  // INPUT WORD GATES
+  logic [4:0] input_open;
+  logic       port_accept;
+  logic       table_beat;
+  logic       fir_stage_free;
+
+  assign input_open = {dut.u_stream_in.u_fir_gate.enable, dut.u_stream_in.u_table_gate.enable,
+                       dut.u_stream_in.u_data_gate.enable, dut.u_stream_in.u_skid_gate.enable,
+                       dut.u_stream_in.u_head_gate.enable};
+  assign port_accept = dut.s_axis_tvalid & dut.s_axis_tready;
+  assign table_beat = dut.u_stream_in.head_valid
+                      & (dut.u_stream_in.state == STATE_TWIDDLE || dut.u_stream_in.state == STATE_COEF);
+  assign fir_stage_free = ~dut.u_stream_in.fir_valid_q | dut.u_stream_in.fir_in_ready;
+
+  // The head, data and FIR sample words are checked against the flags that load on the
+  // same edge, which the free-running clock takes.
+  logic       reset_before;
+  logic [4:0] input_before;
+  logic       head_free_before;
+  logic       stage_free_before;
+
+  always_ff @(posedge core_clk) begin
+    reset_before <= dut.core_rst;
+    input_before <= input_open;
+    head_free_before <= dut.u_stream_in.head_free;
+    stage_free_before <= fir_stage_free;
+  end
+
+  // ASSERTIONS
+  // An enable flop that is high in a cycle lets the next core clock edge through, and so
+  // does a word gate's enable.
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   |control_need |-> dut.u_cg_control.enable_q)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("control clock gate closed on an edge that the FFT control or address generator needs: %b (active, read tracking, requests, block started, FIR plan, pipeline, done, running, start)",
+             control_need);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst)
+                   fft_differs == '0 || fft_differed)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("FFT control parted from its free-running copy after a held edge:%s",
+             differing(32'(fft_differs), 1'b0));
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst)
+                   agu_differs == '0 || agu_differed)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("address generator parted from its free-running copy after a held edge:%s",
+             differing(32'(agu_differs), 1'b1));
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   |history_need |-> dut.u_cg_history.enable_q)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("history clock gate closed on an edge that a FIR register needs: %b (shift write, draining, capture last, second, first, preload, block)",
+             history_need);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   dut.u_engine.u_fft_control.running && !dut.cfg_fir |-> !dut.u_cg_history.enable_q)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("history clock gate open while a transform runs");
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   dut.u_engine.accumulate |-> lane_open == 4'hF)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("lane clock gates closed on an accumulate edge: %b (lanes 3 to 0)", lane_open);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   sum_open == {4{dut.u_engine.accumulate}})
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("lane sum gates %b (lanes 3 to 0) do not follow accumulate (%b)",
+             sum_open, dut.u_engine.accumulate);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst || reset_before)
+                   input_before[0] == (head_free_before && dut.u_stream_in.head_valid))
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("head word gate %b on the edge before, head free %b, head valid after it %b",
+             input_before[0], head_free_before, dut.u_stream_in.head_valid);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   input_open[1] == (port_accept && !dut.u_stream_in.skid_valid))
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("skid word gate %b, accepted beat %b, skid valid %b", input_open[1], port_accept,
+             dut.u_stream_in.skid_valid);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst || reset_before)
+                   input_before[2] == (|dut.u_stream_in.data_ce_q))
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("data word gate %b on the edge before, data bank write requests after it %b",
+             input_before[2], dut.u_stream_in.data_ce_q);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   input_open[3] == table_beat)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("table word gate %b, table beat %b", input_open[3], table_beat);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst || reset_before)
+                   input_before[4] == (stage_free_before && dut.u_stream_in.fir_valid_q))
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("FIR sample word gate %b on the edge before, stage free %b, sample valid after it %b",
+             input_before[4], stage_free_before, dut.u_stream_in.fir_valid_q);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on || !idle_window)
+                   !dut.u_cg_control.enable_q && input_open == '0 && sum_open == '0)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("power clock gates open in the idle window: control %b, input words %b (FIR sample, table, data, skid, head), lane sums %b",
+             dut.u_cg_control.enable_q, input_open, sum_open);
+    end
+
+endmodule
+
+bind dspc_tb dspc_power_gate_check u_power_gate_check (.*);
