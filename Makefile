@@ -17,6 +17,11 @@ include scripts/handoff.mk
 include flow/flow.mk
 include scripts/checks.mk
 
+# The bench's file list is locked, so the checker of the power clock gates
+# joins the bench build here.
+$(BENCH_DIR)/dspc_tb: tb/dspc_power_gate_check.sv
+$(BENCH_DIR)/dspc_tb: SIM_BUILD += tb/dspc_power_gate_check.sv
+
 .PHONY: all ci signoff signoff-function clean
 all: gds
 
