@@ -581,27 +581,29 @@ settings from then on.
   M4), M7 joins to M8 and M9, and the block's supply pins are the M9 straps.
   Static drop at most 3% per rail, with each SRAM drawing 2 mW.
 
-The placement of the signed-off layout is drawn in runs/placement.png
-(``make placement-picture``), with each standard cell coloured by the unit
-whose registers it feeds. It shows where the placer departed from the plan:
+The placement of the signed-off layout (power-02, release 1.1) is drawn in
+runs/placement.png (``make placement-picture``), with each standard cell
+coloured by the unit whose registers it feeds. It shows where the placer
+departed from the plan:
 
-- The FIFO and the output path sit at the east edge next to their pins, and
-  the network spreads over the centre band and the north-west, as planned.
-- The lanes are not side by side in the centre band. Lanes 1 to 3 sit at
-  the west end, from the south-west corner to the middle, and lane 0 sits
-  around T0 and A2 in the north row's channels. Each lane still reaches
+- The FIFO and the output path sit at the east edge next to their pins, the
+  FIR control between them and the network, and the network spreads over the
+  centre band, as planned.
+- The lanes are not side by side in the centre band. All four sit at the west
+  end: lane 1 in the north-west, lane 2 on the west edge, lane 3 in the
+  south-west corner and lane 0 between them and B1. Each lane still reaches
   every bank in one cycle, because the crossbar is registered at both ends.
-- The input interface sits in the south row's channels around T1, about
-  100 um from its pins, which place_pins put low on the west edge (y 15 to
-  40 um). Its write data goes to every bank, so the placer draws it to the
-  wrapper registers rather than to the pins. The west port paths still meet
-  their budgets at sign-off (signoff-04).
+- The input interface sits in the north row's channels from A0 to T0, near
+  its pins, which place_pins put high on the west edge. Its write data goes to
+  every bank, so the placer draws it to the wrapper registers.
 - Most wrapper registers sit at the mouths of their channels or in the
-  centre band, not in the channels, and the channels hold logic of the
-  input interface and the crossbar instead.
+  centre band, and the channels hold logic of the input interface and the
+  crossbar as well.
 - Global routing is tightest at the SRAM pin edges, where M6 is the only
-  horizontal layer. Routability-driven placement and graded routing margins
-  (0.25 on M2 and M3 down to 0.10 on M6 and M7) leave no overflow there.
+  horizontal layer, and at the west edge of A1, which the input interface's
+  words cross. Routability-driven placement at 88% of capacity and graded
+  routing margins (0.25 on M2 and M3 down to 0.10 on M6 and M7) leave no
+  overflow there.
 
 Pinning the stream pins to the centre band was tried with the earlier routing
 margins and gave 1,451 tracks of overflow against 113 with free pins, so the
