@@ -454,20 +454,24 @@ aims lower, because the chip carries sixteen clusters:
 
    * - Figure
      - Specification
-     - Release 1.1
+     - Release 1.1 target
      - Release 1.0 (signoff-04)
+     - Release 1.1 (signoff-06)
    * - sustained standard-cell power
      - none
      - 25.0 mW at most
      - 26.24 mW
+     - 22.27 mW
    * - idle standard-cell power
      - none
      - 3.15 mW at most, and 12% of sustained
      - 3.80 mW
+     - 2.23 mW
    * - idle share of sustained
      - 15% at most
      - 12% at most
      - 14.5%
+     - 10.0%
 
 At a sustained power of 25.0 mW the idle share binds first, at 3.0 mW.
 
@@ -478,10 +482,10 @@ preload registers and the lanes' FIR sums were clocked by every transform,
 2.21 mW of registers (8% of the window) before the clock tree that drives them.
 In the idle window the FFT control and the address generator (501 registers,
 0.68 mW) and the input interface's data words (384 registers, 0.52 mW) ran on
-the free-running clock, together 1.19 of the window's 3.80 mW. Leakage is 0.04 mW, so threshold swaps do not move
-these figures. The gates of the section above take these registers off the
-clock, and a breakdown of the power runs books every instance to its unit and
-class.
+the free-running clock, together 1.19 of the window's 3.80 mW. Leakage is
+0.04 mW, so threshold swaps do not move these figures. The gates of the
+section above take these registers off the clock, and a breakdown of the power
+runs books every instance to its unit and class (runs/power-01.rst).
 
 Internal interfaces
 -------------------

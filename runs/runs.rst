@@ -124,6 +124,27 @@ margins.
      - 68,673
      - 9,242
 
+   * - power-01
+     - 60aa82d
+     - finish, GDS, sign-off's timing and power
+     - +40.5 (sign-off)
+     - 0
+     - +19.0 (sign-off, FF)
+     - 0
+     -
+     - 68,528
+     -
+   * - power-02
+     - 03c7565
+     - finish, GDS, whole sign-off (signoff-06)
+     - +40.5 (sign-off)
+     - 0
+     - +19.0 (sign-off, FF)
+     - 0
+     - 0
+     - 68,528
+     - 9,216
+
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
 the same layout as flow-04, with the same figures.
@@ -133,5 +154,6 @@ Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 routed layouts and the first whole sign-off), signoff-02.rst (the first whole
 sign-off that passed), signoff-03.rst (the sign-off of flow-03), flow-04.rst
 (the layout review's findings and the closure at the frozen outline),
-signoff-04.rst (the clean sign-off of flow-04) and release-1.0.rst (the release
-runs).
+signoff-04.rst (the clean sign-off of flow-04), release-1.0.rst (the release
+runs), power-01.rst and power-02.rst (release 1.1's power work), and
+release-1.1.rst (signoff-06 and the release 1.1 runs).

@@ -6,16 +6,16 @@ dspc,bench_idle_end_ns,20892.3
 dspc,bench_idle_start_ns,18392.2
 dspc,bench_sustained_end_ns,16613.4
 dspc,bench_sustained_start_ns,4264.7
-dspc,cell_area_um2,9242.29
+dspc,cell_area_um2,9215.84
 dspc,core_area_um2,29180.9
 dspc,die_area_um2,30107.8
-dspc,excepted_endpoints,2134
+dspc,excepted_endpoints,1888
 dspc,exceptions,14
-dspc,hold_slack_ns,0.01856
+dspc,hold_slack_ns,0.01902
 dspc,max_delays_ns,0.904
 dspc,period_ns,0.904
-dspc,power_mw,76.1858
-dspc,setup_slack_ns,0.038209
-dspc,synth_cells,56291
-dspc,timed_endpoints,46919
-dspc,wire_length_um,501133
+dspc,power_mw,71.9852
+dspc,setup_slack_ns,0.040509
+dspc,synth_cells,55270
+dspc,timed_endpoints,46949
+dspc,wire_length_um,505603

@@ -7,77 +7,109 @@ and configuration packets arrive on a 64-bit AXI4-Stream in the 1105.92 MHz core
 leave on a 64-bit AXI4-Stream in the 800 MHz network clock. It is closed flat on ASAP7 with the
 approved cell list.
 
-![Layout of flow-04: ten SRAMs in two rows (dark grey), the logic cells between them (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
+![Layout of release 1.1 (power-02): ten SRAMs in two rows (dark grey), the logic cells between them (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
 
-**Status:** released as 1.0 at commit 2204a19 (tag v1.0). `make signoff` from a clean checkout
-rebuilds the block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the
-rest not applicable), with every one of the project's own checks passing and the routed netlist
-proved equal to the RTL. No sign-off item is pending. The RTL is frozen; the outline is
+**Status:** release 1.1, at the commit that runs/release-1.1.rst names. `make signoff` from a clean checkout rebuilds the
+block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the rest not
+applicable), with every one of the project's own checks passing, the release's power targets met
+and the routed netlist proved equal to the RTL. No sign-off item is pending. The outline is
 202.014 x 144.450 um of core in a die of 204.606 x 147.150 um.
+
+## Releases
+
+Releases are named by commit. The repository carries no tags: a tag exists only where a fresh
+checkout shows one.
+
+| Release | Commit | What changed |
+|---|---|---|
+| 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
+| 1.1 | see runs/release-1.1.rst | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
+
+Release 1.0 stays buildable from its commit. Its files equal today's locked files (`signoff lock`
+passes in a checkout of 2204a19), and its whole `make signoff` last ran as signoff-05
+(runs/release-1.0.rst):
+
+    git worktree add ../dspc-1.0 2204a19
+    cd ../dspc-1.0 && make signoff
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 904 ps, extracted, 5% OCV | >= 0 | +38.2 ps (func), +85.8 ps (shift) | signoff-04 |
-| Hold at FF, extracted | >= 0 | +18.6 ps | signoff-04 |
-| Instances outside the approved list after routing | 0 | 0 of 68,673 | signoff-04, check-cells |
-| SLVT instances | at most 25% | 5.0% | signoff-04, check-vt |
-| Idle standard-cell power against sustained FFT | at most 15% | 14.5% (3.80 of 26.24 mW) | signoff-04, check-power-ratio |
-| Static IR drop per rail | at most 3% | 0.76% | signoff-04 |
-| 2048-point FFT, last input to first output | at most 3,200 cycles | 3,155 | signoff-04, bench test=workload |
-| Back-to-back 2048-point FFT period | stated, not bounded | 4,553 cycles | signoff-04, bench test=workload |
-| 32-tap complex FIR | at most 6.0 cycles an output | 5.985 | signoff-04, bench test=fir32 |
-| Die area, frozen outline | at most 30,108 um2 | 30,107.8 um2 | signoff-04 |
-| Standard cells | about 50,000, ceiling 100,000 | 56,291 synthesized, 68,673 routed | signoff-04 |
-| Utilization at the floorplan, outline 1.4:1 | 53% | 52.40%, 1.399:1 | flow-04 |
-| Scan chains | 8, equal within 2% | 1,409 to 1,410 flops | signoff-04, check-scan |
+| Setup at SS (0.63 V, 100 C), 904 ps, extracted, 5% OCV | >= 0 | +40.5 ps (func), +96.1 ps (shift) | signoff-06 |
+| Hold at FF, extracted | >= 0; release: +6 ps | +19.0 ps | signoff-06 |
+| Instances outside the approved list after routing | 0 | 0 of 68,528 | signoff-06, check-cells |
+| SLVT instances | at most 25% | 6.0% | signoff-06, check-vt |
+| Idle standard-cell power against sustained FFT | at most 15%; release: 12% | 10.0% (2.23 of 22.27 mW) | signoff-06, check-power-ratio |
+| Idle standard-cell power | release: at most 3.15 mW | 2.23 mW | signoff-06, check-power-ratio |
+| Sustained standard-cell power | release: at most 25.0 mW | 22.27 mW | signoff-06, check-power-ratio |
+| Static IR drop per rail | at most 3% | 0.77% | signoff-06 |
+| 2048-point FFT, last input to first output | at most 3,200 cycles | 3,155 | signoff-06, bench test=workload |
+| Back-to-back 2048-point FFT period | stated, not bounded | 4,553 cycles | signoff-06, bench test=workload |
+| 32-tap complex FIR | at most 6.0 cycles an output | 5.985 | signoff-06, bench test=fir32 |
+| Die area, frozen outline | at most 30,108 um2 | 30,107.8 um2 | signoff-06 |
+| Standard cells | about 50,000, ceiling 100,000 | 55,270 synthesized, 68,528 routed | signoff-06 |
+| Utilization at the floorplan, outline 1.4:1 | 53% | 52.13%, 1.399:1 | power-02 |
+| Scan chains | 8, equal within 2% | 1,410 flops each | signoff-06, check-scan |
 
-From clean clones of the release commit, `make signoff` (signoff-05) and `signoff run
-signoff/dspc.toml --release` both ended with SIGNOFF PASS, 30 checks passed and the record
-included (runs/release-1.0.rst). Every figure comes from the layout flow-04 (`make finish gds` at
-commit f68d39e; the later commits change no input of the flow) and from signoff-04, `make signoff
-SIGNOFF_FLAGS=--record` from a clean clone at commit 4edf24f, whose whole sign-off run took 32
-minutes at eight threads. runs/runs.rst lists every run, and runs/signoff-04.rst compares
-signoff-04 with signoff-03. Power and IR are estimates where they rest on the SRAM, which has a
-typical view only: its Liberty power plus 2 mW a macro for the current that the view leaves out.
-The IR figure feeds each rail over the block's ten M9 supply pins; the chip's own grid adds its
-drop on top.
+The release targets are the release's own, tighter than the specification; the project's power
+check holds them beside the specification's 15%. Every figure comes from the layout power-02
+(`make finish gds` at commit 03c7565; later commits change no input of the flow) and from
+signoff-06, `make signoff SIGNOFF_FLAGS=--record` from a clean clone at commit 405e5bd, whose whole
+sign-off run took 37 minutes at eight threads. runs/runs.rst lists every run, and
+runs/power-01.rst and runs/power-02.rst tell what changed from release 1.0. Power and IR are
+estimates where they rest on the SRAM, which has a typical view only: its Liberty power plus 2 mW
+a macro for the current that the view leaves out. The IR figure feeds each rail over the block's
+ten M9 supply pins; the chip's own grid adds its drop on top.
 
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
-check leaves 1,073 of its 34,853 compare points to 20,000 random cycles: 1,037 in the lane
-multipliers, 34 in the address generator and 2 in the output path.
+check leaves 1,085 of its 34,856 compare points to 20,000 random cycles: 1,037 in the lane
+multipliers, 46 in the address generator and 2 in the output path.
 
-## Release 1.0
+## Release 1.1
 
-Closed:
+Release 1.0 met the specification's idle share by half a point (14.5% against 15%), and the chip
+carries sixteen clusters. Its power runs, broken down by unit and class (`make power-breakdown`,
+runs/power-01.rst), showed registers that hold still on a running clock: about 2,000 FIR-only
+registers of the network and the lanes' FIR sums clocked by every transform, and the FFT control,
+the address generator and the input interface's data words on the free-running clock through
+the idle window. What changed:
 
-- the whole sign-off and the own checks from a clean checkout, in one command (`make signoff`);
-- the layout review's findings L1 to L5 (doc/design_review.rst, runs/flow-04.rst): the route
-  stage stops on any global-route overflow, synthesis no longer keeps constant and equal
-  registers, the bench gained a test and clock-gate assertions for the reachable mutants, the final
-  netlist is proved equal to the RTL,
-  and runs/placement.png shows where each unit sits;
-- the hand-off (`make handoff`, doc/integration.rst), with the abstract and timing views
-  committed in views/ and held to the layout by sign-off's `rebuilt` check.
+- the history gate opens for FIR blocks alone and also takes the network's FIR capture and output
+  registers; the lane sums and the input interface's data words got word gates; a new root gate
+  takes the FFT control and the address generator, opened a cycle ahead of any start (the plan's
+  clock gating and power sections);
+- the power review's findings P1 to P13 (doc/design_review.rst), among them a lost edge after each
+  transform start, found by the bench figures and fixed before layout;
+- a second clock-gate checker in `make bench` for the new gates, with free-running copies of the
+  gated control units, each assertion seen to fail once;
+- placement aims at 88% of routing capacity, and the ECO stage repairs slew before hold
+  (runs/power-02.rst);
+- the project's power check holds the release targets, `make power-breakdown` books the power runs
+  by unit and class, and the layout picture tells macros, cells and wires apart.
+
+Sustained standard-cell power fell from 26.24 to 22.27 mW and idle from 3.80 to 2.23 mW, with setup
+up from +38.2 to +40.5 ps and hold at +19.0 ps.
 
 Open, none of them a sign-off item:
 
 - The lane count is fixed at four in the RTL; two and six were judged from the per-lane count of
   the first synthesis (runs/synth-01.rst), not built.
 - Equivalence covers functional mode; shift mode rests on the scan shift simulation.
-- Seven mutants survive sign-off's draws (93.3% and 75% caught, bars 85% and 70%). Three of them
-  are caught by the clock-gate assertions of `make bench`, which sign-off's bench may not hold; the
+- Eight mutants survive sign-off's draws (90.0% and 75% caught, bars 85% and 70%). Four of them
+  are caught by the clock-gate checkers of `make bench`, which sign-off's bench may not hold; the
   plan's verification section gives each survivor's reason.
-- The idle power margin is half a point (14.5% against 15%).
+- The power gate checker sees idle only in FFT mode; an idle FIR configuration is not exercised.
+- The FIR control, the output path's control and the sequencer still run on the free-running
+  clock (0.66 mW of registers in the idle window).
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
-  up to 0.4 ps from sign-off's in signoff-04 (`make check-handoff-sdc`).
+  up to 0.823 ps from sign-off's (`make check-handoff-sdc`).
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
   route is the evidence that they suffice.
-- The placement departs from the plan's floorplan (lanes 1 to 3 at the west end, the input
-  interface in the south row's channels); the plan's floorplan section reads runs/placement.png.
+- The placement departs from the plan's floorplan (the lanes at the west end, the input interface
+  in the north row's channels); the plan's floorplan section reads runs/placement.png.
 
 ## Use
 
@@ -85,6 +117,7 @@ Open, none of them a sign-off item:
     make model-check      # bank schedule and FFT error of the reference model
     make finish gds       # synthesis to routed layout and GDS under build/
     make placement-picture  # the finished layout's cells by unit
+    make power-breakdown  # the power runs of check-power-ratio by unit and cell class
     make signoff          # GDS, the whole sign-off, the own checks, equivalence and the hand-off
     make handoff          # the hand-off under build/handoff/, after a sign-off run
     make ci               # the test command: what CI runs
