@@ -9,8 +9,8 @@ SRAMs stand in two rows along the north and south edges, and each supply rail
 comes out as ten M9 straps. The port behaviour is in the interface document
 and the derivations are in the plan.
 
-Every figure here is from layout flow-04 or from signoff-04, its whole
-sign-off run, which passed. Figures taken from the sign-off report
+Every figure here is from layout power-02 of release 1.1 or from signoff-06,
+its whole sign-off run, which passed. Figures taken from the sign-off report
 (``build/signoff/dspc/report.json``) name its key in the column "Figure", so
 that a later run can replace them row by row.
 
@@ -89,7 +89,7 @@ with a line that names its generator. ``scripts/handoff_reports.py`` gathers
 ``reports/`` and stops if a run read another DEF or if the sign-off run failed
 or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 
-.. list-table:: Cell usage of flow-04
+.. list-table:: Cell usage of power-02
    :header-rows: 1
 
    * - Group
@@ -97,32 +97,32 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
      - Area (um2)
      - Figure
    * - logic, LVT
-     - 11,546
-     - 1,492.6
+     - 12,496
+     - 1,628.9
      -
    * - logic, RVT
-     - 53,694
-     - 7,481.5
+     - 51,947
+     - 7,262.4
      -
    * - logic, SLVT
-     - 3,433 (5.0%)
-     - 268.2
+     - 4,085 (6.0%)
+     - 324.6
      -
    * - logic, all
-     - 68,673
-     - 9,242.3
+     - 68,528
+     - 9,215.8
      - ``placed_cells``, ``cell_area_um2``
    * - tap
      - 5,430
      - 158.3
      -
    * - fill
-     - 41,467
-     - 862.8
+     - 38,914
+     - 808.9
      -
    * - decap
-     - 56,472
-     - 11,301.6
+     - 55,655
+     - 11,382.0
      -
    * - SRAM
      - 10
@@ -130,21 +130,22 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
      - ``macro_area_um2``
 
 Each hand-off SDC counts the port budgets from one register of each clock, and
-its head gives how far the budgets can then be off at SS and FF. For flow-04
-that is 0.395 ps on ``core_clk`` and 0.094 ps on ``noc_clk``.
+its head gives how far the budgets can then be off at SS and FF. For power-02
+that is 0.822 ps on ``core_clk`` and 0.148 ps on ``noc_clk``.
 ``make check-handoff-sdc``, which ``make signoff`` runs, reads each mode's SDC
 in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For setup and for hold,
 the worst slack of the paths from inputs and of the paths to outputs, and the
 slack at each of their endpoints, must lie within 1 ps of sign-off's timing
-tables of the same layout. The largest difference in signoff-04's run of
-``make signoff`` was 0.395 ps (func, FF, hold to outputs).
+tables of the same layout. In signoff-06's run of ``make signoff`` the worst
+slacks differed by at most 0.822 ps (func, setup, to outputs at SS and from
+inputs at FF), and single endpoints by at most 0.823 ps (shift, setup).
 
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
 on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The north
-edge has no pins. The table sums up ``dspc_pins.txt`` of flow-04 by bus. A
+edge has no pins. The table sums up ``dspc_pins.txt`` of power-02 by bus. A
 position is the pin centre along its edge in um from the die's south-west
 corner, y on the west and east edges and x on the south edge. The clock is the
 one that the functional constraints time the pin against.
@@ -160,43 +161,44 @@ one that the functional constraints time the pin against.
    * - west
      - ``s_axis_tdata``
      - 64
-     - 15.372 to 27.372
-     - ``core_clk``
-   * - west
-     - ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``
-     - 3
-     - 34.860 to 37.260
+     - 96.588 to 111.276
      - ``core_clk``
    * - west
      - ``s_axis_tready``
      - 1
-     - 39.660
+     - 115.596
      - ``core_clk``
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - 3
+     - 116.652 to 117.228
+     - ``core_clk``
+   * - east
+     - ``m_axis_tdata``
+     - 64
+     - 76.044 to 115.788
+     - ``noc_clk``
+   * - east
+     - ``noc_clk``
+     - 1
+     - 101.484, between data bits
+     - clock
    * - east
      - ``noc_rst_n``
      - 1
-     - 44.556
+     - 113.580, between data bits
      - asynchronous
    * - east
      - ``m_axis_tvalid``, ``m_axis_tready``
      - 2
-     - 46.188 and 47.724
+     - 114.444 and 115.500
      - ``noc_clk``
    * - east
      - ``m_axis_tuser``, ``m_axis_tlast``
      - 9
-     - 48.492 to 52.044, with ``m_axis_tdata[16]`` among them
+     - 114.636 to 117.516, with ``m_axis_tready``, ``m_axis_tdata[15]`` and
+       ``m_axis_tdata[30]`` among them
      - ``noc_clk``
-   * - east
-     - ``m_axis_tdata``
-     - 64
-     - 50.796 to 85.836
-     - ``noc_clk``
-   * - east
-     - ``noc_clk``
-     - 1
-     - 64.620, between data bits
-     - clock
    * - south
      - ``scan_in[i]`` and ``scan_out[i]``, in pairs about 2 um apart
      - 16
@@ -211,22 +213,29 @@ one that the functional constraints time the pin against.
    * - south
      - ``scan_en``
      - 1
-     - 107.649
+     - 109.233
      - static in operation
    * - south
      - ``core_rst_n``
      - 1
-     - 179.433
+     - 173.025
      - asynchronous
    * - south
      - ``test_mode``
      - 1
-     - 181.953
+     - 174.105
      - static in operation
 
+Both stream interfaces lie above the middle of their edges, which are
+147.150 um long. The west pins run from 96.588 to 117.228 um, with the ready,
+valid, last and user pins north of the data bits. The east pins run from
+76.044 to 117.516 um, and their top 4 um (from 113.580 um) hold ``noc_rst_n``,
+the valid, ready, last and user pins and the three northmost data bits
+(``m_axis_tdata[7]``, ``[15]`` and ``[30]``).
+
 The bits of a bus are not in index order. The pin placer ordered them by the
-logic behind them (the west data pins start with ``s_axis_tdata[62]``,
-``[30]`` and ``[54]``), so the chip's routing must take the order from
+logic behind them (the west data pins start with ``s_axis_tdata[28]``,
+``[20]`` and ``[61]``), so the chip's routing must take the order from
 ``dspc_pins.txt``.
 
 Every stream port has a flip-flop right behind it. The functional constraints
@@ -276,7 +285,7 @@ block should see its edge at the same time, and the port budgets above then
 hold as they stand. The same figures hold in shift mode (keys with ``shift``
 for ``func``).
 
-.. list-table:: Insertion delay, signoff-04
+.. list-table:: Insertion delay, signoff-06
    :header-rows: 1
 
    * - Clock
@@ -285,22 +294,22 @@ for ``func``).
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 299.1
-     - 208.9
-     - 158.8
+     - 315.2
+     - 221.2
+     - 168.2
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 80.6
-     - 56.6
-     - 43.6
+     - 82.6
+     - 58.0
+     - 44.6
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 10.7 ps of these means at SS (``port_skew_ns``,
-153 registers on ``core_clk`` and 76 on ``noc_clk``). The skew over the whole
-tree is 61.5 ps (``clock_skew_ns``) and the worst clock slew 30.1 ps at TT
-(``clock_slew_ps``). With these clocks the block meets setup by 38.2 ps in
-func at SS (``setup_slack_func_SS_ns``), 85.8 ps in shift
-(``setup_slack_shift_SS_ns``), and hold by 18.6 ps at FF
+The port registers lie within 7.9 ps of these means at SS (``port_skew_ns``,
+154 registers on ``core_clk`` and 76 on ``noc_clk``). The skew over the whole
+tree is 49.3 ps (``clock_skew_ns``) and the worst clock slew 32.7 ps at TT
+(``clock_slew_ps``). With these clocks the block meets setup by 40.5 ps in
+func at SS (``setup_slack_func_SS_ns``), 96.1 ps in shift
+(``setup_slack_shift_SS_ns``), and hold by 19.0 ps at FF
 (``hold_slack_func_FF_ns``).
 
 Power
@@ -318,7 +327,7 @@ power only.
 The static drop was analysed at TT over the sustained transforms of the
 workload, with ideal supplies on each rail's ten straps.
 
-.. list-table:: Static IR drop, signoff-04
+.. list-table:: Static IR drop, signoff-06
    :header-rows: 1
 
    * - Rail
@@ -327,20 +336,20 @@ workload, with ideal supplies on each rail's ten straps.
      - Worst at
      - Figure
    * - VDD
-     - 0.76% (5.32 mV of 0.7 V)
-     - 25%
-     - ``u_sram_b1``
+     - 0.77% (5.41 mV of 0.7 V)
+     - 26%
+     - ``u_sram_a1``
      - ``ir_drop_pct``, ``ir_drop_mv``
    * - VSS
-     - 0.67% (4.72 mV)
-     - 22%
+     - 0.68% (4.79 mV)
+     - 23%
      - ``u_sram_a1``
      - item ``drop/VSS`` of the ir check
 
 If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
-drop at most 2.24% (15.7 mV) on VDD and 2.33% on VSS down to the straps.
+drop at most 2.23% (15.6 mV) on VDD and 2.32% on VSS down to the straps.
 
-.. list-table:: Power at TT, signoff-04 and the idle check on flow-04
+.. list-table:: Power at TT, signoff-06 and the idle check on power-02
    :header-rows: 1
 
    * - Window
@@ -349,18 +358,51 @@ drop at most 2.24% (15.7 mV) on VDD and 2.33% on VSS down to the straps.
      - Clock tree (mW)
      - Figure
    * - sustained transforms
-     - 76.19
-     - 49.94
-     - 5.91
+     - 71.99
+     - 49.71
+     - 4.44
      - ``power_mw``, ``macro_power_mw``, ``clock_power_mw``
    * - idle
-     - 25.09
+     - 23.52
      - 21.29
-     - 1.70
+     - 1.34
      - the same keys in the idle run of check-power-ratio
 
-The standard cells draw 3.80 mW in the idle window against 26.24 mW in the
-sustained one, 14.5%, within the idle-power target of 15%.
+The standard cells draw 22.27 mW in the sustained window and 2.23 mW in the
+idle one, 10.0% of sustained. The specification holds the idle share to 15%,
+and release 1.1 aims lower. In signoff-06's run of ``make signoff``,
+check-power-ratio found every limit met.
+
+.. list-table:: Standard-cell power at TT, signoff-06
+   :header-rows: 1
+
+   * - Figure
+     - Specification
+     - Release 1.1
+     - signoff-06
+   * - sustained
+     - none
+     - 25.0 mW at most
+     - 22.27 mW
+   * - idle
+     - none
+     - 3.15 mW at most
+     - 2.23 mW
+   * - idle share of sustained
+     - 15% at most
+     - 12% at most
+     - 10.0%
+
+Release 1.1 takes registers that hold still off the clock, with the gates that
+the plan describes (Clock gating):
+
+- The history gate opens for FIR blocks alone and also clocks the network's
+  FIR capture and output registers, so a transform no longer clocks them.
+- A new root gate, ``u_cg_control``, clocks the FFT control and the address
+  generator, which hold still while no transform runs and no FIR block is
+  planned.
+- Each lane's FIR sum and the input interface's head, skid, data, table and FIR
+  sample words load behind word gates of their own.
 
 Resets and test mode
 --------------------
@@ -391,8 +433,9 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 odd length returns its pattern inverted. The synchronizer flops are not on the
 chains. The 159 ``noc_clk`` flops close chain 7, between two lockup latches
 (``DLLx1_ASAP7_75t_R``), which add no shift cycle. The lengths come from the
-placement report of flow-04 and agree with the chains that check-scan traced in
-the routed netlist and shifted end to end in simulation.
+placement report of power-02 and agree with the chains that check-scan traced in
+the routed netlist and shifted end to end in simulation. Every chain is 1,410
+flops long, so every ``scan_out`` returns its pattern true.
 
 .. list-table::
    :header-rows: 1
@@ -401,21 +444,17 @@ the routed netlist and shifted end to end in simulation.
      - Flops (shift cycles)
      - ``scan_out`` against ``scan_in``
      - Lockup latches
-   * - 0 to 5
+   * - 0 to 6
      - 1,410
      - true
      - none
-   * - 6
-     - 1,409
-     - inverted
-     - none
    * - 7
-     - 1,409, of which 159 on ``noc_clk``
-     - inverted
+     - 1,410, of which 159 on ``noc_clk``
+     - true
      - ``scan_lockup_7.noc`` on ``core_clk`` ahead of the ``noc_clk`` flops,
        ``scan_lockup_7.out`` on ``noc_clk`` ahead of ``scan_out[7]``
 
-The eight chains hold 11,278 scan flops.
+The eight chains hold 11,280 scan flops.
 
 Estimates from the SRAM view
 ----------------------------
@@ -428,9 +467,9 @@ only. What rests on that view is an estimate:
   that touch an SRAM, and the arcs through them in ``dspc_slow.lib`` and
   ``dspc_fast.lib``, are estimates.
 - SRAM power. Sign-off counts each SRAM at its typical Liberty power plus
-  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.94 mW of SRAM
-  power in the sustained window (``macro_power_mw``), 29.94 mW is the Liberty
-  view's (3.1 to 3.3 mW for each data SRAM and 2.2 mW for T0 and T1, in
+  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.71 mW of SRAM
+  power in the sustained window (``macro_power_mw``), 29.71 mW is the Liberty
+  view's (3.1 to 3.2 mW for each data SRAM and 2.2 mW for T0 and T1, in
   ``power/instances.tsv`` of the run) and 20.0 mW the added 2.0 mW a macro.
   In the idle window the added power is 20.0 of the 21.29 mW.
 - IR drop. The same currents, about 5.2 mW for each data SRAM, feed the IR
@@ -445,21 +484,21 @@ What the checks covered
 - DRC. The KLayout deck of the kit's flow platform (258 rules) ran on 63 of
   the die's 315 windows of 10 um, drawn by the run's seed, and found no
   violation (``drc_violations``). The other 252 windows were not checked.
-  54,259 markers (``drc_stock_markers``) fell in 13 rules that the kit's stock
+  53,587 markers (``drc_stock_markers``) fell in 13 rules that the kit's stock
   blocks also break, and were counted but not judged.
 - LVS. The kit has no LVS deck. The GDS's metal and vias were traced to every
   cell pin (no opens, no shorts, all 167 port labels on their pins), and no
   device was extracted.
 - Antenna. The kit has no antenna rules, so none was checked.
 - Parasitics. ASAP7 has one set of extraction rules, so the SS and FF SPEF come
-  from the same extraction (82.76 pF of wire at both,
+  from the same extraction (85.48 pF of wire at both,
   ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
 - Equivalence. The routed netlist was proved equal to the synthesized one with
   ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Sign-off's
-  check against the RTL left 1,073 of its 34,853 compare points to 20,000
-  random cycles (1,037 in the lane multipliers and 36 in the address generator
+  check against the RTL left 1,085 of its 34,856 compare points to 20,000
+  random cycles (1,037 in the lane multipliers and 48 in the address generator
   and the output stream, as listed in ``rtl/points.txt`` of the run).
-  ``make equiv-final`` in signoff-04's run of ``make signoff`` proved the
+  ``make equiv-final`` in signoff-06's run of ``make signoff`` proved the
   finished netlist equal to the RTL in the same mode without pairing its
   registers, so the outputs no longer rest on those cycles. Shift mode rests on
   the scan simulation of check-scan.
