@@ -256,15 +256,17 @@ beside the gated ones.
        had 41.7 and 44.2 ps of slack in release 1.0. They now launch behind
        two gates in series and capture on the history branch.
      - moderate
-     - None needed if sign-off's setup check holds them.
-     - sign-off's slack check
+     - None needed: sign-off's setup check holds them, with no path under
+       +40.5 ps in func at SS.
+     - signoff-06 (slack)
    * - P5
      - The head, table and FIR sample word gates take enables through the
        input interface's ``take`` and the FIR control's input ready, which now
        end at a clock-gate enable rather than a register's data pin.
      - moderate
-     - None needed if sign-off's setup check holds them.
-     - sign-off's slack check
+     - None needed: sign-off's setup check holds them, with no path under
+       +40.5 ps in func at SS.
+     - signoff-06 (slack)
    * - P6
      - The plan stated that the start edge always found the gate open, gave
        the idle cap without the share that binds at 25.0 mW, overstated the
@@ -316,8 +318,9 @@ beside the gated ones.
        control's ``start`` (about seven, with 239 ps to spare at
        ``plan_valid`` in release 1.0).
      - minor
-     - None needed if sign-off's setup check holds them.
-     - sign-off's slack check
+     - None needed: sign-off's setup check holds them, with no path under
+       +40.5 ps in func at SS.
+     - signoff-06 (slack)
    * - P13
      - Scan shift and capture with the new gates. No fault: the test enable
        opens every gate in both, and the enable flops are on the chains.

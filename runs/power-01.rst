@@ -6,6 +6,9 @@ placement at 88% of routing capacity), with sign-off's power runs of both
 windows, its slack, clocks and electrical checks, and its function checks on the
 RTL. Its layout misses one electrical item, which power-02 mends. The breakdown
 is ``make power-breakdown`` on each layout's power runs (TT, ``test=workload``).
+Sign-off's power runs read the routed layout only, so each layout was judged on
+timing and overflow at the tree stage and global route, and on the breakdown
+once routed; the whole flow takes under four minutes.
 
 Cause
 -----

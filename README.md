@@ -9,8 +9,8 @@ approved cell list.
 
 ![Layout of release 1.1 (power-02): ten SRAMs in two rows (dark grey), the logic cells between them (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
 
-**Status:** release 1.1, at the commit that runs/release-1.1.rst names. `make signoff` from a clean checkout rebuilds the
-block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the rest not
+**Status:** released as 1.1 at commit f17514c. `make signoff` from a
+clean checkout rebuilds the block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the rest not
 applicable), with every one of the project's own checks passing, the release's power targets met
 and the routed netlist proved equal to the RTL. No sign-off item is pending. The outline is
 202.014 x 144.450 um of core in a die of 204.606 x 147.150 um.
@@ -23,7 +23,7 @@ checkout shows one.
 | Release | Commit | What changed |
 |---|---|---|
 | 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
-| 1.1 | see runs/release-1.1.rst | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
+| 1.1 | f17514c | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
 
 Release 1.0 stays buildable from its commit. Its files equal today's locked files (`signoff lock`
 passes in a checkout of 2204a19), and its whole `make signoff` last ran as signoff-05
@@ -56,10 +56,12 @@ The release targets are the release's own, tighter than the specification; the p
 check holds them beside the specification's 15%. Every figure comes from the layout power-02
 (`make finish gds` at commit 03c7565; later commits change no input of the flow) and from
 signoff-06, `make signoff SIGNOFF_FLAGS=--record` from a clean clone at commit 405e5bd, whose whole
-sign-off run took 37 minutes at eight threads. runs/runs.rst lists every run, and
-runs/power-01.rst and runs/power-02.rst tell what changed from release 1.0. Power and IR are
-estimates where they rest on the SRAM, which has a typical view only: its Liberty power plus 2 mW
-a macro for the current that the view leaves out. The IR figure feeds each rail over the block's
+sign-off run took 37 minutes at eight threads. From clean clones of the release commit,
+`make signoff` (signoff-07) and `signoff run signoff/dspc.toml --release` both ended with SIGNOFF
+PASS, 30 checks passed and the record included (runs/release-1.1.rst). runs/runs.rst lists every
+run, and runs/power-01.rst and runs/power-02.rst tell what changed from release 1.0. Power and IR
+are estimates where they rest on the SRAM, which has a typical view only: its Liberty power plus
+2 mW a macro for the current that the view leaves out. The IR figure feeds each rail over the block's
 ten M9 supply pins; the chip's own grid adds its drop on top.
 
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
@@ -104,7 +106,8 @@ Open, none of them a sign-off item:
 - The FIR control, the output path's control and the sequencer still run on the free-running
   clock (0.66 mW of registers in the idle window).
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
-  up to 0.823 ps from sign-off's (`make check-handoff-sdc`).
+  up to 0.823 ps from sign-off's, against the check's 1 ps (`make check-handoff-sdc`; 0.395 ps in
+  release 1.0).
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
   route is the evidence that they suffice.
