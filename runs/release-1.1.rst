@@ -64,6 +64,17 @@ passed. The figures equal signoff-06's. The kit has no antenna rules, the
 configuration freezes no earlier layout, the block has no hardened level, and
 no project fault is listed, which leave the four checks not applicable.
 
+Release 1.0 rebuilt
+-------------------
+
+signoff-08 is ``make signoff`` in a clean clone of release 1.0's commit 2204a19,
+run after the release 1.1 runs with today's locked files. It took 74 minutes::
+
+    SIGNOFF PASS dspc: 30 passed; not applicable: frozen, antenna, levels, faults
+    signoff: 10 passed, 0 failed
+
+Its record check compared release 1.0's runs/signoff.csv and passed.
+
 Figures against release 1.0
 ---------------------------
 

@@ -150,7 +150,8 @@ signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 the same layout as flow-04, with the same figures.
 signoff-07 and release 1.1's release run (runs/release-1.1.rst) are the same
 two runs at the release commit f17514c, on the layout of power-02, with the
-figures of signoff-06.
+figures of signoff-06. signoff-08 is ``make signoff`` again at 2204a19 after
+them, with release 1.0's figures.
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two

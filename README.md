@@ -25,9 +25,9 @@ checkout shows one.
 | 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
 | 1.1 | f17514c | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
 
-Release 1.0 stays buildable from its commit. Its files equal today's locked files (`signoff lock`
-passes in a checkout of 2204a19), and its whole `make signoff` last ran as signoff-05
-(runs/release-1.0.rst):
+Release 1.0 stays buildable from its commit. Its files equal today's locked files, and
+`make signoff` in a clean clone of 2204a19 ran again after release 1.1 (signoff-08, 74 minutes):
+SIGNOFF PASS with 30 checks passed and its own record of 22 figures, and its own checks 10 of 10.
 
     git worktree add ../dspc-1.0 2204a19
     cd ../dspc-1.0 && make signoff
@@ -104,7 +104,8 @@ Open, none of them a sign-off item:
   plan's verification section gives each survivor's reason.
 - The power gate checker sees idle only in FFT mode; an idle FIR configuration is not exercised.
 - The FIR control, the output path's control and the sequencer still run on the free-running
-  clock (0.66 mW of registers in the idle window).
+  clock (0.66 mW of registers in the idle window), and the FIFO's read side on `noc_clk`
+  (0.17 mW). Repair buffers were not worked on: 2.26 mW sustained, against 2.09 mW in 1.0.
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
   up to 0.823 ps from sign-off's, against the check's 1 ps (`make check-handoff-sdc`; 0.395 ps in
   release 1.0).
