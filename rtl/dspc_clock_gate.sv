@@ -7,7 +7,9 @@ module dspc_clock_gate (
   output logic gated_clk
 );
 
-  logic enable_q;
+  // Synthesis would share one flop among gates with the same enable, and that flop then
+  // drives gates spread across the die, so each gate keeps its own.
+  (* keep *) logic enable_q;
 
   // Reset holds the gate open so that flops behind it see the reset.
   always_ff @(posedge clk) begin
