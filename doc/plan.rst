@@ -720,10 +720,15 @@ Each was seen to fail on a hand-made fault: the control enable without
 history enable put back to the engine's clock enable (history gate), the lane
 sum gate opened in FIR mode (lane sum gates), the data, skid, FIR sample and
 table gates each given a wrong term (input word gates), and the control gate
-held open outside a transform (idle). In every case the bench without the
-checker passed. The idle window is idle in FFT mode, so an idle FIR
-configuration is not exercised, and the word-gate assertions read the same
-flags as the RTL.
+held open outside a transform (idle). The checker also asserts that every root
+gate and every word gate is shut while the block sits idle set for FIR, from 16
+core cycles after the testbench's last beat on either port until its next beat
+(at most 384 network cycles), and a run that leaves the block set for FIR at the
+end of one of its parts (eight of the twelve) fails if it had no such stretch.
+These assertions failed with the history gate and with the first result buffer
+word held open in FIR mode, and the stretch count failed on a FIR case that
+ends with a set FFT. In every case the bench without the checker passed. The
+word-gate assertions read the same flags as the RTL.
 
 Mutants
 ~~~~~~~

@@ -1,5 +1,6 @@
 module dspc_power_gate_check (
   input logic core_clk,
+  input logic noc_clk,
   input bit   checks_on,
   input bit   idle_window
 );
@@ -238,6 +239,108 @@ module dspc_power_gate_check (
     stage_free_before <= fir_stage_free;
   end
 
+  // FIR IDLE STRETCH
+  // A stretch starts IDLE_DELAY core cycles after the bench has sent its last beat and
+  // taken its last result with the block set for FIR, and ends when the bench queues the
+  // next beat. It also ends STRETCH_END network cycles after the last beat, short of the
+  // 400 after which the bench closes a run, so that its line is printed ahead of the
+  // bench's verdict, which must stay the last line of the log.
+  localparam int IDLE_DELAY = 16;
+  localparam int STRETCH_END = 384;
+
+  logic        fir_quiet;
+  int unsigned result_beats;
+  int unsigned results_seen;
+  int          quiet_cycles;
+  int          quiet_network_cycles;
+  logic        fir_stretch;
+
+  assign fir_quiet = checks_on && !dut.core_rst && dut.cfg_fir
+                     && dspc_tb.in_accepted == dspc_tb.in_pushed
+                     && dspc_tb.expect_popped == dspc_tb.expect_pushed;
+
+  always_ff @(posedge noc_clk) begin
+    if (dut.m_axis_tvalid && dut.m_axis_tready) begin
+      result_beats <= result_beats + 1;
+    end
+  end
+
+  always_ff @(posedge noc_clk) begin
+    if (!fir_quiet || (dut.m_axis_tvalid && dut.m_axis_tready)) begin
+      quiet_network_cycles <= 0;
+    end else if (quiet_network_cycles < STRETCH_END) begin
+      quiet_network_cycles <= quiet_network_cycles + 1;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    results_seen <= result_beats;
+    if (!fir_quiet || port_accept || result_beats != results_seen) begin
+      quiet_cycles <= 0;
+    end else if (quiet_cycles < IDLE_DELAY) begin
+      quiet_cycles <= quiet_cycles + 1;
+    end
+  end
+
+  assign fir_stretch = fir_quiet && quiet_cycles == IDLE_DELAY && quiet_network_cycles < STRETCH_END;
+
+  // Every gate must be shut in the stretch. The registers left on the free-running clock
+  // (the FIR control, the sequencer, the input and output control, the FIFO pointers) keep
+  // FIR mode ready for the next beat, and no gated register loads without a block, a beat
+  // or a result in flight.
+  logic [9:0]  root_open;
+  logic [15:0] fifo_open;
+  logic [3:0]  staging_open;
+  logic [15:0] result_open;
+
+  assign root_open = {dut.u_cg_control.enable_q, dut.u_cg_output.enable_q, dut.u_cg_history.enable_q,
+                      dut.u_cg_twiddle.enable_q, dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q,
+                      dut.u_cg_lane3.enable_q, dut.u_cg_lane2.enable_q, dut.u_cg_lane1.enable_q,
+                      dut.u_cg_lane0.enable_q};
+
+  for (genvar word = 0; word < 16; word++) begin : gen_fifo
+    assign fifo_open[word] = dut.u_fifo.gen_entry[word].u_gate.enable;
+    assign result_open[word] = dut.u_engine.u_fir_control.gen_result[word].u_gate.enable;
+  end
+
+  for (genvar word = 0; word < 4; word++) begin : gen_staging
+    assign staging_open[word] = dut.u_engine.u_fir_control.gen_staging[word].u_gate.enable;
+  end
+
+  // Stretch count
+  int  stretch_cycles;
+  int  stretches;
+  int  checked_cycles;
+  real stretch_start;
+
+  always @(posedge core_clk) begin
+    if (fir_stretch) begin
+      if (stretch_cycles == 0) begin
+        stretch_start = $realtime;
+      end
+      stretch_cycles++;
+    end else if (stretch_cycles > 0) begin
+      stretches++;
+      checked_cycles += stretch_cycles;
+      $display("power gate check: FIR idle stretch %0d, %0d core cycles from %0.1f ns, %0d checked in this run",
+               stretches, stretch_cycles, stretch_start, checked_cycles);
+      stretch_cycles = 0;
+    end
+  end
+
+  // Runs whose input leaves the block set for FIR at the end of one of their parts
+  function automatic bit ends_in_fir(string name);
+    string runs [8];
+    runs = '{"fullscale", "fir32", "fir_sizes", "malformed", "backpressure", "ratio", "reset_core",
+             "reset_noc"};
+    foreach (runs[index]) begin
+      if (runs[index] == name) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   // ASSERTIONS
   // An enable flop that is high in a cycle lets the next core clock edge through, and so
   // does a word gate's enable.
@@ -341,6 +444,35 @@ module dspc_power_gate_check (
       $error("power clock gates open in the idle window: control %b, input words %b (FIR sample, table, data, skid, head), lane sums %b",
              dut.u_cg_control.enable_q, input_open, sum_open);
     end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   fir_stretch |-> root_open == '0)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("root clock gates open in a FIR idle stretch: %b (control, output, history, twiddle, crossbar, network, lanes 3 to 0)",
+             root_open);
+    end
+
+  assert property (@(posedge core_clk) disable iff (!checks_on)
+                   fir_stretch |-> fifo_open == '0 && staging_open == '0 && result_open == '0
+                                   && sum_open == '0 && input_open == '0)
+    else begin
+      dspc_tb.assertion_errors++;
+      $error("word clock gates open in a FIR idle stretch: FIFO %b, staging %b, result buffer %b, lane sums %b, input words %b (FIR sample, table, data, skid, head)",
+             fifo_open, staging_open, result_open, sum_open, input_open);
+    end
+
+  // REPORT
+  // Both checks come after the bench's verdict, so each fails the run through $error.
+  final begin
+    if (stretch_cycles > 0) begin
+      $error("FIR idle stretch of %0d core cycles still open when the run ended, so it was not reported",
+             stretch_cycles);
+    end
+    if (stretches == 0 && ends_in_fir(dspc_tb.test_name)) begin
+      $error("no FIR idle stretch in test=%s, which ends a part in FIR mode", dspc_tb.test_name);
+    end
+  end
 
 endmodule
 
