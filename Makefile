@@ -44,7 +44,7 @@ signoff-function:
 # routed netlist proved equal to the RTL. The hand-off is completed after the run, because
 # its reports are sign-off's. Every check runs; the target fails if any of them failed,
 # and the last line counts them.
-SIGNOFF_CHECKS = check-cells check-vt check-power-ratio check-scan check-reset check-timing equiv-final \
+SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing equiv-final \
                  handoff check-handoff-sdc
 SIGNOFF_FLAGS ?=                       # --record after a change that moves the figures
 signoff: gds handoff-files

@@ -16,11 +16,11 @@ set before_hold [worst_slack -min]
 remove_fillers
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-# The tree builder moves each root gate towards its registers, away from its enable flop,
-# and a shared enable then runs across the core too slowly for the gates' setup window.
+# Each root gate has an enable flop of its own since the enables stopped being merged, so
+# this repair of slew and capacitance is a guard that should find nothing.
 repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 global_route -end_incremental
 lassign [split $signal_layers -] bottom top

@@ -7,6 +7,126 @@ set block [ord::get_db_block]
 # room for routes up to 90% of capacity rather than all of it.
 global_placement -timing_driven -routability_driven -routability_target_rc_metric $route_fill -density $place_density
 
+# SPARE CELLS
+# Groups of unused gates and flops for later metal-only changes. Inputs are tied low through
+# tie cells in the group and outputs stay open. The flops are neither scan flops nor clock
+# sinks, so the chains and the tree leave them alone.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_pieces {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend row_pieces [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set row_pieces [lsort -integer -index 1 $row_pieces]
+
+# Points of the cell area, one row in every few, and the nearest such point to a position
+set step [expr {round($spare_sample * $dbu)}]
+set points {}
+set last_y -1000000
+foreach piece $row_pieces {
+    lassign $piece x0 y0 x1 y1
+    if {$y0 != $last_y && $y0 - $last_y < $step} continue
+    set last_y $y0
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} { lappend points [list $x [expr {($y0 + $y1) / 2}]] }
+}
+proc nearest_point {x y} {
+    set best ""
+    set best_distance 1e18
+    foreach point $::points {
+        set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+        if {$distance < $best_distance} { set best $point; set best_distance $distance }
+    }
+    return $best
+}
+
+# Centres on the lattice, each moved to the cell area. Where a point is left out, the centre
+# within reach of it that takes in most of the points left out is added, and centres that
+# others make redundant go again.
+set pitch [expr {round($spare_pitch * $dbu)}]
+set centres {}
+for {set j 0} {[$core yMin] + $j * $pitch <= [$core yMax] + $pitch / 2} {incr j} {
+    for {set i [expr {$j % 2}]} {[$core xMin] + $i * $pitch <= [$core xMax] + $pitch / 2} {incr i 2} {
+        set x [expr {min([$core xMin] + $pitch / 2 + $i * $pitch, [$core xMax])}]
+        set y [expr {min([$core yMin] + $pitch / 2 + $j * $pitch, [$core yMax])}]
+        set point [nearest_point $x $y]
+        if {[lsearch -exact $centres $point] < 0} { lappend centres $point }
+    }
+}
+proc within {a b} { expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1]) <= $::pitch} }
+set cover [lmap point $points { set n 0; foreach centre $centres { incr n [within $point $centre] }; set n }]
+while 1 {
+    set missed {}
+    foreach point $points n $cover { if {$n == 0} { lappend missed $point } }
+    if {![llength $missed]} break
+    set best ""
+    set best_gain -1
+    foreach candidate $points {
+        if {![within $candidate [lindex $missed 0]]} continue
+        set gain 0
+        foreach point $missed { incr gain [within $point $candidate] }
+        if {$gain > $best_gain} { set best $candidate; set best_gain $gain }
+    }
+    lappend centres $best
+    set cover [lmap point $points n $cover { expr {$n + [within $point $best]} }]
+}
+for {set k [expr {[llength $centres] - 1}]} {$k >= 0} {incr k -1} {
+    set centre [lindex $centres $k]
+    set needed 0
+    foreach point $points n $cover { if {$n == 1 && [within $point $centre]} { set needed 1; break } }
+    if {$needed} continue
+    set cover [lmap point $points n $cover { expr {$n - [within $point $centre]} }]
+    set centres [lreplace $centres $k $k]
+}
+
+# Each group sits in four rows around its centre and is named by the centre's place in um
+set tie_master [[ord::get_db] findMaster $spare_tie]
+set spare_count 0
+set group_names {}
+foreach centre [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
+    lassign $centre cx cy
+    set group [format "spare_x%03d_y%03d" [expr {round(double($cx - [$core xMin]) / $dbu)}] \
+                   [expr {round(double($cy - [$core yMin]) / $dbu)}]]
+    if {[lsearch -exact $group_names $group] >= 0} continue
+    lappend group_names $group
+    set members {}
+    foreach tie {tie_0 tie_1} {
+        set inst [odb::dbInst_create $block $tie_master "${group}_$tie"]
+        set net [odb::dbNet_create $block "${group}_${tie}_net"]
+        [$inst findITerm L] connect $net
+        lappend members $inst
+        dict set tie_nets $tie $net
+    }
+    set count {}
+    set input 0
+    foreach {role cell} $spare_mix {
+        dict incr count $role
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster ${cell}_ASAP7_75t_$spare_flavour] \
+                      "${group}_${role}_[expr {[dict get $count $role] - 1}]"]
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm connect [dict get $tie_nets tie_[expr {[incr input] % 2}]]
+            }
+        }
+        if {$role ne "flop"} { $inst setDoNotTouch 1 }
+        lappend members $inst
+        incr spare_count
+    }
+    set widths 0
+    foreach inst $members { incr widths [[$inst getMaster] getWidth] }
+    set row_width [expr {$widths / 4}]
+    set x [expr {$cx - $row_width / 2}]
+    set row 0
+    foreach inst $members {
+        $inst setLocation $x [expr {$cy + ($row - 2) * round($row_height * $dbu)}]
+        $inst setPlacementStatus PLACED
+        incr x [[$inst getMaster] getWidth]
+        if {$x > $cx + $row_width / 2 && $row < 3} { set x [expr {$cx - $row_width / 2}]; incr row }
+    }
+    foreach tie {tie_0 tie_1} { [dict get $tie_nets $tie] setDoNotTouch 1 }
+}
+puts "place: [llength $group_names] spare groups, $spare_count spare cells"
+
 # SCAN CHAINS
 proc clock_source {net} {
     while 1 {
@@ -180,6 +300,7 @@ estimate_parasitics -placement
 set report [open $build/place/report.txt w]
 set lengths [lmap chain $chains { llength $chain }]
 puts $report "scan chains $lengths, lockup latches $lockups, noc flops [llength $noc_flops]"
+puts $report "spare groups [llength $group_names], spare cells $spare_count"
 puts $report "setup worst slack [format %.1f [worst_slack -max]] ps, total [format %.1f [total_negative_slack -max]] ps"
 puts $report "hold worst slack [format %.1f [worst_slack -min]] ps"
 set fanout [llength [[$block findNet scan_en] getITerms]]

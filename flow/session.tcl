@@ -22,9 +22,14 @@ dict for {corner tag} $corners {
 }
 
 # DESIGN
-# stage_input is the stage's netlist or the checkpoint of the stage before
+# stage_input is the stage's netlist, the checkpoint of the stage before or a DEF
 if {[string match *.odb $stage_input]} {
     read_db $stage_input
+} elseif {[string match *.def $stage_input]} {
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    read_lef $macro_lef
+    read_def $stage_input
 } else {
     read_lef $tech_lef
     foreach lef $cell_lefs { read_lef $lef }

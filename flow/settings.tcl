@@ -58,6 +58,20 @@ set lockup_cell DLLx1_ASAP7_75t_R
 set max_fanout 24
 set port_buffer BUFx2_ASAP7_75t_R
 
+# SPARE CELLS
+# One group: the gates that a control term, a datapath bit or a pipeline flop needs, with AO22
+# as the mux and two of the three-input gates for the wide tests of a word. Group centres lie on a diamond lattice whose pitch is its Manhattan reach, and
+# the reach leaves 3 um for the spread of a group's cells, and for legalisation, inside the 15 um bar.
+set spare_mix {
+    inv INVx1 inv INVx1 buf BUFx2 nand2 NAND2x1 nor2 NOR2x1 nand3 NAND3x1 nand3 NAND3x1
+    nor3 NOR3x1 nor3 NOR3x1 aoi21 AOI21x1 oai21 OAI21x1 aoi22 AOI22x1 oai22 OAI22x1
+    xnor2 XNOR2x1 mux AO22x1 mux AO22x1 flop DFFHQNx1 flop DFFHQNx1
+}
+set spare_flavour R
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch 12.0
+set spare_sample 1.5                  ;# um between the points of the cell area that are checked
+
 # CLOCK TREE
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
@@ -66,6 +80,7 @@ set sram_clock_lead 2                ;# buffer stages ahead of the wrapper regis
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set hold_margin 10
 set eco_hold_margin 20                 ;# ports and scan inputs read 5 to 15 ps worse once extracted
+set eco_setup_margin 20                ;# sign-off's setup lies within 10 ps of the extracted figure
 
 # ROUTING
 set signal_layers M2-M7

@@ -11,8 +11,8 @@ CHECK_KIT   = $(FLOW_HOME)/platforms/asap7
 
 include tools/checks_sim.mk
 
-.PHONY: checks check-cells check-vt check-power-ratio check-scan check-reset check-timing
-checks: check-cells check-vt check-power-ratio check-scan check-reset check-timing
+.PHONY: checks check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing
+checks: check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing
 
 # CELL LISTS AND THRESHOLDS
 CHECK_LAYOUT        ?= $(BUILD)/finish/$(TOP).def
@@ -25,6 +25,15 @@ check-cells: $(CHECK_LAYOUT) $(CHECK_APPROVED) $(CHECK_CLOCK_CELLS)
 
 check-vt: $(CHECK_LAYOUT)
 	$(PYTHON) scripts/check_vt.py $(CHECK_LAYOUT) --limit $(CHECK_SLVT_PERCENT)
+
+# SPARE CELLS
+# Share of the instances and reach from any point of the cell area to a complete group, both
+# held on the base layout. After a metal-only change the figures and the spares used are
+# only reported, with CHECK_SPARE_FLAGS = --report-only.
+CHECK_SPARE_FLAGS ?=
+
+check-spares: $(CHECK_LAYOUT) flow/settings.tcl
+	$(PYTHON) scripts/check_spares.py $(CHECK_LAYOUT) --settings flow/settings.tcl $(CHECK_SPARE_FLAGS)
 
 # IDLE AGAINST SUSTAINED POWER
 # Sign-off measures the power of the final layout over a window of the workload, which its

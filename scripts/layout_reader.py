@@ -33,6 +33,7 @@ class Master:
         self.name = name
         self.kind = ""
         self.pins = {}      # pin name to (direction, use)
+        self.size = (0.0, 0.0)
 
     @property
     def physical(self):
@@ -62,6 +63,8 @@ def read_lefs(paths=None):
                     pin = None
                 elif master is None:
                     continue
+                elif words[0] == "SIZE" and pin is None and len(words) >= 4:
+                    master.size = (float(words[1]), float(words[3]))
                 elif words[0] == "CLASS" and pin is None:
                     master.kind = " ".join(words[1:]).rstrip(" ;")
                 elif words[0] == "PIN":
@@ -87,6 +90,9 @@ class Layout:
         self.instances = {}                 # instance to master name
         self.nets = defaultdict(list)       # net to [(instance, pin)], a port as (None, port)
         self.pins = defaultdict(dict)       # instance to {pin: net}
+        self.places = {}                    # instance to (x, y) of its origin, in database units
+        self.rows = []                      # (x0, y0, x1, y1) of each row, in database units
+        self.units = 1000                   # database units a um
 
 
 def read_def(path):
@@ -105,12 +111,20 @@ def read_def(path):
                 section = None
                 continue
             if section is None:
+                if words[0] == "ROW" and len(words) >= 12 and words[6] == "DO":
+                    x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                    layout.rows.append((x, y, x + count * step, y))
+                elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                    layout.units = int(words[3])
                 continue
             statement.extend(words)
             if statement[-1] != ";":
                 continue
             if section == "COMPONENTS" and statement[0] == "-":
                 layout.instances[clean(statement[1])] = statement[2]
+                for index, word in enumerate(statement[:-4]):
+                    if word in ("PLACED", "FIXED", "COVER") and statement[index + 1] == "(":
+                        layout.places[clean(statement[1])] = (int(statement[index + 2]), int(statement[index + 3]))
             elif section == "NETS" and statement[0] == "-":
                 net = clean(statement[1])
                 index = 2
