@@ -613,6 +613,72 @@ Pinning the stream pins to the centre band was tried with the earlier routing
 margins and gave 1,451 tracks of overflow against 113 with free pins, so the
 pins stay free on their edges.
 
+Spare cells
+-----------
+
+From release 1.2 the base layout holds spare cells, so that a fault or a late change found
+after the base masks can be mended in metal alone. The spares are identical groups of 18
+cells of the approved list, all RVT, with no one-third drive cell and no SLVT flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - For
+   * - INVx1
+     - 2
+     - polarity of a term or a bit
+   * - BUFx2
+     - 1
+     - a longer wire or a split load
+   * - NAND2x1, NOR2x1
+     - 1 each
+     - control terms
+   * - NAND3x1, NOR3x1
+     - 2 each
+     - wide tests of a word (zero, equal, all ones), three bits at a time
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1
+     - 1 each
+     - and-or terms; with inputs joined, a NOR2 or NAND2
+   * - XNOR2x1
+     - 1
+     - a compare or an inverted bit
+   * - AO22x1
+     - 2
+     - the mux (the list has none), or an OR2 with inputs joined
+   * - DFFHQNx1
+     - 2
+     - a pipeline flop; not a scan flop, so it stays off the chains
+
+A control term needs two to four of these gates and a datapath bit about ten: a zero test
+over 14 bits takes both NOR3 and three joined two-input gates, both NAND3 and an AO22. A
+pipeline flop takes a group's flop and an inverter or buffer, and its clock comes from the
+nearest leaf of the tree.
+
+- The flow creates the groups after global placement, places each group in four rows
+  around its centre, and the legaliser then fits them. Each group has two tie-low cells,
+  which hold every input low, and the outputs stay open. Gates and tie nets are dont_touch,
+  so repair leaves them. The flops are left free, because a dont_touch flop stops the tree
+  builder; their clock pins sit on a tie net, so they are no clock sink.
+- A group is named by its centre in um from the core's lower left corner, and each cell by
+  its role and index (``spare_x169_y096_nor3_1``).
+- Group centres lie on a diamond lattice of 12 um pitch, whose Manhattan reach is the
+  pitch. A lattice point that falls on an SRAM or its halo moves to the nearest point of
+  the cell area. Where a point of the cell area is then out of reach, the centre within
+  reach of it that covers most such points is added, and centres that others make
+  redundant are dropped.
+- Two bars hold on the base layout, measured by ``make check-spares`` on the routed DEF:
+  spare cells are at least 1.0% of the instances (tap, fill and decap cells aside), and no
+  point of the cell area lies more than 15 um (Manhattan) from a complete group. The
+  distance to a group is that to its farthest cell, so the lattice leaves 3 um for a
+  group's spread and for legalisation. The channels between the SRAMs and the core's edges
+  need groups of their own, which is why 152 groups are needed where an open area of the
+  same size would take about 75.
+
+The layout of release 1.2 holds 152 groups, 2,736 spare cells (3.8% of the instances,
+signoff-09), and the worst point of the cell area lies 14.58 um from a complete group.
+
 Timing plan
 -----------
 

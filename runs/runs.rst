@@ -145,13 +145,55 @@ margins.
      - 68,528
      - 9,216
 
+   * - spare-01
+     - 471bff5 and the first spare placement
+     - finish, GDS, sign-off's placement, structure, equiv, slack, electrical
+     - +24.4 (sign-off)
+     - 0
+     - +18.5 (sign-off, FF)
+     - 0
+     -
+     - 70,782
+     -
+   * - spare-02
+     - as spare-01, 18-cell groups
+     - finish, GDS, check-spares (reach 15.37 um, missed)
+     - +18.3 (flow)
+     - 0
+     - +20.0 (flow, FF)
+     - 0
+     -
+     - 71,458
+     -
+   * - spare-03
+     - as spare-02, 12 um pitch
+     - finish, GDS, check-spares
+     - +0.1 (flow)
+     - 0
+     - +19.4 (flow, FF)
+     - 0
+     -
+     - 71,580
+     -
+   * - spare-04
+     - 50346a2
+     - finish, GDS, whole sign-off (signoff-09)
+     - +31.2 (sign-off)
+     - 0
+     - +18.9 (sign-off, FF)
+     - 0
+     - 0
+     - 71,580
+     - 9,615
+
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
 the same layout as flow-04, with the same figures.
 signoff-07 and release 1.1's release run (runs/release-1.1.rst) are the same
 two runs at the release commit f17514c, on the layout of power-02, with the
 figures of signoff-06. signoff-08 is ``make signoff`` again at 2204a19 after
-them, with release 1.0's figures.
+them, with release 1.0's figures. signoff-09 is ``make signoff
+SIGNOFF_FLAGS=--record`` on spare-04 at 50346a2 (runs/release-1.2.rst).
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
@@ -160,4 +202,5 @@ sign-off that passed), signoff-03.rst (the sign-off of flow-03), flow-04.rst
 (the layout review's findings and the closure at the frozen outline),
 signoff-04.rst (the clean sign-off of flow-04), release-1.0.rst (the release
 runs), power-01.rst and power-02.rst (release 1.1's power work), and
-release-1.1.rst (signoff-06 and the release 1.1 runs).
+release-1.1.rst (signoff-06 and the release 1.1 runs), spare-01.rst to
+spare-04.rst (the spare cells of release 1.2), and release-1.2.rst.

@@ -6,16 +6,16 @@ dspc,bench_idle_end_ns,20892.3
 dspc,bench_idle_start_ns,18392.2
 dspc,bench_sustained_end_ns,16613.4
 dspc,bench_sustained_start_ns,4264.7
-dspc,cell_area_um2,9215.84
+dspc,cell_area_um2,9614.82
 dspc,core_area_um2,29180.9
 dspc,die_area_um2,30107.8
-dspc,excepted_endpoints,1888
+dspc,excepted_endpoints,1894
 dspc,exceptions,14
-dspc,hold_slack_ns,0.01902
+dspc,hold_slack_ns,0.018928
 dspc,max_delays_ns,0.904
 dspc,period_ns,0.904
-dspc,power_mw,71.9852
-dspc,setup_slack_ns,0.040509
-dspc,synth_cells,55270
-dspc,timed_endpoints,46949
-dspc,wire_length_um,505603
+dspc,power_mw,71.7243
+dspc,setup_slack_ns,0.031224
+dspc,synth_cells,55318
+dspc,timed_endpoints,46964
+dspc,wire_length_um,495433

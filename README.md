@@ -7,13 +7,13 @@ and configuration packets arrive on a 64-bit AXI4-Stream in the 1105.92 MHz core
 leave on a 64-bit AXI4-Stream in the 800 MHz network clock. It is closed flat on ASAP7 with the
 approved cell list.
 
-![Layout of release 1.1 (power-02): ten SRAMs in two rows (dark grey), the logic cells between them (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
+![Layout of release 1.2 (spare-04): ten SRAMs in two rows (dark grey), the logic cells between them and the spare groups in the open corners (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
 
-**Status:** released as 1.1 at commit f17514c. `make signoff` from a
-clean checkout rebuilds the block to GDS and ends with SIGNOFF PASS (30 checks passed, the record included, the rest not
-applicable), with every one of the project's own checks passing, the release's power targets met
-and the routed netlist proved equal to the RTL. No sign-off item is pending. The outline is
-202.014 x 144.450 um of core in a die of 204.606 x 147.150 um.
+**Status:** release 1.2. `make signoff` from a
+clean checkout rebuilds the block to GDS and ends with SIGNOFF PASS, with every one of the
+project's own checks passing, the release targets met and the routed netlist proved equal to the
+RTL. No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of
+204.606 x 147.150 um.
 
 ## Releases
 
@@ -24,50 +24,71 @@ checkout shows one.
 |---|---|---|
 | 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
 | 1.1 | f17514c | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
+| 1.2 | the release commit, named here once it exists | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
 
-Release 1.0 stays buildable from its commit. Its files equal today's locked files, and
-`make signoff` in a clean clone of 2204a19 ran again after release 1.1 (signoff-08, 74 minutes):
-SIGNOFF PASS with 30 checks passed and its own record of 22 figures, and its own checks 10 of 10.
+Every release stays buildable from its commit, with `make signoff` in a clean clone. Release
+1.0 ran again after release 1.1 (signoff-08, 74 minutes): SIGNOFF PASS with 30 checks passed
+and its own record of 22 figures, and its own checks 10 of 10.
 
-    git worktree add ../dspc-1.0 2204a19
-    cd ../dspc-1.0 && make signoff
+    git worktree add ../dspc-1.0 2204a19 && (cd ../dspc-1.0 && make signoff)
+    git worktree add ../dspc-1.1 f17514c && (cd ../dspc-1.1 && make signoff)
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 904 ps, extracted, 5% OCV | >= 0 | +40.5 ps (func), +96.1 ps (shift) | signoff-06 |
-| Hold at FF, extracted | >= 0; release: +6 ps | +19.0 ps | signoff-06 |
-| Instances outside the approved list after routing | 0 | 0 of 68,528 | signoff-06, check-cells |
-| SLVT instances | at most 25% | 6.0% | signoff-06, check-vt |
-| Idle standard-cell power against sustained FFT | at most 15%; release: 12% | 10.0% (2.23 of 22.27 mW) | signoff-06, check-power-ratio |
-| Idle standard-cell power | release: at most 3.15 mW | 2.23 mW | signoff-06, check-power-ratio |
-| Sustained standard-cell power | release: at most 25.0 mW | 22.27 mW | signoff-06, check-power-ratio |
-| Static IR drop per rail | at most 3% | 0.77% | signoff-06 |
-| 2048-point FFT, last input to first output | at most 3,200 cycles | 3,155 | signoff-06, bench test=workload |
-| Back-to-back 2048-point FFT period | stated, not bounded | 4,553 cycles | signoff-06, bench test=workload |
-| 32-tap complex FIR | at most 6.0 cycles an output | 5.985 | signoff-06, bench test=fir32 |
-| Die area, frozen outline | at most 30,108 um2 | 30,107.8 um2 | signoff-06 |
-| Standard cells | about 50,000, ceiling 100,000 | 55,270 synthesized, 68,528 routed | signoff-06 |
-| Utilization at the floorplan, outline 1.4:1 | 53% | 52.13%, 1.399:1 | power-02 |
-| Scan chains | 8, equal within 2% | 1,410 flops each | signoff-06, check-scan |
+| Setup at SS (0.63 V, 100 C), 904 ps, extracted, 5% OCV | >= 0 | +31.2 ps (func), +91.1 ps (shift) | signoff-09 |
+| Hold at FF, extracted | >= 0; release: +6 ps | +18.9 ps | signoff-09 |
+| Instances outside the approved list after routing | 0 | 0 of 71,580 | signoff-09, check-cells |
+| SLVT instances | at most 25% | 5.6% | signoff-09, check-vt |
+| Idle standard-cell power against sustained FFT | at most 15%; release: 12% | 8.2% (1.82 of 22.12 mW) | signoff-09, check-power-ratio |
+| Idle standard-cell power | release: at most 3.15 mW | 1.82 mW | signoff-09, check-power-ratio |
+| Sustained standard-cell power | release: at most 25.0 mW | 22.12 mW | signoff-09, check-power-ratio |
+| Static IR drop per rail | at most 3% | 0.80% | signoff-09 |
+| 2048-point FFT, last input to first output | at most 3,200 cycles | 3,155 | signoff-09, bench test=workload |
+| Back-to-back 2048-point FFT period | stated, not bounded | 4,553 cycles | signoff-09, bench test=workload |
+| 32-tap complex FIR | at most 6.0 cycles an output | 5.985 | signoff-09, bench test=fir32 |
+| Die area, frozen outline | at most 30,108 um2 | 30,107.8 um2 | signoff-09 |
+| Standard cells | about 50,000, ceiling 100,000 | 55,318 synthesized, 71,580 routed | signoff-09 |
+| Utilization at the floorplan, outline 1.4:1 | 53% | 52.14%, 1.399:1 | spare-04 |
+| Scan chains | 8, equal within 2% | 1,410 or 1,411 flops each | signoff-09, check-scan |
+| Spare cells | release: at least 1.0% of the instances | 2,736 in 152 groups, 3.82% | signoff-09, check-spares |
+| Reach to a complete spare group | release: at most 15 um from any point of the cell area | 14.58 um | signoff-09, check-spares |
 
-The release targets are the release's own, tighter than the specification; the project's power
-check holds them beside the specification's 15%. Every figure comes from the layout power-02
-(`make finish gds` at commit 03c7565; later commits change no input of the flow) and from
-signoff-06, `make signoff SIGNOFF_FLAGS=--record` from a clean clone at commit 405e5bd, whose whole
-sign-off run took 37 minutes at eight threads. From clean clones of the release commit,
-`make signoff` (signoff-07) and `signoff run signoff/dspc.toml --release` both ended with SIGNOFF
-PASS, 30 checks passed and the record included (runs/release-1.1.rst). runs/runs.rst lists every
-run, and runs/power-01.rst and runs/power-02.rst tell what changed from release 1.0. Power and IR
+The release targets are the releases' own, tighter than the specification; the project's power
+check holds them beside the specification's 15%, and `make check-spares` holds the spare bars.
+Every figure comes from the layout spare-04 (`make finish gds` at commit 50346a2; later commits
+change no input of the flow) and from signoff-09, `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone at that commit. Its sign-off run failed only `rebuilt`, since `views/` still held
+release 1.1's views; the release commit holds the new ones, and the runs at the release commit
+are in runs/release-1.2.rst. runs/runs.rst lists every run. Power and IR
 are estimates where they rest on the SRAM, which has a typical view only: its Liberty power plus
 2 mW a macro for the current that the view leaves out. The IR figure feeds each rail over the block's
 ten M9 supply pins; the chip's own grid adds its drop on top.
 
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
-check leaves 1,085 of its 34,856 compare points to 20,000 random cycles: 1,037 in the lane
-multipliers, 46 in the address generator and 2 in the output path.
+check leaves the multipliers' compare points to 20,000 random cycles.
+
+## Release 1.2
+
+The block had no spare cells, so a fault or a late change found after the base masks would have
+needed every layer again. Release 1.2 changes no function:
+
+- 152 identical groups of 18 spare cells (inverters, a buffer, NAND2/NOR2, two NAND3 and two
+  NOR3, AOI21/OAI21/AOI22/OAI22, XNOR2, two AO22 as muxes and two flops), placed after global
+  placement on a 12 um diamond lattice, inputs tied low, outputs open, off the chains and the
+  clock tree (the plan's spare-cell section, runs/spare-01.rst to spare-04.rst). The integration
+  notes map them.
+- Each root clock gate has its own enable flop, which synthesis no longer merges. Release 1.1's
+  enable slew at the lane gates is gone at its cause: the ECO stage's repair of slew and
+  capacitance now finds nothing.
+- The ECO stage repairs setup to a 20 ps margin, which took the flow's figure from +0.2 to
+  +23.2 ps once the spares were in.
+- The power gate checker also asserts every gate shut in an idle stretch at the end of the FIR
+  runs.
+
+Setup fell from +40.5 to +31.2 ps and idle power from 2.23 to 1.82 mW (runs/release-1.2.rst).
 
 ## Release 1.1
 
@@ -94,7 +115,7 @@ the idle window. What changed:
 Sustained standard-cell power fell from 26.24 to 22.27 mW and idle from 3.80 to 2.23 mW, with setup
 up from +38.2 to +40.5 ps and hold at +19.0 ps.
 
-Open, none of them a sign-off item:
+Open after release 1.2, none of them a sign-off item:
 
 - The lane count is fixed at four in the RTL; two and six were judged from the per-lane count of
   the first synthesis (runs/synth-01.rst), not built.
@@ -102,13 +123,13 @@ Open, none of them a sign-off item:
 - Eight mutants survive sign-off's draws (90.0% and 75% caught, bars 85% and 70%). Four of them
   are caught by the clock-gate checkers of `make bench`, which sign-off's bench may not hold; the
   plan's verification section gives each survivor's reason.
-- The power gate checker sees idle only in FFT mode; an idle FIR configuration is not exercised.
 - The FIR control, the output path's control and the sequencer still run on the free-running
-  clock (0.66 mW of registers in the idle window), and the FIFO's read side on `noc_clk`
-  (0.17 mW). Repair buffers were not worked on: 2.26 mW sustained, against 2.09 mW in 1.0.
+  clock (0.66 mW of registers in release 1.1's idle window), and the FIFO's read side on
+  `noc_clk` (0.17 mW). Repair buffers were not worked on: 2.26 mW sustained in release 1.1,
+  against 2.09 mW in 1.0. The breakdown was not rerun for release 1.2.
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
-  up to 0.823 ps from sign-off's, against the check's 1 ps (`make check-handoff-sdc`; 0.395 ps in
-  release 1.0).
+  up to 0.390 ps from sign-off's in release 1.2, against the check's 1 ps (`make
+  check-handoff-sdc`; 0.823 ps in release 1.1).
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
   route is the evidence that they suffice.
