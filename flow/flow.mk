@@ -36,12 +36,12 @@ INPUTS_units     = flow/placement_picture.py flow/units.py $(BUILD)/finish/$(TOP
 
 # CONTENT STAMPS
 # A stage's sum file is written again only when the sums of its inputs change, so a stage
-# runs again on new content and never on a new date alone.
+# runs again on new content and never on a new date alone. Each make writes its own
+# temporary file, since the ECO's make runs beside the base's.
 .SECONDEXPANSION:
 $(BUILD)/sums/%.sum: $$(INPUTS_$$*) FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(sort $(INPUTS_$*)) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$$$$$; sha256sum $(sort $(INPUTS_$*)) > $$new && if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 
@@ -96,10 +96,11 @@ check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
 	$(FLOW_ENV) CHECK_STAGE=place CHECK_INPUT=$(BUILD)/place/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 # HAND-OFF
-# Everything the chip takes of the routed layout, under build/handoff/. The parasitics, SDC and
-# views need only the layout. The reports are sign-off's and need its whole run of this layout
-# and the power runs of check-power-ratio.
-HANDOFF        = $(BUILD)/handoff
+# Everything the chip takes of the routed layout in HANDOFF_FINISH, under HANDOFF. The
+# parasitics, SDC and views need only the layout. The reports are sign-off's and need its whole
+# run of this layout and the power runs of check-power-ratio.
+HANDOFF        ?= $(BUILD)/handoff
+HANDOFF_FINISH ?= $(BUILD)/finish
 HANDOFF_WORK   = $(HANDOFF)/work
 HANDOFF_MODES  = func shift
 HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
@@ -115,16 +116,16 @@ HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) $(HANDOFF_SDC) \
                 $(HANDOFF_LISTS)
 
-$(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds: $(HANDOFF)/%: $(BUILD)/finish/%
+$(HANDOFF)/$(TOP).def $(HANDOFF)/$(TOP).gds: $(HANDOFF)/%: $(HANDOFF_FINISH)/%
 	@mkdir -p $(@D)
 	cp $< $@
 
 # PARASITICS
 # One extraction serves the slow corner (maximum RC) and the fast one (minimum RC), because the
 # kit has a single set of rules.
-$(HANDOFF_SPEF) &: $(BUILD)/finish/$(TOP).def scripts/handoff_spef.tcl flow/settings.tcl
+$(HANDOFF_SPEF) &: $(HANDOFF_FINISH)/$(TOP).def scripts/handoff_spef.tcl flow/settings.tcl
 	@mkdir -p $(HANDOFF_WORK)
-	HANDOFF_DEF=$(BUILD)/finish/$(TOP).def HANDOFF_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
+	HANDOFF_DEF=$(HANDOFF_FINISH)/$(TOP).def HANDOFF_SPEF=$(HANDOFF)/$(TOP)_slow.spef \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_spef.tcl \
 	    > $(HANDOFF_WORK)/spef.log 2>&1 || { tail -5 $(HANDOFF_WORK)/spef.log; exit 1; }
 	cp $(HANDOFF)/$(TOP)_slow.spef $(HANDOFF)/$(TOP)_fast.spef
@@ -133,14 +134,15 @@ $(HANDOFF_SPEF) &: $(BUILD)/finish/$(TOP).def scripts/handoff_spef.tcl flow/sett
 # Each timing view comes from a session with its corner alone. The SDC of the views has no input
 # drivers, which write_timing_model would count into every arc.
 HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/views/func.sdc
-$(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(BUILD)/finish/$(TOP).odb $(HANDOFF_SPEF) flow/handoff.tcl $(FLOW_COMMON) \
+$(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(HANDOFF_FINISH)/$(TOP).odb $(HANDOFF_SPEF) flow/handoff.tcl $(FLOW_COMMON) \
                                       scripts/check_views.py
 	@mkdir -p $(HANDOFF_WORK)/views
 	cp constraints/func.sdc $(HANDOFF_VIEW_SDC)
 	sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF_WORK)/views/ports.sdc
 	@for corner in slow fast; do \
 	  echo "hand-off views: $$corner"; \
-	  $(FLOW_ENV) SDC_FILE=$(HANDOFF_VIEW_SDC) ONLY_CORNER=$$corner $(PNR_RUN) flow/handoff.tcl \
+	  $(FLOW_ENV) SDC_FILE=$(HANDOFF_VIEW_SDC) ONLY_CORNER=$$corner HANDOFF_ODB=$(HANDOFF_FINISH)/$(TOP).odb \
+	      HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl \
 	      > $(HANDOFF_WORK)/views/$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views/$$corner.log; exit 1; }; \
 	done
 	$(PYTHON) scripts/check_views.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib
@@ -156,10 +158,10 @@ $(HANDOFF_LIBERTY)/copied: scripts/icg_liberty.py
 	touch $@
 
 define handoff_sdc_rule
-$(HANDOFF_WORK)/sdc/$(1)_$(2).tsv: constraints/$(1).sdc constraints/ports.sdc $(BUILD)/finish/$(TOP).def $(3) \
+$(HANDOFF_WORK)/sdc/$(1)_$(2).tsv: constraints/$(1).sdc constraints/ports.sdc $(HANDOFF_FINISH)/$(TOP).def $(3) \
                                    scripts/handoff_sdc.tcl scripts/handoff_libs.tcl $(HANDOFF_LIBERTY)/copied
 	@mkdir -p $$(@D)
-	HANDOFF_CORNER=$(2) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_DEF=$(BUILD)/finish/$(TOP).def HANDOFF_SPEF=$(3) \
+	HANDOFF_CORNER=$(2) HANDOFF_SDC=constraints/$(1).sdc HANDOFF_DEF=$(HANDOFF_FINISH)/$(TOP).def HANDOFF_SPEF=$(3) \
 	    ICG_LIBERTY=$(HANDOFF_LIBERTY) HANDOFF_OUT=$(HANDOFF_WORK)/sdc/$(1)_$(2) \
 	    $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit scripts/handoff_sdc.tcl \
 	    > $(HANDOFF_WORK)/sdc/$(1)_$(2).log 2>&1 || { tail -5 $(HANDOFF_WORK)/sdc/$(1)_$(2).log; exit 1; }
@@ -177,7 +179,7 @@ handoff-files: $(HANDOFF_FILES)
 
 handoff-reports:
 	$(PYTHON) scripts/handoff_reports.py --signoff $(HANDOFF_SIGNOFF) --power $(HANDOFF_POWER) \
-	    --layout $(BUILD)/finish/$(TOP).def --modes $(HANDOFF_MODES) --out $(HANDOFF)/reports
+	    --layout $(HANDOFF_FINISH)/$(TOP).def --modes $(HANDOFF_MODES) --out $(HANDOFF)/reports
 
 handoff: $(HANDOFF_FILES) handoff-reports
 	$(PYTHON) scripts/handoff_notes.py $(HANDOFF) --top $(TOP)
@@ -194,7 +196,7 @@ views: $(HANDOFF_VIEWS)
 CHECK_HANDOFF_SDC_DIR ?= $(HANDOFF)
 CHECK_HANDOFF_MODES   ?= $(HANDOFF_MODES)
 CHECK_HANDOFF_CORNERS ?= SS FF
-CHECK_HANDOFF_OUT     ?= $(BUILD)/checks/handoff_sdc
+CHECK_HANDOFF_OUT     ?= $(HANDOFF)/../checks/handoff_sdc
 
 check-handoff-sdc: $(HANDOFF_LIBERTY)/copied $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF)
 	@rm -rf $(CHECK_HANDOFF_OUT) && mkdir -p $(CHECK_HANDOFF_OUT)

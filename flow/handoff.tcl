@@ -1,7 +1,7 @@
-set stage_input $::env(BUILD_DIR)/finish/dspc.odb
+set stage_input $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] session.tcl]
-set out $build/handoff
+set out $::env(HANDOFF_DIR)
 set corner [lindex [dict keys $corners] 0]
 
 # The layout tool stamps its name and version on a view's first line. A fixed header takes its
