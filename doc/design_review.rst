@@ -329,3 +329,126 @@ beside the gated ones.
      - none
      - none
      - ``make check-scan``
+
+Symmetric FIR saturation review
+-------------------------------
+
+These findings came from the change that clamps FIR results at -32767 (the
+interface document, Result packets), applied to a copy of the release by
+``make eco-source``. We ran the copy's bench (``make eco-bench``), the release
+RTL on the copy's cases (``make eco-bench-base-fails``) and two checks that are
+not kept in the project. The first drove the post-adders of the patched
+network with boundary values at every ``out_shift`` and compared the results
+with the copy's model. The second was a functional simulation of the release
+1.1 final netlist, once as built and once with the planned metal change
+modelled at the ``output_word`` D pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - Exact results at the limits with ``out_shift`` 0. Four taps of 1 and
+       an input repeating every four samples give ``y`` = 32767, 32768,
+       -32767, -32768 and -32769 in the real and imaginary parts of both
+       samples of a beat. No fault: they leave as ``16'h7FFF``,
+       ``16'h7FFF``, ``16'h8001``, ``16'h8001`` and ``16'h8001``. The
+       release RTL gives ``16'h8000`` for the last two (result packet 13
+       beat 1 of ``test=fullscale``: ``80007fffa0006000`` where
+       ``80017fffa0006000`` is expected).
+     - none
+     - None needed. The clamp gives ``16'h8000`` below -32768, and bit 0 is
+       then set for that and for an exact -32768 alike.
+     - ``make eco-bench`` ``test=fullscale`` (fir_fullscale case),
+       ``make eco-bench-base-fails``
+   * - E2
+     - Results that round onto the limits, and the 42-bit width. At
+       ``out_shift`` 1, ``y`` = -65537 (-32768.5) rounds half up to -32768,
+       -65535 (-32767.5) to -32767, -65538 to -32769 and 65535 (32767.5) to
+       32768. No fault: the rounding constant is added in the post-adders
+       before the shift, so a carry into bit 15 reaches the clamp, and all
+       four leave as ``16'h8001`` or ``16'h7FFF``. The constant is at most
+       2^30 and the post-adder values stay below 2^40 even with lane sums
+       at their 40-bit limit, so no carry leaves the 42 bits. Over
+       ``out_shift`` 0 to 31 the network drive gave the model's result for
+       all 5,888 values (the first and last value rounding onto each limit,
+       their neighbours, values up to 2^39 - 1 in magnitude and random
+       ones). The release RTL differed in 1,441 of them, each at -32768 or
+       below.
+     - none
+     - None needed. From ``out_shift`` 23 on no filter reaches either limit,
+       because ``|y|`` stays below 2^37.
+     - ``make eco-bench`` ``test=fullscale`` (the ``out_shift`` 2 packets
+       take -131074, -131071, -131070, -131075 and 131070); other shifts
+       only by the network drive
+   * - E3
+     - FFT results, the B0 bypass and the block exponent. No fault:
+       ``output_word`` feeds only the FIR result buffer, while the bypass
+       and the lanes keep their own saturation to -32768 to 32767, and the
+       exponent comes from the sequencer. The copy's FFT cases are the
+       release's, byte for byte, and pass. Note that no transform result
+       goes beyond 32764 in magnitude (the plan, FFT arithmetic), so no
+       case has an FFT result of -32768 and the unchanged path rests on
+       reading the RTL.
+     - none
+     - None needed in the RTL. The interface sentence "FFT results keep the
+       full 16-bit range" now reads "FFT results are not changed".
+     - ``make eco-bench`` ``test=fft2048``, ``test=fft_sizes``,
+       ``test=fullscale`` (fft_fullscale case), ``test=workload``,
+       ``test=switch``
+   * - E4
+     - Timing of the metal change. In sign-off's SS setup timing of the
+       power-02 layout the ``output_word`` D pins have at least 313.2 ps of
+       slack. Per part, bits 1 to 15 have 313.2, 316.3, 317.1 and 363.6 ps
+       and bit 0 has 332.2, 320.5, 330.6 and 367.4 ps. The new bit 0 adds
+       four levels and up to 15 um of wire after the latest of bits 1 to 15,
+       which each take one more load. Hold only gains (worst 28.7 ps at FF on
+       these pins), and the scan path of the SDFH flops is untouched. No
+       concrete problem was found. Every ``output_word`` D pin carries its
+       RTL bit, not its complement (the netlist simulation matched the
+       RTL's ``output_word`` at all 160 changes of ``test=fullscale``), so
+       the old bits can be taken there as planned. With the change modelled
+       in the netlist, all twelve bench runs passed on the copy's cases and
+       ``test=fir_sizes`` failed on the release cases at result beat 332.
+     - minor
+     - None in the RTL. On the layout, eco-01 gave the bit-0 paths +61.3 to
+       +159.7 ps of setup at SS and the 64 result bits at least +40.6 ps of
+       hold at FF; sign-off's slack, equiv and rtl checks passed on it.
+     - eco-01 (runs/eco-01.rst), release 1.3's sign-off runs
+   * - E5
+     - The change also rewrites the fir_sizes result file. Result packet 19
+       beat 52 (10 taps, ``out_shift`` 17) holds a random odd real part of
+       exactly -32768, which now leaves as ``16'h8001``. The release RTL
+       fails ``test=fir_sizes`` on the copy's cases there
+       (``e9b68000f1beb36f`` where ``e9b68001f1beb36f`` is expected). The
+       patch's notes and ``make eco-bench-base-fails`` name only the
+       fullscale case.
+     - minor
+     - The three case files are the copy's: ``make eco-source`` writes them
+       from the patched generator, and the release's own cases stay as they
+       are. The copy's bench runs every case, fir_sizes included.
+     - ``make eco-cases-check`` (0 files differ), ``make eco-bench``
+       ``test=fir_sizes``
+   * - E6
+     - The interface document's change history listed a release 1.2 that
+       clamps at -32768 before that release was recorded.
+     - minor
+     - Release 1.2 is recorded (runs/release-1.2.rst) and clamps at -32768;
+       the history stands.
+     - review of the interface document, Change history
+   * - E7
+     - The interface document's FIR result paragraph gave the symmetric
+       range while the repository's RTL, model and cases, which ``make
+       bench`` builds, still give -32768.
+     - minor
+     - The interface document describes the block as shipped, release 1.3,
+       and its change history names the releases that clamp at -32768.
+       Release 1.2's RTL, model and cases stay as they are, so that make
+       rebuilds its layout, and the change lives in eco/; ``make eco-bench``
+       runs the bench on the patched copy.
+     - review of the interface document, Result packets and Change history

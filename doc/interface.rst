@@ -296,7 +296,9 @@ holding ``X[2t]`` and ``X[2t+1]``. The transform of the input is approximately
 
 A FIR result sample is ``y(n) = sum h[i] x(n-i)`` over ``i`` from 0 to
 ``taps``-1, computed exactly, then shifted right by ``out_shift`` with rounding
-half up and saturated to 16 bits.
+half up and saturated symmetrically to the range -32767 to 32767. A result that
+rounds to -32768 or below leaves as -32767 (``16'h8001``). FFT results are
+not changed.
 
 Flow control and acceptance
 ---------------------------
@@ -393,3 +395,23 @@ In scan shift (``test_mode`` = 1, ``scan_en`` = 1) both clocks come from the
 tester at 100 MHz with one phase. The eight chains are of equal length within
 2%. The reset synchronizers are bypassed and kept off the chains; the few
 network-clock flip-flops sit at the end of one chain behind a lockup latch.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Lowest FIR result
+   * - 1.0
+     - -32768 (``16'h8000``)
+   * - 1.1
+     - -32768 (``16'h8000``)
+   * - 1.2
+     - -32768 (``16'h8000``)
+   * - 1.3
+     - -32767 (``16'h8001``)
+
+Release 1.3 clamps FIR results at -32767 so that the stage after the cluster
+can negate every result in 16 bits.
