@@ -9,10 +9,21 @@ SRAMs stand in two rows along the north and south edges, and each supply rail
 comes out as ten M9 straps. The port behaviour is in the interface document
 and the derivations are in the plan.
 
-Every figure here is from layout power-02 of release 1.1 or from signoff-06,
-its whole sign-off run, which passed. Figures taken from the sign-off report
-(``build/signoff/dspc/report.json``) name its key in the column "Figure", so
-that a later run can replace them row by row.
+Every figure here is from layout spare-04 of release 1.2 (``make finish gds``
+at commit 50346a2) or from signoff-09, its whole sign-off run (``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone at the same commit). Figures taken
+from the sign-off report (``build/signoff/dspc/report.json``) name its key in
+the column "Figure", so that a later run can replace them row by row.
+
+signoff-09 ended ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
+``views/`` still held release 1.1's views when it ran. Every other sign-off
+check that applies passed, and so did every check of the project's own that
+``make signoff`` runs. The views were then replaced by the hand-off views of
+signoff-09, which have the SHA-256 that sign-off read from ``build/handoff/``,
+but signoff-09 did not compare them. Because of the verdict, ``make signoff``
+stopped before it wrote ``reports/`` and ``NOTES.txt`` of the hand-off, so the
+figures below were read from the sign-off report, the two power runs and the
+project's checks directly.
 
 Hand-off
 --------
@@ -21,9 +32,9 @@ Hand-off
 ``reports/`` and ``NOTES.txt`` need the routed layout alone (``make
 handoff-files``). Those two are taken from the whole sign-off run of the same
 layout and from the two power runs of check-power-ratio, so ``make signoff``
-writes them after its run. The abstract and the timing views of the
-signed-off layout are also committed under ``views/``, and sign-off's
-``rebuilt`` check holds them to the built ones.
+writes them after its run. The abstract and the timing views of the released
+layout are also committed under ``views/``, and sign-off's ``rebuilt`` check
+holds them to the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +54,8 @@ signed-off layout are also committed under ``views/``, and sign-off's
      - abstract with pins, supply straps and obstructions
      - chip placement and routing
    * - ``dspc.v``
-     - routed netlist with the scan chains and lockup latches, without the
-       tap, fill and decap cells
+     - routed netlist with the scan chains, the lockup latches and the spare
+       groups, without the tap, fill and decap cells
      - gate-level simulation, equivalence, flat timing
    * - ``dspc_slow.spef``, ``dspc_fast.spef``
      - parasitics for the SS and FF corners
@@ -89,7 +100,7 @@ with a line that names its generator. ``scripts/handoff_reports.py`` gathers
 ``reports/`` and stops if a run read another DEF or if the sign-off run failed
 or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 
-.. list-table:: Cell usage of power-02
+.. list-table:: Cell usage of spare-04
    :header-rows: 1
 
    * - Group
@@ -97,55 +108,58 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
      - Area (um2)
      - Figure
    * - logic, LVT
-     - 12,496
-     - 1,628.9
+     - 11,608
+     - 1,536.1
      -
    * - logic, RVT
-     - 51,947
-     - 7,262.4
+     - 55,948
+     - 7,764.8
      -
    * - logic, SLVT
-     - 4,085 (6.0%)
-     - 324.6
+     - 4,024 (5.6%)
+     - 313.9
      -
    * - logic, all
-     - 68,528
-     - 9,215.8
+     - 71,580
+     - 9,614.8
      - ``placed_cells``, ``cell_area_um2``
    * - tap
      - 5,430
      - 158.3
      -
    * - fill
-     - 38,914
-     - 808.9
+     - 39,624
+     - 825.9
      -
    * - decap
-     - 55,655
-     - 11,382.0
+     - 54,470
+     - 10,966.1
      -
    * - SRAM
      - 10
      - 7,022.4
      - ``macro_area_um2``
 
+The RVT logic includes the 2,736 spare cells and their 304 tie cells, which
+take 396.7 um2 together (see Spare cells below).
+
 Each hand-off SDC counts the port budgets from one register of each clock, and
-its head gives how far the budgets can then be off at SS and FF. For power-02
-that is 0.822 ps on ``core_clk`` and 0.148 ps on ``noc_clk``.
+its head gives how far the budgets can then be off at SS and FF. For spare-04
+that is 0.389 ps on ``core_clk`` and 0.089 ps on ``noc_clk``.
 ``make check-handoff-sdc``, which ``make signoff`` runs, reads each mode's SDC
 in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For setup and for hold,
 the worst slack of the paths from inputs and of the paths to outputs, and the
 slack at each of their endpoints, must lie within 1 ps of sign-off's timing
-tables of the same layout. In signoff-06's run of ``make signoff`` the worst
-slacks differed by at most 0.822 ps (func, setup, to outputs at SS and from
-inputs at FF), and single endpoints by at most 0.823 ps (shift, setup).
+tables of the same layout. In signoff-09's run of ``make signoff`` the worst
+slacks differed by at most 0.389 ps (func, setup at SS, from inputs and to
+outputs), and single endpoints by at most 0.390 ps (shift, setup at SS).
 
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
 on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The north
-edge has no pins. The table sums up ``dspc_pins.txt`` of power-02 by bus. A
+edge has no pins. The table sums up ``dspc_pins.txt`` of spare-04 by bus. A
 position is the pin centre along its edge in um from the die's south-west
 corner, y on the west and east edges and x on the south edge. The clock is the
 one that the functional constraints time the pin against.
@@ -161,44 +175,48 @@ one that the functional constraints time the pin against.
    * - west
      - ``s_axis_tdata``
      - 64
-     - 96.588 to 111.276
+     - 15.852 to 30.540
+     - ``core_clk``
+   * - west
+     - ``s_axis_tlast``
+     - 1
+     - 29.100, between data bits
      - ``core_clk``
    * - west
      - ``s_axis_tready``
      - 1
-     - 115.596
+     - 30.636
      - ``core_clk``
    * - west
-     - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
-     - 3
-     - 116.652 to 117.228
+     - ``s_axis_tvalid``, ``s_axis_tuser``
+     - 2
+     - 30.924 and 31.116
      - ``core_clk``
-   * - east
-     - ``m_axis_tdata``
-     - 64
-     - 76.044 to 115.788
-     - ``noc_clk``
-   * - east
-     - ``noc_clk``
-     - 1
-     - 101.484, between data bits
-     - clock
    * - east
      - ``noc_rst_n``
      - 1
-     - 113.580, between data bits
+     - 48.492
      - asynchronous
    * - east
      - ``m_axis_tvalid``, ``m_axis_tready``
      - 2
-     - 114.444 and 115.500
+     - 49.932 and 51.660
      - ``noc_clk``
    * - east
      - ``m_axis_tuser``, ``m_axis_tlast``
      - 9
-     - 114.636 to 117.516, with ``m_axis_tready``, ``m_axis_tdata[15]`` and
-       ``m_axis_tdata[30]`` among them
+     - 52.716 to 55.500
      - ``noc_clk``
+   * - east
+     - ``m_axis_tdata``
+     - 64
+     - 57.036 to 90.156
+     - ``noc_clk``
+   * - east
+     - ``noc_clk``
+     - 1
+     - 69.132, between data bits
+     - clock
    * - south
      - ``scan_in[i]`` and ``scan_out[i]``, in pairs about 2 um apart
      - 16
@@ -213,29 +231,36 @@ one that the functional constraints time the pin against.
    * - south
      - ``scan_en``
      - 1
-     - 109.233
+     - 110.097
      - static in operation
    * - south
      - ``core_rst_n``
      - 1
-     - 173.025
+     - 175.113
      - asynchronous
    * - south
      - ``test_mode``
      - 1
-     - 174.105
+     - 180.513
      - static in operation
 
-Both stream interfaces lie above the middle of their edges, which are
-147.150 um long. The west pins run from 96.588 to 117.228 um, with the ready,
-valid, last and user pins north of the data bits. The east pins run from
-76.044 to 117.516 um, and their top 4 um (from 113.580 um) hold ``noc_rst_n``,
-the valid, ready, last and user pins and the three northmost data bits
-(``m_axis_tdata[7]``, ``[15]`` and ``[30]``).
+The edges are 147.150 um long. The west pins lie low on their edge, from
+15.852 to 31.116 um, with ``s_axis_tlast`` among the data bits and the ready,
+valid and user pins north of them. The east pins run from 48.492 to 90.156 um,
+across the middle of the edge. Their southern 7 um (up to 55.500 um) hold
+``noc_rst_n`` and the valid, ready, user and last pins, and the data bits
+follow to the north with ``noc_clk`` among them.
+
+The pin placer places the stream pins freely on their edges in every layout,
+so they are not where release 1.1 had them (west 96.588 to 117.228 um, east
+76.044 to 117.516 um). ``scan_en``, ``core_rst_n`` and ``test_mode`` also moved
+along the south edge, while the scan pins and ``core_clk`` stayed. A chip
+floorplan made for release 1.1 must take the positions again from
+``dspc_pins.txt``.
 
 The bits of a bus are not in index order. The pin placer ordered them by the
-logic behind them (the west data pins start with ``s_axis_tdata[28]``,
-``[20]`` and ``[61]``), so the chip's routing must take the order from
+logic behind them (the west data pins start with ``s_axis_tdata[56]``,
+``[52]`` and ``[50]``), so the chip's routing must take the order from
 ``dspc_pins.txt``.
 
 Every stream port has a flip-flop right behind it. The functional constraints
@@ -285,7 +310,7 @@ block should see its edge at the same time, and the port budgets above then
 hold as they stand. The same figures hold in shift mode (keys with ``shift``
 for ``func``).
 
-.. list-table:: Insertion delay, signoff-06
+.. list-table:: Insertion delay, signoff-09
    :header-rows: 1
 
    * - Clock
@@ -294,22 +319,23 @@ for ``func``).
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 315.2
-     - 221.2
-     - 168.2
+     - 313.3
+     - 220.7
+     - 169.1
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 82.6
-     - 58.0
-     - 44.6
+     - 105.6
+     - 74.1
+     - 56.5
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 7.9 ps of these means at SS (``port_skew_ns``,
-154 registers on ``core_clk`` and 76 on ``noc_clk``). The skew over the whole
-tree is 49.3 ps (``clock_skew_ns``) and the worst clock slew 32.7 ps at TT
-(``clock_slew_ps``). With these clocks the block meets setup by 40.5 ps in
-func at SS (``setup_slack_func_SS_ns``), 96.1 ps in shift
-(``setup_slack_shift_SS_ns``), and hold by 19.0 ps at FF
+The port registers lie within 32.4 ps of these means at SS (``port_skew_ns``,
+152 registers on ``core_clk`` and 76 on ``noc_clk``). The worst of them is on
+``core_clk``, and the ``noc_clk`` port registers lie within 0.6 ps of their
+mean. The skew over the whole tree is 65.8 ps (``clock_skew_ns``) and the worst
+clock slew 25.5 ps at TT (``clock_slew_ps``). With these clocks the block meets
+setup by 31.2 ps in func at SS (``setup_slack_func_SS_ns``), 91.1 ps in shift
+(``setup_slack_shift_SS_ns``), and hold by 18.9 ps at FF
 (``hold_slack_func_FF_ns``).
 
 Power
@@ -327,7 +353,7 @@ power only.
 The static drop was analysed at TT over the sustained transforms of the
 workload, with ideal supplies on each rail's ten straps.
 
-.. list-table:: Static IR drop, signoff-06
+.. list-table:: Static IR drop, signoff-09
    :header-rows: 1
 
    * - Rail
@@ -336,20 +362,24 @@ workload, with ideal supplies on each rail's ten straps.
      - Worst at
      - Figure
    * - VDD
-     - 0.77% (5.41 mV of 0.7 V)
-     - 26%
-     - ``u_sram_a1``
+     - 0.80% (5.59 mV of 0.7 V)
+     - 27%
+     - ``_098369_`` at (143.559, 37.260) um
      - ``ir_drop_pct``, ``ir_drop_mv``
    * - VSS
-     - 0.68% (4.79 mV)
-     - 23%
-     - ``u_sram_a1``
+     - 0.71% (4.98 mV)
+     - 24%
+     - ``clkbuf_4_6__f__011974_`` at (143.532, 37.530) um
      - item ``drop/VSS`` of the ir check
 
-If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
-drop at most 2.23% (15.6 mV) on VDD and 2.32% on VSS down to the straps.
+Both worst points lie in the cell area 1.2 um east of ``u_sram_b2``, in the
+channel between ``u_sram_b2`` and ``u_sram_b3``. In release 1.1 the worst drop
+of both rails was at ``u_sram_a1``.
 
-.. list-table:: Power at TT, signoff-06 and the idle check on power-02
+If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
+drop at most 2.20% (15.4 mV) on VDD and 2.29% on VSS down to the straps.
+
+.. list-table:: Power at TT, signoff-09 and the idle check on spare-04
    :header-rows: 1
 
    * - Window
@@ -358,40 +388,40 @@ drop at most 2.23% (15.6 mV) on VDD and 2.32% on VSS down to the straps.
      - Clock tree (mW)
      - Figure
    * - sustained transforms
-     - 71.99
-     - 49.71
-     - 4.44
+     - 71.72
+     - 49.60
+     - 4.46
      - ``power_mw``, ``macro_power_mw``, ``clock_power_mw``
    * - idle
-     - 23.52
+     - 23.10
      - 21.29
-     - 1.34
+     - 0.92
      - the same keys in the idle run of check-power-ratio
 
-The standard cells draw 22.27 mW in the sustained window and 2.23 mW in the
-idle one, 10.0% of sustained. The specification holds the idle share to 15%,
-and release 1.1 aims lower. In signoff-06's run of ``make signoff``,
-check-power-ratio found every limit met.
+The standard cells draw 22.12 mW in the sustained window and 1.82 mW in the
+idle one, 8.2% of sustained. The specification holds the idle share to 15%,
+and release 1.2 keeps the lower targets of release 1.1. In signoff-09's run of
+``make signoff``, check-power-ratio found every limit met.
 
-.. list-table:: Standard-cell power at TT, signoff-06
+.. list-table:: Standard-cell power at TT, signoff-09
    :header-rows: 1
 
    * - Figure
      - Specification
-     - Release 1.1
-     - signoff-06
+     - Release 1.2
+     - signoff-09
    * - sustained
      - none
      - 25.0 mW at most
-     - 22.27 mW
+     - 22.12 mW
    * - idle
      - none
      - 3.15 mW at most
-     - 2.23 mW
+     - 1.82 mW
    * - idle share of sustained
      - 15% at most
      - 12% at most
-     - 10.0%
+     - 8.2%
 
 Release 1.1 takes registers that hold still off the clock, with the gates that
 the plan describes (Clock gating):
@@ -403,6 +433,10 @@ the plan describes (Clock gating):
   planned.
 - Each lane's FIR sum and the input interface's head, skid, data, table and FIR
   sample words load behind word gates of their own.
+
+Release 1.2 keeps these gates and gives each root gate an enable flop of its
+own beside it. Synthesis had shared one enable flop among the gates with the
+same enable.
 
 Resets and test mode
 --------------------
@@ -430,12 +464,17 @@ Scan chains
 
 Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 (``SDFH``) have only an inverted output, so every stage inverts and a chain of
-odd length returns its pattern inverted. The synchronizer flops are not on the
-chains. The 159 ``noc_clk`` flops close chain 7, between two lockup latches
-(``DLLx1_ASAP7_75t_R``), which add no shift cycle. The lengths come from the
-placement report of power-02 and agree with the chains that check-scan traced in
-the routed netlist and shifted end to end in simulation. Every chain is 1,410
-flops long, so every ``scan_out`` returns its pattern true.
+odd length returns its pattern inverted. The synchronizer flops and the spare
+flops are not on the chains. The 159 ``noc_clk`` flops close chain 7, between
+two lockup latches (``DLLx1_ASAP7_75t_R``), which add no shift cycle. The
+lengths come from the placement report of spare-04 and agree with the chains
+that check-scan traced in the routed netlist and shifted end to end in
+simulation.
+
+Chains 0 to 3 are 1,411 flops long and return their pattern inverted, and
+chains 4 to 7 are 1,410 long and return it true. The test patterns must
+therefore expect ``scan_out[0]`` to ``scan_out[3]`` inverted. In release 1.1
+every chain was 1,410 long and returned its pattern true.
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +483,11 @@ flops long, so every ``scan_out`` returns its pattern true.
      - Flops (shift cycles)
      - ``scan_out`` against ``scan_in``
      - Lockup latches
-   * - 0 to 6
+   * - 0 to 3
+     - 1,411
+     - inverted
+     - none
+   * - 4 to 6
      - 1,410
      - true
      - none
@@ -454,7 +497,115 @@ flops long, so every ``scan_out`` returns its pattern true.
      - ``scan_lockup_7.noc`` on ``core_clk`` ahead of the ``noc_clk`` flops,
        ``scan_lockup_7.out`` on ``noc_clk`` ahead of ``scan_out[7]``
 
-The eight chains hold 11,280 scan flops.
+The eight chains hold 11,284 scan flops.
+
+Spare cells
+-----------
+
+From release 1.2 the base layout holds spare cells, so that a fault or a late
+change found after the base masks can be mended in the metal and via layers
+alone. The spares come in 152 identical groups of 18 RVT cells from the
+approved list, and each group has two tie-low cells of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell (``_ASAP7_75t_R``)
+     - Role in the name
+     - In a group
+     - In the block
+   * - ``INVx1``
+     - ``inv``
+     - 2
+     - 304
+   * - ``BUFx2``
+     - ``buf``
+     - 1
+     - 152
+   * - ``NAND2x1``, ``NOR2x1``
+     - ``nand2``, ``nor2``
+     - 1 each
+     - 152 each
+   * - ``NAND3x1``, ``NOR3x1``
+     - ``nand3``, ``nor3``
+     - 2 each
+     - 304 each
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
+     - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - 1 each
+     - 152 each
+   * - ``XNOR2x1``
+     - ``xnor2``
+     - 1
+     - 152
+   * - ``AO22x1``, as a mux or, with inputs joined, an OR2
+     - ``mux``
+     - 2
+     - 304
+   * - ``DFFHQNx1``
+     - ``flop``
+     - 2
+     - 304
+   * - ``TIELOx1``, not a spare
+     - ``tie``
+     - 2
+     - 304
+
+The two tie cells hold every input of the group low, and every output is
+left open. The flops are not scan flops, so they are on no chain, and their
+clock pins sit on the tie nets, so they are no sink of the clock tree. A group
+is named by its lattice point in um from the core's lower-left corner, and
+each cell by its role and index (``spare_x169_y096_nor3_1``).
+
+The group centres lie on a diamond lattice of 12 um pitch. Every point of the
+cell area must lie within 15 um (Manhattan) of the farthest cell of a
+complete group, which leaves 3 um for a group's spread and for legalization.
+Lattice points that fell on an SRAM or its halo were moved to the nearest cell
+area, and the channels between the SRAMs and the core's edges have groups of
+their own. The plan (Spare cells) derives the mix and the lattice.
+``make check-spares``, which ``make signoff`` runs, measured these
+figures on the routed DEF of spare-04 in signoff-09, and
+``scripts/check_spares.py`` gives the same on ``dspc.def`` of the hand-off,
+which is that DEF.
+
+.. list-table:: Spare cells of spare-04
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - spare-04
+   * - groups, complete
+     -
+     - 152, 152
+   * - spare cells, of the 71,580 instances without tap, fill and decap
+     - 1.0% at least
+     - 2,736 (3.82%)
+   * - worst reach from the cell area to a complete group
+     - 15 um at most
+     - 14.58 um, at (44.8, 32.8) um on the die
+   * - spare cells used
+     -
+     - none
+   * - area of the groups with their tie cells
+     -
+     - 396.7 um2
+
+The groups need nothing from the chip. A chip flow that reads ``dspc.v`` flat
+must keep the ``spare_*`` instances and their tie nets, for example with
+``dont_touch``, because their outputs drive nothing and an optimizer would
+take them for dead logic. The hand-off SDC does not mark them.
+
+A later ECO takes the cells from the complete group nearest to the logic it
+mends, lifts their inputs off the tie nets and wires them in on the metal and
+via layers. A spare flop takes its clock from the nearest leaf of the tree.
+``make check-spares`` then lists the used cells, and the map below, which
+``scripts/check_spares.py --map`` generates from the routed DEF, names them in
+its column "Used". The map gives each group's centre on the die as the mean of
+its cells' centres, so it lies near, but not on, the lattice point of the name,
+which counts from the core's corner (1.296 um in and 1.350 um up from the
+die's).
+
+.. include:: spare_map.rst
 
 Estimates from the SRAM view
 ----------------------------
@@ -467,14 +618,15 @@ only. What rests on that view is an estimate:
   that touch an SRAM, and the arcs through them in ``dspc_slow.lib`` and
   ``dspc_fast.lib``, are estimates.
 - SRAM power. Sign-off counts each SRAM at its typical Liberty power plus
-  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.71 mW of SRAM
-  power in the sustained window (``macro_power_mw``), 29.71 mW is the Liberty
+  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.60 mW of SRAM
+  power in the sustained window (``macro_power_mw``), 29.60 mW is the Liberty
   view's (3.1 to 3.2 mW for each data SRAM and 2.2 mW for T0 and T1, in
   ``power/instances.tsv`` of the run) and 20.0 mW the added 2.0 mW a macro.
   In the idle window the added power is 20.0 of the 21.29 mW.
-- IR drop. The same currents, about 5.2 mW for each data SRAM, feed the IR
-  analysis (``ir/VDD.tcl`` of the run), and the worst drop of both rails is at
-  an SRAM, so the IR figures rest on the 2.0 mW a macro.
+- IR drop. The same currents, 5.1 to 5.2 mW for each data SRAM, feed the IR
+  analysis (``ir/VDD.tcl`` of the run). The worst drop of both rails lies
+  beside ``u_sram_b2``, so the IR figures still rest in part on the 2.0 mW a
+  macro.
 - SRAM layout. The GDS holds the SRAMs as abstracts, and DRC and LVS took them
   as black boxes with their LEF pins.
 
@@ -484,21 +636,21 @@ What the checks covered
 - DRC. The KLayout deck of the kit's flow platform (258 rules) ran on 63 of
   the die's 315 windows of 10 um, drawn by the run's seed, and found no
   violation (``drc_violations``). The other 252 windows were not checked.
-  53,587 markers (``drc_stock_markers``) fell in 13 rules that the kit's stock
+  55,057 markers (``drc_stock_markers``) fell in 14 rules that the kit's stock
   blocks also break, and were counted but not judged.
 - LVS. The kit has no LVS deck. The GDS's metal and vias were traced to every
   cell pin (no opens, no shorts, all 167 port labels on their pins), and no
   device was extracted.
 - Antenna. The kit has no antenna rules, so none was checked.
 - Parasitics. ASAP7 has one set of extraction rules, so the SS and FF SPEF come
-  from the same extraction (85.48 pF of wire at both,
+  from the same extraction (80.90 pF of wire at both,
   ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
 - Equivalence. The routed netlist was proved equal to the synthesized one with
   ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Sign-off's
-  check against the RTL left 1,085 of its 34,856 compare points to 20,000
-  random cycles (1,037 in the lane multipliers and 48 in the address generator
+  check against the RTL left 1,080 of its 34,856 compare points to 20,000
+  random cycles (1,040 in the lane multipliers and 40 in the address generator
   and the output stream, as listed in ``rtl/points.txt`` of the run).
-  ``make equiv-final`` in signoff-06's run of ``make signoff`` proved the
+  ``make equiv-final`` in signoff-09's run of ``make signoff`` proved the
   finished netlist equal to the RTL in the same mode without pairing its
   registers, so the outputs no longer rest on those cycles. Shift mode rests on
   the scan simulation of check-scan.
@@ -510,3 +662,6 @@ Open items
   above when they come, and the timing, power and IR figures must then be run
   again.
 - DRC has covered a fifth of the die's windows.
+- A whole sign-off run of spare-04 that passes, with the committed views, is
+  still to be recorded. It also writes the hand-off's ``reports/`` and
+  ``NOTES.txt``, which signoff-09 did not.
