@@ -585,7 +585,7 @@ settings from then on.
   M4), M7 joins to M8 and M9, and the block's supply pins are the M9 straps.
   Static drop at most 3% per rail, with each SRAM drawing 2 mW.
 
-The placement of the signed-off layout (power-02, release 1.1) is drawn in
+The placement of the signed-off layout (spare-04, release 1.2) is drawn in
 runs/placement.png (``make placement-picture``), with each standard cell
 coloured by the unit whose registers it feeds. It shows where the placer
 departed from the plan:
@@ -594,18 +594,20 @@ departed from the plan:
   FIR control between them and the network, and the network spreads over the
   centre band, as planned.
 - The lanes are not side by side in the centre band. All four sit at the west
-  end: lane 1 in the north-west, lane 2 on the west edge, lane 3 in the
-  south-west corner and lane 0 between them and B1. Each lane still reaches
-  every bank in one cycle, because the crossbar is registered at both ends.
-- The input interface sits in the north row's channels from A0 to T0, near
-  its pins, which place_pins put high on the west edge. Its write data goes to
-  every bank, so the placer draws it to the wrapper registers.
+  end: lane 0 in the north-west, lane 1 under A0 and A1, lane 2 on the west
+  edge and lane 3 in the south-west corner. Each lane still reaches every bank
+  in one cycle, because the crossbar is registered at both ends.
+- The input interface sits in the south row's channels from B0 to B2, near
+  its pins, which place_pins put low on the west edge in this layout (in
+  release 1.1 they were high, and the interface sat in the north channels).
+  Its write data goes to every bank, so the placer draws it to the wrapper
+  registers.
 - Most wrapper registers sit at the mouths of their channels or in the
   centre band, and the channels hold logic of the input interface and the
   crossbar as well.
-- Global routing is tightest at the SRAM pin edges, where M6 is the only
-  horizontal layer, and at the west edge of A1, which the input interface's
-  words cross. Routability-driven placement at 88% of capacity and graded
+- In release 1.1 global routing was tightest at the SRAM pin edges, where M6
+  is the only horizontal layer, and at the west edge of A1, which the input
+  interface's words crossed; release 1.2's layout was not mapped again. Routability-driven placement at 88% of capacity and graded
   routing margins (0.25 on M2 and M3 down to 0.10 on M6 and M7) leave no
   overflow there.
 
