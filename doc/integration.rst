@@ -16,14 +16,29 @@ from the sign-off report (``build/signoff/dspc/report.json``) name its key in
 the column "Figure", so that a later run can replace them row by row.
 
 signoff-09 ended ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
-``views/`` still held release 1.1's views when it ran. Every other sign-off
-check that applies passed, and so did every check of the project's own that
-``make signoff`` runs. The views were then replaced by the hand-off views of
-signoff-09, which have the SHA-256 that sign-off read from ``build/handoff/``,
-but signoff-09 did not compare them. Because of the verdict, ``make signoff``
-stopped before it wrote ``reports/`` and ``NOTES.txt`` of the hand-off, so the
-figures below were read from the sign-off report, the two power runs and the
-project's checks directly.
+``views/`` still held release 1.1's views when it ran, and so ``make signoff``
+wrote no ``reports/`` and ``NOTES.txt``; the figures below were read from the
+sign-off report, the two power runs and the project's checks directly. At the
+release commit 27b283e, with the new views committed, ``make signoff``
+(signoff-10) and the release run ended ``SIGNOFF PASS`` on the same layout.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with one metal-only change: FIR results saturate to
+-32767 .. +32767 (the interface document, Result packets). Cells, placement, fill, pins,
+outline and ports are those of release 1.2. The change connects 48 spare cells of four groups
+next to the network's ``output_word`` registers and routes 120 nets on M2 and M3. M1 to M5
+and V1 to V4 differ from release 1.2; M6 to M9 and V5 to V8 do not (runs/eco-01.rst).
+
+- ``make eco-handoff`` writes the same files as below for release 1.3 into
+  ``build/eco-function/handoff/``, and ``views/eco/`` holds its abstract and timing views.
+  The abstract holds the same pins, obstructions and outline as release 1.2's, in another
+  order, and no timing arc of the views moves by more than 1.34 ps (slow) or 0.70 ps (fast).
+- Every figure below is release 1.2's. On the 1.3 layout sign-off (signoff-11) gave the same
+  setup, hold, power and IR to the figure's last digit shown, and the hand-off SDC's port
+  slack lies within 0.880 ps of sign-off's.
+- The spare map marks the four used groups; their other cells stay tied.
 
 Hand-off
 --------

@@ -24,7 +24,12 @@ Runs
   project's own (cells, threshold, spares, power, scan, reset, flat timing, final-netlist
   equivalence and the hand-off SDC). The views were then taken from its hand-off and
   committed with the record.
-@RUNS@
+- signoff-10: ``make signoff`` in a clean clone of the release commit 27b283e, 90 minutes
+  beside the release run and the first ECO run: ``SIGNOFF PASS dspc: 30 passed; not
+  applicable: frozen, antenna, levels, faults``, with the record of 22 figures, rebuilt and
+  the hand-off; ``make signoff`` counted 11 passed and 0 failed. The DEF equals signoff-09's.
+- release: ``make gds handoff-files`` and ``signoff run signoff/dspc.toml --release -j 6`` in
+  another clean clone of 27b283e, 85 minutes: ``SIGNOFF PASS dspc: 30 passed``, nothing open.
 
 Figures
 -------

@@ -186,6 +186,17 @@ margins.
      - 71,580
      - 9,615
 
+   * - eco-01
+     - 7471369
+     - metal-only ECO on spare-04, whole ECO sign-off (signoff-11)
+     - +31.2 (sign-off)
+     - 0
+     - +18.9 (sign-off, FF)
+     - 0
+     - 0
+     - 71,580
+     - 9,615
+
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
 the same layout as flow-04, with the same figures.
@@ -193,7 +204,10 @@ signoff-07 and release 1.1's release run (runs/release-1.1.rst) are the same
 two runs at the release commit f17514c, on the layout of power-02, with the
 figures of signoff-06. signoff-08 is ``make signoff`` again at 2204a19 after
 them, with release 1.0's figures. signoff-09 is ``make signoff
-SIGNOFF_FLAGS=--record`` on spare-04 at 50346a2 (runs/release-1.2.rst).
+SIGNOFF_FLAGS=--record`` on spare-04 at 50346a2, signoff-10 ``make signoff``
+at the release commit 27b283e (runs/release-1.2.rst). signoff-11 is ``make
+eco-signoff SIGNOFF_FLAGS=--record`` at 7471369, the ECO of release 1.3 on the
+rebuilt spare-04 (runs/eco-01.rst, runs/release-1.3.rst).
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
@@ -203,4 +217,5 @@ sign-off that passed), signoff-03.rst (the sign-off of flow-03), flow-04.rst
 signoff-04.rst (the clean sign-off of flow-04), release-1.0.rst (the release
 runs), power-01.rst and power-02.rst (release 1.1's power work), and
 release-1.1.rst (signoff-06 and the release 1.1 runs), spare-01.rst to
-spare-04.rst (the spare cells of release 1.2), and release-1.2.rst.
+spare-04.rst (the spare cells of release 1.2), release-1.2.rst, eco-01.rst
+(the metal-only change of release 1.3) and release-1.3.rst.

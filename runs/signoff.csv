@@ -19,3 +19,23 @@ dspc,setup_slack_ns,0.031224
 dspc,synth_cells,55318
 dspc,timed_endpoints,46964
 dspc,wire_length_um,495433
+dspc_eco,bench_fft2048_cycles,3155
+dspc_eco,bench_fft2048_period_cycles,4553
+dspc_eco,bench_fir32_cycles_per_output,5.985
+dspc_eco,bench_idle_end_ns,20892.3
+dspc_eco,bench_idle_start_ns,18392.2
+dspc_eco,bench_sustained_end_ns,16613.4
+dspc_eco,bench_sustained_start_ns,4264.7
+dspc_eco,cell_area_um2,9614.82
+dspc_eco,core_area_um2,29180.9
+dspc_eco,die_area_um2,30107.8
+dspc_eco,excepted_endpoints,1894
+dspc_eco,exceptions,14
+dspc_eco,hold_slack_ns,0.018928
+dspc_eco,max_delays_ns,0.904
+dspc_eco,period_ns,0.904
+dspc_eco,power_mw,71.7244
+dspc_eco,setup_slack_ns,0.031224
+dspc_eco,synth_cells,55080
+dspc_eco,timed_endpoints,46964
+dspc_eco,wire_length_um,495999

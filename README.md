@@ -9,11 +9,11 @@ approved cell list.
 
 ![Layout of release 1.2 (spare-04): ten SRAMs in two rows (dark grey), the logic cells between them and the spare groups in the open corners (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
 
-**Status:** release 1.2. `make signoff` from a
-clean checkout rebuilds the block to GDS and ends with SIGNOFF PASS, with every one of the
-project's own checks passing, the release targets met and the routed netlist proved equal to the
-RTL. No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of
-204.606 x 147.150 um.
+**Status:** release 1.3, which is release 1.2's layout with a metal-only functional change:
+FIR results saturate symmetrically to -32767 .. +32767. `make signoff` from a clean checkout
+rebuilds release 1.2 to GDS, makes the change as an ECO on spare cells, and runs sign-off on
+both (signoff/dspc.toml for 1.2 and signoff/dspc_eco.toml for 1.3) with the project's own
+checks. The ECO's sign-off run (signoff-11, signoff/dspc_eco.toml) ended SIGNOFF PASS with `frozen` passing, and release 1.2's own runs passed at its commit; runs/release-1.3.rst records the runs at the release commit. No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of 204.606 x 147.150 um.
 
 ## Releases
 
@@ -24,14 +24,17 @@ checkout shows one.
 |---|---|---|
 | 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
 | 1.1 | f17514c | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
-| 1.2 | the release commit, named here once it exists | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
+| 1.2 | 27b283e | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
+| 1.3 | the release commit, named here once it exists | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
 
-Every release stays buildable from its commit, with `make signoff` in a clean clone. Release
-1.0 ran again after release 1.1 (signoff-08, 74 minutes): SIGNOFF PASS with 30 checks passed
-and its own record of 22 figures, and its own checks 10 of 10.
+Every release stays buildable from its commit, with `make signoff` in a clean clone:
 
     git worktree add ../dspc-1.0 2204a19 && (cd ../dspc-1.0 && make signoff)
     git worktree add ../dspc-1.1 f17514c && (cd ../dspc-1.1 && make signoff)
+    git worktree add ../dspc-1.2 27b283e && (cd ../dspc-1.2 && make signoff)
+
+At 1.3 and later, `make signoff` builds release 1.2's layout and the 1.3 ECO on it; `make
+eco-function` alone makes the ECO's layout under build/eco-function/. Release 1.2 passed `make signoff` at its commit (signoff-10) and its release run, and release 1.1 ran again at its commit during release 1.3's runs (runs/release-1.3.rst).
 
 ## Targets
 
@@ -69,6 +72,44 @@ ten M9 supply pins; the chip's own grid adds its drop on top.
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
 check leaves the multipliers' compare points to 20,000 random cycles.
+
+## Release 1.3
+
+The stage after the cluster negates and conjugates FIR results, and -32768 has no 16-bit
+negation, so FIR results now saturate to -32767 .. +32767: a result that rounds to -32768 or
+below leaves as -32767 (16'h8001). FFT results, the exponent and every other output are
+unchanged. The interface document's FIR result paragraph says so, with a change history.
+
+The change is an ECO on release 1.2, whose RTL, model, cases, flow and signoff/dspc.toml stay
+as they are, so that make rebuilds 1.2's layout:
+
+- eco/fir_symmetric.patch changes the network's FIR output saturation, the model and the
+  full-scale case's generator (exact results of +32767, +32768, -32767, -32768 and -32769, at
+  out_shift 0 and with rounding onto them at out_shift 2). `make eco-source` applies it to a
+  copy and writes the copy's cases and design description; `make eco-bench` runs the locked
+  bench on the copy. A fault hunt of the change is in doc/design_review.rst (E1 to E7).
+- `make eco-function` rebuilds 1.2's routed layout at eight threads and stops unless its DEF
+  has the checksum of runs/release-1.2.rst, synthesises the copy in its own folder, builds each
+  result part's new bit 0 from twelve cells of one spare group (48 spare cells in all), and
+  routes only the 120 changed nets, on M2 and M3, with every other wire held (runs/eco-01.rst).
+- Mask count: M1 to M5 and V1 to V4 change; M6 to M9 and V5 to V8, the supply grid among them,
+  are held. M4, M5, V3 and V4 change only where the old wires of rerouted nets go: two of the
+  bit-0 nets, which must leave their register pins, ran on M4 and M5.
+- signoff/dspc_eco.toml signs the ECO off with the same locked limits. Its `[frozen]` table
+  starts from the rebuilt 1.2 DEF and keeps the base layers, pins, pin order, outline and ports,
+  and the held layers; sign-off counts 0 cells added, removed, resized or moved and 120 nets
+  rerouted.
+- Equivalence of 1.3 is a chain: `make eco-equiv` proves the copy's synthesis equal to the
+  changed RTL (with that synthesis's own hints), and sign-off's `equiv` proves the ECO's
+  routed netlist equal to that synthesis; its `rtl` check compares the netlist with the
+  changed RTL.
+- The ECO's hand-off (`make eco-handoff`) is under build/eco-function/handoff/, and views/eco/
+  holds its views. The integration notes' spare map marks the cells used.
+
+Every result of 1.2 holds on the ECO's layout: setup +31.2 ps (func SS) and +91.1 ps (shift),
+hold +18.9 ps, idle 1.82 of 22.12 mW (8.2%), IR 0.80%, the bench figures, coverage and mutants
+on the patched copy. The patched paths have at least +61.3 ps of setup and +40.6 ps of hold
+(runs/eco-01.rst, runs/release-1.3.rst).
 
 ## Release 1.2
 
@@ -115,7 +156,9 @@ the idle window. What changed:
 Sustained standard-cell power fell from 26.24 to 22.27 mW and idle from 3.80 to 2.23 mW, with setup
 up from +38.2 to +40.5 ps and hold at +19.0 ps.
 
-Open after release 1.2, none of them a sign-off item:
+## Open
+
+None of these is a sign-off item.
 
 - The lane count is fixed at four in the RTL; two and six were judged from the per-lane count of
   the first synthesis (runs/synth-01.rst), not built.
@@ -134,7 +177,16 @@ Open after release 1.2, none of them a sign-off item:
 - The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
   route is the evidence that they suffice.
 - The placement departs from the plan's floorplan (the lanes at the west end, the input interface
-  in the north row's channels); the plan's floorplan section reads runs/placement.png.
+  in the south row's channels); the plan's floorplan section reads runs/placement.png.
+- The metal-only change took nine masks: the new wires use M2 and M3 alone, but the nets it
+  reroutes are routed whole, and their old wires on M4 and M5 go. Routing only the new branch
+  of a net that gains a load, and trimming the old wire of a net that loses one, might hold M4
+  and M5 as well; that was not tried.
+- After the change four spare groups are used, and the worst point of the cell area lies
+  25.66 um from a complete group, by the used groups; the 15 um bar binds the base layout.
+- The 1.3 hand-off SDC's port slack lies up to 0.880 ps from sign-off's, against the check's 1 ps.
+- Chains 0 to 3 hold 1,411 flops and shift their pattern inverted since release 1.2 (the scan
+  flops have only an inverted output); test patterns must expect it.
 
 ## Use
 
@@ -143,14 +195,17 @@ Open after release 1.2, none of them a sign-off item:
     make finish gds       # synthesis to routed layout and GDS under build/
     make placement-picture  # the finished layout's cells by unit
     make power-breakdown  # the power runs of check-power-ratio by unit and cell class
-    make signoff          # GDS, the whole sign-off, the own checks, equivalence and the hand-off
-    make handoff          # the hand-off under build/handoff/, after a sign-off run
+    make signoff          # release 1.2's GDS, its sign-off, own checks and hand-off, and the same for the 1.3 ECO
+    make handoff          # the hand-off of release 1.2's layout under build/handoff/, after a sign-off run
+    make eco-bench        # the bench on the copy patched for release 1.3
+    make eco-function     # release 1.2's layout rebuilt and checked, and the 1.3 ECO on it
+    make eco-signoff      # the ECO, its sign-off run, own checks and hand-off (build/eco-function/)
     make ci               # the test command: what CI runs
 
 `make ci` runs the model checks, the bench, sign-off's function checks (lock, design, bench,
 coverage, mutants), the flow through placement, equivalence of the placed netlist with the RTL,
-sign-off's early run on the placed layout, and the floorplan and scan target check. It took 11
-minutes at eight threads. `make signoff` takes about an hour at eight threads.
+sign-off's early run on the placed layout, the floorplan and scan target check, and the patched
+copy's model checks and bench. It takes about 15 minutes at eight threads.
 
 ## Tools
 
@@ -169,8 +224,9 @@ their versions and which step each runs. Python with NumPy runs the reference mo
 | constraints/ | the SDC of each mode |
 | flow/ | one layout script a stage, settings, GDS merge and pictures |
 | scripts/ | the approved cell list, the project's own checks and the hand-off scripts |
-| signoff/ | sign-off configuration and the locked limits |
-| doc/ | plan, interface, design review and integration notes |
+| signoff/ | sign-off configurations of release 1.2 (dspc.toml) and of the 1.3 ECO (dspc_eco.toml), and the locked limits |
+| doc/ | plan, interface, design review, integration notes and the spare-cell map |
+| eco/ | the 1.3 change as a patch, and the ECO's scripts on release 1.2's layout |
 | runs/ | run records, the layout and placement pictures and sign-off figures |
-| views/ | the abstract LEF and timing views of the routed block, generated by `make views` |
+| views/ | the abstract LEF and timing views of release 1.2's layout (`make views`) and, in views/eco/, of the 1.3 ECO (`make eco-views`) |
 | tools/ | everything that names the team's tools |
