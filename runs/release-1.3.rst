@@ -14,7 +14,29 @@ Runs
   It rebuilt release 1.2's layout with the DEF checksum of its record, made the ECO (the DEF
   of the working build, sha256 1689fb19...), and its sign-off run wrote the record of
   ``dspc_eco`` and ended ``SIGNOFF PASS dspc_eco: 30 passed; not applicable: antenna, levels,
-  faults, record``, with ``frozen`` passing (13 of 13 items). The ECO's own checks ran after the sign-off run in the same make.
+  faults, record``, with ``frozen`` passing (13 of 13 items). The ECO's own checks
+  that followed in the same make all passed (``eco-signoff: 12 passed, 0 failed``, 99 minutes):
+  cells, threshold, spares (report), masks, power (22.12 mW sustained, 1.82 mW idle, 8.2%),
+  scan, reset, flat timing, equivalence of the copy's synthesis with the changed RTL
+  (EQUIVALENT), the hand-off and its SDC (within 0.880 ps of sign-off's port slack).
+- signoff-12: ``make signoff`` in a clean clone of the release commit 421395b, beside the
+  release run and release 1.1's rebuild. Release 1.2's part ended ``SIGNOFF PASS dspc: 30
+  passed``, with the record of 22 figures, and each of its own checks passed (11 counted).
+  The ECO's sign-off run, which ran beside it, was killed by the kernel for memory when four
+  sign-off runs ran at once (``make signoff`` then counted 11 passed, 1 failed, in 89
+  minutes). ``make eco-signoff`` then ran again in the same clone, 71 minutes:
+  ``SIGNOFF PASS dspc_eco: 31 passed`` with the record of 22 figures and ``frozen``, and
+  ``eco-signoff: 12 passed, 0 failed``.
+- release: ``make eco-function eco-handoff-files`` and ``signoff run signoff/dspc_eco.toml
+  --release`` in another clean clone of 421395b. The first sign-off run was killed by the
+  kernel for memory at the same moment; the second, on the same build,
+  ended ``SIGNOFF PASS dspc_eco: 31 passed``, nothing open, in 60 minutes at -j 4.
+- signoff-13: ``make signoff`` in a clean clone of release 1.1's commit f17514c after release
+  1.3's commits, 88 minutes: ``SIGNOFF PASS dspc: 30 passed``, with its own record, and its own
+  checks 10 of 10.
+- Release 1.2's commit 27b283e passed ``make signoff`` in a clean clone (signoff-10) while
+  release 1.3 was being made, before its release commit. It was not run again after release
+  1.3's runs, for lack of time.
 
 Figures against release 1.2
 ---------------------------

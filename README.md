@@ -13,7 +13,12 @@ approved cell list.
 FIR results saturate symmetrically to -32767 .. +32767. `make signoff` from a clean checkout
 rebuilds release 1.2 to GDS, makes the change as an ECO on spare cells, and runs sign-off on
 both (signoff/dspc.toml for 1.2 and signoff/dspc_eco.toml for 1.3) with the project's own
-checks. The ECO's sign-off run (signoff-11, signoff/dspc_eco.toml) ended SIGNOFF PASS with `frozen` passing, and release 1.2's own runs passed at its commit; runs/release-1.3.rst records the runs at the release commit. No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of 204.606 x 147.150 um.
+checks. At the release commit, `make signoff` (signoff-12) passed release 1.2's sign-off (SIGNOFF PASS,
+30 checks) and every own check; the ECO's part was killed by the kernel for memory beside three
+other runs and passed when `make eco-signoff` ran again in the same clone (SIGNOFF PASS
+dspc_eco, 31 checks with the record and `frozen`; its own checks 12 of 12). The release runs of both
+configurations ended SIGNOFF PASS with nothing open (runs/release-1.2.rst, runs/release-1.3.rst). No sign-off item is pending. The outline is 202.014 x 144.450 um of
+core in a die of 204.606 x 147.150 um.
 
 ## Releases
 
@@ -25,7 +30,7 @@ checkout shows one.
 | 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
 | 1.1 | f17514c | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
 | 1.2 | 27b283e | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
-| 1.3 | the release commit, named here once it exists | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
+| 1.3 | 421395b | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
 
 Every release stays buildable from its commit, with `make signoff` in a clean clone:
 
@@ -34,7 +39,10 @@ Every release stays buildable from its commit, with `make signoff` in a clean cl
     git worktree add ../dspc-1.2 27b283e && (cd ../dspc-1.2 && make signoff)
 
 At 1.3 and later, `make signoff` builds release 1.2's layout and the 1.3 ECO on it; `make
-eco-function` alone makes the ECO's layout under build/eco-function/. Release 1.2 passed `make signoff` at its commit (signoff-10) and its release run, and release 1.1 ran again at its commit during release 1.3's runs (runs/release-1.3.rst).
+eco-function` alone makes the ECO's layout under build/eco-function/. After release 1.3's commits, release 1.1 passed `make signoff` again in a clean clone of its
+commit (signoff-13: SIGNOFF PASS, 30 passed, its own checks 10 of 10). Release 1.2 passed
+`make signoff` in a clean clone of its commit (signoff-10) and its release run while 1.3 was
+made, and was not run again after 1.3 (runs/release-1.3.rst).
 
 ## Targets
 
@@ -64,7 +72,8 @@ Every figure comes from the layout spare-04 (`make finish gds` at commit 50346a2
 change no input of the flow) and from signoff-09, `make signoff SIGNOFF_FLAGS=--record` from a
 clean clone at that commit. Its sign-off run failed only `rebuilt`, since `views/` still held
 release 1.1's views; the release commit holds the new ones, and the runs at the release commit
-are in runs/release-1.2.rst. runs/runs.rst lists every run. Power and IR
+are in runs/release-1.2.rst. Release 1.3's ECO layout gave the same figures in its own
+sign-off (signoff-11, signoff-12; runs/release-1.3.rst). runs/runs.rst lists every run. Power and IR
 are estimates where they rest on the SRAM, which has a typical view only: its Liberty power plus
 2 mW a macro for the current that the view leaves out. The IR figure feeds each rail over the block's
 ten M9 supply pins; the chip's own grid adds its drop on top.
@@ -185,6 +194,11 @@ None of these is a sign-off item.
 - After the change four spare groups are used, and the worst point of the cell area lies
   25.66 um from a complete group, by the used groups; the 15 um bar binds the base layout.
 - The 1.3 hand-off SDC's port slack lies up to 0.880 ps from sign-off's, against the check's 1 ps.
+- `make signoff` at 1.3 runs the ECO's sign-off beside the base's; with two more sign-off runs
+  beside it the machine's 47 GB ran out and the kernel killed the ECO's run, which then passed
+  on its own (signoff-12). A whole `make signoff` at 1.3 has not yet run to its end in one go.
+- Release 1.2's commit was not run again after release 1.3; its last clean run (signoff-10)
+  was made while 1.3 was being made.
 - Chains 0 to 3 hold 1,411 flops and shift their pattern inverted since release 1.2 (the scan
   flops have only an inverted output); test patterns must expect it.
 
