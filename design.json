@@ -25,8 +25,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 0.904,
-      "target_ns": 0.904
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
     },
     {
       "port": "noc_clk",

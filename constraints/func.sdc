@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name core_clk -period 904 [get_ports core_clk]
+create_clock -name core_clk -period 813.8 [get_ports core_clk]
 create_clock -name noc_clk -period 1250 [get_ports noc_clk]
 set_clock_uncertainty -setup 27 [get_clocks core_clk]
 set_clock_uncertainty -setup 38 [get_clocks noc_clk]
@@ -43,13 +43,13 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # The clocks are asynchronous. Every path between them enters a dspc_sync stage, a FIFO word
 # that a synchronized pointer qualifies, or the lockup latch at the end of a chain, so each is
 # bounded to one core period and has no hold check.
-set_max_delay 904 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks noc_clk]
-set_max_delay 904 -ignore_clock_latency -from [get_clocks noc_clk] -to [get_clocks core_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks noc_clk]
+set_max_delay 813.8 -ignore_clock_latency -from [get_clocks noc_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks noc_clk]
 set_false_path -hold -from [get_clocks noc_clk] -to [get_clocks core_clk]
 
 # RESETS
 # Both resets are asserted asynchronously and released through dspc_reset_sync, so the raw
 # inputs are bounded to one core period and have no hold check.
-set_max_delay 904 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]

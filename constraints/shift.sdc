@@ -43,12 +43,12 @@ set_input_delay {*}$noc_outside -min 0 [get_ports m_axis_tready]
 # end on scan inputs and stay fully timed, the lockup latch included.
 foreach {from to} {core_clk noc_clk noc_clk core_clk} {
     set data_pins [get_pins -of_objects [all_registers -clock $to -edge_triggered] -filter "name == D"]
-    set_max_delay 904 -ignore_clock_latency -from [get_clocks $from] -to $data_pins
+    set_max_delay 813.8 -ignore_clock_latency -from [get_clocks $from] -to $data_pins
     set_false_path -hold -from [get_clocks $from] -to $data_pins
 }
 
 # RESETS
 # The raw resets keep their functional bound, because the synchronizers are bypassed and a
 # reset edge still reaches the registers without a clock relation.
-set_max_delay 904 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
+set_max_delay 813.8 -ignore_clock_latency -from [get_ports {core_rst_n noc_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n noc_rst_n}]

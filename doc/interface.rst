@@ -27,7 +27,7 @@ Ports
      - 1
      -
      - south
-     - core clock, 1105.92 MHz
+     - core clock, 1228.8 MHz
    * - ``core_rst_n``
      - in
      - 1
@@ -403,15 +403,25 @@ Change history
    :header-rows: 1
 
    * - Release
+     - Core clock
      - Lowest FIR result
    * - 1.0
+     - 1105.92 MHz
      - -32768 (``16'h8000``)
    * - 1.1
+     - 1105.92 MHz
      - -32768 (``16'h8000``)
    * - 1.2
+     - 1105.92 MHz
      - -32768 (``16'h8000``)
    * - 1.3
+     - 1105.92 MHz
+     - -32767 (``16'h8001``)
+   * - 2.0
+     - 1228.8 MHz
      - -32767 (``16'h8001``)
 
 Release 1.3 clamps FIR results at -32767 so that the stage after the cluster
-can negate every result in 16 bits.
+can negate every result in 16 bits. Release 2.0 has the function of release 1.3,
+the same outline and the same pins, and runs the core clock at 1228.8 MHz, ten
+times the 122.88 MHz sample rate.

@@ -202,8 +202,13 @@ def fft_error(x_re, x_im, y_re, y_im, exponent):
 
 # FIR
 
+# The stage after the cluster negates FIR results, so they saturate symmetrically.
+def saturate_symmetric(value):
+    return np.clip(value, -32767, 32767)
+
+
 def output_shift(value, shift):
-    return saturate(round_shift(value, shift))
+    return saturate_symmetric(round_shift(value, shift))
 
 
 def fir_direct(h, x, count):

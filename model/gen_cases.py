@@ -102,6 +102,17 @@ def fir_sizes(rng):
     return beats
 
 
+# With every tap 1, each output is the sum of the last taps samples, so samples
+# repeating with period taps give the same result at every output from the
+# taps-th on.
+def boundary_packet(taps, re_result, im_result):
+    parts = []
+    for result in (re_result, im_result):
+        low, extra = divmod(result, taps)
+        parts.append(np.tile([low + 1] * extra + [low] * (taps - extra), 2))
+    return model.samples(*parts)
+
+
 def fir_fullscale(rng):
     beats = []
     for taps, out_shift, h, x in (
@@ -113,6 +124,15 @@ def fir_fullscale(rng):
             (64, 22, constant(64, -32768, -32768), constant(96, -32768, -32768)),
             (64, 22, constant(64, -32768, 32767), constant(96, -32768, -32768))):
         beats += fir_setup(taps, out_shift, h) + model.samples(*x)
+
+    # Exact results at the limits, unshifted and then at the rounding edges of
+    # out_shift 2, where -131074 and -131071 both give -32768. Each result is taken
+    # once by the real and once by the imaginary parts.
+    for taps, out_shift, results in ((4, 0, (32767, 32768, -32767, -32768, -32769)),
+                                     (8, 2, (131069, 131070, -131070, -131071, -131074, -131075))):
+        beats += fir_setup(taps, out_shift, constant(taps, 1))
+        for i, result in enumerate(results):
+            beats += boundary_packet(taps, result, results[(i + 2) % len(results)])
     return beats
 
 

@@ -237,13 +237,17 @@ module dspc_network (
   // The shift and the saturation take a cycle each; in one cycle they missed
   // the clock after placement.
   function automatic logic [15:0] saturate_part(input logic signed [41:0] value);
+    logic [15:0] clamped;
     if (value > 42'sd32767) begin
-      saturate_part = 16'h7fff;
+      clamped = 16'h7fff;
     end else if (value < -42'sd32768) begin
-      saturate_part = 16'h8000;
+      clamped = 16'h8000;
     end else begin
-      saturate_part = value[15:0];
+      clamped = value[15:0];
     end
+    // The stage after the cluster negates FIR results, so -32768 leaves as -32767.
+    // Setting bit 0 of 16'h8000 alone covers both the clamp and an exact -32768.
+    saturate_part = {clamped[15:1], clamped[0] | (clamped[15:1] == 15'h4000)};
   endfunction
 
   logic [83:0] even_selected;

@@ -40,11 +40,12 @@ check-spares: $(CHECK_LAYOUT) flow/settings.tcl
 # configuration takes from [vars] power_from and power_to. It runs twice, once over the
 # sustained transforms and once over the idle tail that the testbench marks, and the
 # standard-cell power of the two runs is compared.
-CHECK_POWER_CONFIG  ?= signoff/$(TOP).toml
+CHECK_POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 CHECK_POWER_DIR     ?= $(CHECK_DIR)/power
 CHECK_POWER_PERCENT ?= 15
-# release 1.1 targets, tighter than the specification
-CHECK_POWER_TARGETS ?= --target-share 12 --target-idle 3.15 --target-sustained 25.0
+# release targets, tighter than the specification: share and idle power from release 1.1, and
+# sustained power at 22.0 pJ a core cycle of the 1228.8 MHz grade
+CHECK_POWER_TARGETS ?= --target-share 12 --target-idle 3.15 --target-sustained 27.0
 CHECK_POWER_JOBS     = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # The two windows run side by side, each on half the threads.
@@ -118,8 +119,8 @@ check-reset: $(CHECK_RESET_RTL) tests/reset/reset_tb.sv
 # FLAT TIMING
 # Sign-off's final netlist and its SPEF of each corner, in every mode. CHECK_TIMING_DEF times
 # a placed layout instead, with wires estimated from placement.
-CHECK_TIMING_NETLIST  ?= $(BUILD)/signoff/$(TOP)/layout/final.v
-CHECK_TIMING_SPEF_DIR ?= $(BUILD)/signoff/$(TOP)/parasitics
+CHECK_TIMING_NETLIST  ?= $(BUILD)/signoff/$(SIGNOFF_LEVEL)/layout/final.v
+CHECK_TIMING_SPEF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_LEVEL)/parasitics
 CHECK_TIMING_DEF      ?=
 CHECK_TIMING_MODES    ?= func shift
 CHECK_TIMING_DIR      ?= $(CHECK_DIR)/timing

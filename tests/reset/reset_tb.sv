@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 module reset_tb;
 
-  localparam real CORE_PERIOD_NS = 0.904;
+  localparam real CORE_PERIOD_NS = 0.8138;
   localparam real NOC_PERIOD_NS = 1.25;
   localparam int RESET_CYCLES = 6;        // of the slower clock, so at least four of each
   localparam int CORE_SAMPLES = 600;

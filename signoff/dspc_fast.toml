@@ -1,4 +1,5 @@
-include = "signoff/dspc.limits.toml"
+# The 1228.8 MHz speed grade (release 2.0) on the outline and pins of release 1.3.
+include = "signoff/dspc_fast.limits.toml"
 design = "design.json"
 patience = 4
 
@@ -6,6 +7,15 @@ patience = 4
 synth = "build/synth/dspc.v"
 def = "build/finish/dspc.def"
 gds = "build/finish/dspc.gds"
+
+# PINS AND OUTLINE OF RELEASE 1.3
+# The start holds release 1.3's outline, rows, pins and SRAMs, taken from its routed DEF by
+# scripts/pins_from_def.py. The floorplan places the pins from the same file.
+[frozen]
+start = "flow/pins.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = """the grade drops into release 1.3's place in the chip: every pin keeps its shape,
+layer and place, and die and core keep their size. The cells and wires are new."""
 
 # MODES
 [[mode]]
