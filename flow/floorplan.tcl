@@ -113,22 +113,37 @@ foreach row [$block getRows] {
 puts "floorplan: $short_rows short rows given a tap"
 
 # PINS
-set_io_pin_constraint -region left:* -pin_names [get_ports $west_pins]
-set_io_pin_constraint -region right:* -pin_names [get_ports $east_pins]
-set_io_pin_constraint -region bottom:* -pin_names [get_ports $south_pins]
-# The core clock enters at the middle of the south edge, under the root gates. Each chain's
-# scan input and output sit side by side, chain 0 at the west end, so that a chain can
-# serve one strip of the core and come back to its own pins.
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {($core_llx + $core_urx) / 2}] 0] \
-    -force_to_die_boundary
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set middle [expr {$core_llx + ($chain + 0.5) * $core_width / $scan_chains}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$middle - 1.0}] 0] \
-        -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer $pin_layer_vertical -location [list [expr {$middle + 1.0}] 0] \
-        -force_to_die_boundary
+# Every signal pin keeps the place, layer and shape that it has in release 1.3, so the block
+# drops into that release's place in the chip. The supply pins come with the grid.
+set pins_file [file join [file dirname [info script]] $pins_def]
+set channel [open $pins_file r]
+set text [read $channel]
+close $channel
+if {![regexp {\nPINS (\d+) ;\n(.*)\nEND PINS} $text -> pin_count section]} { error "floorplan: no PINS in $pins_file" }
+set tech [ord::get_db_tech]
+set placed_pins 0
+foreach record [lrange [split $section ";"] 0 end-1] {
+    if {![regexp {^\s*-\s+(\S+)} $record -> name]} { error "floorplan: unreadable pin record: $record" }
+    if {[string match "* + SPECIAL *" $record]} continue
+    if {![regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N\s*$} $record -> status x y]} {
+        error "floorplan: $name is not placed facing north in $pins_file"
+    }
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "floorplan: $pins_file has $name, which the netlist lacks" }
+    set bpin [odb::dbBPin_create $bterm]
+    set shapes [regexp -all -inline {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $record]
+    if {![llength $shapes]} { error "floorplan: $name has no shape in $pins_file" }
+    foreach {- layer x0 y0 x1 y1} $shapes {
+        odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    }
+    $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : "PLACED"}]
+    incr placed_pins
 }
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 2.0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "floorplan: [$bterm getName] has no pin in $pins_file" }
+}
+puts "floorplan: $placed_pins pins placed from $pins_file"
 
 # REPORT
 set report [open $build/floorplan/report.txt w]
@@ -136,7 +151,7 @@ puts $report [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core
     [expr {$core_urx + $core_margin_x}] [expr {$core_ury + $core_margin_y}]]
 puts $report [format "cells %.1f um2, macros %.1f um2, utilization %.2f%%" $cell_area $macro_area \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-puts $report "scan flops $swapped, short row taps $short_rows"
+puts $report "scan flops $swapped, short row taps $short_rows, pins $placed_pins"
 close $report
 
 write_db $build/floorplan/$top_module.odb

@@ -23,7 +23,7 @@ STAGES = floorplan pdn place cts route eco finish
 # STAGE INPUTS
 INPUTS_cells     = scripts/cell_list.tcl
 INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(CELL_LISTS)
-INPUTS_floorplan = flow/floorplan.tcl $(BUILD)/synth/$(TOP).v $(FLOW_COMMON)
+INPUTS_floorplan = flow/floorplan.tcl flow/pins.def $(BUILD)/synth/$(TOP).v $(FLOW_COMMON)
 INPUTS_pdn       = flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON)
 INPUTS_place     = flow/place.tcl $(BUILD)/pdn/$(TOP).odb $(FLOW_COMMON)
 INPUTS_cts       = flow/cts.tcl $(BUILD)/place/$(TOP).odb $(FLOW_COMMON)
@@ -87,7 +87,9 @@ gds: $(BUILD)/finish/$(TOP).gds
 picture: $(BUILD)/finish/$(TOP).png
 placement-picture: $(BUILD)/finish/$(TOP)_units.png
 
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# The speed grade that make signs off: its configuration and sign-off's folder bear its name.
+SIGNOFF_LEVEL ?= $(TOP)_fast
+SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_LEVEL).toml
 early: $(BUILD)/place/$(TOP).odb
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def
 
@@ -103,7 +105,7 @@ HANDOFF        ?= $(BUILD)/handoff
 HANDOFF_FINISH ?= $(BUILD)/finish
 HANDOFF_WORK   = $(HANDOFF)/work
 HANDOFF_MODES  = func shift
-HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff/$(SIGNOFF_LEVEL)
 HANDOFF_POWER  ?= $(BUILD)/checks/power
 OPENROAD       ?= openroad
 STA            ?= sta

@@ -26,11 +26,7 @@ set macro_halo_x 0.540
 set macro_halo_y 0.540
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0                ;# the rule is 30 um from any cell
-set west_pins {s_axis_*}
-set east_pins {m_axis_* noc_clk noc_rst_n}
-set south_pins {core_rst_n test_mode scan_en}
-set pin_layer_horizontal M4
-set pin_layer_vertical M3
+set pins_def pins.def                ;# release 1.3's pins, next to this file
 set sync_patterns {*u_sync_* *u_rsync_*}
 set scan_chains 8
 
