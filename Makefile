@@ -16,6 +16,7 @@ include tb/bench.mk
 include scripts/handoff.mk
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/timing_report.mk
 
 # The bench's file list is locked, so the checker of the power clock gates
 # joins the bench build here.
