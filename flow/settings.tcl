@@ -14,7 +14,10 @@ set row_height 0.270
 set top_module dspc
 
 # FLOORPLAN
-set utilization 0.53                 ;# standard cells and macros over the core
+set utilization 0.53                 ;# standard cells and macros over the core, at RTL freeze
+# The outline stays that of release 1.3, so a grade's cells may fill it further, up to the point
+# where repair and the tree would take the free area past the placement density.
+set utilization_ceiling 0.57
 set aspect_ratio 1.4                 ;# core width over height
 set outline {202.014 144.450}         ;# core width and height in um, pinned at RTL freeze
 set core_margin_x 1.296              ;# 24 sites between die and core for the pins
@@ -27,6 +30,9 @@ set macro_halo_y 0.540
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0                ;# the rule is 30 um from any cell
 set pins_def pins.def                ;# release 1.3's pins, next to this file
+set west_pins {s_axis_*}              ;# edges that the floorplan check holds the pins to
+set east_pins {m_axis_* noc_clk noc_rst_n}
+set south_pins {core_rst_n test_mode scan_en}
 set sync_patterns {*u_sync_* *u_rsync_*}
 set scan_chains 8
 

@@ -38,7 +38,9 @@ foreach inst [$block getInsts] {
 }
 set used [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 if {$stage eq "floorplan"} {
-    check utilization [expr {abs($used - 100.0 * $utilization) <= 1.0}] [format "%.2f%% of the core" $used]
+    check utilization [expr {$used <= 100.0 * $utilization_ceiling}] \
+        [format "%.2f%% of the core, ceiling %.0f%%, outline sized at %.0f%%" $used [expr {100.0 * $utilization_ceiling}] \
+             [expr {100.0 * $utilization}]]
 } else {
     puts [format "%-5s %-28s %.2f%% of the core, after repair" info utilization $used]
 }
