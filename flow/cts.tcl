@@ -79,6 +79,7 @@ proc driver_input {net} {
 }
 set sram_report {}
 set lead_master [[ord::get_db] findMaster $sram_clock_buffer]
+set tap_master [[ord::get_db] findMaster $sram_clock_tap]
 dict for {macro root} $sram_clocks {
     set name [$macro getName]
     set wrapper [string range $name 0 [expr {[string last . $name] - 1}]]
@@ -96,10 +97,22 @@ dict for {macro root} $sram_clocks {
         set net $up
         incr stages
     }
+    # The tap stands by the branch's driver and drives the wire across the die. Hung straight on
+    # the branch, eight such wires made the crossbar gate's registers 45 ps late.
+    set driver [output_driver $net]
+    if {$driver eq ""} { error "cts: no driver on [$net getName] for $name" }
+    set tap [odb::dbInst_create $block $tap_master "$wrapper.sram_clock_tap"]
+    set trunk [odb::dbNet_create $block "$wrapper.sram_clock_trunk"]
+    $trunk setSigType CLOCK
+    [$tap findITerm A] connect $net
+    [$tap findITerm Y] connect $trunk
+    lassign [$driver getLocation] x y
+    $tap setLocation $x [expr {$y + $row_step}]
+    $tap setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block $lead_master "$wrapper.sram_clock_buffer"]
     set sram_net [odb::dbNet_create $block "$wrapper.sram_clock"]
     $sram_net setSigType CLOCK
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $trunk
     [$buffer findITerm Y] connect $sram_net
     [$macro findITerm clk] connect $sram_net
     set box [$macro getBBox]

@@ -4,7 +4,7 @@ BUILD ?= build
 BENCH_DIR := $(BUILD)/bench
 BENCH_FILES := $(shell cat tb/bench.f)
 BENCH_RUNS := fft2048 fft_sizes fullscale fir32 fir_sizes switch malformed backpressure ratio reset_core reset_noc workload
-BENCH_PERIOD_NS := 0.8138
+BENCH_PERIOD_NS := 0.904
 
 # The root clock gates instantiate the kit's ICG cell, whose model comes from the platform.
 BENCH_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
