@@ -452,3 +452,9 @@ modelled at the ``output_word`` D pins.
        rebuilds its layout, and the change lives in eco/; ``make eco-bench``
        runs the bench on the patched copy.
      - review of the interface document, Result packets and Change history
+
+From release 2.0 the change is in the sources themselves (RTL, model and case generator), and
+eco/ and its make targets are gone, so the commands named in this section run only at release
+1.3's commit. In release 2.0, E7 no longer applies: ``make bench`` builds the clamping RTL and
+its cases. The 1228.8 MHz grade changed no RTL, so it had no review of its own; the plan's
+timing section gives the reason.

@@ -5,8 +5,10 @@ The ``dspc`` block is a complex-arithmetic SIMD cluster: four complex
 multiply-accumulate lanes, an inter-lane network that forms them into a
 radix-4 butterfly or a 2-parallel fast FIR, a bank crossbar with conflict-free
 address generators and ten 256x64 SRAMs. It is closed flat on ASAP7 with the
-approved cell list at 1105.92 MHz (904 ps), nine times the 122.88 MHz sample
-rate, at the SS corner (0.63 V, 100 C). What is seen at the ports is in the
+approved cell list at 1228.8 MHz (813.8 ps), ten times the 122.88 MHz sample
+rate, at the SS corner (0.63 V, 100 C). Releases 1.0 to 1.3 ran at 1105.92 MHz
+(904 ps, nine times the sample rate); release 2.0 is the 1228.8 MHz grade on
+release 1.3's function, outline and pins. What is seen at the ports is in the
 interface document.
 
 The mapping follows the pipelined radix-4 FFT with memory used as the delay
@@ -303,7 +305,7 @@ Clocks, resets and modes
      - Setup / hold uncertainty
      - Domain
    * - ``core_clk``
-     - 904 ps
+     - 813.8 ps (904 ps up to release 1.3)
      - 10 ns
      - 27 / 8 ps
      - all but the FIFO read side
@@ -318,7 +320,7 @@ pointers (two-flop synchronizers), the FIFO data words read by the noc side
 (qualified by the synchronized write pointer), both resets into both domains,
 and the two flush flags of the FIFO's reset handshake (two-flop
 synchronizers). Every crossing gets ``set_max_delay -ignore_clock_latency`` of
-one ``core_clk`` period (904 ps) and a false path for hold, never a clock
+one ``core_clk`` period (813.8 ps) and a false path for hold, never a clock
 group.
 
 Each raw reset goes through a two-flop synchronizer (``dspc_reset_sync``) in
@@ -585,35 +587,54 @@ settings from then on.
   M4), M7 joins to M8 and M9, and the block's supply pins are the M9 straps.
   Static drop at most 3% per rail, with each SRAM drawing 2 mW.
 
-The placement of the signed-off layout (spare-04, release 1.2) is drawn in
+From release 2.0 the outline is release 1.3's and stays, so the floorplan's
+utilization is what each grade's cells make it: 52.84% for the 1228.8 MHz
+grade, against 52.14% for release 1.2 and the 53% that sized the outline.
+``make check-floorplan`` holds it under a ceiling of 57%. We derive the
+ceiling from routability: the free core (core less the SRAMs and their halos)
+is about 21,500 um2; repair, spares and the tree added 17% to the cell area
+after the floorplan in release 1.2 and 14% in release 2.0; and placement
+spreads the cells at a density of 0.55, routability-driven at 88% of
+capacity. At 57% the standard cells would hold 9,610 um2 at the floorplan and,
+with 18% added, about 11,340 um2 after repair, 0.53 of the free core, which
+still leaves the placer its density. A grade that needs more must first win area back from hold and
+repair buffers.
+
+Every signal pin keeps release 1.3's place, layer and shape, so that release
+2.0 drops into release 1.3's place in the chip. ``scripts/pins_from_def.py``
+wrote ``flow/pins.def`` from release 1.2's routed DEF (release 1.3 changed no
+pin): outline, rows, the 167 pins and the ten SRAMs. The floorplan places
+every pin from it, and the pin placer no longer runs. Sign-off's frozen check
+holds pins, pin order, outline and ports against the same file on every
+layout; sign-off refuses a start without cells, which is why the SRAMs come
+along. It passed on release 1.2's own DEF.
+
+The placement of release 2.0's layout (fast-02) is drawn in
 runs/placement.png (``make placement-picture``), with each standard cell
 coloured by the unit whose registers it feeds. It shows where the placer
 departed from the plan:
 
 - The FIFO and the output path sit at the east edge next to their pins, the
-  FIR control between them and the network, and the network spreads over the
-  centre band, as planned.
-- The lanes are not side by side in the centre band. All four sit at the west
-  end: lane 0 in the north-west, lane 1 under A0 and A1, lane 2 on the west
-  edge and lane 3 in the south-west corner. Each lane still reaches every bank
-  in one cycle, because the crossbar is registered at both ends.
-- The input interface sits in the south row's channels from B0 to B2, near
-  its pins, which place_pins put low on the west edge in this layout (in
-  release 1.1 they were high, and the interface sat in the north channels).
-  Its write data goes to every bank, so the placer draws it to the wrapper
-  registers.
+  FIR control and the crossbar between them and the network, and the network
+  spreads over the centre band and the north-west, as planned.
+- The lanes are not side by side in the centre band. Lane 0 sits under A1, T0
+  and A2, next to T0; lanes 1, 2 and 3 sit at the west end (south-west,
+  south of centre and north-west). The twiddle and FFT control sit at the
+  centre between T0 and T1. Each lane still reaches every bank in one cycle,
+  because the crossbar is registered at both ends.
+- The input interface sits in the south row's channels from B0 to T1, near
+  its pins, which are low on the west edge. Its write data goes to every
+  bank, so the placer draws it to the wrapper registers.
 - Most wrapper registers sit at the mouths of their channels or in the
   centre band, and the channels hold logic of the input interface and the
   crossbar as well.
-- In release 1.1 global routing was tightest at the SRAM pin edges, where M6
-  is the only horizontal layer, and at the west edge of A1, which the input
-  interface's words crossed; release 1.2's layout was not mapped again. Routability-driven placement at 88% of capacity and graded
-  routing margins (0.25 on M2 and M3 down to 0.10 on M6 and M7) leave no
-  overflow there.
+- Routability-driven placement at 88% of capacity and graded routing margins
+  (0.25 on M2 and M3 down to 0.10 on M6 and M7) leave no overflow.
 
-Pinning the stream pins to the centre band was tried with the earlier routing
-margins and gave 1,451 tracks of overflow against 113 with free pins, so the
-pins stay free on their edges.
+In release 1.1 the stream pins were tried in the centre band of their edges,
+with the earlier routing margins, and gave 1,451 tracks of overflow against
+113 with free pins; up to release 1.3 the pins were free on their edges, and
+they now keep the places that release 1.2's run gave them.
 
 Spare cells
 -----------
@@ -693,6 +714,65 @@ Timing plan
   needs it, at most 25% of instances.
 - Placed timing at SS with scan flops, clock gates, 5% OCV and the
   uncertainties must be within 5% of the period (45 ps) before RTL freeze.
+
+The 1228.8 MHz grade
+~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 runs ``core_clk`` at 813.8 ps with the same uncertainties (27 ps
+setup, 8 ps hold), 5% OCV and port budgets. The budget of one stage, from
+sign-off's worst register path of fast-01 (a twiddle operand into lane 2's
+first multiplier stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - Period
+     - 813.8
+   * - Setup uncertainty
+     - 27.0
+   * - Launch clock late less capture clock early, after CRPR (5% OCV on
+       both branches and their skew)
+     - 43.3
+   * - Clock to QN of the launching scan flop
+     - 63.3
+   * - Setup time of the capturing scan flop
+     - 33.1
+   * - Left for logic and wires
+     - 647.1
+
+That path used 621 ps: 104 ps of fan-out from the operand register (an
+inverter, an OR2x4 and a buffer driving 16 and 14 loads) and 518 ps of partial
+products and compression. Where the time comes from, by class:
+
+- Operand to multiplier and multiplier internal. Synthesis aims at the new
+  period and builds the partial products and carry networks for it; repair
+  does the rest. Cost: 58,868 synthesized cells where release 1.3 had 55,318,
+  and SLVT from 5.6% to 7.6% of the cells. A fourth multiplier stage would add
+  a cycle to every butterfly and every filter output's latency and was not
+  needed.
+- FIR control to accumulator and to the network. The same: the 40-bit
+  accumulate and the preload selects pass at +50.9 and +33.1 ps (flow,
+  fast-02). A copy of the FIR control's stage register at each lane was not
+  needed.
+- Clock tree. The crossbar gate's branch ran 45 ps late because the SRAM clock
+  buffers' wires loaded its gate. Each SRAM clock now leaves the branch through
+  a tap beside the branch's driver (fast-02): skew at SS fell from 61 to 36 ps
+  with 6 to 9 levels and 274 ps of insertion delay. Useful skew was not used.
+- Hold. The ECO stage repairs hold to 12 ps, since the flow's FF hold reads
+  within 1 ps of sign-off's, which leaves 5,150 hold buffers where fast-01 had
+  8,129; hold at FF is +12.0 ps against the +6 ps bar.
+- Floorplan. The lanes were not moved to the centre band; the worst paths are
+  set by logic depth and fan-out, and the pins stay where they are.
+- Ports. fast-01's worst path ran from ``s_axis_tvalid`` into the input head's
+  word gate enable through a hold buffer placed for the port registers; in
+  fast-02 no hold buffer sits on a path under +50 ps.
+
+No RTL changed for the grade, so the bench figures are release 1.3's (3,155 of
+3,200 cycles for a 2048-point transform, 5.985 of 6.0 cycles an output for the
+32-tap filter), and no design review of an RTL change was needed. Sign-off
+setup at SS is +34.6 ps in fast-02, 4.3% of the period.
 
 Port budgets in ``func``: west inputs 360 ps and ``s_axis_tready`` 360 ps output
 delay; east outputs 625 ps and ``m_axis_tready`` 625 ps input delay, all from

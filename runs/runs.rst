@@ -196,6 +196,26 @@ margins.
      - 0
      - 71,580
      - 9,615
+   * - fast-01
+     - 51e1183
+     - finish, GDS, sign-off timing
+     - +14.7 (sign-off, 813.8 ps)
+     - 0
+     - +20.1 (sign-off, FF)
+     - 0
+     -
+     - 74,700
+     -
+   * - fast-02
+     - f7a1d2a
+     - finish, GDS, whole sign-off (signoff-14)
+     - +34.6 (sign-off, 813.8 ps)
+     - 0
+     - +12.0 (sign-off, FF)
+     - 0
+     - 0
+     - 71,708
+     - 9,588
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -207,7 +227,9 @@ them, with release 1.0's figures. signoff-09 is ``make signoff
 SIGNOFF_FLAGS=--record`` on spare-04 at 50346a2, signoff-10 ``make signoff``
 at the release commit 27b283e (runs/release-1.2.rst). signoff-11 is ``make
 eco-signoff SIGNOFF_FLAGS=--record`` at 7471369, the ECO of release 1.3 on the
-rebuilt spare-04 (runs/eco-01.rst, runs/release-1.3.rst).
+rebuilt spare-04 (runs/eco-01.rst, runs/release-1.3.rst). From fast-01 on the rows are
+of the 1228.8 MHz grade (813.8 ps); signoff-14 is ``make signoff
+SIGNOFF_FLAGS=--record`` on fast-02 (runs/release-2.0.rst).
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
@@ -218,4 +240,5 @@ signoff-04.rst (the clean sign-off of flow-04), release-1.0.rst (the release
 runs), power-01.rst and power-02.rst (release 1.1's power work), and
 release-1.1.rst (signoff-06 and the release 1.1 runs), spare-01.rst to
 spare-04.rst (the spare cells of release 1.2), release-1.2.rst, eco-01.rst
-(the metal-only change of release 1.3) and release-1.3.rst.
+(the metal-only change of release 1.3), release-1.3.rst, fast-01.rst and
+fast-02.rst (the 1228.8 MHz grade) and release-2.0.rst.

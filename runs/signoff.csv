@@ -39,3 +39,23 @@ dspc_eco,setup_slack_ns,0.031224
 dspc_eco,synth_cells,55080
 dspc_eco,timed_endpoints,46964
 dspc_eco,wire_length_um,495999
+dspc_fast,bench_fft2048_cycles,3156
+dspc_fast,bench_fft2048_period_cycles,4709
+dspc_fast,bench_fir32_cycles_per_output,5.986
+dspc_fast,bench_idle_end_ns,19617.4
+dspc_fast,bench_idle_start_ns,17117.2
+dspc_fast,bench_sustained_end_ns,15338.4
+dspc_fast,bench_sustained_start_ns,3842.2
+dspc_fast,cell_area_um2,9587.69
+dspc_fast,core_area_um2,29180.9
+dspc_fast,die_area_um2,30107.8
+dspc_fast,excepted_endpoints,1890
+dspc_fast,exceptions,14
+dspc_fast,hold_slack_ns,0.012049
+dspc_fast,max_delays_ns,0.8138
+dspc_fast,period_ns,0.8138
+dspc_fast,power_mw,76.4235
+dspc_fast,setup_slack_ns,0.034607
+dspc_fast,synth_cells,58858
+dspc_fast,timed_endpoints,46962
+dspc_fast,wire_length_um,491904
