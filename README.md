@@ -3,86 +3,127 @@
 `dspc` is one cluster of a massive-MIMO baseband chip: a complex-arithmetic SIMD block with four
 multiply-accumulate lanes, an inter-lane network that forms them into a radix-4/radix-2 FFT of 64 to
 2048 points or a 2-parallel fast FIR of 4 to 64 taps, a bank crossbar and ten 256x64 SRAMs. Samples
-and configuration packets arrive on a 64-bit AXI4-Stream in the 1105.92 MHz core clock, and results
+and configuration packets arrive on a 64-bit AXI4-Stream in the 1228.8 MHz core clock, and results
 leave on a 64-bit AXI4-Stream in the 800 MHz network clock. It is closed flat on ASAP7 with the
 approved cell list.
 
-![Layout of release 1.2 (spare-04): ten SRAMs in two rows (dark grey), the logic cells between them and the spare groups in the open corners (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
+![Layout of release 2.0 (fast-02): ten SRAMs in two rows (dark grey), the logic cells between them and the spare groups in the open corners (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
 
-**Status:** release 1.3, which is release 1.2's layout with a metal-only functional change:
-FIR results saturate symmetrically to -32767 .. +32767. `make signoff` from a clean checkout
-rebuilds release 1.2 to GDS, makes the change as an ECO on spare cells, and runs sign-off on
-both (signoff/dspc.toml for 1.2 and signoff/dspc_eco.toml for 1.3) with the project's own
-checks. At the release commit, `make signoff` (signoff-12) passed release 1.2's sign-off (SIGNOFF PASS,
-30 checks) and every own check; the ECO's part was killed by the kernel for memory beside three
-other runs and passed when `make eco-signoff` ran again in the same clone (SIGNOFF PASS
-dspc_eco, 31 checks with the record and `frozen`; its own checks 12 of 12). The release runs of both
-configurations ended SIGNOFF PASS with nothing open (runs/release-1.2.rst, runs/release-1.3.rst). No sign-off item is pending. The outline is 202.014 x 144.450 um of
-core in a die of 204.606 x 147.150 um.
+**Status:** release 2.0, the 1228.8 MHz speed grade: release 1.3's function, outline and pins
+with `core_clk` at 813.8 ps. `make signoff` from a clean checkout builds it to GDS and runs
+sign-off with signoff/dspc_fast.toml and the project's own checks. signoff-14 (`make signoff
+SIGNOFF_FLAGS=--record` in a clean clone at f7a1d2a) ended SIGNOFF PASS dspc_fast with 30
+checks and 11 of 11 own checks; the runs at the release commit are in runs/release-2.0.rst.
+No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of
+204.606 x 147.150 um.
 
 ## Releases
 
 Releases are named by commit. The repository carries no tags: a tag exists only where a fresh
 checkout shows one.
 
-| Release | Commit | What changed |
-|---|---|---|
-| 1.0 | 2204a19 | first release: the block closed at the frozen outline, the hand-off and its views |
-| 1.1 | f17514c | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
-| 1.2 | 27b283e | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
-| 1.3 | 421395b | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
+| Release | Commit | Core clock | What changed |
+|---|---|---|---|
+| 1.0 | 2204a19 | 1105.92 MHz | first release: the block closed at the frozen outline, the hand-off and its views |
+| 1.1 | f17514c | 1105.92 MHz | power: FIR-only history clock, a control gate for the FFT control and address generator, word gates on the lane sums and input words; placement at 88% of routing capacity; enable slew repaired in the ECO stage |
+| 1.2 | 27b283e | 1105.92 MHz | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
+| 1.3 | 421395b | 1105.92 MHz | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
+| 2.0 | 97bd830 | 1228.8 MHz | the faster grade on 1.3's function, outline and pins; SRAM clocks tapped at their gate; hold repaired to a 12 ps margin |
 
-Every release stays buildable from its commit, with `make signoff` in a clean clone:
+The configurations in signoff/:
 
-    git worktree add ../dspc-1.0 2204a19 && (cd ../dspc-1.0 && make signoff)
-    git worktree add ../dspc-1.1 f17514c && (cd ../dspc-1.1 && make signoff)
-    git worktree add ../dspc-1.2 27b283e && (cd ../dspc-1.2 && make signoff)
+| File | Signs off |
+|---|---|
+| dspc_fast.toml | release 2.0, the 1228.8 MHz grade; it includes the locked dspc_fast.limits.toml. `make signoff`, CI and `SIGNOFF_CONFIG` use it. |
+| dspc_fast.limits.toml | the grade's locked limits (clocks, ports, crossings, goals) |
+| dspc.limits.toml | the locked limits of the 1105.92 MHz grade, kept because they are locked; at the head of main no configuration includes them, since that grade ships as release 1.3 and is signed off from its commit |
 
-At 1.3 and later, `make signoff` builds release 1.2's layout and the 1.3 ECO on it; `make
-eco-function` alone makes the ECO's layout under build/eco-function/. After release 1.3's commits, release 1.1 passed `make signoff` again in a clean clone of its
-commit (signoff-13: SIGNOFF PASS, 30 passed, its own checks 10 of 10). Release 1.2 passed
-`make signoff` in a clean clone of its commit (signoff-10) and its release run while 1.3 was
-made, and was not run again after 1.3 (runs/release-1.3.rst).
+Every release stays buildable from its commit. Rebuild one in a fresh clone in a scratch
+folder of its own, never in a worktree beside main, and run `make signoff` there; for example:
+
+    git clone <this repository> /tmp/dspc-1.3 && cd /tmp/dspc-1.3 && git checkout 421395b && make signoff
+
+with 2204a19, f17514c, 27b283e or 421395b for releases 1.0 to 1.3. At 1.3's commit `make
+signoff` builds release 1.2's layout and the 1.3 ECO on it, and signs off both. After release
+2.0, release 1.3 and release 1.2 were rebuilt so (runs/release-2.0.rst).
 
 ## Targets
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS (0.63 V, 100 C), 904 ps, extracted, 5% OCV | >= 0 | +31.2 ps (func), +91.1 ps (shift) | signoff-09 |
-| Hold at FF, extracted | >= 0; release: +6 ps | +18.9 ps | signoff-09 |
-| Instances outside the approved list after routing | 0 | 0 of 71,580 | signoff-09, check-cells |
-| SLVT instances | at most 25% | 5.6% | signoff-09, check-vt |
-| Idle standard-cell power against sustained FFT | at most 15%; release: 12% | 8.2% (1.82 of 22.12 mW) | signoff-09, check-power-ratio |
-| Idle standard-cell power | release: at most 3.15 mW | 1.82 mW | signoff-09, check-power-ratio |
-| Sustained standard-cell power | release: at most 25.0 mW | 22.12 mW | signoff-09, check-power-ratio |
-| Static IR drop per rail | at most 3% | 0.80% | signoff-09 |
-| 2048-point FFT, last input to first output | at most 3,200 cycles | 3,155 | signoff-09, bench test=workload |
-| Back-to-back 2048-point FFT period | stated, not bounded | 4,553 cycles | signoff-09, bench test=workload |
-| 32-tap complex FIR | at most 6.0 cycles an output | 5.985 | signoff-09, bench test=fir32 |
-| Die area, frozen outline | at most 30,108 um2 | 30,107.8 um2 | signoff-09 |
-| Standard cells | about 50,000, ceiling 100,000 | 55,318 synthesized, 71,580 routed | signoff-09 |
-| Utilization at the floorplan, outline 1.4:1 | 53% | 52.14%, 1.399:1 | spare-04 |
-| Scan chains | 8, equal within 2% | 1,410 or 1,411 flops each | signoff-09, check-scan |
-| Spare cells | release: at least 1.0% of the instances | 2,736 in 152 groups, 3.82% | signoff-09, check-spares |
-| Reach to a complete spare group | release: at most 15 um from any point of the cell area | 14.58 um | signoff-09, check-spares |
+| Setup at SS (0.63 V, 100 C), 813.8 ps, extracted, 5% OCV | >= 0 | +34.6 ps (func, 4.3% of the period), +44.4 ps (shift) | signoff-14 |
+| Hold at FF, extracted | >= 0; release: +6 ps | +12.0 ps | signoff-14 |
+| Instances outside the approved list after routing | 0 | 0 of 71,708 | signoff-14, check-cells |
+| SLVT instances | at most 25% | 7.6% | signoff-14, check-vt |
+| Idle standard-cell power against sustained FFT | at most 15%; release: 12% | 9.5% (2.24 of 23.53 mW) | signoff-14, check-power-ratio |
+| Idle standard-cell power | release: at most 3.15 mW | 2.24 mW | signoff-14, check-power-ratio |
+| Sustained standard-cell power | release: at most 27.0 mW (22.0 pJ a core cycle) | 23.53 mW (19.2 pJ) | signoff-14, check-power-ratio |
+| Static IR drop per rail | at most 3% | 0.79% | signoff-14 |
+| 2048-point FFT, last input to first output | at most 3,200 cycles | 3,156 | signoff-14, bench test=workload |
+| Back-to-back 2048-point FFT period | stated, not bounded | 4,709 cycles | signoff-14, bench test=workload |
+| 32-tap complex FIR | at most 6.0 cycles an output | 5.986 | signoff-14, bench test=fir32 |
+| Die area, outline of release 1.3 | at most 30,108 um2 | 30,107.8 um2 | signoff-14 |
+| Pins, pin order, outline, ports | those of release 1.3 | 0 changes | signoff-14, frozen |
+| Standard cells | about 50,000, ceiling 100,000 | 58,858 synthesized, 71,708 routed | signoff-14 |
+| Utilization at the floorplan | ceiling 57% (outline sized at 53%) | 52.84% | fast-02, check-floorplan |
+| Scan chains | 8, equal within 2% | 1,410 or 1,411 flops each | signoff-14, check-scan |
+| Spare cells | release: at least 1.0% of the instances | 2,736 in 152 groups, 3.82% | signoff-14, check-spares |
+| Reach to a complete spare group | release: at most 15 um from any point of the cell area | 14.53 um | signoff-14, check-spares |
+| Coverage, mutants | 90% lines and branches; 85% of mutants, 70% of control mutants | 99.49% / 98.16%; 90.0% / 75% | signoff-14 |
 
 The release targets are the releases' own, tighter than the specification; the project's power
 check holds them beside the specification's 15%, and `make check-spares` holds the spare bars.
-Every figure comes from the layout spare-04 (`make finish gds` at commit 50346a2; later commits
-change no input of the flow) and from signoff-09, `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone at that commit. Its sign-off run failed only `rebuilt`, since `views/` still held
-release 1.1's views; the release commit holds the new ones, and the runs at the release commit
-are in runs/release-1.2.rst. Release 1.3's ECO layout gave the same figures in its own
-sign-off (signoff-11, signoff-12; runs/release-1.3.rst). runs/runs.rst lists every run. Power and IR
-are estimates where they rest on the SRAM, which has a typical view only: its Liberty power plus
-2 mW a macro for the current that the view leaves out. The IR figure feeds each rail over the block's
-ten M9 supply pins; the chip's own grid adds its drop on top.
+Every figure comes from the layout fast-02 (commit f7a1d2a; runs/fast-02.rst) and from
+signoff-14, `make signoff SIGNOFF_FLAGS=--record` from a clean clone at that commit; the
+release commit 97bd830 adds only the record and documents, and rebuilds the same DEF. The
+bench figures are in core cycles. The back-to-back period rose from 4,553 to 4,709 cycles
+because the results still leave at the 800 MHz network clock: the 1,024 result beats of a
+transform take 1,280 ns, which is 1,573 core cycles at 1228.8 MHz against 1,416 at 1105.92 MHz.
+The single transform rose from 3,155 to 3,156 cycles. runs/runs.rst lists
+every run. Power and IR are estimates where they rest on the SRAM, which has a typical view
+only: its Liberty power plus 2 mW a macro for the current that the view leaves out. The IR
+figure feeds each rail over the block's ten M9 supply pins; the chip's own grid adds its drop on
+top.
 
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
 check leaves the multipliers' compare points to 20,000 random cycles.
 
+## Release 2.0
+
+The chip's next part runs the core clock at 1228.8 MHz, ten times the 122.88 MHz sample rate,
+so that each cluster has ten core cycles a sample to share across its antenna streams. The
+network clock stays at 800 MHz. Release 2.0 closes the block at that clock as a drop-in
+replacement for release 1.3: same function, outline and pins.
+
+- The grade has its own locked limits and configuration (signoff/dspc_fast.toml). The SDCs put
+  `core_clk` at 813.8 ps and bound the crossings and raw resets to 813.8 ps in both modes; the
+  uncertainties, 5% OCV and the port budgets are unchanged.
+- Release 1.3's FIR clamp moved from eco/ into the RTL, the model and the case generator, and
+  the ECO machinery left main. Release 1.3 is rebuilt from its own commit.
+- The pins come from flow/pins.def, written by scripts/pins_from_def.py from release 1.2's
+  routed DEF (1.3 changed no pin), and sign-off's `frozen` check keeps pins, pin order, outline
+  and ports against it. The floorplan check holds utilization under a ceiling of 57%, derived
+  in the plan's floorplan section.
+- fast-01 (runs/fast-01.rst) put release 1.3 through the flow at the new period: setup +14.7 ps.
+  `make timing-report` (scripts/timing_report.*) gave the slack by path class and unit, the
+  tree's arrivals by gate, and the hold buffers on critical paths. The crossbar gate's 1,512
+  registers arrived 45 ps late, because the eight bank SRAM clock buffers hung on its output
+  by wires across the die; each SRAM clock now leaves its branch through a BUFx12f tap by the
+  branch's driver. The ECO stage repairs hold to 12 ps instead of 20, since the flow's FF hold
+  reads within 1 ps of sign-off's (fast-02, runs/fast-02.rst): setup +34.6 ps, skew 61.3 to
+  35.8 ps, hold buffers 8,129 to 5,150.
+- No RTL changed for the grade: the plan's timing section gives the stage budget at 813.8 ps
+  and what gave each path class its time.
+
+Against release 1.3 (signoff-12): setup +31.2 to +34.6 ps (3.5% to 4.3% of the period), hold
++18.9 to +12.0 ps, sustained standard-cell power 22.12 to 23.53 mW (20.0 to 19.2 pJ a cycle),
+idle 1.82 to 2.24 mW (8.2% to 9.5%), routed cells 71,580 to 71,708.
+
 ## Release 1.3
+
+This section tells of release 1.3 at its commit 421395b; eco/ and its make targets are not on
+main any more.
 
 The stage after the cluster negates and conjugates FIR results, and -32768 has no 16-bit
 negation, so FIR results now saturate to -32767 .. +32767: a result that rounds to -32768 or
@@ -176,50 +217,43 @@ None of these is a sign-off item.
   are caught by the clock-gate checkers of `make bench`, which sign-off's bench may not hold; the
   plan's verification section gives each survivor's reason.
 - The FIR control, the output path's control and the sequencer still run on the free-running
-  clock (0.66 mW of registers in release 1.1's idle window), and the FIFO's read side on
-  `noc_clk` (0.17 mW). Repair buffers were not worked on: 2.26 mW sustained in release 1.1,
-  against 2.09 mW in 1.0. The breakdown was not rerun for release 1.2.
+  clock, and the FIFO's read side on `noc_clk`. The power breakdown by unit and class was last
+  run for release 1.1; `make power-breakdown` was not run for releases 1.2 to 2.0.
+- Hold at FF is +12.0 ps in release 2.0, against +18.9 ps in 1.3, since the ECO stage now
+  repairs hold to 12 ps; the release bar is +6 ps. The chip's flat timing read hold inside a
+  block 4 to 6 ps worse than the block alone on other designs, which that bar allows for.
+- The crossbar gate's registers still arrive about 25 ps after the other branches (fast-02);
+  the tap's input pins load the gate. Useful skew was not tried.
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
-  up to 0.390 ps from sign-off's in release 1.2, against the check's 1 ps (`make
-  check-handoff-sdc`; 0.823 ps in release 1.1).
+  up to 0.158 ps from sign-off's in release 2.0 (`make check-handoff-sdc`, limit 1 ps; 0.880 ps
+  in release 1.3).
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
   route is the evidence that they suffice.
-- The placement departs from the plan's floorplan (the lanes at the west end, the input interface
-  in the south row's channels); the plan's floorplan section reads runs/placement.png.
-- The metal-only change took nine masks: the new wires use M2 and M3 alone, but the nets it
-  reroutes are routed whole, and their old wires on M4 and M5 go. Routing only the new branch
-  of a net that gains a load, and trimming the old wire of a net that loses one, might hold M4
-  and M5 as well; that was not tried.
-- After the change four spare groups are used, and the worst point of the cell area lies
-  25.66 um from a complete group, by the used groups; the 15 um bar binds the base layout.
-- The 1.3 hand-off SDC's port slack lies up to 0.880 ps from sign-off's, against the check's 1 ps.
-- `make signoff` at 1.3 runs the ECO's sign-off beside the base's; with two more sign-off runs
-  beside it the machine's 47 GB ran out and the kernel killed the ECO's run, which then passed
-  on its own (signoff-12). A whole `make signoff` at 1.3 has not yet run to its end in one go.
-- Release 1.2's commit was not run again after release 1.3; its last clean run (signoff-10)
-  was made while 1.3 was being made.
+- The placement departs from the plan's floorplan (three lanes at the west end, the input
+  interface in the south row's channels); the plan's floorplan section reads
+  runs/placement.png.
 - Chains 0 to 3 hold 1,411 flops and shift their pattern inverted since release 1.2 (the scan
   flops have only an inverted output); test patterns must expect it.
+- The bench's own make file is locked and keeps a clock period of 0.904 ns for `make bench`;
+  the cycle counts do not depend on it, and sign-off's bench runs at 813.8 ps.
 
 ## Use
 
     make bench            # the testbench's twelve runs on the RTL, with the clock-gate checks
     make model-check      # bank schedule and FFT error of the reference model
     make finish gds       # synthesis to routed layout and GDS under build/
+    make timing-report    # setup slack by path class and unit, tree arrivals, hold buffers
     make placement-picture  # the finished layout's cells by unit
     make power-breakdown  # the power runs of check-power-ratio by unit and cell class
-    make signoff          # release 1.2's GDS, its sign-off, own checks and hand-off, and the same for the 1.3 ECO
-    make handoff          # the hand-off of release 1.2's layout under build/handoff/, after a sign-off run
-    make eco-bench        # the bench on the copy patched for release 1.3
-    make eco-function     # release 1.2's layout rebuilt and checked, and the 1.3 ECO on it
-    make eco-signoff      # the ECO, its sign-off run, own checks and hand-off (build/eco-function/)
+    make signoff          # the GDS, sign-off of the 1228.8 MHz grade, own checks and hand-off
+    make handoff          # the hand-off under build/handoff/, after a sign-off run
     make ci               # the test command: what CI runs
 
 `make ci` runs the model checks, the bench, sign-off's function checks (lock, design, bench,
 coverage, mutants), the flow through placement, equivalence of the placed netlist with the RTL,
-sign-off's early run on the placed layout, the floorplan and scan target check, and the patched
-copy's model checks and bench. It takes about 15 minutes at eight threads.
+sign-off's early run on the placed layout, and the floorplan and scan target check. It takes
+about 10 minutes at eight threads.
 
 ## Tools
 
@@ -236,11 +270,10 @@ their versions and which step each runs. Python with NumPy runs the reference mo
 | model/ | the bit-exact reference model, the schedule check and the vector generator |
 | tests/ | vectors generated by model/gen_cases.py, and the benches of the scan and reset checks |
 | constraints/ | the SDC of each mode |
-| flow/ | one layout script a stage, settings, GDS merge and pictures |
+| flow/ | one layout script a stage, settings, release 1.3's pins, GDS merge and pictures |
 | scripts/ | the approved cell list, the project's own checks and the hand-off scripts |
-| signoff/ | sign-off configurations of release 1.2 (dspc.toml) and of the 1.3 ECO (dspc_eco.toml), and the locked limits |
+| signoff/ | the sign-off configuration of release 2.0 (dspc_fast.toml) and the locked limits of both grades |
 | doc/ | plan, interface, design review, integration notes and the spare-cell map |
-| eco/ | the 1.3 change as a patch, and the ECO's scripts on release 1.2's layout |
 | runs/ | run records, the layout and placement pictures and sign-off figures |
-| views/ | the abstract LEF and timing views of release 1.2's layout (`make views`) and, in views/eco/, of the 1.3 ECO (`make eco-views`) |
+| views/ | the abstract LEF and timing views of release 2.0's layout (`make views`) |
 | tools/ | everything that names the team's tools |
