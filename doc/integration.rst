@@ -9,36 +9,66 @@ SRAMs stand in two rows along the north and south edges, and each supply rail
 comes out as ten M9 straps. The port behaviour is in the interface document
 and the derivations are in the plan.
 
-Every figure here is from layout spare-04 of release 1.2 (``make finish gds``
-at commit 50346a2) or from signoff-09, its whole sign-off run (``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone at the same commit). Figures taken
-from the sign-off report (``build/signoff/dspc/report.json``) name its key in
-the column "Figure", so that a later run can replace them row by row.
+Every figure here is from layout fast-02 of release 2.0 (commit f7a1d2a,
+runs/fast-02.rst) or from signoff-14, its whole sign-off run (``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone at the same commit). The release
+commit 97bd830 adds the run records and documents and builds the same DEF.
+Figures taken from the sign-off report
+(``build/signoff/dspc_fast/report.json``) name its key in the column "Figure",
+so that a later run can replace them row by row.
 
-signoff-09 ended ``SIGNOFF FAIL`` on the ``rebuilt`` check alone, because
-``views/`` still held release 1.1's views when it ran, and so ``make signoff``
-wrote no ``reports/`` and ``NOTES.txt``; the figures below were read from the
-sign-off report, the two power runs and the project's checks directly. At the
-release commit 27b283e, with the new views committed, ``make signoff``
-(signoff-10) and the release run ended ``SIGNOFF PASS`` on the same layout.
+signoff-14 ended ``SIGNOFF PASS dspc_fast`` with 30 checks passed, and
+``make signoff`` counted 11 passed and 0 failed: the sign-off run and the
+project's ten checks (cells, threshold, spares, power, scan, reset, flat
+timing, final-netlist equivalence, hand-off and hand-off SDC). The hand-off's
+``reports/`` and ``NOTES.txt`` were written from this run.
 
-Release 1.3
+Release 2.0
 -----------
 
-Release 1.3 is release 1.2's layout with one metal-only change: FIR results saturate to
--32767 .. +32767 (the interface document, Result packets). Cells, placement, fill, pins,
-outline and ports are those of release 1.2. The change connects 48 spare cells of four groups
-next to the network's ``output_word`` registers and routes 120 nets on M2 and M3. M1 to M5
-and V1 to V4 differ from release 1.2; M6 to M9 and V5 to V8 do not (runs/eco-01.rst).
+Release 2.0 is the block's 1228.8 MHz grade. ``core_clk`` runs at 813.8 ps,
+ten times the 122.88 MHz sample rate, where releases 1.0 to 1.3 ran it at
+904 ps (1105.92 MHz). ``noc_clk`` stays at 1250 ps and scan shift at 10 ns.
+The clock uncertainties, the 5% OCV and the port budgets are unchanged.
 
-- ``make eco-handoff`` writes the same files as below for release 1.3 into
-  ``build/eco-function/handoff/``, and ``views/eco/`` holds its abstract and timing views.
-  The abstract holds the same pins, obstructions and outline as release 1.2's, in another
-  order, and no timing arc of the views moves by more than 1.34 ps (slow) or 0.70 ps (fast).
-- Every figure below is release 1.2's. On the 1.3 layout sign-off (signoff-11) gave the same
-  setup, hold, power and IR to the figure's last digit shown, and the hand-off SDC's port
-  slack lies within 0.880 ps of sign-off's.
-- The spare map marks the four used groups; their other cells stay tied.
+Release 2.0 is a drop-in replacement for release 1.3, with the same function,
+outline and pins. FIR results clamp at -32767 as in release 1.3 (the interface
+document, Result packets), and the change is now in the RTL instead of a metal
+change on release 1.2's layout. The cells, placement and wires are new, so the
+chip must take every file of the hand-off again. Its clock tree must match the
+new insertion delays, and its power budget must allow for the faster clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3 (signoff-11)
+     - Release 2.0 (signoff-14)
+   * - ``core_clk`` insertion delay at SS
+     - 313.3 ps
+     - 274.3 ps
+   * - ``noc_clk`` insertion delay at SS
+     - 105.6 ps, release 1.2's layout (signoff-09)
+     - 99.2 ps
+   * - sustained standard-cell power at TT
+     - 22.12 mW at 1105.92 MHz, 20.0 pJ a core cycle
+     - 23.53 mW at 1228.8 MHz, 19.2 pJ a core cycle
+   * - idle standard-cell power, share of sustained
+     - 1.82 mW, 8.2%
+     - 2.24 mW, 9.5%
+
+The insertion delays at TT and FF are under Clocks below.
+
+Every signal pin keeps release 1.3's place, layer and shape. The floorplan
+places every pin from ``flow/pins.def``, which ``scripts/pins_from_def.py``
+wrote from release 1.2's routed DEF (release 1.3 changed no pin). Sign-off's
+``frozen`` check holds pins, pin order, outline and ports to that file and
+counted 0 changes in signoff-14. We also compared the PINS sections of release
+1.2's routed DEF (the DEF of its record) and of fast-02's. Both hold the same
+167 pins, 165 signal pins and the two supply pins, in the same order, and the
+two sections are identical line for line.
+
+Release 1.3's integration notes are this document at its commit 421395b.
 
 Hand-off
 --------
@@ -115,7 +145,7 @@ with a line that names its generator. ``scripts/handoff_reports.py`` gathers
 ``reports/`` and stops if a run read another DEF or if the sign-off run failed
 or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 
-.. list-table:: Cell usage of spare-04
+.. list-table:: Cell usage of fast-02
    :header-rows: 1
 
    * - Group
@@ -123,32 +153,32 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
      - Area (um2)
      - Figure
    * - logic, LVT
-     - 11,608
-     - 1,536.1
+     - 15,298
+     - 1,925.1
      -
    * - logic, RVT
-     - 55,948
-     - 7,764.8
+     - 50,942
+     - 7,225.0
      -
    * - logic, SLVT
-     - 4,024 (5.6%)
-     - 313.9
+     - 5,468 (7.6%)
+     - 437.6
      -
    * - logic, all
-     - 71,580
-     - 9,614.8
+     - 71,708
+     - 9,587.7
      - ``placed_cells``, ``cell_area_um2``
    * - tap
      - 5,430
      - 158.3
      -
    * - fill
-     - 39,624
-     - 825.9
+     - 38,822
+     - 805.7
      -
    * - decap
-     - 54,470
-     - 10,966.1
+     - 54,587
+     - 11,013.3
      -
    * - SRAM
      - 10
@@ -159,22 +189,22 @@ The RVT logic includes the 2,736 spare cells and their 304 tie cells, which
 take 396.7 um2 together (see Spare cells below).
 
 Each hand-off SDC counts the port budgets from one register of each clock, and
-its head gives how far the budgets can then be off at SS and FF. For spare-04
-that is 0.389 ps on ``core_clk`` and 0.089 ps on ``noc_clk``.
+its head gives how far the budgets can then be off at SS and FF. For fast-02
+that is 0.157 ps on ``core_clk`` and 0.028 ps on ``noc_clk``.
 ``make check-handoff-sdc``, which ``make signoff`` runs, reads each mode's SDC
 in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For setup and for hold,
 the worst slack of the paths from inputs and of the paths to outputs, and the
 slack at each of their endpoints, must lie within 1 ps of sign-off's timing
-tables of the same layout. In signoff-09's run of ``make signoff`` the worst
-slacks differed by at most 0.389 ps (func, setup at SS, from inputs and to
-outputs), and single endpoints by at most 0.390 ps (shift, setup at SS).
+tables of the same layout. In signoff-14's run of ``make signoff`` the worst
+slacks differed by at most 0.157 ps (func, setup at SS, from inputs and to
+outputs), and single endpoints by at most 0.158 ps (shift, setup at SS).
 
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
 on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The north
-edge has no pins. The table sums up ``dspc_pins.txt`` of spare-04 by bus. A
+edge has no pins. The table sums up ``dspc_pins.txt`` of fast-02 by bus. A
 position is the pin centre along its edge in um from the die's south-west
 corner, y on the west and east edges and x on the south edge. The clock is the
 one that the functional constraints time the pin against.
@@ -266,17 +296,18 @@ across the middle of the edge. Their southern 7 um (up to 55.500 um) hold
 ``noc_rst_n`` and the valid, ready, user and last pins, and the data bits
 follow to the north with ``noc_clk`` among them.
 
-The pin placer places the stream pins freely on their edges in every layout,
-so they are not where release 1.1 had them (west 96.588 to 117.228 um, east
-76.044 to 117.516 um). ``scan_en``, ``core_rst_n`` and ``test_mode`` also moved
-along the south edge, while the scan pins and ``core_clk`` stayed. A chip
-floorplan made for release 1.1 must take the positions again from
-``dspc_pins.txt``.
+These are the pins of releases 1.2 and 1.3, so a chip floorplan made for
+either holds as it stands. Release 1.2's pin placer placed the stream pins
+freely on their edges, so they are not where release 1.1 had them (west 96.588
+to 117.228 um, east 76.044 to 117.516 um). ``scan_en``, ``core_rst_n`` and
+``test_mode`` also moved along the south edge, while the scan pins and
+``core_clk`` stayed. A chip floorplan made for release 1.1 must take the
+positions again from ``dspc_pins.txt``.
 
-The bits of a bus are not in index order. The pin placer ordered them by the
-logic behind them (the west data pins start with ``s_axis_tdata[56]``,
-``[52]`` and ``[50]``), so the chip's routing must take the order from
-``dspc_pins.txt``.
+The bits of a bus are not in index order. Release 1.2's pin placer ordered them
+by the logic behind them (the west data pins start with ``s_axis_tdata[56]``,
+``[52]`` and ``[50]``), and release 2.0 keeps that order, so the chip's routing
+must take the order from ``dspc_pins.txt``.
 
 Every stream port has a flip-flop right behind it. The functional constraints
 give each port a budget outside the block, counted from the mean clock arrival
@@ -315,8 +346,9 @@ at the port registers, with drivers of ``BUFx4_ASAP7_75t_R`` on every input.
 Clocks
 ------
 
-``core_clk`` runs at 904 ps and ``noc_clk`` at 1250 ps, asynchronous to each
-other. In scan shift both come from the tester at 10 ns, in phase.
+``core_clk`` runs at 813.8 ps (1228.8 MHz) and ``noc_clk`` at 1250 ps
+(800 MHz), asynchronous to each other. In scan shift both come from the tester
+at 10 ns, in phase.
 
 To balance the chip's tree against the block, we give the insertion delay of
 each clock as its mean arrival at the block's registers, from the clock pin
@@ -325,7 +357,7 @@ block should see its edge at the same time, and the port budgets above then
 hold as they stand. The same figures hold in shift mode (keys with ``shift``
 for ``func``).
 
-.. list-table:: Insertion delay, signoff-09
+.. list-table:: Insertion delay, signoff-14
    :header-rows: 1
 
    * - Clock
@@ -334,23 +366,24 @@ for ``func``).
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 313.3
-     - 220.7
-     - 169.1
+     - 274.3
+     - 192.5
+     - 147.4
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 105.6
-     - 74.1
-     - 56.5
+     - 99.2
+     - 69.8
+     - 53.3
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 32.4 ps of these means at SS (``port_skew_ns``,
-152 registers on ``core_clk`` and 76 on ``noc_clk``). The worst of them is on
-``core_clk``, and the ``noc_clk`` port registers lie within 0.6 ps of their
-mean. The skew over the whole tree is 65.8 ps (``clock_skew_ns``) and the worst
-clock slew 25.5 ps at TT (``clock_slew_ps``). With these clocks the block meets
-setup by 31.2 ps in func at SS (``setup_slack_func_SS_ns``), 91.1 ps in shift
-(``setup_slack_shift_SS_ns``), and hold by 18.9 ps at FF
+The port registers lie within 9.6 ps of these means at SS (``port_skew_ns``,
+154 registers on ``core_clk`` and 76 on ``noc_clk``), where sign-off allows
+40.7 ps on ``core_clk`` and 62.5 ps on ``noc_clk``. The worst of them is on
+``core_clk``, and the ``noc_clk`` port registers lie within 0.8 ps of their
+mean. The skew over the whole tree is 35.8 ps (``clock_skew_ns``) and the worst
+clock slew 31.1 ps at TT (``clock_slew_ps``). With these clocks the block meets
+setup by 34.6 ps in func at SS (``setup_slack_func_SS_ns``), 44.4 ps in shift
+(``setup_slack_shift_SS_ns``), and hold by 12.0 ps at FF
 (``hold_slack_func_FF_ns``).
 
 Power
@@ -368,7 +401,7 @@ power only.
 The static drop was analysed at TT over the sustained transforms of the
 workload, with ideal supplies on each rail's ten straps.
 
-.. list-table:: Static IR drop, signoff-09
+.. list-table:: Static IR drop, signoff-14
    :header-rows: 1
 
    * - Rail
@@ -377,24 +410,24 @@ workload, with ideal supplies on each rail's ten straps.
      - Worst at
      - Figure
    * - VDD
-     - 0.80% (5.59 mV of 0.7 V)
-     - 27%
-     - ``_098369_`` at (143.559, 37.260) um
+     - 0.79% (5.52 mV of 0.7 V)
+     - 26%
+     - ``u_sram_b1.u_macro`` at (80.558, 22.200) um
      - ``ir_drop_pct``, ``ir_drop_mv``
    * - VSS
-     - 0.71% (4.98 mV)
-     - 24%
-     - ``clkbuf_4_6__f__011974_`` at (143.532, 37.530) um
+     - 0.70% (4.90 mV)
+     - 23%
+     - ``u_sram_a1.u_macro`` at (80.558, 124.560) um
      - item ``drop/VSS`` of the ir check
 
-Both worst points lie in the cell area 1.2 um east of ``u_sram_b2``, in the
-channel between ``u_sram_b2`` and ``u_sram_b3``. In release 1.1 the worst drop
-of both rails was at ``u_sram_a1``.
+Both worst points lie on SRAMs, near the middle of ``u_sram_b1`` in the south
+row for VDD and of ``u_sram_a1`` above it in the north row for VSS. In release
+1.2 (signoff-09) they lay in the cell area beside ``u_sram_b2``.
 
 If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
-drop at most 2.20% (15.4 mV) on VDD and 2.29% on VSS down to the straps.
+drop at most 2.21% (15.5 mV) on VDD and 2.30% on VSS down to the straps.
 
-.. list-table:: Power at TT, signoff-09 and the idle check on spare-04
+.. list-table:: Power at TT, signoff-14
    :header-rows: 1
 
    * - Window
@@ -403,40 +436,42 @@ drop at most 2.20% (15.4 mV) on VDD and 2.29% on VSS down to the straps.
      - Clock tree (mW)
      - Figure
    * - sustained transforms
-     - 71.72
-     - 49.60
-     - 4.46
+     - 76.42
+     - 52.89
+     - 4.54
      - ``power_mw``, ``macro_power_mw``, ``clock_power_mw``
    * - idle
-     - 23.10
+     - 23.53
      - 21.29
-     - 0.92
+     - 1.25
      - the same keys in the idle run of check-power-ratio
 
-The standard cells draw 22.12 mW in the sustained window and 1.82 mW in the
-idle one, 8.2% of sustained. The specification holds the idle share to 15%,
-and release 1.2 keeps the lower targets of release 1.1. In signoff-09's run of
-``make signoff``, check-power-ratio found every limit met.
+The standard cells draw 23.53 mW in the sustained window and 2.24 mW in the
+idle one, 9.5% of sustained. The specification holds the idle share to 15%.
+Release 2.0 keeps the lower idle targets of releases 1.1 to 1.3 and allows
+27.0 mW sustained (22.0 pJ a core cycle) where release 1.3 allowed 25.0 mW at
+1105.92 MHz. In signoff-14's run of ``make signoff``, check-power-ratio found
+every limit met.
 
-.. list-table:: Standard-cell power at TT, signoff-09
+.. list-table:: Standard-cell power at TT, signoff-14
    :header-rows: 1
 
    * - Figure
      - Specification
-     - Release 1.2
-     - signoff-09
+     - Release 2.0
+     - signoff-14
    * - sustained
      - none
-     - 25.0 mW at most
-     - 22.12 mW
+     - 27.0 mW at most
+     - 23.53 mW
    * - idle
      - none
      - 3.15 mW at most
-     - 1.82 mW
+     - 2.24 mW
    * - idle share of sustained
      - 15% at most
      - 12% at most
-     - 8.2%
+     - 9.5%
 
 Release 1.1 takes registers that hold still off the clock, with the gates that
 the plan describes (Clock gating):
@@ -451,7 +486,7 @@ the plan describes (Clock gating):
 
 Release 1.2 keeps these gates and gives each root gate an enable flop of its
 own beside it. Synthesis had shared one enable flop among the gates with the
-same enable.
+same enable. Release 2.0 changed no RTL for the grade and keeps both.
 
 Resets and test mode
 --------------------
@@ -462,7 +497,7 @@ The interface document (Resets, Test) gives the full behaviour. In short:
   stay asserted for at least four cycles of its own clock, and either may be
   applied alone. Both edges are synchronized inside the block in both clock
   domains, so the chip can drive them from any clock. The constraints bound
-  the raw inputs to 904 ps with no hold check.
+  the raw inputs to one core period, 813.8 ps, with no hold check.
 - While the core side is in reset ``s_axis_tready`` is low, and while the
   network side is in reset ``m_axis_tvalid`` is low. A core reset clears the
   configuration, so sample packets give no result until the chip has sent a
@@ -482,14 +517,17 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 odd length returns its pattern inverted. The synchronizer flops and the spare
 flops are not on the chains. The 159 ``noc_clk`` flops close chain 7, between
 two lockup latches (``DLLx1_ASAP7_75t_R``), which add no shift cycle. The
-lengths come from the placement report of spare-04 and agree with the chains
+lengths come from the placement report of fast-02 and agree with the chains
 that check-scan traced in the routed netlist and shifted end to end in
-simulation.
+simulation in signoff-14's run of ``make signoff``.
 
 Chains 0 to 3 are 1,411 flops long and return their pattern inverted, and
 chains 4 to 7 are 1,410 long and return it true. The test patterns must
-therefore expect ``scan_out[0]`` to ``scan_out[3]`` inverted. In release 1.1
-every chain was 1,410 long and returned its pattern true.
+therefore expect ``scan_out[0]`` to ``scan_out[3]`` inverted. Releases 1.2 and
+1.3 had the same lengths and inversions, and in release 1.1 every chain was
+1,410 long and returned its pattern true. The chains were stitched again in
+the new placement, so the patterns must be generated from release 2.0's
+``dspc.v``.
 
 .. list-table::
    :header-rows: 1
@@ -579,31 +617,35 @@ Lattice points that fell on an SRAM or its halo were moved to the nearest cell
 area, and the channels between the SRAMs and the core's edges have groups of
 their own. The plan (Spare cells) derives the mix and the lattice.
 ``make check-spares``, which ``make signoff`` runs, measured these
-figures on the routed DEF of spare-04 in signoff-09, and
+figures on the routed DEF of fast-02 in signoff-14, and
 ``scripts/check_spares.py`` gives the same on ``dspc.def`` of the hand-off,
 which is that DEF.
 
-.. list-table:: Spare cells of spare-04
+.. list-table:: Spare cells of fast-02
    :header-rows: 1
 
    * - Figure
-     - Release 1.2
-     - spare-04
+     - Release target
+     - fast-02
    * - groups, complete
      -
      - 152, 152
-   * - spare cells, of the 71,580 instances without tap, fill and decap
+   * - spare cells, of the 71,708 instances without tap, fill and decap
      - 1.0% at least
      - 2,736 (3.82%)
    * - worst reach from the cell area to a complete group
      - 15 um at most
-     - 14.58 um, at (44.8, 32.8) um on the die
+     - 14.53 um, at (114.8, 103.0) um on the die
    * - spare cells used
      -
      - none
    * - area of the groups with their tie cells
      -
      - 396.7 um2
+
+Release 1.3 used 48 spare cells of four groups for its FIR change. Release 2.0
+has that change in its RTL and a new base layout, so every group is complete
+again.
 
 The groups need nothing from the chip. A chip flow that reads ``dspc.v`` flat
 must keep the ``spare_*`` instances and their tie nets, for example with
@@ -633,15 +675,15 @@ only. What rests on that view is an estimate:
   that touch an SRAM, and the arcs through them in ``dspc_slow.lib`` and
   ``dspc_fast.lib``, are estimates.
 - SRAM power. Sign-off counts each SRAM at its typical Liberty power plus
-  2.0 mW (``power.macro_mw`` in the locked limits). Of the 49.60 mW of SRAM
-  power in the sustained window (``macro_power_mw``), 29.60 mW is the Liberty
-  view's (3.1 to 3.2 mW for each data SRAM and 2.2 mW for T0 and T1, in
+  2.0 mW (``power.macro_mw`` in the locked limits). Of the 52.89 mW of SRAM
+  power in the sustained window (``macro_power_mw``), 32.89 mW is the Liberty
+  view's (3.5 to 3.6 mW for each data SRAM and 2.3 mW for T0 and T1, in
   ``power/instances.tsv`` of the run) and 20.0 mW the added 2.0 mW a macro.
   In the idle window the added power is 20.0 of the 21.29 mW.
-- IR drop. The same currents, 5.1 to 5.2 mW for each data SRAM, feed the IR
-  analysis (``ir/VDD.tcl`` of the run). The worst drop of both rails lies
-  beside ``u_sram_b2``, so the IR figures still rest in part on the 2.0 mW a
-  macro.
+- IR drop. The same currents, 5.5 to 5.6 mW for each data SRAM and 4.3 mW for
+  T0 and T1, feed the IR analysis (``ir/VDD.tcl`` of the run). The worst drop
+  of both rails lies on an SRAM, so the IR figures rest directly on the
+  2.0 mW a macro.
 - SRAM layout. The GDS holds the SRAMs as abstracts, and DRC and LVS took them
   as black boxes with their LEF pins.
 
@@ -651,24 +693,26 @@ What the checks covered
 - DRC. The KLayout deck of the kit's flow platform (258 rules) ran on 63 of
   the die's 315 windows of 10 um, drawn by the run's seed, and found no
   violation (``drc_violations``). The other 252 windows were not checked.
-  55,057 markers (``drc_stock_markers``) fell in 14 rules that the kit's stock
+  54,836 markers (``drc_stock_markers``) fell in 14 rules that the kit's stock
   blocks also break, and were counted but not judged.
 - LVS. The kit has no LVS deck. The GDS's metal and vias were traced to every
   cell pin (no opens, no shorts, all 167 port labels on their pins), and no
   device was extracted.
 - Antenna. The kit has no antenna rules, so none was checked.
 - Parasitics. ASAP7 has one set of extraction rules, so the SS and FF SPEF come
-  from the same extraction (80.90 pF of wire at both,
+  from the same extraction (79.49 pF of wire at both,
   ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
 - Equivalence. The routed netlist was proved equal to the synthesized one with
   ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Sign-off's
-  check against the RTL left 1,080 of its 34,856 compare points to 20,000
-  random cycles (1,040 in the lane multipliers and 40 in the address generator
+  check against the RTL left 1,050 of its 34,856 compare points to 20,000
+  random cycles (1,040 in the lane multipliers and 10 in the address generator
   and the output stream, as listed in ``rtl/points.txt`` of the run).
-  ``make equiv-final`` in signoff-09's run of ``make signoff`` proved the
+  ``make equiv-final`` in signoff-14's run of ``make signoff`` proved the
   finished netlist equal to the RTL in the same mode without pairing its
   registers, so the outputs no longer rest on those cycles. Shift mode rests on
   the scan simulation of check-scan.
+- Power. The activity comes from a simulation without cell delays, so glitch
+  power is left out of every power figure above.
 
 Open items
 ----------
@@ -677,6 +721,3 @@ Open items
   above when they come, and the timing, power and IR figures must then be run
   again.
 - DRC has covered a fifth of the die's windows.
-- A whole sign-off run of spare-04 that passes, with the committed views, is
-  still to be recorded. It also writes the hand-off's ``reports/`` and
-  ``NOTES.txt``, which signoff-09 did not.
