@@ -700,7 +700,9 @@ nearest leaf of the tree.
   same size would take about 75.
 
 The layout of release 1.2 holds 152 groups, 2,736 spare cells (3.8% of the instances,
-signoff-09), and the worst point of the cell area lies 14.58 um from a complete group.
+signoff-09), and the worst point of the cell area lies 14.58 um from a complete group. Release
+2.0's layout holds the same 152 groups (3.82% of 71,708 instances, signoff-14), with the worst
+point 14.53 um from a complete group.
 
 Timing plan
 -----------
