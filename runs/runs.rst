@@ -229,7 +229,9 @@ at the release commit 27b283e (runs/release-1.2.rst). signoff-11 is ``make
 eco-signoff SIGNOFF_FLAGS=--record`` at 7471369, the ECO of release 1.3 on the
 rebuilt spare-04 (runs/eco-01.rst, runs/release-1.3.rst). From fast-01 on the rows are
 of the 1228.8 MHz grade (813.8 ps); signoff-14 is ``make signoff
-SIGNOFF_FLAGS=--record`` on fast-02 (runs/release-2.0.rst).
+SIGNOFF_FLAGS=--record`` on fast-02, signoff-15 ``make signoff`` at the
+release commit 97bd830, and signoff-16 and signoff-17 are releases 1.2 and 1.3
+rebuilt from their commits after release 2.0 (runs/release-2.0.rst).
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two

@@ -13,7 +13,9 @@ approved cell list.
 with `core_clk` at 813.8 ps. `make signoff` from a clean checkout builds it to GDS and runs
 sign-off with signoff/dspc_fast.toml and the project's own checks. signoff-14 (`make signoff
 SIGNOFF_FLAGS=--record` in a clean clone at f7a1d2a) ended SIGNOFF PASS dspc_fast with 30
-checks and 11 of 11 own checks; the runs at the release commit are in runs/release-2.0.rst.
+checks and 11 of 11 own checks. At the release commit 97bd830, `make signoff` (signoff-15)
+passed 31 checks with the record and 11 of 11 own checks in 70 minutes, at a peak of 18.7 GB,
+and the release run ended SIGNOFF PASS with nothing open (runs/release-2.0.rst).
 No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of
 204.606 x 147.150 um.
 
@@ -45,7 +47,11 @@ folder of its own, never in a worktree beside main, and run `make signoff` there
 
 with 2204a19, f17514c, 27b283e or 421395b for releases 1.0 to 1.3. At 1.3's commit `make
 signoff` builds release 1.2's layout and the 1.3 ECO on it, and signs off both. After release
-2.0, release 1.3 and release 1.2 were rebuilt so (runs/release-2.0.rst).
+2.0 both were rebuilt so, in scratch folders of their own (runs/release-2.0.rst): release 1.3
+(signoff-17) ended SIGNOFF PASS for release 1.2's layout and for the ECO, with the project's
+checks 12 of 12, in 88 minutes and 28.1 GB at peak; release 1.2 (signoff-16) ended SIGNOFF PASS
+with its checks 11 of 11 in 97 minutes and 22.3 GB. Outside the working copy sign-off finds no
+`../shared/lock`, so its lock check is not applicable there.
 
 ## Targets
 
