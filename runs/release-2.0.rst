@@ -116,8 +116,9 @@ Older releases
 
 After the release commit, releases 1.3 and 1.2 were rebuilt with ``make signoff`` at eight
 threads, each in a fresh clone in a scratch folder of its own outside the working copies
-(``/var/cache/dspc/scratch/dspc-1.3`` and ``dspc-1.2``). There is no ``../shared/lock`` beside
-such a folder, so sign-off's lock check had nothing to compare and counted as not applicable.
+(``/var/cache/dspc/scratch/dspc-1.3`` and ``dspc-1.2``). Sign-off finds no locked
+copy to compare the project with in such a folder, so its lock check counted as not
+applicable.
 
 - signoff-16, release 1.2 at 27b283e: ``SIGNOFF PASS dspc: 29 passed; not applicable: lock,
   frozen, antenna, levels, faults``, its record of 22 figures passing; ``make signoff`` counted

@@ -50,8 +50,8 @@ signoff` builds release 1.2's layout and the 1.3 ECO on it, and signs off both. 
 2.0 both were rebuilt so, in scratch folders of their own (runs/release-2.0.rst): release 1.3
 (signoff-17) ended SIGNOFF PASS for release 1.2's layout and for the ECO, with the project's
 checks 12 of 12, in 88 minutes and 28.1 GB at peak; release 1.2 (signoff-16) ended SIGNOFF PASS
-with its checks 11 of 11 in 97 minutes and 22.3 GB. Outside the working copy sign-off finds no
-`../shared/lock`, so its lock check is not applicable there.
+with its checks 11 of 11 in 97 minutes and 22.3 GB. In a scratch folder sign-off has no locked
+copy to compare the project with, so its lock check is not applicable there.
 
 ## Targets
 
