@@ -55,7 +55,7 @@ copy to compare the project with, so its lock check is not applicable there.
 
 ## Targets
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Run (commit f7a1d2a; release 97bd830 rebuilds it) |
 |---|---|---|---|
 | Setup at SS (0.63 V, 100 C), 813.8 ps, extracted, 5% OCV | >= 0 | +34.6 ps (func, 4.3% of the period), +44.4 ps (shift) | signoff-14 |
 | Hold at FF, extracted | >= 0; release: +6 ps | +12.0 ps | signoff-14 |
