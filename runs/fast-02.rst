@@ -51,6 +51,10 @@ Other placements were tried on the way and dropped, all at the ECO stage's old 2
      - 302 to 350 ps
      - 8,308
 
+Asking the tree builder to balance levels across the gates was tried first: the layout tool
+reported that the option changes nothing, since it always balances gated branches against the
+rest, and the tree came out identical to fast-01's.
+
 A late SRAM clock costs hold buffers at the SRAM inputs, which need 50 ps of hold, so the
 BUFx12f tap was kept; its routed setup was +30.2 ps by the flow against +13.7 for fast-01.
 The skews in this table are the flow's over all registers, without CRPR.
