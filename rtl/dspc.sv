@@ -34,7 +34,7 @@ module dspc
   logic              noc_rst_core;
   logic              test_enable;
 
-  logic [3:0]        clk_lane;
+  logic [LANES-1:0]  clk_lane;
   logic              clk_network;
   logic              clk_crossbar;
   logic              clk_twiddle;
@@ -171,37 +171,15 @@ module dspc
   // ROOT CLOCK GATES
   assign test_enable = test_mode | scan_en;
 
-  dspc_clock_gate u_cg_lane0 (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .enable_next (enable_lane),
-    .test_enable (test_enable),
-    .gated_clk   (clk_lane[0])
-  );
-
-  dspc_clock_gate u_cg_lane1 (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .enable_next (enable_lane),
-    .test_enable (test_enable),
-    .gated_clk   (clk_lane[1])
-  );
-
-  dspc_clock_gate u_cg_lane2 (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .enable_next (enable_lane),
-    .test_enable (test_enable),
-    .gated_clk   (clk_lane[2])
-  );
-
-  dspc_clock_gate u_cg_lane3 (
-    .clk         (core_clk),
-    .rst         (core_rst),
-    .enable_next (enable_lane),
-    .test_enable (test_enable),
-    .gated_clk   (clk_lane[3])
-  );
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_cg_lane
+    dspc_clock_gate u_cg (
+      .clk         (core_clk),
+      .rst         (core_rst),
+      .enable_next (enable_lane),
+      .test_enable (test_enable),
+      .gated_clk   (clk_lane[lane])
+    );
+  end
 
   dspc_clock_gate u_cg_network (
     .clk         (core_clk),

@@ -1,9 +1,11 @@
 // Compute engine: FFT passes and FIR blocks on four lanes over the data banks.
-module dspc_engine (
+module dspc_engine
+  import dspc_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic             test_enable,     // opens the word clock gates in test
-  input  logic [3:0]       clk_lane,
+  input  logic [LANES-1:0] clk_lane,
   input  logic             clk_network,
   input  logic             clk_crossbar,
   input  logic             clk_twiddle,
@@ -40,8 +42,6 @@ module dspc_engine (
   output logic [9:0][63:0] mem_wdata,
   input  logic [9:0][63:0] mem_rdata
 );
-
-  import dspc_pkg::*;
 
   // DATAPATH MODE
   // The datapath takes the mode from a local copy, which keeps the

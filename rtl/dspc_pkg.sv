@@ -1,7 +1,13 @@
 // Shared widths, packet codes and the data bank mapping.
 package dspc_pkg;
 
+  // LANES
+  // A level picks its lane count with DSPC_LANES: 2 or 4.
+`ifdef DSPC_LANES
+  localparam int LANES = `DSPC_LANES;
+`else
   localparam int LANES = 4;
+`endif
   localparam int NUM_MACROS = 10;
   localparam int MACRO_T0 = 8;
   localparam int MACRO_T1 = 9;

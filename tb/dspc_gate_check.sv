@@ -12,8 +12,8 @@ module dspc_gate_check (
   logic [8:0] root_open;
 
   assign root_open = {dut.u_cg_output.enable_q, dut.u_cg_history.enable_q, dut.u_cg_twiddle.enable_q,
-                      dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q, dut.u_cg_lane3.enable_q,
-                      dut.u_cg_lane2.enable_q, dut.u_cg_lane1.enable_q, dut.u_cg_lane0.enable_q};
+                      dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q, dut.gen_cg_lane[3].u_cg.enable_q,
+                      dut.gen_cg_lane[2].u_cg.enable_q, dut.gen_cg_lane[1].u_cg.enable_q, dut.gen_cg_lane[0].u_cg.enable_q};
 
   // WORD GATES
   logic [FIFO_WORDS-1:0]    fifo_open;

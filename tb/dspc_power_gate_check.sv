@@ -204,8 +204,8 @@ module dspc_power_gate_check (
   logic [3:0] lane_open;
   logic [3:0] sum_open;
 
-  assign lane_open = {dut.u_cg_lane3.enable_q, dut.u_cg_lane2.enable_q,
-                      dut.u_cg_lane1.enable_q, dut.u_cg_lane0.enable_q};
+  assign lane_open = {dut.gen_cg_lane[3].u_cg.enable_q, dut.gen_cg_lane[2].u_cg.enable_q,
+                      dut.gen_cg_lane[1].u_cg.enable_q, dut.gen_cg_lane[0].u_cg.enable_q};
 
   for (genvar lane = 0; lane < 4; lane++) begin : gen_sum
     assign sum_open[lane] = dut.u_engine.gen_lane[lane].u_lane.u_sum_gate.enable;
@@ -295,8 +295,8 @@ module dspc_power_gate_check (
 
   assign root_open = {dut.u_cg_control.enable_q, dut.u_cg_output.enable_q, dut.u_cg_history.enable_q,
                       dut.u_cg_twiddle.enable_q, dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q,
-                      dut.u_cg_lane3.enable_q, dut.u_cg_lane2.enable_q, dut.u_cg_lane1.enable_q,
-                      dut.u_cg_lane0.enable_q};
+                      dut.gen_cg_lane[3].u_cg.enable_q, dut.gen_cg_lane[2].u_cg.enable_q, dut.gen_cg_lane[1].u_cg.enable_q,
+                      dut.gen_cg_lane[0].u_cg.enable_q};
 
   for (genvar word = 0; word < 16; word++) begin : gen_fifo
     assign fifo_open[word] = dut.u_fifo.gen_entry[word].u_gate.enable;
