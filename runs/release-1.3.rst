@@ -117,6 +117,6 @@ check held base layers, pins, pin order, outline, ports and M6 to M9 and V5 to V
 cells added, removed, resized or moved and 120 nets rerouted.
 
 Equivalence of 1.3 is a chain: ``make eco-equiv`` proved the copy's synthesis equal to the
-changed RTL (eqcheck, with the synthesis stages as hints), and sign-off's ``equiv`` proved the
-ECO's routed netlist equal to that synthesis, in functional mode with scan held off. Sign-off's
-``rtl`` check compared the routed netlist with the changed RTL.
+changed RTL in the equivalence checker, with the synthesis stages as hints, and sign-off's
+``equiv`` proved the ECO's routed netlist equal to that synthesis, in functional mode with scan
+held off. Sign-off's ``rtl`` check compared the routed netlist with the changed RTL.
