@@ -226,8 +226,8 @@ None of these is a sign-off item.
   clock, and the FIFO's read side on `noc_clk`. The power breakdown by unit and class was last
   run for release 1.1; `make power-breakdown` was not run for releases 1.2 to 2.0.
 - Hold at FF is +12.0 ps in release 2.0, against +18.9 ps in 1.3, since the ECO stage now
-  repairs hold to 12 ps; the release bar is +6 ps. The chip's flat timing read hold inside a
-  block 4 to 6 ps worse than the block alone on other designs, which that bar allows for.
+  repairs hold to 12 ps; the release bar is +6 ps. The chip's flat timing has not been run
+  with this block, so how much of that margin the chip's own clocking takes is not known.
 - The crossbar gate's registers still arrive about 25 ps after the other branches (fast-02);
   the tap's input pins load the gate. Useful skew was not tried.
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
