@@ -66,10 +66,9 @@ Units
      - the only modules that instantiate kit cells or macros
 
 LANES is the sizing parameter of the requirements (planned 4, accepted 2 to
-6). The RTL is built for four lanes: one radix-4 butterfly needs exactly four
-lane outputs a cycle, and the bank mapping serves four words a cycle. The
-other legal values were judged from the per-lane cell count of the first
-synthesis (see the runs). Their issue orders are checked by the model's
+6). The RTL builds four lanes (release 2.0) and two (the derivative below); a
+radix-4 butterfly then takes one cycle or two. Six lanes were judged from the
+per-lane cell count of the first synthesis (see the runs) and are not built. Their issue orders are checked by the model's
 schedule check: with two lanes a butterfly pair's words are read in two halves
 two cycles apart (words of ``q`` = 0, 1, then 2, 3), and with six lanes three
 four-word jobs issue in four cycles; a six-word FIR block writes four words in
@@ -782,6 +781,102 @@ the mean clock arrival at the port registers, minimum delay 0. Every port has
 a flip-flop right behind it (a skid buffer on both streams, so no ``tready``
 reaches a ``tvalid`` through logic). Drivers are ``BUFx4_ASAP7_75t_R``, loads
 10 fF west and 30 fF east.
+
+The two-lane derivative
+-----------------------
+
+``dspc_lanes2`` is the same block with ``LANES`` = 2, for the chip's smaller part,
+which needs half the cluster throughput. It is built from the same RTL files
+with the define ``DSPC_LANES=2`` (its design description and synthesis name it);
+without the define the RTL is release 2.0's four-lane build. Function, ports,
+clocks, port budgets, memories and bank mapping are release 2.0's. Only the
+cycle counts differ, and the interface document gives them for both levels.
+
+Units that follow ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - At two lanes
+   * - lanes and their root clock gates
+     - ``gen_lane[0..1]``, ``gen_cg_lane[0..1]``
+   * - transform control
+     - each butterfly takes two issue cycles (halves), so a pass issues
+       ``N/2`` cycles instead of ``N/4``
+   * - address generators
+     - butterfly and half of each issue cycle, reads and writes below
+   * - network
+     - the same four-input tree, one butterfly a cycle; lane operands by half
+   * - twiddle path
+     - ``W^3m`` formed one cycle later and held one cycle
+   * - crossbar
+     - four butterfly inputs on the read side (one radix-4 butterfly needs four
+       samples in its cycle), two lane results and two hold words on the write
+       side
+   * - FIR control and network
+     - blocks of two words, two staging words, two post-adder pairs
+
+Transform at two lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+Half 0 of a butterfly writes ``y0 = sat(B0)`` through the bypass and ``y1`` from
+lane 1 (``B1 W^m``). Half 1 writes ``y2`` from lane 0 (``B2 W^2m``) and ``y3``
+from lane 1 (``B3 W^3m``). Lane 0 has no butterfly product in half 0, so it
+forms ``W^3m`` there.
+
+- Shared words (``L/4`` >= 2). Butterflies ``j`` and ``j+1`` take four issue
+  cycles: ``j`` half 0, ``j+1`` half 0, ``j`` half 1, ``j+1`` half 1. The pair's
+  four words are read in the first and the third, and the spare register gives
+  ``j+1`` its samples in the cycle after each read. Words ``q0`` and ``q1`` are
+  written once both first halves are done, ``q2`` and ``q3`` once both second
+  halves are, each 11 cycles after its read as at four lanes.
+- ``L`` = 4. A butterfly reads its two words in both of its cycles. Half 0
+  writes word ``2c`` (``y0``, ``y1``) and half 1 word ``2c+1`` (``y2``, ``y3``).
+- Radix-2 pass. One pair, one word, a cycle: the sum leaves through the
+  bypass and the difference through lane 1.
+
+Every pass then issues ``N/2`` cycles. A 2048-point transform takes ``6 x 1024``
+issue cycles and six drains, 6,210 cycles in the model's schedule check
+(``make model-check``, LANES 2), against the goal of 6,400. The bank rules of
+the memories section hold unchanged: the model checks every pass of every size
+at two and four lanes, with at most one access per bank and cycle and 11 to 12
+cycles from read to write.
+
+``W^3m`` timing. At four lanes lane 0 takes ``W^m`` and ``W^2m`` in the cycle
+after the table read returns (issue entry 4) and its product is ready at entry
+9, when lanes 1 to 3 load their operands. At two lanes lane 0 loads the cube's
+operands at entry 5 of each half-0 cycle, one cycle later, from a register on
+the table word. Its product is ready at entry 10 and waits one cycle in the
+twiddle path for lane 1's load at entry 9 of the half-1 cycle, which comes two
+cycles later. Lane 0 loads the butterfly's ``B2`` at entry 9 of each half-1
+cycle. The two loads never meet: a half-1 cycle at entry 9 and a half-0 cycle
+at entry 5 in the same clock would be four issue cycles apart, and issue
+cycles four apart within a pass are in the same half. Between passes the
+issue waits at least nine cycles.
+
+The block exponent takes its flags from the two lane results at each write, as
+at four lanes from four.
+
+Filter at two lanes
+~~~~~~~~~~~~~~~~~~~
+
+A block holds two words (``k0``, ``k0+1``), so its three accumulations of ``K``
+cycles give four output samples. That is ``3T/8`` cycles an output, 12 for 32
+taps (goal 12.0). The history writes the block's two words in its first cycle
+and reads ``Xs(k0-i)`` into lane 0 as before; two post-adder pairs drain one a
+cycle into the same 16-word result buffer. The model's check covers 4 to 64
+taps at two lanes. The 12-cycle window from bank read to the write into the
+other buffer is unchanged.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+Release 2.0's synthesis gives about 11,000 cells a lane, so the derivative was
+planned at about 34,500 cells (the locked ceiling is 69,000). The outline is a
+rectangle near 1.4 : 1 at 53% starting utilization, sized from the derivative's
+own synthesis. Its figures and the floorplan follow below once the first
+synthesis has run.
 
 Verification
 ------------

@@ -39,7 +39,8 @@ def inputs_of(word, radix, span):
 # butterfly pair, two L = 4 butterflies or four radix-2 words) and issues three
 # jobs in four cycles. LANES = 2 reads a butterfly pair twice, two cycles apart,
 # and forms words q0 and q1 from the first read and q2 and q3 from the second,
-# so no word waits more than one cycle for its partner.
+# so no word waits more than one cycle for its partner. An L = 4 butterfly reads
+# its two words in each of its two cycles and writes one of them from each.
 
 def pass_jobs(log2n, radix, span, lanes):
     n = 1 << log2n
@@ -49,8 +50,11 @@ def pass_jobs(log2n, radix, span, lanes):
                 (list(range(w, w + group)) for w in range(0, n // 2, group))]
     if span == 4:
         group = 4 if lanes == 6 else 2
-        return [(words, words) for words in
+        jobs = [(words, words) for words in
                 (list(range(w, w + group)) for w in range(0, n // 2, group))]
+        if lanes == 2:
+            jobs = [(reads, [word]) for reads, writes in jobs for word in writes]
+        return jobs
     jobs = []
     quarter = span // 4
     for g in range(n // span):
