@@ -11,7 +11,9 @@ PYTHON         ?= /usr/bin/python3
 EQUIV_THREADS  ?= $(THREADS)
 EQUIV_WALL     ?= 1800
 EQUIV_JOB      = tools/equiv_job.yaml.in
-EQUIV_RTL      ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON    ?= design.json
+EQUIV_RTL      ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+EQUIV_DEFINES  ?= $(RTL_DEFINES)
 EQUIV_KIT      = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_LIBS     = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
                    $(firstword $(sort $(wildcard $(EQUIV_KIT)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))) \
@@ -48,11 +50,11 @@ equiv_space := $(subst ,, )
 define equiv_run
 	@test -f $(2) || { echo "equiv: no netlist $(2)"; exit 1; }
 	@test -f $(EQUIV_JOB) || { echo "equiv: no job template $(EQUIV_JOB)"; exit 1; }
-	@test -n "$(EQUIV_RTL)" || { echo "equiv: no RTL files in design.json"; exit 1; }
+	@test -n "$(EQUIV_RTL)" || { echo "equiv: no RTL files in $(DESIGN_JSON)"; exit 1; }
 	@for lib in $(EQUIV_LIBS); do test -f $$lib || { echo "equiv: no Liberty file $$lib"; exit 1; }; done
 	@test -d $(3) || { echo "equiv: no synthesis stages in $(3), which the search needs as hints"; exit 1; }
 	@start=$$(date +%s); \
-	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(4)) \
+	gatesyn ref --top $(TOP) $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(4)) $(addprefix -D ,$(EQUIV_DEFINES)) \
 	    --threads $(EQUIV_THREADS) --findings $(1)/findings.txt -o $(1)/input/reference.v $(EQUIV_RTL) \
 	    > $(1)/reference.log 2>&1 || { tail -20 $(1)/reference.log; exit 1; }; \
 	$(PYTHON) scripts/strip_netlist.py $(2) $(1)/input/netlist.v --top $(TOP) $(addprefix --remove-port ,$(4)) || exit 1; \

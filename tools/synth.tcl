@@ -25,6 +25,7 @@ proc read_lines {path} {
 
 # SOURCES
 set includes {}
+set defines {}
 if {[string match *.json $option(-sources)]} {
     set channel [open $option(-sources) r]
     set text [read $channel]
@@ -33,6 +34,14 @@ if {[string match *.json $option(-sources)]} {
     set sources [regexp -all -inline {[^",\s]+} $quoted]
     if {[regexp {"inc"\s*:\s*\[([^\]]*)\]} $text -> quoted]} {
         foreach folder [regexp -all -inline {[^",\s]+} $quoted] { lappend includes -include $folder }
+    }
+    # The level's macros, such as a derivative's lane count. The bench's own go first, since
+    # they are the testbench's alone.
+    regsub {"bench"\s*:\s*\{([^{}]|\{[^{}]*\})*\}} $text {} design_text
+    if {[regexp {"defines"\s*:\s*\{([^\}]*)\}} $design_text -> pairs]} {
+        foreach {- name value} [regexp -all -inline {"([^"]+)"\s*:\s*"?([^",\s]*)"?} $pairs] {
+            lappend defines -define $name=$value
+        }
     }
 } else {
     set sources [read_lines $option(-sources)]
@@ -76,7 +85,7 @@ set_design_rules -same_polarity
 
 # DESIGN
 set_thread_count [expr {min($option(-threads), 8)}]
-read_rtl -top $top {*}$includes $sources
+read_rtl -top $top {*}$includes {*}$defines $sources
 link_design $top
 read_sdc -read_dir /opt/signoff $option(-sdc)
 

@@ -14,4 +14,6 @@ SIM     = poppy
 SIM_RUN = $(SIM) sim
 # Verilator's options, as sign-off builds the bench
 SIM_BUILD = $(SIM) verilate --binary --timing -j 2 -Wno-fatal --timescale 1ns/1ps
+# the level's RTL macros (RTL_DEFINES, NAME=VALUE words), for the bench build
+SIM_DEFINES = $(addprefix -D,$(RTL_DEFINES))
 
