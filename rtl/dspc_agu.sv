@@ -1,5 +1,7 @@
 // Address generators: bank requests and crossbar selects for FFT passes and FIR blocks.
-module dspc_agu (
+module dspc_agu
+  import dspc_pkg::*;
+(
   input  logic                clk,
   input  logic                rst,
   input  logic                fir,
@@ -8,17 +10,17 @@ module dspc_agu (
   // FFT ENTRIES
   input  logic                twiddle_valid,
   input  logic [3:0]          twiddle_span,
-  input  logic [8:0]          twiddle_cycle,
+  input  logic [ISSUE_BITS-1:0] twiddle_cycle,
   input  logic                read_valid,
   input  logic [3:0]          read_span,
   input  logic                read_odd,
-  input  logic [8:0]          read_cycle,
+  input  logic [ISSUE_BITS-1:0] read_cycle,
   input  logic [3:0]          tree_span,
-  input  logic [8:0]          tree_cycle,
+  input  logic [ISSUE_BITS-1:0] tree_cycle,
   input  logic                write_valid,
   input  logic [3:0]          write_span,
   input  logic                write_odd,
-  input  logic [8:0]          write_cycle,
+  input  logic [ISSUE_BITS-1:0] write_cycle,
   // FIR REQUEST
   input  logic                fir_valid,
   input  logic [1:0]          fir_stage,
@@ -40,13 +42,13 @@ module dspc_agu (
   output logic                read_spare,
   output logic                unit_twiddle,
   output logic                radix2,
-  output logic [3:0][1:0]     write_low,
-  output logic [3:0][1:0]     write_high,
+  output logic                tree_half,          // second half of a two-lane butterfly
+  output logic                cube_load,          // lane 0 takes the W^3m operands (two lanes)
+  output logic [3:0][LANE_BITS-1:0] write_low,
+  output logic [3:0][LANE_BITS-1:0] write_high,
   output logic                write_pair,
   output logic [1:0]          write_rotate
 );
-
-  import dspc_pkg::*;
 
   // PASS GEOMETRY
   // A pass of span s = log2n - 2p has butterflies of L = 2^s points. Spans of
@@ -82,6 +84,43 @@ module dspc_agu (
     end
   endfunction
 
+  // BUTTERFLY AND HALF
+  // At four lanes an issue cycle is a butterfly cycle. At two lanes each
+  // butterfly takes two: shared words issue j and j+1 in their first halves,
+  // then both second halves; the other spans issue the halves back to back.
+  logic [8:0] twiddle_butterfly;
+  logic [8:0] read_butterfly;
+  logic [8:0] tree_butterfly;
+  logic [8:0] write_butterfly;
+  logic       read_half;
+  logic       tree_second;
+  logic       write_half;
+
+  if (LANES == 2) begin : gen_halves
+    function automatic logic [9:0] split(input logic [3:0] span, input logic [9:0] cycle);
+      if (shared_of(span)) begin
+        split = {cycle[1], cycle[9:2], cycle[0]};
+      end else begin
+        split = {cycle[0], cycle[9:1]};
+      end
+    endfunction
+
+    logic twiddle_half;
+
+    assign {twiddle_half, twiddle_butterfly} = split(twiddle_span, twiddle_cycle);
+    assign {read_half, read_butterfly} = split(read_span, read_cycle);
+    assign {tree_second, tree_butterfly} = split(tree_span, tree_cycle);
+    assign {write_half, write_butterfly} = split(write_span, write_cycle);
+  end else begin : gen_whole
+    assign twiddle_butterfly = twiddle_cycle;
+    assign read_butterfly = read_cycle;
+    assign tree_butterfly = tree_cycle;
+    assign write_butterfly = write_cycle;
+    assign read_half = 1'b0;
+    assign tree_second = 1'b0;
+    assign write_half = 1'b0;
+  end
+
   // REQUESTS FOR THE NEXT CYCLE
   logic [9:0]      next_ce;
   logic [9:0]      next_we;
@@ -95,25 +134,56 @@ module dspc_agu (
   logic [3:0]      write_slots;
   logic [9:0]      block_word;
 
-  assign twiddle_index = twiddle_of(twiddle_span, twiddle_cycle);
+  assign twiddle_index = twiddle_of(twiddle_span, twiddle_butterfly);
   assign read_buffer = source ^ read_odd;
   assign write_buffer = ~(source ^ write_odd);
 
   // A shared word is read with the even butterfly and written with the odd one.
-  always_comb begin
-    for (int slot = 0; slot < 4; slot++) begin
-      read_words[slot] = slot_word(read_span, read_cycle, 2'(slot));
-      write_words[slot] = slot_word(write_span, write_cycle, 2'(slot));
+  if (LANES == 2) begin : gen_words_two
+    // Both halves read the butterfly's words. A half writes the two shared
+    // words of its outputs, or the one word of an L = 4 or radix-2 half.
+    always_comb begin
+      read_words = '0;
+      write_words = '0;
+      if (read_span == 4'd1) begin
+        read_words[0] = {read_butterfly, read_half};
+        read_slots = {3'b000, read_valid};
+      end else begin
+        for (int slot = 0; slot < 4; slot++) begin
+          read_words[slot] = slot_word(read_span, read_butterfly, 2'(slot));
+        end
+        if (shared_of(read_span)) begin
+          read_slots = {4{read_valid & ~read_butterfly[0]}};
+        end else begin
+          read_slots = {2'b00, {2{read_valid}}};
+        end
+      end
+      if (shared_of(write_span)) begin
+        for (int slot = 0; slot < 2; slot++) begin
+          write_words[slot] = slot_word(write_span, write_butterfly, {write_half, 1'(slot)});
+        end
+        write_slots = {2'b00, {2{write_valid & ~write_butterfly[0]}}};
+      end else begin
+        write_words[0] = {write_butterfly, write_half};
+        write_slots = {3'b000, write_valid};
+      end
     end
-    if (shared_of(read_span)) begin
-      read_slots = {4{read_valid & ~read_cycle[0]}};
-    end else begin
-      read_slots = {2'b00, {2{read_valid}}};
-    end
-    if (shared_of(write_span)) begin
-      write_slots = {4{write_valid & ~write_cycle[0]}};
-    end else begin
-      write_slots = {2'b00, {2{write_valid}}};
+  end else begin : gen_words_four
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        read_words[slot] = slot_word(read_span, read_cycle, 2'(slot));
+        write_words[slot] = slot_word(write_span, write_cycle, 2'(slot));
+      end
+      if (shared_of(read_span)) begin
+        read_slots = {4{read_valid & ~read_cycle[0]}};
+      end else begin
+        read_slots = {2'b00, {2{read_valid}}};
+      end
+      if (shared_of(write_span)) begin
+        write_slots = {4{write_valid & ~write_cycle[0]}};
+      end else begin
+        write_slots = {2'b00, {2{write_valid}}};
+      end
     end
   end
 
@@ -208,10 +278,14 @@ module dspc_agu (
         bank_select[lane] = {read_buffer, bank_of(read_words[lane])};
         high_select[lane] = 1'b0;
       end
-      spare_select = read_cycle[0];
+      spare_select = read_butterfly[0];
     end else if (read_span == 4'd2) begin
       bank_select = {{read_buffer, high_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, low_bank}};
       high_select = 4'b1010;
+    end else if (LANES == 2) begin
+      // one radix-2 word: its low sample on inputs 0 and 1, its high one on 2 and 3
+      bank_select = {4{read_buffer, low_bank}};
+      high_select = 4'b1100;
     end else begin
       bank_select = {{read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}};
       high_select = 4'b1100;
@@ -241,26 +315,61 @@ module dspc_agu (
   // TREE AND TWIDDLE MODES
   always_ff @(posedge clk) begin
     if (active) begin
-      unit_twiddle <= twiddle_of(tree_span, tree_cycle) == 9'd0;
+      unit_twiddle <= twiddle_of(tree_span, tree_butterfly) == 9'd0;
       radix2 <= tree_span == 4'd1;
     end
   end
 
+  if (LANES == 2) begin : gen_two_lane_modes
+    // Lane 0 loads the W^3m operands two cycles after the words' read
+    // request, in a first half, and a radix-2 pair always runs as a first half.
+    logic cube_delay;
+
+    always_ff @(posedge clk) begin
+      if (active) begin
+        tree_half <= tree_second && tree_span != 4'd1;
+        cube_delay <= read_valid && !read_half;
+        cube_load <= cube_delay;
+      end
+    end
+  end else begin : gen_four_lane_modes
+    assign tree_half = 1'b0;
+    assign cube_load = 1'b0;
+  end
+
   // WRITE SELECTS
-  always_ff @(posedge clk) begin
-    if (active) begin
-      if (shared_of(write_span)) begin
-        for (int lane = 0; lane < 4; lane++) begin
-          write_low[bank_of(write_words[lane])] <= 2'(lane);
-          write_high[bank_of(write_words[lane])] <= 2'(lane);
+  if (LANES == 2) begin : gen_write_two
+    always_ff @(posedge clk) begin
+      if (active) begin
+        if (shared_of(write_span)) begin
+          for (int lane = 0; lane < 2; lane++) begin
+            write_low[bank_of(write_words[lane])] <= 1'(lane);
+            write_high[bank_of(write_words[lane])] <= 1'(lane);
+          end
+          write_pair <= 1'b0;
+        end else begin
+          write_low[bank_of(write_words[0])] <= 1'd0;
+          write_high[bank_of(write_words[0])] <= 1'd1;
+          write_pair <= 1'b1;
         end
-        write_pair <= 1'b0;
-      end else begin
-        write_low[bank_of(write_words[0])] <= 2'd0;
-        write_high[bank_of(write_words[0])] <= 2'd1;
-        write_low[bank_of(write_words[1])] <= 2'd2;
-        write_high[bank_of(write_words[1])] <= 2'd3;
-        write_pair <= 1'b1;
+      end
+    end
+  end else begin : gen_write_four
+    always_ff @(posedge clk) begin
+      if (active) begin
+        if (shared_of(write_span)) begin
+          for (int lane = 0; lane < 4; lane++) begin
+            write_low[bank_of(write_words[lane])] <= 2'(lane);
+            write_high[bank_of(write_words[lane])] <= 2'(lane);
+          end
+          write_pair <= 1'b0;
+        end else begin
+          write_low[bank_of(write_words[0])] <= 2'd0;
+          write_high[bank_of(write_words[0])] <= 2'd1;
+          write_low[bank_of(write_words[1])] <= 2'd2;
+          write_high[bank_of(write_words[1])] <= 2'd3;
+          write_pair <= 1'b1;
+        end
       end
     end
   end

@@ -1,15 +1,17 @@
-// Bank crossbar between the eight data banks and the four lanes.
-module dspc_crossbar (
+// Bank crossbar between the eight data banks, the butterfly inputs and the lanes.
+module dspc_crossbar
+  import dspc_pkg::*;
+(
   input  logic             clk_crossbar,
   input  logic [7:0][63:0] bank_data,     // read data of A0 to A3, B0 to B3
-  input  logic [3:0][2:0]  read_bank,     // per lane: buffer and bank
-  input  logic [3:0]       read_high,     // per lane: sample in bits 63:32
+  input  logic [3:0][2:0]  read_bank,     // per butterfly input: buffer and bank
+  input  logic [3:0]       read_high,     // per butterfly input: sample in bits 63:32
   input  logic             read_spare,    // second butterfly of a shared read
   input  logic [1:0]       read_shift,
-  output logic [3:0][33:0] lane_input,    // {im, im round, re, re round} per lane
-  input  logic [3:0][31:0] result,        // {im, re} per lane
-  input  logic [3:0][1:0]  write_low,     // per bank: lane of bits 31:0
-  input  logic [3:0][1:0]  write_high,    // per bank: lane of bits 63:32
+  output logic [3:0][33:0] lane_input,    // {im, im round, re, re round} per butterfly input
+  input  logic [LANES-1:0][31:0] result,  // {im, re} per lane
+  input  logic [3:0][LANE_BITS-1:0] write_low,   // per bank: lane of bits 31:0
+  input  logic [3:0][LANE_BITS-1:0] write_high,  // per bank: lane of bits 63:32
   input  logic             write_pair,    // both halves from the hold registers
   output logic [3:0][63:0] write_data     // per bank of the written buffer
 );
@@ -50,7 +52,7 @@ module dspc_crossbar (
   // WRITE SIDE
   // The first butterfly of a shared word waits one cycle in the hold register
   // because the macro has no write mask.
-  logic [3:0][31:0] hold;
+  logic [LANES-1:0][31:0] hold;
 
   always_ff @(posedge clk_crossbar) begin
     hold <= result;

@@ -1,4 +1,4 @@
-// Compute engine: FFT passes and FIR blocks on four lanes over the data banks.
+// Compute engine: FFT passes and FIR blocks on the lanes over the data banks.
 module dspc_engine
   import dspc_pkg::*;
 (
@@ -62,20 +62,20 @@ module dspc_engine
   logic             source_buffer;
   logic             twiddle_valid;
   logic [3:0]       twiddle_span;
-  logic [8:0]       twiddle_cycle;
+  logic [ISSUE_BITS-1:0] twiddle_cycle;
   logic             read_valid;
   logic [3:0]       read_span;
   logic             read_odd;
-  logic [8:0]       read_cycle;
+  logic [ISSUE_BITS-1:0] read_cycle;
   logic [3:0]       tree_span;
-  logic [8:0]       tree_cycle;
+  logic [ISSUE_BITS-1:0] tree_cycle;
   logic             write_valid;
   logic [3:0]       write_span;
   logic             write_odd;
-  logic [8:0]       write_cycle;
+  logic [ISSUE_BITS-1:0] write_cycle;
   logic [1:0]       read_shift;
   logic             fft_running;
-  logic [3:0][31:0] result;
+  logic [LANES-1:0][31:0] result;
 
   dspc_fft_control u_fft_control (
     .clk           (clk_control),
@@ -107,7 +107,7 @@ module dspc_engine
   );
 
   // FIR SEQUENCING
-  logic [3:0][63:0] staging;
+  logic [LANES-1:0][63:0] staging;
   logic             request_valid;
   logic [1:0]       request_stage;
   logic [4:0]       request_tap;
@@ -194,8 +194,10 @@ module dspc_engine
   logic            read_spare;
   logic            unit_twiddle;
   logic            radix2;
-  logic [3:0][1:0] write_low;
-  logic [3:0][1:0] write_high;
+  logic            tree_half;
+  logic            cube_load;
+  logic [3:0][LANE_BITS-1:0] write_low;
+  logic [3:0][LANE_BITS-1:0] write_high;
   logic            write_pair;
   logic [1:0]      write_rotate;
 
@@ -236,6 +238,8 @@ module dspc_engine
     .read_spare       (read_spare),
     .unit_twiddle     (unit_twiddle),
     .radix2           (radix2),
+    .tree_half        (tree_half),
+    .cube_load        (cube_load),
     .write_low        (write_low),
     .write_high       (write_high),
     .write_pair       (write_pair),
@@ -263,9 +267,13 @@ module dspc_engine
 
   // Data banks take the crossbar in FFT mode and a FIR block's staged words,
   // rotated to their banks, in FIR mode. T0 and T1 are never written here.
+  logic [3:0][63:0] staging_words;
+
+  assign staging_words = 256'(staging);
+
   for (genvar macro = 0; macro < NUM_MACROS; macro++) begin : gen_write_data
     if (macro < MACRO_T0) begin : gen_data_bank
-      assign mem_wdata[macro] = fir_mode ? staging[2'(macro) - write_rotate] : crossbar_write[macro % 4];
+      assign mem_wdata[macro] = fir_mode ? staging_words[2'(macro) - write_rotate] : crossbar_write[macro % 4];
     end else begin : gen_table
       assign mem_wdata[macro] = '0;
     end
@@ -273,9 +281,10 @@ module dspc_engine
 
   // NETWORK
   logic [31:0]      twiddle;
-  logic [3:0][35:0] network_operand;
+  logic [LANES-1:0][35:0] network_operand;
   logic [31:0]      bypass_result;
-  logic [3:0][79:0] sum;
+  logic             result_half;
+  logic [LANES-1:0][79:0] sum;
 
   dspc_network u_network (
     .clk_network      (clk_network),
@@ -284,9 +293,12 @@ module dspc_engine
     .output_shift     (cfg_shift),
     .lane_input       (lane_input),
     .radix2           (radix2),
+    .tree_half        (tree_half),
+    .cube_load        (cube_load),
     .twiddle          (twiddle),
     .operand          (network_operand),
     .bypass_result    (bypass_result),
+    .result_half      (result_half),
     .staging          (staging),
     .block_load       (block_load),
     .preload_load     (preload_load),
@@ -307,8 +319,8 @@ module dspc_engine
   );
 
   // TWIDDLE PATH
-  logic [3:0][35:0] twiddle_operand;
-  logic [3:0][31:0] lane_result;
+  logic [LANES-1:0][35:0] twiddle_operand;
+  logic [LANES-1:0][31:0] lane_result;
 
   dspc_twiddle u_twiddle (
     .clk_twiddle       (clk_twiddle),
@@ -316,6 +328,8 @@ module dspc_engine
     .table_data        (mem_rdata[MACRO_T1:MACRO_T0]),
     .table_returned    (table_returned),
     .unit_twiddle      (unit_twiddle),
+    .tree_half         (tree_half),
+    .cube_load         (cube_load),
     .cube              (lane_result[0]),
     .coefficient_stage (operand_stage),
     .twiddle           (twiddle),
@@ -324,8 +338,9 @@ module dspc_engine
 
   // LANES
   // Lane 0 multiplies W^m by W^2m in FFT mode; B0 reaches the banks through
-  // the network's bypass instead.
-  assign result[0] = bypass_result;
+  // the network's bypass instead. At two lanes lane 0 also gives B2 W^2m in
+  // second halves.
+  assign result[0] = result_half ? lane_result[0] : bypass_result;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     if (lane > 0) begin : gen_result

@@ -1,26 +1,28 @@
 // Pass sequencing, read shifts and block exponent of a transform.
-module dspc_fft_control (
+module dspc_fft_control
+  import dspc_pkg::*;
+(
   input  logic             clk,
   input  logic             rst,
   input  logic [3:0]       log2n,
   input  logic             start,
   input  logic             source,
   input  logic [1:0]       first_shift,
-  input  logic [3:0][31:0] result,          // lane results, {im, re}
+  input  logic [LANES-1:0][31:0] result,    // lane results, {im, re}
   output logic             source_buffer,   // buffer read by pass 0 of the running transform
   output logic             twiddle_valid,
   output logic [3:0]       twiddle_span,
-  output logic [8:0]       twiddle_cycle,
+  output logic [ISSUE_BITS-1:0] twiddle_cycle,
   output logic             read_valid,
   output logic [3:0]       read_span,
   output logic             read_odd,        // pass index is odd
-  output logic [8:0]       read_cycle,
+  output logic [ISSUE_BITS-1:0] read_cycle,
   output logic [3:0]       tree_span,
-  output logic [8:0]       tree_cycle,
+  output logic [ISSUE_BITS-1:0] tree_cycle,
   output logic             write_valid,
   output logic [3:0]       write_span,
   output logic             write_odd,
-  output logic [8:0]       write_cycle,
+  output logic [ISSUE_BITS-1:0] write_cycle,
   output logic [1:0]       read_shift,
   output logic             running,
   output logic             done,
@@ -40,17 +42,18 @@ module dspc_fft_control (
 
   // ISSUE
   // A pass of span s = log2n - 2p has butterflies of L = 2^s points; span 2
-  // or 1 is the last pass. After the last butterfly of a pass the issue waits
+  // or 1 is the last pass. A pass issues N/4 cycles at four lanes and N/2 at
+  // two, where each butterfly takes two. After the last butterfly of a pass the issue waits
   // until the next pass's first read can follow the last write: ten cycles
   // after a pass of shared words (span 3 and more), eleven after the others.
   logic       issuing;
   logic [3:0] wait_count;
-  logic [8:0] last_cycle;
+  logic [ISSUE_BITS-1:0] last_cycle;
   logic       issue_valid;
   logic [3:0] issue_span;
   logic       issue_odd;
   logic       issue_first_pass;
-  logic [8:0] issue_cycle;
+  logic [ISSUE_BITS-1:0] issue_cycle;
   logic       final_entry;
 
   assign final_entry = issue_span <= 4'd2 && issue_cycle == last_cycle;
@@ -68,7 +71,7 @@ module dspc_fft_control (
     end else if (start) begin
       issuing <= 1'b1;
       wait_count <= '0;
-      last_cycle <= 9'((10'd1 << (log2n - 4'd2)) - 10'd1);
+      last_cycle <= ISSUE_BITS'((11'd1 << (log2n - 4'(LANES / 2))) - 11'd1);
       issue_valid <= 1'b1;
       issue_span <= log2n;
       issue_odd <= 1'b0;
@@ -76,7 +79,7 @@ module dspc_fft_control (
       issue_cycle <= '0;
     end else if (issue_valid) begin
       if (issue_cycle != last_cycle) begin
-        issue_cycle <= issue_cycle + 9'd1;
+        issue_cycle <= issue_cycle + 1'b1;
       end else if (final_entry) begin
         issuing <= 1'b0;
         issue_valid <= 1'b0;
@@ -104,11 +107,11 @@ module dspc_fft_control (
   logic [WRITE_ENTRY:0]      entry_first_pass;
   logic [WRITE_ENTRY:0]      entry_odd;
   logic [WRITE_ENTRY:0][3:0] entry_span;
-  logic [WRITE_ENTRY:0][8:0] entry_cycle;
+  logic [WRITE_ENTRY:0][ISSUE_BITS-1:0] entry_cycle;
 
   assign entry_valid[0] = issue_valid;
   assign entry_last[0] = issue_valid & final_entry;
-  assign entry_first[0] = issue_cycle == 9'd0;
+  assign entry_first[0] = issue_cycle == '0;
   assign entry_first_pass[0] = issue_first_pass;
   assign entry_odd[0] = issue_odd;
   assign entry_span[0] = issue_span;
@@ -170,7 +173,7 @@ module dspc_fft_control (
 
   always_comb begin
     result_flags = '0;
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       result_flags = result_flags | magnitude(result[lane][15:0]) | magnitude(result[lane][31:16]);
     end
   end

@@ -1,5 +1,7 @@
 // FIR block scheduling: sample staging, history pointer, lane controls and result buffer.
-module dspc_fir_control #(
+module dspc_fir_control
+  import dspc_pkg::*;
+#(
   parameter int OUTPUT_DEPTH = 16
 ) (
   input  logic             clk,
@@ -18,7 +20,7 @@ module dspc_fir_control #(
   input  logic             out_ready,
   output logic [63:0]      out_data,
   output logic             out_last,
-  output logic [3:0][63:0] staging,
+  output logic [LANES-1:0][63:0] staging,
   // request for the next cycle
   output logic             request_valid,
   output logic [1:0]       request_stage,
@@ -61,8 +63,8 @@ module dspc_fir_control #(
   localparam int CAPTURE_STAGE = 8;
 
   // STAGING
-  // Four words of one packet wait here for their block. A word may enter in
-  // the cycle in which the block empties the staging.
+  // One packet word a lane waits here for its block. A word may enter in the
+  // cycle in which the block empties the staging.
   logic [2:0] staged;
   logic       staged_last;
   logic       restart;
@@ -71,12 +73,12 @@ module dspc_fir_control #(
   logic       accept;
   logic [2:0] staged_base;
 
-  assign staging_full = staged == 3'd4 || staged_last;
+  assign staging_full = staged == 3'(LANES) || staged_last;
   assign in_ready = fir && !rst && (!staging_full || emptying);
   assign accept = in_valid && in_ready;
   assign staged_base = emptying ? 3'd0 : staged;
 
-  for (genvar word = 0; word < 4; word++) begin : gen_staging
+  for (genvar word = 0; word < LANES; word++) begin : gen_staging
     logic word_clk;
 
     dspc_enable_gate u_gate (
@@ -227,7 +229,7 @@ module dspc_fir_control #(
   assign capture_restart = stage_restart[CAPTURE_STAGE];
 
   // RESULT WORDS
-  // The post-adders hold a block's four result pairs; one lane a cycle is
+  // The post-adders hold a result pair a lane; one lane a cycle is
   // shifted, then saturated into the network's output register, and written
   // to the result buffer in the cycle after.
   logic       draining;
@@ -244,7 +246,7 @@ module dspc_fir_control #(
       draining <= 1'b1;
       output_lane <= '0;
     end else if (draining) begin
-      draining <= output_lane != 2'd3;
+      draining <= output_lane != 2'(LANES - 1);
       output_lane <= output_lane + 2'd1;
     end
   end

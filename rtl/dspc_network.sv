@@ -1,5 +1,7 @@
 // Inter-lane network: butterfly tree for the FFT, sample chain and post-adders for the FIR.
-module dspc_network (
+module dspc_network
+  import dspc_pkg::*;
+(
   input  logic             clk_network,
   input  logic             clk_history,
   input  logic             fir,
@@ -7,11 +9,14 @@ module dspc_network (
   // FFT
   input  logic [3:0][33:0] lane_input,        // {im, im round, re, re round} per lane
   input  logic             radix2,            // at the second tree stage
+  input  logic             tree_half,         // second half of a two-lane butterfly
+  input  logic             cube_load,         // lane 0 takes W^m for W^3m
   input  logic [31:0]      twiddle,           // W^m from the table read, {im, re}
-  output logic [3:0][35:0] operand,           // {im, re} lane operands
+  output logic [LANES-1:0][35:0] operand,     // {im, re} lane operands
   output logic [31:0]      bypass_result,     // saturated B0, in step with the lane results
+  output logic             result_half,       // lane 0 holds a second-half product
   // FIR SAMPLES
-  input  logic [3:0][63:0] staging,
+  input  logic [LANES-1:0][63:0] staging,
   input  logic             block_load,
   input  logic             preload_load,
   input  logic [1:0]       preload_stage,
@@ -21,7 +26,7 @@ module dspc_network (
   input  logic [3:0][63:0] history_data,      // read data of A0 to A3
   input  logic [3:0]       history_returned,  // which bank returned a history read
   // FIR SUMS
-  input  logic [3:0][79:0] sum,               // {im, re} lane sums
+  input  logic [LANES-1:0][79:0] sum,         // {im, re} lane sums
   input  logic             capture_first,     // end of the Y0 accumulation
   input  logic             capture_second,    // end of the Y1 accumulation
   input  logic             capture_last,      // end of the Y2 accumulation
@@ -119,15 +124,15 @@ module dspc_network (
   end
 
   // FIR BLOCK AND PRELOAD
-  logic [3:0][63:0] block;
-  logic [3:0][35:0] preload;
+  logic [LANES-1:0][63:0] block;
+  logic [LANES-1:0][35:0] preload;
 
   always_ff @(posedge clk_history) begin
     if (block_load) begin
       block <= staging;
     end
     if (preload_load) begin
-      for (int lane = 0; lane < 4; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         preload[lane] <= subfilter_sample(block[lane], preload_stage);
       end
     end
@@ -147,19 +152,49 @@ module dspc_network (
   end
 
   // In FFT mode lane 0 multiplies W^m by W^2m, so its operand takes W^m
-  // from the table read while the other lanes take B1 to B3.
-  always_ff @(posedge clk_network) begin
-    if (!fir) begin
-      operand[0] <= {18'(signed'(twiddle[31:16])), 18'(signed'(twiddle[15:0]))};
-      operand[3:1] <= tree[3:1];
-    end else if (operand_load) begin
-      operand <= preload;
-    end else if (operand_shift) begin
-      operand[0] <= subfilter_sample(history_word, operand_stage);
-      for (int lane = 1; lane < 4; lane++) begin
-        operand[lane] <= operand[lane - 1];
+  // from the table read while the other lanes take B1 to B3. At two lanes
+  // lane 0 takes B2 in second halves, and lane 1 takes B1 or B3.
+  logic [35:0] twiddle_operand;
+
+  assign twiddle_operand = {18'(signed'(twiddle[31:16])), 18'(signed'(twiddle[15:0]))};
+
+  if (LANES == 2) begin : gen_two_lanes
+    always_ff @(posedge clk_network) begin
+      if (!fir) begin
+        operand[0] <= cube_load ? twiddle_operand : tree[2];
+        operand[1] <= tree_half ? tree[3] : tree[1];
+      end else if (operand_load) begin
+        operand <= preload;
+      end else if (operand_shift) begin
+        operand[0] <= subfilter_sample(history_word, operand_stage);
+        operand[1] <= operand[0];
       end
     end
+
+    // HALF OF THE LANE RESULTS
+    logic [4:0] half_delay;
+
+    always_ff @(posedge clk_network) begin
+      half_delay <= {half_delay[3:0], tree_half};
+    end
+
+    assign result_half = half_delay[4];
+  end else begin : gen_four_lanes
+    always_ff @(posedge clk_network) begin
+      if (!fir) begin
+        operand[0] <= twiddle_operand;
+        operand[3:1] <= tree[3:1];
+      end else if (operand_load) begin
+        operand <= preload;
+      end else if (operand_shift) begin
+        operand[0] <= subfilter_sample(history_word, operand_stage);
+        for (int lane = 1; lane < LANES; lane++) begin
+          operand[lane] <= operand[lane - 1];
+        end
+      end
+    end
+
+    assign result_half = 1'b0;
   end
 
   // B0 BYPASS
@@ -179,11 +214,11 @@ module dspc_network (
   // POST-ADDERS
   // y(2k) = Y0(k) + Y1(k-1) and y(2k+1) = Y2(k) - Y0(k) - Y1(k), with the
   // rounding constant of the output shift added here.
-  logic [3:0][79:0] first_sum;
-  logic [3:0][79:0] second_sum;
+  logic [LANES-1:0][79:0] first_sum;
+  logic [LANES-1:0][79:0] second_sum;
   logic [79:0]      carry;
-  logic [3:0][83:0] even_output;
-  logic [3:0][83:0] odd_output;
+  logic [LANES-1:0][83:0] even_output;
+  logic [LANES-1:0][83:0] odd_output;
   logic signed [41:0] rounding;
   logic [4:0]         shift;
 
@@ -195,11 +230,11 @@ module dspc_network (
     rounding <= (output_shift == 5'd0) ? 42'sd0 : (42'sd1 <<< (output_shift - 5'd1));
   end
 
-  logic [3:0][83:0] even_next;
-  logic [3:0][83:0] odd_next;
+  logic [LANES-1:0][83:0] even_next;
+  logic [LANES-1:0][83:0] odd_next;
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       for (int part = 0; part < 2; part++) begin
         logic signed [39:0] y0;
         logic signed [39:0] y1;
@@ -227,7 +262,7 @@ module dspc_network (
       second_sum <= sum;
     end
     if (capture_last) begin
-      carry <= second_sum[2'(capture_count - 3'd1)];
+      carry <= second_sum[LANE_BITS'(capture_count - 3'd1)];
       even_output <= even_next;
       odd_output <= odd_next;
     end
@@ -254,8 +289,8 @@ module dspc_network (
   logic [83:0] odd_selected;
   logic signed [3:0][41:0] shifted;
 
-  assign even_selected = even_output[output_lane];
-  assign odd_selected = odd_output[output_lane];
+  assign even_selected = even_output[output_lane[LANE_BITS-1:0]];
+  assign odd_selected = odd_output[output_lane[LANE_BITS-1:0]];
 
   always_ff @(posedge clk_history) begin
     shifted[0] <= $signed(even_selected[41:0]) >>> shift;

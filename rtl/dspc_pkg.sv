@@ -8,6 +8,8 @@ package dspc_pkg;
 `else
   localparam int LANES = 4;
 `endif
+  localparam int LANE_BITS = LANES == 2 ? 1 : 2;
+  localparam int ISSUE_BITS = LANES == 2 ? 10 : 9;   // issue cycles of one pass
   localparam int NUM_MACROS = 10;
   localparam int MACRO_T0 = 8;
   localparam int MACRO_T1 = 9;

@@ -1,14 +1,18 @@
 // Twiddle and coefficient operands of the lanes, read from T0 and T1.
-module dspc_twiddle (
+module dspc_twiddle
+  import dspc_pkg::*;
+(
   input  logic             clk_twiddle,
   input  logic             fir,
   input  logic [1:0][63:0] table_data,          // read data of T0, T1
   input  logic [1:0]       table_returned,      // which table returned a read
   input  logic             unit_twiddle,        // m = 0 at the lane operand load
+  input  logic             tree_half,           // second half of a two-lane butterfly
+  input  logic             cube_load,           // lane 0 takes the W^3m operands
   input  logic [31:0]      cube,                // W^3m from lane 0, {im, re}
   input  logic [1:0]       coefficient_stage,   // FIR subfilter of the returned word
-  output logic [31:0]      twiddle,             // W^m of the returned word, {im, re}
-  output logic [3:0][35:0] operand              // lane operand b, {im, re}
+  output logic [31:0]      twiddle,             // W^m for lane 0, {im, re}
+  output logic [LANES-1:0][35:0] operand        // lane operand b, {im, re}
 );
 
   // Multiplying by 2^15 stands for the skipped multiply when m = 0: it
@@ -27,8 +31,6 @@ module dspc_twiddle (
       table_word = table_word | (table_data[index] & {64{table_returned[index]}});
     end
   end
-
-  assign twiddle = table_word[31:0];
 
   // FIR COEFFICIENTS
   // T0 holds {H1, H0} as 16-bit samples; T1 holds H2 with 17-bit parts in
@@ -58,16 +60,46 @@ module dspc_twiddle (
   end
 
   // LANE OPERANDS
-  always_ff @(posedge clk_twiddle) begin
-    if (fir) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        operand[lane] <= coefficient;
+  if (LANES == 2) begin : gen_two_lanes
+    // Lane 0 forms W^3m one cycle after the table word has been registered,
+    // and the product waits a cycle here for lane 1's second half.
+    logic [31:0] cube_held;
+
+    assign twiddle = delay[0][31:0];
+
+    always_ff @(posedge clk_twiddle) begin
+      cube_held <= cube;
+      if (fir) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          operand[lane] <= coefficient;
+        end
+      end else begin
+        if (cube_load) begin
+          operand[0] <= widen(delay[0][63:32]);
+        end else begin
+          operand[0] <= unit_twiddle ? UNIT : widen(delay[4][63:32]);
+        end
+        if (tree_half) begin
+          operand[1] <= unit_twiddle ? UNIT : widen(cube_held);
+        end else begin
+          operand[1] <= unit_twiddle ? UNIT : widen(delay[4][31:0]);
+        end
       end
-    end else begin
-      operand[0] <= widen(table_word[63:32]);
-      operand[1] <= unit_twiddle ? UNIT : widen(delay[4][31:0]);
-      operand[2] <= unit_twiddle ? UNIT : widen(delay[4][63:32]);
-      operand[3] <= unit_twiddle ? UNIT : widen(cube);
+    end
+  end else begin : gen_four_lanes
+    assign twiddle = table_word[31:0];
+
+    always_ff @(posedge clk_twiddle) begin
+      if (fir) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          operand[lane] <= coefficient;
+        end
+      end else begin
+        operand[0] <= widen(table_word[63:32]);
+        operand[1] <= unit_twiddle ? UNIT : widen(delay[4][31:0]);
+        operand[2] <= unit_twiddle ? UNIT : widen(delay[4][63:32]);
+        operand[3] <= unit_twiddle ? UNIT : widen(cube);
+      end
     end
   end
 
