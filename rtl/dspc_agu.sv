@@ -146,7 +146,9 @@ module dspc_agu
       read_words = '0;
       write_words = '0;
       if (read_span == 4'd1) begin
+        // one radix-2 word a cycle, on both butterfly input pairs
         read_words[0] = {read_butterfly, read_half};
+        read_words[1] = {read_butterfly, read_half};
         read_slots = {3'b000, read_valid};
       end else begin
         for (int slot = 0; slot < 4; slot++) begin
@@ -282,10 +284,6 @@ module dspc_agu
     end else if (read_span == 4'd2) begin
       bank_select = {{read_buffer, high_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, low_bank}};
       high_select = 4'b1010;
-    end else if (LANES == 2) begin
-      // one radix-2 word: its low sample on inputs 0 and 1, its high one on 2 and 3
-      bank_select = {4{read_buffer, low_bank}};
-      high_select = 4'b1100;
     end else begin
       bank_select = {{read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}};
       high_select = 4'b1100;
