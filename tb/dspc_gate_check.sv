@@ -4,16 +4,21 @@ module dspc_gate_check (
   input bit   idle_window
 );
 
+  localparam int LANES = dspc_pkg::LANES;
   localparam int FIFO_WORDS = 16;
-  localparam int STAGING_WORDS = 4;
+  localparam int STAGING_WORDS = LANES;
   localparam int RESULT_WORDS = 16;
 
   // ENABLE FLOPS OF THE ROOT GATES
-  logic [8:0] root_open;
+  logic [LANES-1:0] lane_open;
+  logic [LANES+4:0] root_open;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    assign lane_open[lane] = dut.gen_cg_lane[lane].u_cg.enable_q;
+  end
 
   assign root_open = {dut.u_cg_output.enable_q, dut.u_cg_history.enable_q, dut.u_cg_twiddle.enable_q,
-                      dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q, dut.gen_cg_lane[3].u_cg.enable_q,
-                      dut.gen_cg_lane[2].u_cg.enable_q, dut.gen_cg_lane[1].u_cg.enable_q, dut.gen_cg_lane[0].u_cg.enable_q};
+                      dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q, lane_open};
 
   // WORD GATES
   logic [FIFO_WORDS-1:0]    fifo_open;
@@ -79,8 +84,8 @@ module dspc_gate_check (
                    root_open == '0)
     else begin
       dspc_tb.assertion_errors++;
-      $error("root clock gates open in the idle window: %b (output, history, twiddle, crossbar, network, lanes 3 to 0)",
-             root_open);
+      $error("root clock gates open in the idle window: %b (output, history, twiddle, crossbar, network, lanes %0d to 0)",
+             root_open, LANES - 1);
     end
 
   assert property (@(posedge core_clk) disable iff (!checks_on || !idle_window)

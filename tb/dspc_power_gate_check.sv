@@ -5,6 +5,8 @@ module dspc_power_gate_check (
   input bit   idle_window
 );
 
+  localparam int LANES = dspc_pkg::LANES;
+
   localparam logic [2:0] STATE_TWIDDLE = 3'd2;  // input interface states
   localparam logic [2:0] STATE_COEF = 3'd3;
 
@@ -201,13 +203,11 @@ module dspc_power_gate_check (
                          dut.u_engine.block_load};
 
   // LANE SUM GATES
-  logic [3:0] lane_open;
-  logic [3:0] sum_open;
+  logic [LANES-1:0] lane_open;
+  logic [LANES-1:0] sum_open;
 
-  assign lane_open = {dut.gen_cg_lane[3].u_cg.enable_q, dut.gen_cg_lane[2].u_cg.enable_q,
-                      dut.gen_cg_lane[1].u_cg.enable_q, dut.gen_cg_lane[0].u_cg.enable_q};
-
-  for (genvar lane = 0; lane < 4; lane++) begin : gen_sum
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    assign lane_open[lane] = dut.gen_cg_lane[lane].u_cg.enable_q;
     assign sum_open[lane] = dut.u_engine.gen_lane[lane].u_lane.u_sum_gate.enable;
   end
 
@@ -288,22 +288,21 @@ module dspc_power_gate_check (
   // (the FIR control, the sequencer, the input and output control, the FIFO pointers) keep
   // FIR mode ready for the next beat, and no gated register loads without a block, a beat
   // or a result in flight.
-  logic [9:0]  root_open;
-  logic [15:0] fifo_open;
-  logic [3:0]  staging_open;
-  logic [15:0] result_open;
+  logic [LANES+5:0] root_open;
+  logic [15:0]      fifo_open;
+  logic [LANES-1:0] staging_open;
+  logic [15:0]      result_open;
 
   assign root_open = {dut.u_cg_control.enable_q, dut.u_cg_output.enable_q, dut.u_cg_history.enable_q,
                       dut.u_cg_twiddle.enable_q, dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q,
-                      dut.gen_cg_lane[3].u_cg.enable_q, dut.gen_cg_lane[2].u_cg.enable_q, dut.gen_cg_lane[1].u_cg.enable_q,
-                      dut.gen_cg_lane[0].u_cg.enable_q};
+                      lane_open};
 
   for (genvar word = 0; word < 16; word++) begin : gen_fifo
     assign fifo_open[word] = dut.u_fifo.gen_entry[word].u_gate.enable;
     assign result_open[word] = dut.u_engine.u_fir_control.gen_result[word].u_gate.enable;
   end
 
-  for (genvar word = 0; word < 4; word++) begin : gen_staging
+  for (genvar word = 0; word < LANES; word++) begin : gen_staging
     assign staging_open[word] = dut.u_engine.u_fir_control.gen_staging[word].u_gate.enable;
   end
 
@@ -384,18 +383,18 @@ module dspc_power_gate_check (
     end
 
   assert property (@(posedge core_clk) disable iff (!checks_on)
-                   dut.u_engine.accumulate |-> lane_open == 4'hF)
+                   dut.u_engine.accumulate |-> &lane_open)
     else begin
       dspc_tb.assertion_errors++;
-      $error("lane clock gates closed on an accumulate edge: %b (lanes 3 to 0)", lane_open);
+      $error("lane clock gates closed on an accumulate edge: %b (lanes %0d to 0)", lane_open, LANES - 1);
     end
 
   assert property (@(posedge core_clk) disable iff (!checks_on)
-                   sum_open == {4{dut.u_engine.accumulate}})
+                   sum_open == {LANES{dut.u_engine.accumulate}})
     else begin
       dspc_tb.assertion_errors++;
-      $error("lane sum gates %b (lanes 3 to 0) do not follow accumulate (%b)",
-             sum_open, dut.u_engine.accumulate);
+      $error("lane sum gates %b (lanes %0d to 0) do not follow accumulate (%b)",
+             sum_open, LANES - 1, dut.u_engine.accumulate);
     end
 
   assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst || reset_before)
@@ -449,8 +448,8 @@ module dspc_power_gate_check (
                    fir_stretch |-> root_open == '0)
     else begin
       dspc_tb.assertion_errors++;
-      $error("root clock gates open in a FIR idle stretch: %b (control, output, history, twiddle, crossbar, network, lanes 3 to 0)",
-             root_open);
+      $error("root clock gates open in a FIR idle stretch: %b (control, output, history, twiddle, crossbar, network, lanes %0d to 0)",
+             root_open, LANES - 1);
     end
 
   assert property (@(posedge core_clk) disable iff (!checks_on)
