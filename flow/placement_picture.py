@@ -158,8 +158,11 @@ for number, (name, master, source, *_) in enumerate(cells):
                 kind[number] = "named"
             matched[position] += 1
             break
+# A two-lane build has no lanes 2 and 3; the lanes found must run from lane 0 up.
+lanes = sum(1 for position, (label, _, _) in enumerate(UNITS) if label.startswith("lane ") and matched[position])
 for position, (label, prefixes, _) in enumerate(UNITS):
-    if not matched[position]:
+    spare_lane = label.startswith("lane ") and int(label.split()[1]) >= max(lanes, 2)
+    if not matched[position] and not spare_lane:
         fail(f"no cell of unit '{label}' ({', '.join(prefixes)}) in {layout_file}")
 
 # TRACING

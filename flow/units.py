@@ -16,7 +16,7 @@ UNITS = [
     ("FIR control", ("u_engine.u_fir_control.",), "#9a6324"),
     ("output path, FIFO", ("u_stream_out.", "u_fifo."), "#469990"),
     ("SRAM wrappers", ("u_sram_",), "#000075"),
-    ("clock gates, reset sync", ("u_cg_", "u_rsync_"), "#808000"),
+    ("clock gates, reset sync", ("u_cg_", "gen_cg_lane[", "u_rsync_"), "#808000"),
 ]
 FLOW_ADDED = len(UNITS)
 UNTRACED = len(UNITS) + 1
