@@ -101,6 +101,8 @@ module dspc_power_gate_check (
     .read_spare       (),
     .unit_twiddle     (),
     .radix2           (),
+    .tree_half        (),
+    .cube_load        (),
     .write_low        (),
     .write_high       (),
     .write_pair       (),
@@ -108,13 +110,14 @@ module dspc_power_gate_check (
   );
 
   // REGISTER COMPARE
+  // The address generator has three more registers at two lanes, for the butterfly halves.
   localparam int FFT_REGISTERS = 23;
-  localparam int AGU_REGISTERS = 18;
+  localparam int AGU_REGISTERS = LANES == 2 ? 21 : 18;
 
   logic [FFT_REGISTERS-1:0] fft_differs;
   logic [AGU_REGISTERS-1:0] agu_differs;
   string                    fft_names [FFT_REGISTERS];
-  string                    agu_names [AGU_REGISTERS];
+  string                    agu_names [21];
 
   initial begin
     fft_names = '{"issuing", "wait_count", "last_cycle", "issue_valid", "issue_span", "issue_odd",
@@ -124,7 +127,8 @@ module dspc_power_gate_check (
                   "destination"};
     agu_names = '{"mem_ce", "mem_we", "mem_addr", "read_issued", "read_waiting", "read_returned",
                   "write_rotate", "bank_delay", "high_delay", "spare_delay", "read_bank", "read_high",
-                  "read_spare", "unit_twiddle", "radix2", "write_low", "write_high", "write_pair"};
+                  "read_spare", "unit_twiddle", "radix2", "write_low", "write_high", "write_pair",
+                  "tree_half", "cube_delay", "cube_load"};
   end
 
   assign fft_differs[0] = free_fft_control.issuing != dut.u_engine.u_fft_control.issuing;
@@ -169,6 +173,13 @@ module dspc_power_gate_check (
   assign agu_differs[15] = free_agu.write_low != dut.u_engine.u_agu.write_low;
   assign agu_differs[16] = free_agu.write_high != dut.u_engine.u_agu.write_high;
   assign agu_differs[17] = free_agu.write_pair != dut.u_engine.u_agu.write_pair;
+
+  if (LANES == 2) begin : gen_two_lane_agu
+    assign agu_differs[18] = free_agu.tree_half != dut.u_engine.u_agu.tree_half;
+    assign agu_differs[19] = free_agu.gen_two_lane_modes.cube_delay
+                             != dut.u_engine.u_agu.gen_two_lane_modes.cube_delay;
+    assign agu_differs[20] = free_agu.cube_load != dut.u_engine.u_agu.cube_load;
+  end
 
   // Only the first cycle of a difference is reported, since a lost edge often leaves a
   // unit one cycle behind its copy until it next goes idle.
