@@ -17,6 +17,7 @@ include scripts/handoff.mk
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/timing_report.mk
+include tests/faults/faults.mk
 
 # The bench's file list is locked, so the checker of the power clock gates
 # joins the bench build here.

@@ -910,7 +910,8 @@ the testbench. The idle window is the one that ``test=workload`` prints as
    * - Assertion
      - Fails when
    * - idle, root gates
-     - the enable flop of any of the nine root gates is high in the idle window
+     - the enable flop of any root gate (nine at four lanes, seven at two) is
+       high in the idle window
    * - idle, word gates
      - the enable of any FIFO entry, staging word or FIR result word gate is
        high in the idle window
@@ -974,6 +975,43 @@ These assertions failed with the history gate and with the first result buffer
 word held open in FIR mode, and the stretch count failed on a FIR case that
 ends with a set FFT. In every case the bench without the checker passed. The
 word-gate assertions read the same flags as the RTL.
+
+Both checkers take ``LANES`` from ``dspc_pkg`` and find the lane root gates, the
+lane sum gates and the FIR staging word gates by loops over it, so every
+assertion above applies to the two-lane build as well. At two lanes the address
+generator has three more registers (``tree_half``, ``cube_delay`` and
+``cube_load``), which the copy compare also takes.
+
+``make gate-check-faults`` shows the checkers failing at both lane counts. It
+applies each fault patch in tests/faults to a copy of the RTL, builds the bench
+with both checkers at four and at two lanes, and passes only when each run that
+the patch names fails with the expected checker line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - Assertion that must fail
+   * - the top lane's root gate never closes
+     - ``test=workload``
+     - idle, root gates (first checker)
+   * - the top lane's root gate never closes
+     - ``test=fir32``
+     - root gates in a FIR idle stretch (second checker)
+   * - the last staging word's gate opens while the FIR control is empty
+     - ``test=workload``
+     - idle, word gates (first checker)
+   * - the last staging word's gate opens while the FIR control is empty
+     - ``test=fir32``
+     - word gates in a FIR idle stretch (second checker)
+   * - the control gate never closes
+     - ``test=workload``
+     - idle, power gates (second checker)
+
+A lane sum gate held open is not among them. The simulator stops a run at its
+first failed assertion, and the assertion that each sum gate follows
+``accumulate`` fails first, before the idle window.
 
 Mutants
 ~~~~~~~
