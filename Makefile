@@ -9,6 +9,28 @@ BUILD ?= build
 THREADS ?= 8
 PYTHON ?= /usr/bin/python3
 
+# LEVELS
+# One source tree builds two levels, chosen by LEVEL. fast is release 2.0, four lanes, in the
+# build root itself. lanes2 is the two-lane derivative (DSPC_LANES=2) in a folder of its own
+# below it, so BUILD names the root on the command line and the level's folder from here on.
+LEVEL ?= fast
+BUILD_ROOT := $(BUILD)
+ifeq ($(LEVEL),fast)
+DESIGN_JSON = design.json
+SIGNOFF_LEVEL = dspc_fast
+else ifeq ($(LEVEL),lanes2)
+override BUILD := $(BUILD_ROOT)/lanes2
+DESIGN_JSON = designs/dspc_lanes2.json
+SIGNOFF_LEVEL = dspc_lanes2
+LEVEL_SETTINGS = flow/settings_lanes2.tcl
+PINS_DEF = flow/pins_lanes2.def
+else
+$(error LEVEL is fast or lanes2, not $(LEVEL))
+endif
+RTL_LIST = $(DESIGN_JSON)
+RTL_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
+export FLOW_LEVEL = $(LEVEL)
+
 include tools/tools.mk
 include tools/equiv.mk
 include model/model.mk
@@ -19,10 +41,10 @@ include scripts/checks.mk
 include scripts/timing_report.mk
 include tests/faults/faults.mk
 
-# The bench's file list is locked, so the checker of the power clock gates
-# joins the bench build here.
-$(BENCH_DIR)/dspc_tb: tb/dspc_power_gate_check.sv
-$(BENCH_DIR)/dspc_tb: SIM_BUILD += tb/dspc_power_gate_check.sv
+# The bench's file list is locked, so the checker of the power clock gates and the level's
+# macros join the bench build here.
+$(BENCH_DIR)/dspc_tb: tb/dspc_power_gate_check.sv $(DESIGN_JSON)
+$(BENCH_DIR)/dspc_tb: SIM_BUILD += tb/dspc_power_gate_check.sv $(SIM_DEFINES)
 
 .PHONY: all ci signoff signoff-function clean
 all: gds

@@ -4,6 +4,7 @@ THREADS  ?= 8
 BUILD    ?= build
 TOP      ?= dspc
 RTL_LIST ?= design.json
+PINS_DEF ?= flow/pins.def
 FLOW_SDC ?= constraints/func.sdc
 SYNTH_SDC ?= constraints/synthesis.sdc
 PYTHON_EXE ?= python3
@@ -15,7 +16,7 @@ RTL_FILES = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST))
 endif
 
 CELL_LISTS = $(addprefix $(BUILD)/cells/,approved.txt dont_use.txt clock_cells.txt slvt_excluded.txt)
-FLOW_COMMON = flow/settings.tcl flow/session.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS) $(CELL_LISTS)
+FLOW_COMMON = flow/settings.tcl $(LEVEL_SETTINGS) flow/session.tcl $(wildcard constraints/*.sdc) $(PNR_HOOKS) $(CELL_LISTS)
 FLOW_ENV = BUILD_DIR=$(BUILD) NETLIST=$(BUILD)/synth/$(TOP).v SDC_FILE=$(FLOW_SDC) CELL_DIR=$(BUILD)/cells \
            THREADS=$(THREADS) FLOW_HOOKS=$(PNR_HOOKS)
 STAGES = floorplan pdn place cts route eco finish
@@ -23,7 +24,7 @@ STAGES = floorplan pdn place cts route eco finish
 # STAGE INPUTS
 INPUTS_cells     = scripts/cell_list.tcl
 INPUTS_synth     = $(SYNTH_SCRIPT) $(RTL_LIST) $(RTL_FILES) $(wildcard constraints/*.sdc) $(CELL_LISTS)
-INPUTS_floorplan = flow/floorplan.tcl flow/pins.def $(BUILD)/synth/$(TOP).v $(FLOW_COMMON)
+INPUTS_floorplan = flow/floorplan.tcl $(PINS_DEF) $(BUILD)/synth/$(TOP).v $(FLOW_COMMON)
 INPUTS_pdn       = flow/pdn.tcl $(BUILD)/floorplan/$(TOP).odb $(FLOW_COMMON)
 INPUTS_place     = flow/place.tcl $(BUILD)/pdn/$(TOP).odb $(FLOW_COMMON)
 INPUTS_cts       = flow/cts.tcl $(BUILD)/place/$(TOP).odb $(FLOW_COMMON)
@@ -91,11 +92,13 @@ placement-picture: $(BUILD)/finish/$(TOP)_units.png
 SIGNOFF_LEVEL ?= $(TOP)_fast
 SIGNOFF_CONFIG ?= signoff/$(SIGNOFF_LEVEL).toml
 early: $(BUILD)/place/$(TOP).odb
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(BUILD)/place/$(TOP).def --out $(BUILD)/signoff/$(SIGNOFF_LEVEL).early
 
+# CHECK_PINS names another pins file for the floorplan check to hold the pins against.
+CHECK_PINS ?= $(PINS_DEF)
 check-floorplan: $(BUILD)/floorplan/$(TOP).odb $(BUILD)/place/$(TOP).odb
-	$(FLOW_ENV) CHECK_STAGE=floorplan CHECK_INPUT=$(BUILD)/floorplan/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
-	$(FLOW_ENV) CHECK_STAGE=place CHECK_INPUT=$(BUILD)/place/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
+	$(FLOW_ENV) CHECK_PINS=$(CHECK_PINS) CHECK_STAGE=floorplan CHECK_INPUT=$(BUILD)/floorplan/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
+	$(FLOW_ENV) CHECK_PINS=$(CHECK_PINS) CHECK_STAGE=place CHECK_INPUT=$(BUILD)/place/$(TOP).odb $(PNR_RUN) scripts/check_floorplan.tcl
 
 # HAND-OFF
 # Everything the chip takes of the routed layout in HANDOFF_FINISH, under HANDOFF. The

@@ -97,3 +97,9 @@ set fill_cells {}
 foreach tag {L R SL} {
     foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} { lappend fill_cells ${cell}_ASAP7_75t_$tag }
 }
+
+# LEVEL
+# A level other than release 2.0 (FLOW_LEVEL=lanes2) sets what differs in a file of its own.
+if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ni {"" fast}} {
+    source [file join [file dirname [info script]] settings_$::env(FLOW_LEVEL).tcl]
+}

@@ -103,7 +103,8 @@ check-scan: $(CHECK_SCAN_NETLIST)
 # FOUR-STATE RESET
 # The RTL runs in four states through both resets, with the kit's clock gate model and the
 # testbench's SRAM model.
-CHECK_RESET_RTL     ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+DESIGN_JSON         ?= design.json
+CHECK_RESET_RTL     ?= $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 CHECK_RESET_MODELS  ?= $(CHECK_KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v tb/fakeram_256x64.sv
 CHECK_RESET_DIR     ?= $(CHECK_DIR)/reset
 CHECK_RESET_SEED    ?= 1
