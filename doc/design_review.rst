@@ -458,3 +458,105 @@ eco/ and its make targets are gone, so the commands named in this section run on
 1.3's commit. In release 2.0, E7 no longer applies: ``make bench`` builds the clamping RTL and
 its cases. The 1228.8 MHz grade changed no RTL, so it had no review of its own; the plan's
 timing section gives the reason.
+
+Two-lane derivative review
+--------------------------
+
+The plan's two-lane section was reviewed before the two-lane RTL by a reviewer
+who had the requirements, the interface document, the plan and the model, and
+not the RTL. The reviewer worked the transform schedule, the ``W^3m`` timing,
+the filter's shift chain, carry and history, the resets, the mode switch and
+back-pressure cycle by cycle, and ran the model's schedule check with changed
+waits and a lane-level sketch of the filter. No serious fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - The plan gave the wait between passes only as "at least nine". In the
+       model's convention a fixed wait of nine or ten idle cycles puts a read
+       and a write on banks B1 and B3 in one cycle (64 points, pass 0 to 1).
+     - minor
+     - The plan states the RTL's wait: the next pass issues 11 cycles after
+       the last issue of a shared pass and 12 after the others, so its first
+       read request follows the last write request, at both lane counts. The
+       model counts shared writes one cycle later than the RTL, which is why
+       ten idle cycles fail there.
+     - ``test=fft_sizes`` at both lane counts (every size), ``make
+       model-check``
+   * - L2
+     - The plan said shared words are written 11 cycles after their read; the
+       model has 12.
+     - minor
+     - The RTL requests the write 11 cycles after the read, from the first
+       butterfly of the pair, with its results waiting a cycle in the hold
+       words. The plan says so and names the model's one-cycle margin.
+     - ``test=fft2048``, ``test=fft_sizes`` at both lane counts
+   * - L3
+     - "Half 0 writes word 2c" in the L = 4 case sends butterfly 1 of a
+       64-point pass 2 to words 4 and 5 instead of 2 and 3.
+     - minor
+     - The plan names butterfly ``g``, issued in pass cycles ``2g`` and
+       ``2g+1``, and its words ``2g`` and ``2g+1``.
+     - ``test=fft_sizes`` at two lanes
+   * - L4
+     - "Flags from the two lane results at each write" read as write cycles
+       only misses the even butterfly (64 points, four samples of 5000: shift
+       0 instead of 2); read as lane 0 in every cycle it flags the cube,
+       32766 at ``m`` = 0 (shift 3).
+     - minor
+     - The RTL flags every result as it leaves rounding, in each issue
+       cycle's write stage, with the bypass in place of lane 0 in half 0, so
+       the cube never reaches the flags. The plan says so.
+     - ``test=fullscale`` (fft_fullscale case) and ``test=fft_sizes`` at two
+       lanes, which compare every exponent with the model
+   * - L5
+     - The interface document gave no cycle counts for either level, and the
+       plan's unload figure (1,416 cycles) was that of the 904 ps clock.
+     - minor
+     - The interface document gives the cycle figures of both levels at
+       1228.8 MHz, from the bench.
+     - interface document, Cycle figures by level
+   * - L6
+     - In back-to-back traffic a transform waits about 540 cycles for the
+       previous unload, so its latency is about 6,770 cycles at two lanes.
+     - minor
+     - The goals are for a transform whose start does not wait for an unload,
+       which is what the bench's ``fft2048_cycles`` figure measures. The
+       interface document gives the back-to-back period as well.
+     - ``test=workload`` (FIGURE lines), interface document
+   * - L7
+     - The plan's size estimate did not follow from its own figures
+       (58,858 - 2 x 11,000 = 36,858, not 34,500).
+     - minor
+     - The plan names the difference; the outline is sized from the
+       derivative's own synthesis (40,304 cells).
+     - plan, Size and outline
+   * - L8
+     - Release 2.0 places every pin from its pins file and freezes the
+       outline; on the derivative's smaller die the east pins would lie
+       outside it.
+     - minor
+     - The derivative has its own pins file, written by a generator from
+       release 2.0's with the same sides and order, and its own sign-off
+       configuration without a frozen outline until its release.
+     - ``make check-floorplan`` on the derivative
+   * - L9
+     - The clock-gate checker names four lane gates; two do not exist at two
+       lanes.
+     - minor
+     - Both clock-gate checkers take ``LANES`` from the package and find the
+       lane gates in generate loops (``gen_cg_lane``).
+     - ``make bench`` at both lane counts, the checkers' fault runs
+   * - L10
+     - The 12-cycle read-to-write window was stated in the filter subsection,
+       though the filter never writes the other buffer.
+     - minor
+     - Moved to the transform subsection.
+     - plan

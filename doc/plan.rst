@@ -830,18 +830,30 @@ forms ``W^3m`` there.
   four words are read in the first and the third, and the spare register gives
   ``j+1`` its samples in the cycle after each read. Words ``q0`` and ``q1`` are
   written once both first halves are done, ``q2`` and ``q3`` once both second
-  halves are, each 11 cycles after its read as at four lanes.
-- ``L`` = 4. A butterfly reads its two words in both of its cycles. Half 0
-  writes word ``2c`` (``y0``, ``y1``) and half 1 word ``2c+1`` (``y2``, ``y3``).
+  halves are. As at four lanes, the write request follows its read request by
+  11 cycles, with ``j``'s results waiting a cycle in the hold words.
+- ``L`` = 4. Butterfly ``g`` issues in pass cycles ``2g`` and ``2g+1`` and
+  reads its two words in both. Half 0 writes word ``2g`` (``y0``, ``y1``) and
+  half 1 word ``2g+1`` (``y2``, ``y3``).
 - Radix-2 pass. One pair, one word, a cycle: the sum leaves through the
   bypass and the difference through lane 1.
 
 Every pass then issues ``N/2`` cycles. A 2048-point transform takes ``6 x 1024``
 issue cycles and six drains, 6,210 cycles in the model's schedule check
-(``make model-check``, LANES 2), against the goal of 6,400. The bank rules of
-the memories section hold unchanged: the model checks every pass of every size
-at two and four lanes, with at most one access per bank and cycle and 11 to 12
-cycles from read to write.
+(``make model-check``, LANES 2) and 6,228 on the bench, against the goal of
+6,400 for a transform whose start does not wait for an unload. The bank rules
+of the memories section hold unchanged: the model checks every pass of every
+size at two and four lanes, with at most one access per bank and cycle and 11
+to 12 cycles from read to write. The model counts a shared word's write from
+the second butterfly of its pair, one cycle later than the RTL, so it is one
+cycle conservative there. The window from bank read to the write into the
+other buffer stays within 12 cycles.
+
+Between passes the issue waits as at four lanes: the next pass issues 11
+cycles after the last issue of a pass of shared words and 12 after the others,
+so its first read request follows the pass's last write request. The wait does
+not depend on the pass length, and ``test=fft_sizes`` runs every size at both
+lane counts.
 
 ``W^3m`` timing. At four lanes lane 0 takes ``W^m`` and ``W^2m`` in the cycle
 after the table read returns (issue entry 4) and its product is ready at entry
@@ -853,10 +865,13 @@ cycles later. Lane 0 loads the butterfly's ``B2`` at entry 9 of each half-1
 cycle. The two loads never meet: a half-1 cycle at entry 9 and a half-0 cycle
 at entry 5 in the same clock would be four issue cycles apart, and issue
 cycles four apart within a pass are in the same half. Between passes the
-issue waits at least nine cycles.
+issue waits 11 or 12 cycles, more than the four that a meeting needs.
 
-The block exponent takes its flags from the two lane results at each write, as
-at four lanes from four.
+The block exponent takes its flags from every result as it leaves rounding, in
+each issue cycle's write stage: ``y0`` from the bypass and ``y1`` from lane 1
+in half 0, ``y2`` and ``y3`` in half 1. The cube never reaches the flags, since
+lane 0's output is replaced by the bypass in half 0. The hold words are
+flagged a cycle earlier, when they leave rounding.
 
 Filter at two lanes
 ~~~~~~~~~~~~~~~~~~~
@@ -866,14 +881,16 @@ cycles give four output samples. That is ``3T/8`` cycles an output, 12 for 32
 taps (goal 12.0). The history writes the block's two words in its first cycle
 and reads ``Xs(k0-i)`` into lane 0 as before; two post-adder pairs drain one a
 cycle into the same 16-word result buffer. The model's check covers 4 to 64
-taps at two lanes. The 12-cycle window from bank read to the write into the
-other buffer is unchanged.
+taps at two lanes.
 
 Size and outline
 ~~~~~~~~~~~~~~~~
 
-Release 2.0's synthesis gives about 11,000 cells a lane, so the derivative was
-planned at about 34,500 cells (the locked ceiling is 69,000). The outline is a
+The derivative was planned at about 34,500 cells, at about 11,000 cells a lane
+(the specification's ceiling is 69,000). Taking two such lanes off release
+2.0's 58,858 would give 36,858, so the plan's figure was about 7% low. Only the
+lanes, most of the network and the crossbar's write side scale with the lanes,
+so the first synthesis gives 40,304 cells (below). The outline is a
 rectangle near 1.4 : 1 at 53% starting utilization, sized from the derivative's
 own synthesis. Its figures and the floorplan follow below once the first
 synthesis has run.
