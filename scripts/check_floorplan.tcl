@@ -1,4 +1,4 @@
-# Usage: CHECK_STAGE=floorplan|place CHECK_INPUT=build/STAGE/dspc.odb, in the layout tool
+# Usage: CHECK_STAGE=floorplan|place CHECK_INPUT=build/STAGE/dspc.odb ?CHECK_PINS=flow/pins.def?, in the layout tool
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
 read_db $::env(CHECK_INPUT)
@@ -108,6 +108,72 @@ foreach bterm [$block getBTerms] {
     if {$edge eq "" || $placed ne $edge} { lappend wrong "$name ($placed)" }
 }
 check "pin sides" [expr {![llength $wrong]}] [expr {[llength $wrong] ? [lrange $wrong 0 5] : "every port on its edge"}]
+
+# PIN ORDER
+# Each edge must hold the pins of the level's pins file, in the file's order along it.
+# CHECK_PINS names the file; by default it is the one that the floorplan placed.
+if {[info exists ::env(CHECK_PINS)] && $::env(CHECK_PINS) ne ""} {
+    set pins_file $::env(CHECK_PINS)
+} else {
+    set pins_file [file join [file dirname [info script]] .. flow $pins_def]
+}
+set channel [open $pins_file r]
+set text [read $channel]
+close $channel
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> file_units]
+    || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $text -> file_width file_height]
+    || ![regexp {\nPINS \d+ ;\n(.*)\nEND PINS} $text -> section]} {
+    error "check_floorplan: no UNITS, DIEAREA or PINS in $pins_file"
+}
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+check "pins file outline" [expr {abs($file_width / double($file_units) - $die_width) < 0.001
+                                  && abs($file_height / double($file_units) - $die_height) < 0.001}] \
+    [format "die %.3f x %.3f um, %s %.3f x %.3f um" $die_width $die_height [file tail $pins_file] \
+         [expr {$file_width / double($file_units)}] [expr {$file_height / double($file_units)}]]
+
+set expected [dict create left {} right {} bottom {} top {}]
+foreach record [lrange [split $section ";"] 0 end-1] {
+    if {[string match "* + SPECIAL *" $record]} continue
+    if {![regexp {^\s*-\s+(\S+)} $record -> name]
+        || ![regexp {\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)} $record -> x y]} {
+        error "check_floorplan: unreadable pin record in $pins_file: $record"
+    }
+    set distances [list left $x right [expr {$file_width - $x}] bottom $y top [expr {$file_height - $y}]]
+    set edge [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+    dict lappend expected $edge [list [expr {$edge in {left right} ? $y : $x}] $name]
+}
+set found [dict create left {} right {} bottom {} top {}]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            set edge ""
+            if {[$box xMin] == [$die xMin]} { set edge left }
+            if {[$box xMax] == [$die xMax]} { set edge right }
+            if {[$box yMin] == [$die yMin]} { set edge bottom }
+            if {[$box yMax] == [$die yMax]} { set edge top }
+            if {$edge ne ""} {
+                set along [expr {$edge in {left right} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]}]
+                dict lappend found $edge [list $along [$bterm getName]]
+            }
+        }
+    }
+}
+set misplaced {}
+foreach edge {left right bottom top} {
+    set want [lmap entry [lsort -integer -index 0 [dict get $expected $edge]] { lindex $entry 1 }]
+    set have [lmap entry [lsort -integer -index 0 [dict get $found $edge]] { lindex $entry 1 }]
+    if {$want eq $have} continue
+    for {set k 0} {$k < max([llength $want], [llength $have])} {incr k} {
+        if {[lindex $want $k] ne [lindex $have $k]} break
+    }
+    lappend misplaced "$edge: [llength $have] pins, [llength $want] in the file, first apart at $k\
+                       ([expr {[lindex $have $k] eq {} ? {none} : [lindex $have $k]}] where the file has\
+                       [expr {[lindex $want $k] eq {} ? {none} : [lindex $want $k]}])"
+}
+check "pin order" [expr {![llength $misplaced]}] \
+    [expr {[llength $misplaced] ? [join $misplaced "; "] : "every edge as in [file tail $pins_file]"}]
 
 # LAYERS
 lassign [split $signal_layers -] bottom top
