@@ -321,7 +321,57 @@ them, since the port has a two-entry skid buffer.
 An FFT transform is loaded into one buffer while the previous result is sent
 from the other; its computation starts once that result has left the buffer.
 Back-to-back 2048-point transforms therefore come one every compute time plus
-unload time (see the plan for the figures).
+unload time (see Cycle figures by level).
+
+Cycle figures by level
+----------------------
+
+The block is built at two levels from the same sources: ``dspc_fast``, release
+2.0 with four lanes, and ``dspc_lanes2``, a derivative with two lanes for half
+the throughput. Both have the same ports, clocks and function. In a run without
+a reset every result packet holds the same beats in the same order at both
+levels; only the cycles differ. The figures below are in ``core_clk`` cycles at
+1228.8 MHz with ``noc_clk`` at 800 MHz, from the bench's FIGURE lines
+(``make bench``, both levels, at the 813.8 ps period).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``dspc_fast``
+     - ``dspc_lanes2``
+   * - 2048-point transform, last input beat to first result beat, for a
+       transform whose start does not wait for an unload
+     - 3,156
+     - 6,228
+   * - back-to-back 2048-point transforms, one every
+     - 4,709
+     - 7,781
+   * - issue cycles of one pass of ``N`` points
+     - ``N/4``
+     - ``N/2``
+   * - unload of a 2048-point result (1,024 ``noc_clk`` beats)
+     - about 1,573
+     - about 1,573
+   * - FIR block (sample words), and cycles a block for ``T`` taps
+     - 4, ``3T/2``
+     - 2, ``3T/2``
+   * - FIR cycles an output sample for ``T`` taps (32 taps on the bench)
+     - ``3T/16`` (5.986)
+     - ``3T/8`` (11.992)
+
+The latency of a transform that waits for the previous result's unload grows
+by that wait. ``s_axis_tready`` is low for the same reasons at both levels, for
+periods that follow the table: a sample packet's first beat waits while a
+transform computes, so for about 3,150 or 6,220 cycles after a 2048-point load,
+and in FIR mode the filter takes one sample word a lane every ``3T/2`` cycles
+once its staging is full. A reset in mid-traffic cuts whatever beats are in
+flight at that moment, so which beats it cuts depends on the level.
+
+A testbench may expect the same result packets at both levels, the port rules
+of this document, and the throughput figures above against the goals of the
+level. It must not expect a given cycle for a beat, a given number of cycles
+with ``s_axis_tready`` low, or a given set of beats cut by a reset.
 
 Where requests meet
 -------------------
