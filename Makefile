@@ -46,16 +46,30 @@ include tests/faults/faults.mk
 $(BENCH_DIR)/dspc_tb: tb/dspc_power_gate_check.sv $(DESIGN_JSON)
 $(BENCH_DIR)/dspc_tb: SIM_BUILD += tb/dspc_power_gate_check.sv $(SIM_DEFINES)
 
-.PHONY: all ci signoff signoff-function clean
+.PHONY: all ci signoff signoff-level signoff-function clean
 all: gds
 
-# CI: function, the flow through global placement, equivalence and the early checks.
-# Every step runs, and the last line counts them.
-CI_STEPS = model-check cases-check bench signoff-function place equiv-place early check-floorplan
+# CI
+# Both levels, one after the other, at the thread count that CI gives: sign-off's function
+# checks, the bench with the clock-gate checkers, the flow through global placement with the
+# early checks and the floorplan check, and the placed netlist proved equal to the RTL. The
+# model checks run once. Every step runs, each level's time is printed, and the last line
+# counts the steps.
+CI_ONCE = model-check cases-check
+CI_LEVELS = fast lanes2
+CI_STEPS = bench signoff-function place equiv-place early check-floorplan
 ci:
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_ONCE); do \
 	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	for level in $(CI_LEVELS); do \
+	  start=$$(date +%s); \
+	  for step in $(CI_STEPS); do \
+	    if $(MAKE) LEVEL=$$level $$step; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$level $$step failed"; fi; \
+	  done; \
+	  echo "ci: $$level took $$(( ($$(date +%s) - start) / 60 )) min $$(( ($$(date +%s) - start) % 60 )) s"; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -64,21 +78,54 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# The whole sign-off of the grade in SIGNOFF_CONFIG and the project's own checks, from a clean
-# build to GDS, with the routed netlist proved equal to the RTL. The hand-off is completed
-# after the run, because its reports are sign-off's. Every check runs; the target fails if
-# any of them failed, and the last line counts them.
+# SIGN-OFF OF BOTH LEVELS
+# From a clean checkout, each level is built to GDS and signed off with its configuration and
+# the project's own checks (signoff-level), the two side by side. Release 2.0 keeps the thread
+# count of its record and the derivative takes SIGNOFF_LANES2_THREADS, so that the two fit the
+# machine's 15 cores; a release 2.0 run peaked at 18.7 GB. SIGNOFF_FLAGS (--record) applies to
+# release 2.0 alone. The derivative's RTL and outline are not final, so its verdict and the
+# count of its checks are printed and kept in its build folder, but do not fail the target:
+# only release 2.0 decides it. Each level's time and peak memory go to signoff-usage.txt in
+# its build folder.
+SIGNOFF_LANES2_THREADS ?= 6
+signoff:
+	@mkdir -p $(BUILD_ROOT)/lanes2
+	@$(PYTHON) scripts/run_measured.py --label lanes2 --out $(BUILD_ROOT)/lanes2/signoff-usage.txt -- \
+	    $(MAKE) LEVEL=lanes2 THREADS=$(SIGNOFF_LANES2_THREADS) SIGNOFF_FLAGS= signoff-level \
+	    > $(BUILD_ROOT)/lanes2/signoff.log 2>&1 & \
+	lanes2=$$!; \
+	$(PYTHON) scripts/run_measured.py --label fast --out $(BUILD_ROOT)/signoff-usage.txt -- $(MAKE) LEVEL=fast signoff-level; \
+	fast=$$?; \
+	wait $$lanes2; \
+	echo "signoff: lanes2 (not counted), log in $(BUILD_ROOT)/lanes2/signoff.log"; \
+	cat $(BUILD_ROOT)/lanes2/signoff-summary.txt 2>/dev/null || { echo "lanes2: no verdict"; tail -5 $(BUILD_ROOT)/lanes2/signoff.log; }; \
+	echo "signoff: fast"; \
+	cat $(BUILD_ROOT)/signoff-summary.txt 2>/dev/null || echo "fast: no verdict"; \
+	cat $(BUILD_ROOT)/signoff-usage.txt $(BUILD_ROOT)/lanes2/signoff-usage.txt; \
+	test $$fast -eq 0
+
+# The whole sign-off of one level and the project's own checks, from a clean build to GDS,
+# with the routed netlist proved equal to the RTL. The hand-off is completed after the run,
+# because its reports are sign-off's. Every check runs; the target fails if any of them
+# failed, and the last line counts them. signoff-summary.txt keeps the verdict and the count.
 SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing \
                  equiv-final handoff check-handoff-sdc
-SIGNOFF_FLAGS ?=                       # --record after a change that moves the figures
-signoff: gds handoff-files
+SIGNOFF_FLAGS ?=                       # --record after a change that moves release 2.0's figures
+signoff-level: gds handoff-files
+	@rm -f $(BUILD)/signoff-summary.txt
 	@passed=0; failed=0; \
-	if signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS); then passed=1; else failed=1; echo "signoff: sign-off run failed"; fi; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(BUILD)/signoff/$(SIGNOFF_LEVEL) $(SIGNOFF_FLAGS) \
+	    2>&1 | tee $(BUILD)/signoff-run.log; \
+	if [ $${PIPESTATUS[0]} -eq 0 ]; then passed=1; else failed=1; echo "signoff: sign-off run failed"; fi; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  if $(MAKE) $$check; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: $$check failed"; fi; \
 	done; \
+	verdict=$$(grep '^SIGNOFF ' $(BUILD)/signoff-run.log | tail -1); \
+	{ echo "$(LEVEL): $${verdict:-no sign-off verdict}"; \
+	  echo "$(LEVEL): $$passed passed, $$failed failed"; } > $(BUILD)/signoff-summary.txt; \
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# both levels: the derivative's folder lies in the build root
 clean:
-	rm -rf $(BUILD)/*
+	rm -rf $(BUILD_ROOT)/*
