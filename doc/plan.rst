@@ -370,7 +370,7 @@ open, and the gates' test enable is ``test_mode | scan_en``.
    * - Gate
      - Clocks
      - Enable, one cycle ahead
-   * - ``u_cg_lane0`` to ``u_cg_lane3``
+   * - ``gen_cg_lane[0].u_cg`` to ``gen_cg_lane[LANES-1].u_cg``
      - the lanes' multiplier pipelines and results
      - a transform running, or a FIR block in flight
    * - ``u_cg_network``
