@@ -24,6 +24,8 @@ DESIGN_JSON = designs/dspc_lanes2.json
 SIGNOFF_LEVEL = dspc_lanes2
 LEVEL_SETTINGS = flow/settings_lanes2.tcl
 PINS_DEF = flow/pins_lanes2.def
+# no committed views yet, so that release 2.0's in views/ stay as they are
+VIEWS_DIR = $(BUILD)/views
 else
 $(error LEVEL is fast or lanes2, not $(LEVEL))
 endif

@@ -191,8 +191,10 @@ handoff: $(HANDOFF_FILES) handoff-reports
 	ls -l $(HANDOFF)
 
 # COMMITTED VIEWS
+VIEWS_DIR ?= views
 views: $(HANDOFF_VIEWS)
-	cp $(HANDOFF_VIEWS) views/
+	@mkdir -p $(VIEWS_DIR)
+	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
 
 # HAND-OFF SDC AGAINST SIGN-OFF
 # OpenSTA reads each hand-off SDC with the hand-off netlist and parasitics, and the slack of the
