@@ -48,6 +48,8 @@ include tests/faults/faults.mk
 $(BENCH_DIR)/dspc_tb: tb/dspc_power_gate_check.sv $(DESIGN_JSON)
 $(BENCH_DIR)/dspc_tb: SIM_BUILD += tb/dspc_power_gate_check.sv $(SIM_DEFINES)
 
+# The included files come first and bring targets of their own, so the default is named.
+.DEFAULT_GOAL := all
 .PHONY: all ci signoff signoff-level signoff-function clean
 all: gds
 
