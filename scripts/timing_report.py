@@ -178,10 +178,15 @@ unit_patterns = [(unit, tuple(prefix + "*" for prefix in prefixes)) for unit, pr
 compiled = {}
 for text in [text for _, texts in unit_patterns for text in texts] + \
         [text for _, rule in CLASSES for key in ("start", "end") for text in rule.get(key, ())]:
-    if text in compiled:
-        continue
-    compiled[text] = pattern(text)
-    if not any(compiled[text].match(name) for name in names):
+    if text not in compiled:
+        compiled[text] = pattern(text)
+
+# A two-lane build has no lanes 2 and 3, so those two lanes alone may match nothing.
+lane_units = [(unit, texts) for unit, texts in unit_patterns if unit.startswith("lane ")]
+lanes = sum(1 for _, texts in lane_units if any(compiled[text].match(name) for text in texts for name in names))
+spare_lanes = {text for unit, texts in lane_units if int(unit.split()[1]) >= max(lanes, 2) for text in texts}
+for text, compiled_text in compiled.items():
+    if text not in spare_lanes and not any(compiled_text.match(name) for name in names):
         fail(f"the name pattern {text} matches no instance of the design")
 
 
