@@ -216,6 +216,16 @@ margins.
      - 0
      - 71,708
      - 9,588
+   * - power-03
+     - 5970a56
+     - finish, GDS, sign-off's power and slack, power breakdown
+     - +32.4 (sign-off, 813.8 ps)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     -
+     - 71,969
+     -
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -232,6 +242,8 @@ of the 1228.8 MHz grade (813.8 ps); signoff-14 is ``make signoff
 SIGNOFF_FLAGS=--record`` on fast-02, signoff-15 ``make signoff`` at the
 release commit 97bd830, and signoff-16 and signoff-17 are releases 1.2 and 1.3
 rebuilt from their commits after release 2.0 (runs/release-2.0.rst).
+power-03's layout differs from release 2.0's only through the lane root gates'
+new names, which change the placement (runs/power-03.rst).
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
@@ -243,5 +255,6 @@ runs), power-01.rst and power-02.rst (release 1.1's power work), and
 release-1.1.rst (signoff-06 and the release 1.1 runs), spare-01.rst to
 spare-04.rst (the spare cells of release 1.2), release-1.2.rst, eco-01.rst
 (the metal-only change of release 1.3), release-1.3.rst, fast-01.rst and
-fast-02.rst (the 1228.8 MHz grade), release-2.0.rst and lanes2-01.rst (the first
-floorplan of the two-lane derivative, and the floorplan check on a swapped pins file).
+fast-02.rst (the 1228.8 MHz grade), release-2.0.rst, power-03.rst (the power
+breakdown of the 1228.8 MHz layout) and lanes2-01.rst (the first floorplan of the
+two-lane derivative, and the floorplan check on a swapped pins file).
