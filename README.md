@@ -223,8 +223,11 @@ None of these is a sign-off item.
   are caught by the clock-gate checkers of `make bench`, which sign-off's bench may not hold; the
   plan's verification section gives each survivor's reason.
 - The FIR control, the output path's control and the sequencer still run on the free-running
-  clock, and the FIFO's read side on `noc_clk`. The power breakdown by unit and class was last
-  run for release 1.1; `make power-breakdown` was not run for releases 1.2 to 2.0.
+  clock, and the FIFO's read side on `noc_clk`. In power-03, on the layout of 5970a56, their
+  406 free-running registers draw 0.61 mW of the 2.24 mW idle, and the clock buffers 1.22 mW.
+- `make power-breakdown` stops on the spare flops, which every layout has carried since
+  release 1.2, because their clock pins are tied low. power-03's breakdown comes from a copy of
+  the script that books the spare cells in a row of their own (runs/power-03.rst).
 - Hold at FF is +12.0 ps in release 2.0, against +18.9 ps in 1.3, since the ECO stage now
   repairs hold to 12 ps; the release bar is +6 ps. The chip's flat timing has not been run
   with this block, so how much of that margin the chip's own clocking takes is not known.
