@@ -266,8 +266,12 @@ def clock_source(net, start):
     return port, gates
 
 
+SPARE = re.compile(r"spare_x\d+_y\d+_[a-z0-9]+_\d+")
+spare = [bool(SPARE.fullmatch(name)) for name in names]
 clock_class = {}
 for number in range(count):
+    if spare[number]:
+        continue
     if cell_family[number] not in ("register", "latch", "clock gate", "macro"):
         continue
     pins = clock_pins(cell[number])
@@ -286,6 +290,8 @@ def role(number):
     named = next((row for row, pattern in FLOW_BUFFERS if pattern.fullmatch(name)), None)
     if named and cell_family[number] != "buffer":
         fail(f"{name} is a {cell[number]}, not the buffer or inverter that its name stands for")
+    if spare[number]:
+        return "spare cells"
     if number in clock_buffers:
         return "clock buffers"
     if named:
@@ -298,7 +304,7 @@ def role(number):
 
 CLASS_ROWS = ["clock buffers", "clock gates", "registers, gated", "registers, free-running", "registers, noc",
               "latches, lockups", "combinational logic", "repair buffers, timing", "repair buffers, design",
-              "hold buffers", "fill, decap, taps"]
+              "hold buffers", "spare cells", "fill, decap, taps"]
 role_of = [None if cell_family[number] == "macro" else role(number) for number in range(count)]
 for number in range(count):
     if role_of[number] is not None and role_of[number] not in CLASS_ROWS:
@@ -339,7 +345,7 @@ for number in range(count):
         leakage[window] += 1e3 * power[window][names[number]][3]
         if power[window][names[number]][4] > active:
             drawing[role_of[number], window] += 1
-    if cell_family[number] == "register":
+    if cell_family[number] == "register" and not spare[number]:
         _, internal, switching, _, _ = power["idle"][names[number]]
         register_idle[row_unit, clock_class[number]] += 1e3 * (internal + switching)
         register_cells[row_unit, clock_class[number]] += 1
