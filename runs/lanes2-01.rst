@@ -61,8 +61,9 @@ Floorplan check on a swapped pins file
 --------------------------------------
 
 ``make check-floorplan`` now also holds each edge's pins, in order, against
-the level's pins file, and the die against the file's outline. On the
-derivative's own file it passed with 0 misses at both stages. To see it fail,
+the level's pins file, and the die against the file's outline. It passed with
+0 misses at both stages on the derivative against its own file, and on release
+2.0's floorplan and placement against flow/pins.def. To see it fail,
 the places of ``s_axis_tready`` and ``s_axis_tvalid`` on the west edge were
 swapped in a copy of the file::
 
@@ -76,6 +77,56 @@ The floorplan stage failed on the order alone, and make stopped there::
     ok    pins file outline            die 188.460 x 135.540 um, pins_lanes2_swapped.def 188.460 x 135.540 um
     MISS  pin order                    left: 68 pins, 68 in the file, first apart at 65 (s_axis_tready where the file has s_axis_tvalid)
     1 misses
+
+Release 2.0 unchanged
+---------------------
+
+Release 2.0 was built through placement at four threads twice, in separate
+worktrees and on the RTL and bench of 5970a56: once at 5970a56, before the
+levels, and once at f3c3ed9, with the levels. Every file compared has the same
+sha256 in both builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - sha256 (first 16 digits)
+   * - synth/dspc.v
+     - 8271ab3495628083
+   * - floorplan/dspc.odb
+     - f7549c55c7675b3e
+   * - place/dspc.def
+     - 73230df3e2e667f6
+   * - place/dspc.v
+     - 774efd222164f654
+
+The later stages, the GDS and sign-off were not run for this comparison.
+
+CI on both levels
+-----------------
+
+``make ci THREADS=4 BUILD=<scratch>`` at 9d70b5e, on a machine that other runs
+shared (load 10 to 15 on 15 cores), ended ``ci: 14 passed, 0 failed`` in 23 min
+17 s. The derivative's bench, with both clock-gate checkers, passed its twelve
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+     - Note
+   * - model-check, cases-check
+     - 0 min 9 s
+     - once
+   * - release 2.0
+     - 13 min 20 s
+     - from an empty folder; mutants 431 s, early 189 s
+   * - lanes2
+     - 9 min 48 s
+     - synthesis already built; mutants 344 s
+
+CI itself runs at eight threads, which was not timed here.
 
 Open
 ----

@@ -11,7 +11,8 @@ approved cell list.
 
 **Status:** release 2.0, the 1228.8 MHz speed grade: release 1.3's function, outline and pins
 with `core_clk` at 813.8 ps. `make signoff` from a clean checkout builds it to GDS and runs
-sign-off with signoff/dspc_fast.toml and the project's own checks. signoff-14 (`make signoff
+sign-off with signoff/dspc_fast.toml and the project's own checks, and does the same for the
+two-lane derivative beside it (see Levels). signoff-14 (`make signoff
 SIGNOFF_FLAGS=--record` in a clean clone at f7a1d2a) ended SIGNOFF PASS dspc_fast with 30
 checks and 11 of 11 own checks. At the release commit 97bd830, `make signoff` (signoff-15)
 passed 31 checks with the record and 11 of 11 own checks in 70 minutes, at a peak of 18.7 GB,
@@ -36,8 +37,10 @@ The configurations in signoff/:
 
 | File | Signs off |
 |---|---|
-| dspc_fast.toml | release 2.0, the 1228.8 MHz grade; it includes the locked dspc_fast.limits.toml. `make signoff`, CI and `SIGNOFF_CONFIG` use it. |
+| dspc_fast.toml | release 2.0, the 1228.8 MHz grade; it includes the locked dspc_fast.limits.toml. `make signoff` and CI use it for LEVEL=fast, and its verdict decides `make signoff`. |
 | dspc_fast.limits.toml | the grade's locked limits (clocks, ports, crossings, goals) |
+| dspc_lanes2.toml | the two-lane derivative at 1228.8 MHz, built with DSPC_LANES=2 from designs/dspc_lanes2.json; it includes the locked dspc_lanes2.limits.toml. It has no frozen outline and no committed views yet. `make signoff` and CI use it for LEVEL=lanes2. |
+| dspc_lanes2.limits.toml | the derivative's locked limits: release 2.0's clocks and port budgets, 69,000 cells, and throughput goals of half release 2.0's |
 | dspc.limits.toml | the locked limits of the 1105.92 MHz grade, kept because they are locked; at the head of main no configuration includes them, since that grade ships as release 1.3 and is signed off from its commit |
 
 Every release stays buildable from its commit. Rebuild one in a fresh clone in a scratch
@@ -94,6 +97,55 @@ top.
 The lane multipliers are proved by the project's own equivalence check of the final routed netlist
 against the RTL (`make equiv-final`, part of `make signoff`), with scan held off. Sign-off's RTL
 check leaves the multipliers' compare points to 20,000 random cycles.
+
+## Levels
+
+One source tree builds two levels, and make picks one with `LEVEL`:
+
+| LEVEL | Design | Design description | Configuration | Build folder |
+|---|---|---|---|---|
+| fast (default) | release 2.0, four lanes | design.json | signoff/dspc_fast.toml | build/ |
+| lanes2 | the two-lane derivative, built with `DSPC_LANES=2` | designs/dspc_lanes2.json | signoff/dspc_lanes2.toml | build/lanes2/ |
+
+`BUILD` names the build root, and a lanes2 build goes to its lanes2 folder, so that
+`make LEVEL=lanes2 place BUILD=/scratch/build` works in /scratch/build/lanes2. Release 2.0 keeps
+its paths, and its synthesized netlist and placed DEF came out the same bytes as before the
+levels (runs/lanes2-01.rst). The level's macros (the design description's `defines`) reach
+synthesis, the bench build, the equivalence reference and the four-state reset check. The flow
+reads flow/settings.tcl at both levels and, for lanes2, flow/settings_lanes2.tcl after it, which
+holds what differs: the outline, the utilization ceiling and the pins file.
+
+The derivative's outline is provisional until its RTL freeze, and is made again in two steps.
+`scripts/outline.py` derives core and die from a synthesized netlist, at the settings'
+utilization and aspect ratio, on the site and row grid and with release 2.0's margins, and its
+last line goes into flow/settings_lanes2.tcl:
+
+    python3 scripts/outline.py build/lanes2/synth/dspc.v --settings flow/settings.tcl flow/settings_lanes2.tcl
+
+`scripts/pins_for_outline.py` then carries release 2.0's pins (flow/pins.def) over to that
+outline. Every signal pin keeps its edge, its order along the edge, its layer and its shape, and
+its place is scaled to the new edge and put on a routing track:
+
+    python3 scripts/pins_for_outline.py flow/pins.def --settings flow/settings.tcl flow/settings_lanes2.tcl \
+        --level lanes2 --out flow/pins_lanes2.def
+
+The floorplan places the pins from the level's file, and `make check-floorplan` holds each
+edge's pins and their order, and the die, against it (`CHECK_PINS` names another file). The
+check was seen to fail on a copy with two pins swapped (runs/lanes2-01.rst).
+
+`make signoff` builds both levels from a clean checkout to GDS, side by side, and signs each off
+with its configuration and the project's own checks (`make signoff-level` does one level).
+Release 2.0 keeps the eight threads of its record and the derivative takes six
+(`SIGNOFF_LANES2_THREADS`). `SIGNOFF_FLAGS=--record` applies to release 2.0 alone, and only its
+result decides the target. The derivative's verdict and the count of its own checks are printed
+and kept in build/lanes2/signoff-summary.txt, and do not fail `make signoff`, since its first
+pass is expected to fail checks. Each level's time and peak memory go to signoff-usage.txt in
+its build folder and are printed at the end.
+
+## Two-lane derivative
+
+This section is kept for the derivative's figures, which come from its first whole sign-off.
+runs/lanes2-01.rst has its first floorplan.
 
 ## Release 2.0
 
@@ -216,8 +268,12 @@ up from +38.2 to +40.5 ps and hold at +19.0 ps.
 
 None of these is a sign-off item.
 
-- The lane count is fixed at four in the RTL; two and six were judged from the per-lane count of
-  the first synthesis (runs/synth-01.rst), not built.
+- The lane count comes from the `DSPC_LANES` macro: four for release 2.0 and two for the
+  derivative. Six lanes were judged from the per-lane count of the first synthesis
+  (runs/synth-01.rst), not built.
+- The derivative's static drop has not been analysed. Its grid keeps release 2.0's strap
+  pitches, since release 2.0's worst drop lay on an SRAM and each SRAM still draws 2 mW, and its
+  first whole sign-off measures it.
 - Equivalence covers functional mode; shift mode rests on the scan shift simulation.
 - Eight mutants survive sign-off's draws (90.0% and 75% caught, bars 85% and 70%). Four of them
   are caught by the clock-gate checkers of `make bench`, which sign-off's bench may not hold; the
@@ -255,14 +311,20 @@ None of these is a sign-off item.
     make timing-report    # setup slack by path class and unit, tree arrivals, hold buffers
     make placement-picture  # the finished layout's cells by unit
     make power-breakdown  # the power runs of check-power-ratio by unit and cell class
-    make signoff          # the GDS, sign-off of the 1228.8 MHz grade, own checks and hand-off
+    make signoff          # both levels to GDS, their sign-off, own checks and hand-off
+    make signoff-level    # the same for the one level that LEVEL names
+    make LEVEL=lanes2 place   # any target on the two-lane derivative, in build/lanes2/
     make handoff          # the hand-off under build/handoff/, after a sign-off run
     make ci               # the test command: what CI runs
 
-`make ci` runs the model checks, the bench, sign-off's function checks (lock, design, bench,
-coverage, mutants), the flow through placement, equivalence of the placed netlist with the RTL,
-sign-off's early run on the placed layout, and the floorplan and scan target check. It takes
-about 10 minutes at eight threads.
+`make ci` runs the model checks once and then, on each level in turn, the bench, sign-off's
+function checks (lock, design, bench, coverage, mutants), the flow through placement,
+equivalence of the placed netlist with the RTL, sign-off's early run on the placed layout, and
+the floorplan and scan target check. At four threads on a shared machine it took 23 minutes,
+13 for release 2.0 and 10 for the derivative with its synthesis already built
+(runs/lanes2-01.rst). Both levels are kept in, although CI's eight threads were not timed and
+may not bring the whole under 20 minutes: the mutant and early runs, which take most of each
+level's time, are the checks that hold each level's function and constraints at every landing.
 
 ## Tools
 
@@ -279,9 +341,10 @@ their versions and which step each runs. Python with NumPy runs the reference mo
 | model/ | the bit-exact reference model, the schedule check and the vector generator |
 | tests/ | vectors generated by model/gen_cases.py, and the benches of the scan and reset checks |
 | constraints/ | the SDC of each mode |
-| flow/ | one layout script a stage, settings, release 1.3's pins, GDS merge and pictures |
+| flow/ | one layout script a stage, settings of both levels, the pins of each, GDS merge and pictures |
 | scripts/ | the approved cell list, the project's own checks and the hand-off scripts |
-| signoff/ | the sign-off configuration of release 2.0 (dspc_fast.toml) and the locked limits of both grades |
+| designs/ | the design description of the two-lane derivative |
+| signoff/ | the sign-off configurations of release 2.0 (dspc_fast.toml) and the derivative (dspc_lanes2.toml), and the locked limits |
 | doc/ | plan, interface, design review, integration notes and the spare-cell map |
 | runs/ | run records, the layout and placement pictures and sign-off figures |
 | views/ | the abstract LEF and timing views of release 2.0's layout (`make views`) |
