@@ -1,10 +1,11 @@
-lanes2-01: first floorplan of the two-lane derivative
-=====================================================
+lanes2-01: first layout of the two-lane derivative
+==================================================
 
 We took the two-lane derivative (``make LEVEL=lanes2``) through global placement
 at four threads, with the RTL of 6f55606 and the flow of d436738, to try its
-outline, its pins and the floorplan check. Timing, routing and the supply drop
-were not judged here.
+outline, its pins and the floorplan check, and then to GDS at 9d70b5e, to
+check the supply grid with sign-off's power and ir checks. The other sign-off
+checks were not run on the routed layout.
 
 Outline and pins
 ----------------
@@ -128,11 +129,45 @@ runs.
 
 CI itself runs at eight threads, which was not timed here.
 
+Supply drop
+-----------
+
+The grid keeps release 2.0's strap pitches, and the smaller die holds nine M9
+straps a rail instead of ten. The routed layout (3 min 51 s to GDS at four
+threads, 51,052 cells, flow setup +28.8 ps at SS and hold +12.2 ps at FF) was
+given to ``signoff run signoff/dspc_lanes2.toml --only power,ir``, in a worktree
+whose build folder held it::
+
+    pass total: 73.53 mW on the run test=workload, mode func, corner TT
+    pass drop/VDD: 0.926 % (at most 3), 6.48 mV at u_sram_a1.u_macro (72.512, 113.328)
+    pass drop/VSS: 0.657 % (at most 3), 4.6 mV at u_sram_b1.u_macro (72.512, 22.584)
+    note: static, with ideal supplies: VDD over its 9 pin shapes on M9; VSS over its 9 pin shapes on M9
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff-14)
+     - lanes2-01
+   * - Power at TT, sustained window (mW)
+     - 76.42
+     - 73.53
+   * - SRAM power, with 2 mW a macro (mW)
+     - 52.89
+     - 53.47
+   * - Drop VDD, VSS
+     - 0.79%, 0.70%
+     - 0.93%, 0.66%
+   * - Flow's own estimate at SS, VDD and VSS
+     - 1.94%, 1.81% (5970a56 at four threads)
+     - 1.71%, 1.53%
+
+As in release 2.0, the worst points lie on SRAMs, and each rail keeps more than
+two thirds of its 3% limit. The SRAM power is an estimate, since the view is
+typical only.
+
 Open
 ----
 
-- The static drop of the derivative was not analysed. The grid keeps release
-  2.0's pitches, whose worst drop (0.79%) lay on an SRAM, and the first whole
-  sign-off of the derivative measures it.
 - The outline is sized again from the derivative's frozen RTL, and the pins
   file is written again from it with the same command.

@@ -256,5 +256,5 @@ release-1.1.rst (signoff-06 and the release 1.1 runs), spare-01.rst to
 spare-04.rst (the spare cells of release 1.2), release-1.2.rst, eco-01.rst
 (the metal-only change of release 1.3), release-1.3.rst, fast-01.rst and
 fast-02.rst (the 1228.8 MHz grade), release-2.0.rst, power-03.rst (the power
-breakdown of the 1228.8 MHz layout) and lanes2-01.rst (the first floorplan of the
-two-lane derivative, and the floorplan check on a swapped pins file).
+breakdown of the 1228.8 MHz layout) and lanes2-01.rst (the first layout of the
+two-lane derivative, its supply drop, and the floorplan check on a swapped pins file).
