@@ -87,9 +87,9 @@ signoff-function:
 # the project's own checks (signoff-level), the two side by side. Release 2.0 keeps the thread
 # count of its record and the derivative takes SIGNOFF_LANES2_THREADS, so that the two fit the
 # machine's 15 cores; a release 2.0 run peaked at 18.7 GB. SIGNOFF_FLAGS (--record) applies to
-# release 2.0 alone. The derivative's RTL and outline are not final, so its verdict and the
-# count of its checks are printed and kept in its build folder, but do not fail the target:
-# only release 2.0 decides it. Each level's time and peak memory go to signoff-usage.txt in
+# release 2.0 alone. The derivative is not yet closed, so its verdict and the count of its
+# checks are printed and kept in its build folder, but do not fail the target: only release
+# 2.0 decides it. Release 2.0's checks also prove its RTL at head equal to the release's. Each level's time and peak memory go to signoff-usage.txt in
 # its build folder.
 SIGNOFF_LANES2_THREADS ?= 6
 signoff:
@@ -113,7 +113,7 @@ signoff:
 # because its reports are sign-off's. Every check runs; the target fails if any of them
 # failed, and the last line counts them. signoff-summary.txt keeps the verdict and the count.
 SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing \
-                 equiv-final handoff check-handoff-sdc
+                 equiv-final handoff check-handoff-sdc $(if $(filter fast,$(LEVEL)),equiv-release)
 SIGNOFF_FLAGS ?=                       # --record after a change that moves release 2.0's figures
 signoff-level: gds handoff-files
 	@rm -f $(BUILD)/signoff-summary.txt

@@ -2,6 +2,27 @@ set stage_input $::env(BUILD_DIR)/pdn/dspc.odb
 source [file join [file dirname [info script]] session.tcl]
 set block [ord::get_db_block]
 
+# REGIONS
+set dbu [$block getDbUnitsPerMicron]
+foreach {name box patterns} $placement_regions {
+    set region [odb::dbRegion_create $block $name]
+    lassign $box x0 y0 x1 y1
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                $region addInst $inst
+                incr members
+                break
+            }
+        }
+    }
+    if {!$members} { error "place: region $name holds no instance" }
+    puts "place: region $name holds $members instances"
+}
+
 # FIRST PLACEMENT
 # Repair and the clock tree add about a fifth more cells after this step, so the placer makes
 # room for routes up to 90% of capacity rather than all of it.
@@ -11,7 +32,6 @@ global_placement -timing_driven -routability_driven -routability_target_rc_metri
 # Groups of unused gates and flops for later metal-only changes. Inputs are tied low through
 # tie cells in the group and outputs stay open. The flops are neither scan flops nor clock
 # sinks, so the chains and the tree leave them alone.
-set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set row_pieces {}
 foreach row [$block getRows] {

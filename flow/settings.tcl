@@ -59,6 +59,7 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set lockup_cell DLLx1_ASAP7_75t_R
 set max_fanout 24
 set port_buffer BUFx2_ASAP7_75t_R
+set placement_regions {}             ;# name, box in um and instance patterns of each region
 
 # SPARE CELLS
 # One group: the gates that a control term, a datapath bit or a pipeline flop needs, with AO22
