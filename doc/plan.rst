@@ -890,10 +890,86 @@ The derivative was planned at about 34,500 cells, at about 11,000 cells a lane
 (the specification's ceiling is 69,000). Taking two such lanes off release
 2.0's 58,858 would give 36,858, so the plan's figure was about 7% low. Only the
 lanes, most of the network and the crossbar's write side scale with the lanes,
-so the first synthesis gives 40,304 cells (below). The outline is a
-rectangle near 1.4 : 1 at 53% starting utilization, sized from the derivative's
-own synthesis. Its figures and the floorplan follow below once the first
-synthesis has run.
+so the first synthesis gives 40,304 cells (lanes2-02, ``scripts/unit_cells.py``,
+which names the lane instances and fails on any other lane count):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0
+     - Derivative
+   * - lanes
+     - 22,313 (four)
+     - 10,871 (two)
+   * - network
+     - 14,295
+     - 8,798
+   * - address generators and crossbar
+     - 4,519
+     - 4,178
+   * - twiddle path and FFT control
+     - 2,338
+     - 2,142
+   * - FIR control
+     - 2,072
+     - 1,938
+   * - SRAM wrappers
+     - 6,606
+     - 5,759
+   * - output path and FIFO
+     - 4,857
+     - 4,773
+   * - input interface, sequencer, clock gates and others
+     - 1,858
+     - 1,845
+   * - total
+     - 58,858
+     - 40,304
+
+That is about 9,280 cells a lane taken off, lane and network share together.
+
+The outline is a rectangle near 1.4 : 1 at 53% starting utilization, sized from
+the derivative's own synthesis by ``scripts/outline.py``: 6,055.5 um2 of
+standard cells with scan flops and 7,022.4 um2 of SRAM give a core of 185.868 x
+132.840 um (1.399 : 1, 52.97%) and, with release 2.0's margins, a die of
+188.460 x 135.540 um (25,543.9 um2). The floorplan check holds it under a
+ceiling of 59%, from the same routability rule as release 2.0's 57% applied to
+the smaller free core.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro rows, their orientation and the wrapper channels are release 2.0's.
+The pins keep release 2.0's edges and order, scaled onto the new edges by
+``scripts/pins_for_outline.py`` (``flow/pins_lanes2.def``). The units follow
+the data flow:
+
+- Input port stage (skid and head registers, their gates and ``tready``) in
+  the south-west corner by the stream pins, held there by a placement region.
+  The rest of the input interface lies along the south row's channels,
+  because its loads write every bank.
+- Lanes at the west end of the centre band, one above the other, with the
+  twiddle path between them and T0/T1 and the network between them and the
+  crossbar. The lanes talk only to the network, the twiddle path and the FIR
+  control, so with two lanes the west half of the band holds the whole
+  datapath.
+- Address generators and crossbar at the centre, between the bank wrappers.
+- FIR control east of the crossbar, then the output path and the FIFO at the
+  east edge by the ``m_axis`` pins and ``noc_clk``.
+- Root clock gates near the centre, where the tree enters from the south edge.
+- Grid as release 2.0's, with nine M9 straps a rail instead of ten.
+
+The placed layout of lanes2-05 agrees with this (unit picture in
+runs/lanes2-05-placement.png). Without the region the placer put the port stage
+60 um east of the pins, and the stream's ``tvalid`` into the skid gate's enable
+was the worst path at +27.0 ps (lanes2-02); with it the port paths have +77.9
+ps. Holding the whole input interface in the corner pushed the lanes apart and
+cost the lane operands 10 ps (lanes2-03). Holding the lanes, or the lanes and
+the twiddle path, in the centre band overflowed the router by 2 and 171
+tracks (lanes2-04), so the lanes stay where the placer puts them at the west
+end. Setup at SS in the flow after routing is +20.3 to +28.8 ps in every run
+that routed, within 5% of the period (40.7 ps).
 
 Verification
 ------------

@@ -17,7 +17,7 @@ set pins_def pins_lanes2.def           ;# release 2.0's pins carried over to thi
 # PLACEMENT
 # The input interface's port stage (skid and head registers, their gates and tready) sits by the
 # stream pins in the south-west corner, west of bank B0's wrapper channel. Left free, the placer
-# put it 60 um east of the pins (lanes2-01).
+# put it 60 um east of the pins (lanes2-02).
 set placement_regions {
     input_port {1.296 1.350 30.0 45.0} {u_stream_in.skid_* u_stream_in.head_* u_stream_in.u_skid_gate.* u_stream_in.u_head_gate.* u_stream_in.ready_q*}
 }

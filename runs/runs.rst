@@ -226,6 +226,66 @@ margins.
      -
      - 71,969
      -
+   * - lanes2-01
+     - d436738
+     - placement (derivative)
+     - +26.1 (placed)
+     - 0
+     - -0.2 (placed)
+     -
+     -
+     -
+     - 6,056
+   * - lanes2-02
+     - 29045f1
+     - finish, GDS, whole sign-off (derivative)
+     - +26.5 (sign-off, 813.8 ps)
+     - 0
+     - +12.1 (sign-off, FF)
+     - 0
+     - 0
+     - 51,052
+     - 7,075
+   * - lanes2-03
+     - 1a0fa2a, regions of the record
+     - finish, GDS (derivative)
+     - +21.2 (flow)
+     - 0
+     - +12.3 (flow, FF)
+     - 0
+     -
+     - 50,816
+     -
+   * - lanes2-04a
+     - 1a0fa2a, regions of the record
+     - route, stopped on overflow (derivative)
+     - +15.8 (flow, after the tree)
+     - 0
+     - +10.0 (flow)
+     - 2
+     -
+     -
+     -
+   * - lanes2-04b
+     - 1a0fa2a, regions of the record
+     - route, stopped on overflow (derivative)
+     - +1.8 (flow, after the tree)
+     - 0
+     - +10.0 (flow)
+     - 171
+     -
+     -
+     -
+   * - lanes2-05
+     - acf785f
+     - finish, GDS (derivative)
+     - +20.3 (flow)
+     - 0
+     - +12.5 (flow, FF)
+     - 0
+     -
+     - 50,980
+     -
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -243,7 +303,9 @@ SIGNOFF_FLAGS=--record`` on fast-02, signoff-15 ``make signoff`` at the
 release commit 97bd830, and signoff-16 and signoff-17 are releases 1.2 and 1.3
 rebuilt from their commits after release 2.0 (runs/release-2.0.rst).
 power-03's layout differs from release 2.0's only through the lane root gates'
-new names, which change the placement (runs/power-03.rst).
+new names, which change the placement (runs/power-03.rst). The lanes2 rows are
+of the two-lane derivative (``make LEVEL=lanes2``); its area is the cells' area
+after the floorplan for lanes2-01 and sign-off's cell area for lanes2-02.
 
 Records: synth-01.rst (first synthesis and the lane count), place-01.rst
 (placement timing, runs place-01 to place-05), flow-01.rst (the first two
@@ -257,4 +319,6 @@ spare-04.rst (the spare cells of release 1.2), release-1.2.rst, eco-01.rst
 (the metal-only change of release 1.3), release-1.3.rst, fast-01.rst and
 fast-02.rst (the 1228.8 MHz grade), release-2.0.rst, power-03.rst (the power
 breakdown of the 1228.8 MHz layout) and lanes2-01.rst (the first layout of the
-two-lane derivative, its supply drop, and the floorplan check on a swapped pins file).
+two-lane derivative, its supply drop, and the floorplan check on a swapped pins file),
+lanes2-02.rst (the derivative's synthesis by unit and its first whole sign-off)
+and lanes2-03.rst (the placement regions of lanes2-03 to lanes2-05).
