@@ -536,7 +536,7 @@ waits and a lane-level sketch of the filter. No serious fault was found.
        (58,858 - 2 x 11,000 = 36,858, not 34,500).
      - minor
      - The plan names the difference; the outline is sized from the
-       derivative's own synthesis (40,304 cells).
+       derivative's own synthesis (40,258 cells).
      - plan, Size and outline
    * - L8
      - Release 2.0 places every pin from its pins file and freezes the

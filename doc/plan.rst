@@ -890,7 +890,7 @@ The derivative was planned at about 34,500 cells, at about 11,000 cells a lane
 (the specification's ceiling is 69,000). Taking two such lanes off release
 2.0's 58,858 would give 36,858, so the plan's figure was about 7% low. Only the
 lanes, most of the network and the crossbar's write side scale with the lanes,
-so the first synthesis gives 40,304 cells (lanes2-02, ``scripts/unit_cells.py``,
+so the first synthesis gives 40,258 cells (lanes2-02, ``scripts/unit_cells.py``,
 which names the lane instances and fails on any other lane count):
 
 .. list-table::
@@ -901,33 +901,33 @@ which names the lane instances and fails on any other lane count):
      - Derivative
    * - lanes
      - 22,313 (four)
-     - 10,871 (two)
+     - 10,878 (two)
    * - network
      - 14,295
-     - 8,798
+     - 8,804
    * - address generators and crossbar
      - 4,519
-     - 4,178
+     - 4,200
    * - twiddle path and FFT control
      - 2,338
-     - 2,142
+     - 2,150
    * - FIR control
      - 2,072
-     - 1,938
+     - 1,943
    * - SRAM wrappers
      - 6,606
-     - 5,759
+     - 5,655
    * - output path and FIFO
      - 4,857
-     - 4,773
+     - 4,774
    * - input interface, sequencer, clock gates and others
      - 1,858
-     - 1,845
+     - 1,854
    * - total
      - 58,858
-     - 40,304
+     - 40,258
 
-That is about 9,280 cells a lane taken off, lane and network share together.
+That is 9,300 cells a lane taken off, lane and network share together.
 
 The outline is a rectangle near 1.4 : 1 at 53% starting utilization, sized from
 the derivative's own synthesis by ``scripts/outline.py``: 6,055.5 um2 of
@@ -1206,3 +1206,12 @@ sign-off at that point (runs/signoff-02.rst): 99.5% of lines and 98.2% of
 branches covered over all bench runs, 90% of all mutants and 75% of control
 mutants caught. A later RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit.
+
+The two-lane derivative's RTL is frozen at 6f55606, the last commit that
+changed rtl/, together with its outline: a core of 185.868 x 132.840 um in a die
+of 188.460 x 135.540 um (25,543.9 um2), pinned in the derivative's flow
+settings. ``scripts/outline.py`` gives the same outline from that RTL's
+synthesis. At the freeze the derivative passed every check of its first whole
+sign-off but the record (lanes2-02), with 99.50% of lines and 98.22% of
+branches covered and 90% of all mutants and 75% of control mutants caught. The
+same rule holds for later changes to it.

@@ -1,8 +1,6 @@
 # FLOORPLAN
-# The outline is provisional. scripts/outline.py sized it at 53% from the synthesis of the
-# partial two-lane RTL (40,314 cells, 6,050.9 um2 with scan flops, 7,022.4 um2 of SRAM), and
-# the two-lane RTL of 6f55606 (40,268 cells, 6,055.5 um2) gives the same grid point. It is
-# sized again with the same command at the derivative's RTL freeze.
+# Fixed at the derivative's RTL freeze (RTL of 6f55606). scripts/outline.py sizes the core at 53%
+# from that RTL's synthesis (40,258 cells, 6,055.5 um2 with scan flops, 7,022.4 um2 of SRAM).
 set outline {185.868 132.840}         ;# core width and height in um, die 188.460 x 135.540 um
 # Same rule as release 2.0's 57%: after 18% of growth in repair and the tree, the cells
 # fill at most 0.53 of the free core (the core less the SRAMs and their halos, 17,020 um2).

@@ -15,35 +15,39 @@ cells by unit (named cells by their instance, numbered logic by the registers
 it feeds) and names the lane instances it finds::
 
     unit                       cells   area um2
-    input interface             1506      221.6
-    sequencer                    278       39.2
-    AGU, crossbar               4178      462.4
-    network                     8798     1159.2
-    lane 0                      5408      637.5
-    lane 1                      5463      638.0
-    twiddle, FFT control        2142      331.0
-    FIR control                 1938      437.6
-    output path, FIFO           4773      731.5
-    SRAM wrappers               5759      733.4
-    clock gates, reset sync       53        9.0
-    not traced                     8        0.3
-    total                      40304     5400.8
+    input interface             1513      221.8
+    sequencer                    283       39.7
+    AGU, crossbar               4200      463.8
+    network                     8804     1158.2
+    lane 0                      5386      639.9
+    lane 1                      5492      640.3
+    lane 2                         0        0.0
+    lane 3                         0        0.0
+    twiddle, FFT control        2150      331.5
+    FIR control                 1943      437.6
+    output path, FIFO           4774      731.5
+    SRAM wrappers               5655      731.9
+    clock gates, reset sync       48        8.5
+    not traced                    10        0.5
+    total                      40258     5405.4
     lane instances: u_engine.gen_lane[0].u_lane, u_engine.gen_lane[1].u_lane
     lane clock gates: gen_cg_lane[0].u_cg, gen_cg_lane[1].u_cg
 
 The plan's estimate was about 34,500 cells, at 11,000 a lane. The netlist
-holds 40,304, 17% more, because only the lanes, the network and the crossbar's
+holds 40,258, 17% more, because only the lanes, the network and the crossbar's
 write side shrink with the lane count: the SRAM wrappers, the FIFO, the output
 path and the input interface stay as they are. Release 2.0's netlist at head
-gives 58,858 with the same script, so two lanes take 18,554 cells off, about
-9,280 a lane with its share of the network. The ceiling is 69,000. The
+gives 58,858 with the same script, so two lanes take 18,600 cells off, 9,300
+a lane with its share of the network. Sign-off's count of the synthesized
+netlist is the same 40,258. The ceiling is 69,000. The
 script fails on a netlist with any other lane count: given the four-lane
 netlist with ``--lanes 2`` it stopped with "the netlist holds 4 lanes and 4
 lane clock gates where the level builds 2".
 
-Synthesis's own estimate, before the layout, missed the clock by 97 ps on the
-path from a twiddle operand register into lane 0's first multiplier stage, as
-release 2.0's netlist missed it by 121 ps; repair in the flow closes both.
+Synthesis's own estimate, before the layout, missed the clock by 70 ps, on a
+path from the FFT control's pipeline into an address register of the address
+generator; release 2.0's netlist missed it by 121 ps. Repair in the flow closes
+both.
 
 Layout
 ------
