@@ -43,9 +43,10 @@ check-spares: $(CHECK_LAYOUT) flow/settings.tcl
 CHECK_POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 CHECK_POWER_DIR     ?= $(CHECK_DIR)/power
 CHECK_POWER_PERCENT ?= 15
-# release targets, tighter than the specification: share and idle power from release 1.1, and
+# Release targets, tighter than the specification: share and idle power from release 1.1, and
 # sustained power at 22.0 pJ a core cycle of the 1228.8 MHz grade
-CHECK_POWER_TARGETS ?= --target-share 12 --target-idle 3.15 --target-sustained 27.0
+# The derivative has no release targets yet, so it is held to the specification's share alone.
+CHECK_POWER_TARGETS ?= $(if $(filter lanes2,$(LEVEL)),,--target-share 12 --target-idle 3.15 --target-sustained 27.0)
 CHECK_POWER_JOBS     = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # The two windows run side by side, each on half the threads.
