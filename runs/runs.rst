@@ -286,6 +286,16 @@ margins.
      -
      - 50,980
      -
+   * - signoff-18
+     - acf785f
+     - both levels, finish, GDS, whole sign-off (make signoff)
+     - +32.4 (fast), +26.6 (lanes2), sign-off
+     - 0
+     - +12.1 (fast), +12.0 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 71,969 (fast), 50,980 (lanes2)
+     - 9,607 (fast), 7,059 (lanes2)
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -320,5 +330,7 @@ spare-04.rst (the spare cells of release 1.2), release-1.2.rst, eco-01.rst
 fast-02.rst (the 1228.8 MHz grade), release-2.0.rst, power-03.rst (the power
 breakdown of the 1228.8 MHz layout) and lanes2-01.rst (the first layout of the
 two-lane derivative, its supply drop, and the floorplan check on a swapped pins file),
-lanes2-02.rst (the derivative's synthesis by unit and its first whole sign-off)
-and lanes2-03.rst (the placement regions of lanes2-03 to lanes2-05).
+lanes2-02.rst (the derivative's synthesis by unit and its first whole sign-off),
+lanes2-03.rst (the placement regions of lanes2-03 to lanes2-05), signoff-18.rst
+(both levels at acf785f, release 2.0's record renewed) and power-04.rst (the
+derivative's power breakdown).
