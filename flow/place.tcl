@@ -4,6 +4,7 @@ set block [ord::get_db_block]
 
 # REGIONS
 set dbu [$block getDbUnitsPerMicron]
+set region_boxes {}
 foreach {name box patterns} $placement_regions {
     set region [odb::dbRegion_create $block $name]
     lassign $box x0 y0 x1 y1
@@ -21,6 +22,8 @@ foreach {name box patterns} $placement_regions {
     }
     if {!$members} { error "place: region $name holds no instance" }
     puts "place: region $name holds $members instances"
+    lappend region_boxes $region [list [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
 }
 
 # FIRST PLACEMENT
@@ -144,6 +147,14 @@ foreach centre [lsort -integer -index 0 [lsort -integer -index 1 $centres]] {
         if {$x > $cx + $row_width / 2 && $row < 3} { set x [expr {$cx - $row_width / 2}]; incr row }
     }
     foreach tie {tie_0 tie_1} { [dict get $tie_nets $tie] setDoNotTouch 1 }
+
+    # A group whose centre lies in a region joins it, or legalisation would push it out.
+    foreach {region box} $region_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$cx >= $x0 && $cx <= $x1 && $cy >= $y0 && $cy <= $y1} {
+            foreach inst $members { $region addInst $inst }
+        }
+    }
 }
 puts "place: [llength $group_names] spare groups, $spare_count spare cells"
 

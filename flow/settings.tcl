@@ -63,8 +63,11 @@ set placement_regions {}             ;# name, box in um and instance patterns of
 
 # SPARE CELLS
 # One group: the gates that a control term, a datapath bit or a pipeline flop needs, with AO22
-# as the mux and two of the three-input gates for the wide tests of a word. Group centres lie on a diamond lattice whose pitch is its Manhattan reach, and
-# the reach leaves 3 um for the spread of a group's cells, and for legalisation, inside the 15 um bar.
+# as the mux and two of the three-input gates for the wide tests of a word. Group centres lie on
+# a diamond lattice whose pitch is its Manhattan reach, and the reach leaves 3.5 um for the
+# spread of a group's cells, for legalisation and for the checked points between the sampled
+# ones, inside the 15 um bar. At 12 um one point of release 2.0's layout at head lay 15.07 um
+# from a complete group (signoff-18).
 set spare_mix {
     inv INVx1 inv INVx1 buf BUFx2 nand2 NAND2x1 nor2 NOR2x1 nand3 NAND3x1 nand3 NAND3x1
     nor3 NOR3x1 nor3 NOR3x1 aoi21 AOI21x1 oai21 OAI21x1 aoi22 AOI22x1 oai22 OAI22x1
@@ -72,7 +75,7 @@ set spare_mix {
 }
 set spare_flavour R
 set spare_tie TIELOx1_ASAP7_75t_R
-set spare_pitch 12.0
+set spare_pitch 11.5
 set spare_sample 1.5                  ;# um between the points of the cell area that are checked
 
 # CLOCK TREE
