@@ -685,23 +685,30 @@ nearest leaf of the tree.
   builder; their clock pins sit on a tie net, so they are no clock sink.
 - A group is named by its centre in um from the core's lower left corner, and each cell by
   its role and index (``spare_x169_y096_nor3_1``).
-- Group centres lie on a diamond lattice of 12 um pitch, whose Manhattan reach is the
-  pitch. A lattice point that falls on an SRAM or its halo moves to the nearest point of
+- Group centres lie on a diamond lattice of 11.5 um pitch (12 um up to release 2.0), whose
+  Manhattan reach is the pitch. A lattice point that falls on an SRAM or its halo moves to the nearest point of
   the cell area. Where a point of the cell area is then out of reach, the centre within
   reach of it that covers most such points is added, and centres that others make
   redundant are dropped.
 - Two bars hold on the base layout, measured by ``make check-spares`` on the routed DEF:
   spare cells are at least 1.0% of the instances (tap, fill and decap cells aside), and no
   point of the cell area lies more than 15 um (Manhattan) from a complete group. The
-  distance to a group is that to its farthest cell, so the lattice leaves 3 um for a
-  group's spread and for legalisation. The channels between the SRAMs and the core's edges
+  distance to a group is that to its farthest cell, so the lattice leaves 3.5 um for a
+  group's spread, for legalisation and for the checked points between the sampled ones.
+  At 12 um the margin was 3 um, and release 2.0's layout at head, moved by the lane gates'
+  new names, had one point 15.07 um from a group (signoff-18). The channels between the SRAMs and the core's edges
   need groups of their own, which is why 152 groups are needed where an open area of the
   same size would take about 75.
 
 The layout of release 1.2 holds 152 groups, 2,736 spare cells (3.8% of the instances,
 signoff-09), and the worst point of the cell area lies 14.58 um from a complete group. Release
 2.0's layout holds the same 152 groups (3.82% of 71,708 instances, signoff-14), with the worst
-point 14.53 um from a complete group.
+point 14.53 um from a complete group. At 11.5 um the lattice gives release 2.0's layout at head
+135 groups (3.40%, reach 14.34 um) and the derivative 119 groups (4.23%, reach 14.67 um); fewer
+groups than at 12 um, because the lattice's points fall differently against the SRAM rows.
+A group whose centre lies in a placement region joins the region, since the legaliser keeps
+every other cell out of it; without that the derivative's south-west corner lay 36 um from
+a group (signoff-18).
 
 Timing plan
 -----------

@@ -57,6 +57,11 @@ The failures and their causes::
   cells were 36 um from a group. A group whose centre lies in a region now
   joins the region.
 - handoff: the hand-off reports are sign-off's, and refuse a failed run.
+
+With both spare changes (c6f8ea0) the same builds give a reach of 14.34 um on
+release 2.0's layout (135 groups, 3.40% of the instances) and 14.67 um on the
+derivative's (119 groups, 4.23%); release 2.0's views were made again from
+that layout (064e056).
 - record, derivative: the level had no row yet.
 
 Figures
