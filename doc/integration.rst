@@ -13,6 +13,10 @@ Every figure here is from layout fast-02 of release 2.0 (commit f7a1d2a,
 runs/fast-02.rst) or from signoff-14, its whole sign-off run (``make signoff
 SIGNOFF_FLAGS=--record`` in a clean clone at the same commit). The release
 commit 97bd830 adds the run records and documents and builds the same DEF.
+A chip takes release 2.0's views, pins and this note from that commit. Later
+commits build another layout of the same RTL function (the lane root gates were
+renamed and the spare lattice made finer), whose views stand in views/ at those
+commits and are not a release (runs/signoff-18.rst).
 Figures taken from the sign-off report
 (``build/signoff/dspc_fast/report.json``) name its key in the column "Figure",
 so that a later run can replace them row by row.
