@@ -50,12 +50,18 @@ FORCE:
 $(CELL_LISTS) &: $(BUILD)/sums/cells.sum
 	tclsh scripts/cell_list.tcl -out $(BUILD)/cells
 
+# The netlist's cells by unit, with its lane instances named; a lane count other than the
+# level's fails the step.
+SYNTH_LANES = $(or $(patsubst DSPC_LANES=%,%,$(filter DSPC_LANES=%,$(RTL_DEFINES))),4)
+
 $(BUILD)/synth/$(TOP).v: $(BUILD)/sums/synth.sum
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
 	$(SYNTH_RUN) -sources $(RTL_LIST) -sdc $(SYNTH_SDC) -cells $(BUILD)/cells -out $(@D) > $(@D)/log.txt 2>&1; \
 	status=$$?; echo "synth $$(( $$(date +%s) - start )) s" > $(@D)/time.txt; \
-	tail -3 $(@D)/log.txt; exit $$status
+	tail -3 $(@D)/log.txt; test $$status -eq 0 || exit $$status; \
+	$(PYTHON) scripts/unit_cells.py $@ --lanes $(SYNTH_LANES) --out $(@D)/units.txt > /dev/null; \
+	status=$$?; tail -2 $(@D)/units.txt; exit $$status
 
 # LAYOUT STAGES
 define stage_rule
