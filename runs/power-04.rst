@@ -2,7 +2,7 @@ power-04: power breakdown of the derivative's first layout
 ==========================================================
 
 ``make LEVEL=lanes2 power-breakdown`` on the power runs of signoff-18's
-derivative (acf785f, the floorplan of lanes2-05), at TT with
+derivative (acf785f, the floorplan of lanes2-05) and of signoff-19's (064e056), at TT with
 ``test=workload``: 18,997.5 ns of sustained transforms and the 2,500.6 ns idle
 window. The SRAMs' figures rest on their typical view and the 2 mW a macro of
 the limits, and are estimates. Release 2.0's figures are power-03's, on the
@@ -42,25 +42,36 @@ By class::
 
    * - Figure (mW)
      - Release 2.0 (power-03)
-     - Derivative (power-04)
+     - Derivative, signoff-18
+     - Derivative, signoff-19
    * - Sustained standard cells
      - 23.548
      - 19.698
+     - 18.824
    * - Idle standard cells
      - 2.240
      - 2.351
+     - 1.983
    * - Idle share
      - 9.5%
      - 11.9%
+     - 10.5%
    * - Clock buffers, sustained and idle
      - 4.466, 1.218 (697 buffers)
      - 4.581, 1.374 (831 buffers)
+     - 3.712, 1.005 (494 buffers)
    * - Gated registers, sustained
      - 9.847
      - 8.080
+     - 8.059
    * - Free-running registers, idle
      - 0.737
      - 0.733
+     - 0.732
+
+signoff-19 is the same breakdown on the derivative's layout at 064e056, after
+the spare lattice went to 11.5 um (runs/signoff-18.rst); the tables above are of
+signoff-18's layout.
 
 Each lane draws more over the sustained window (2.2 mW against 1.6 to 1.9 at
 four lanes), because the transforms keep the lanes busy for a larger share of
@@ -70,9 +81,12 @@ pair's words are read twice, in twice the time. The sustained total falls by 16%
 by half, because the wrappers, the clock tree and the free-running control do
 not shrink with the lanes.
 
-The idle power rises by 0.11 mW, all of it in the clock buffers: the
-derivative's tree has 831 buffers against release 2.0's 697, though it clocks
-fewer registers, and 1.374 mW of its idle power sits in them. The free-running
-registers of the FIR control, the output path, the sequencer and the input
-interface draw the same at both levels. Why the smaller die's tree has more
-buffers was not looked into; it is the first place to win idle power back.
+On signoff-18's layout the idle power rose by 0.11 mW against release 2.0,
+all of it in the clock buffers: that tree had 831 buffers against release
+2.0's 697, though it clocks fewer registers. On signoff-19's layout the tree
+has 494 buffers and the idle power falls to 1.98 mW, 10.5% of the sustained.
+The tree went from 831 to 494 buffers between two placements whose netlists
+differ only in their spare groups, and the idle power with it by 0.37 mW; why
+was not looked into, and it is the first place to win idle power back. The free-running registers of the
+FIR control, the output path, the sequencer and the input interface draw the
+same at both levels.

@@ -296,6 +296,16 @@ margins.
      - 0
      - 71,969 (fast), 50,980 (lanes2)
      - 9,607 (fast), 7,059 (lanes2)
+   * - signoff-19
+     - 064e056
+     - both levels, finish, GDS, whole sign-off (make signoff)
+     - +33.8 (fast), +32.6 (lanes2), sign-off
+     - 0
+     - +10.6 (fast), +12.7 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 71,539 (fast), 50,683 (lanes2)
+     - 9,568 (fast), 7,016 (lanes2)
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -332,5 +342,6 @@ breakdown of the 1228.8 MHz layout) and lanes2-01.rst (the first layout of the
 two-lane derivative, its supply drop, and the floorplan check on a swapped pins file),
 lanes2-02.rst (the derivative's synthesis by unit and its first whole sign-off),
 lanes2-03.rst (the placement regions of lanes2-03 to lanes2-05), signoff-18.rst
-(both levels at acf785f, release 2.0's record renewed) and power-04.rst (the
-derivative's power breakdown).
+(both levels at acf785f), signoff-19.rst (both levels at 064e056, release
+2.0's record renewed, and signoff-20, the derivative's first record) and
+power-04.rst (the derivative's power breakdown).

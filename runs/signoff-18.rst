@@ -17,7 +17,8 @@ equiv-release`` proves it equal to the release's RTL. The synthesized netlist
 is the release's, byte for byte, once the four names are put back, but the new
 names change the placement (power-03): the DEF's sha256 is 8a130a7b... against
 the release's cca6aa5b.... The run renewed release 2.0's row in
-runs/signoff.csv for that reason.
+runs/signoff.csv for that reason; signoff-19 renewed it again after the fixes
+below, and that row is the one committed.
 
 Verdicts
 --------
@@ -30,7 +31,8 @@ Verdicts
      - Own checks
      - Time, peak memory
    * - release 2.0 (``dspc_fast``)
-     - SIGNOFF FAIL, 29 passed; failed: rebuilt; record written (20 figures)
+     - SIGNOFF FAIL, 29 passed; failed: rebuilt; record written (20 figures),
+       replaced by signoff-19's
      - 9 passed, 3 failed: the sign-off run, check-spares, handoff
      - 70.9 min, 18.1 GB
    * - derivative (``dspc_lanes2``)
