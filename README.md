@@ -20,6 +20,14 @@ and the release run ended SIGNOFF PASS with nothing open (runs/release-2.0.rst).
 No sign-off item is pending. The outline is 202.014 x 144.450 um of core in a die of
 204.606 x 147.150 um.
 
+At head, release 2.0's RTL is proved equal to the release's (`make equiv-release`), but it
+builds another layout: the lane root gates' new names and a finer spare lattice moved the
+placement. signoff-19 (`make signoff SIGNOFF_FLAGS=--record` in a clean clone at 064e056)
+signed that layout off again: SIGNOFF PASS dspc_fast with 30 checks and the record renewed, 12
+of 12 own checks, in 74 minutes at a peak of 19.6 GB; setup +33.8 ps, hold +10.6 ps, idle 2.35
+of 23.81 mW (9.9%), spares 3.40% with a reach of 14.34 um (runs/signoff-19.rst). The same run
+took the two-lane derivative to its verdict (see Two-lane derivative).
+
 ## Releases
 
 Releases are named by commit. The repository carries no tags: a tag exists only where a fresh
@@ -109,13 +117,16 @@ One source tree builds two levels, and make picks one with `LEVEL`:
 
 `BUILD` names the build root, and a lanes2 build goes to its lanes2 folder, so that
 `make LEVEL=lanes2 place BUILD=/scratch/build` works in /scratch/build/lanes2. Release 2.0 keeps
-its paths, and its synthesized netlist and placed DEF came out the same bytes as before the
-levels (runs/lanes2-01.rst). The level's macros (the design description's `defines`) reach
+its paths, and its synthesized netlist and placed DEF came out the same bytes with and without
+the level selection (runs/lanes2-01.rst). They are not the bytes of release 2.0's commit: the
+lane root gates moved into a generate loop, and their new names change the placement
+(runs/power-03.rst). `make equiv-release` proves the four-lane build at head equal to release
+2.0's RTL, and release 2.0's layout at head is signed off again (signoff-18). The level's macros (the design description's `defines`) reach
 synthesis, the bench build, the equivalence reference and the four-state reset check. The flow
 reads flow/settings.tcl at both levels and, for lanes2, flow/settings_lanes2.tcl after it, which
 holds what differs: the outline, the utilization ceiling and the pins file.
 
-The derivative's outline is provisional until its RTL freeze, and is made again in two steps.
+The derivative's outline was made in two steps, and fixed at its RTL freeze.
 `scripts/outline.py` derives core and die from a synthesized netlist, at the settings'
 utilization and aspect ratio, on the site and row grid and with release 2.0's margins, and its
 last line goes into flow/settings_lanes2.tcl:
@@ -144,8 +155,53 @@ its build folder and are printed at the end.
 
 ## Two-lane derivative
 
-This section is kept for the derivative's figures, which come from its first whole sign-off.
-runs/lanes2-01.rst has its first layout.
+`dspc_lanes2` is the cluster with two lanes instead of four, for the chip's smaller part, which
+needs half the throughput in less area. It is built from the same RTL files with the macro
+`DSPC_LANES=2` (designs/dspc_lanes2.json), signed off with signoff/dspc_lanes2.toml, and
+keeps release 2.0's ports, clocks, port budgets, memories and function: every result packet
+holds the same beats in the same order. A butterfly takes two cycles instead of one, and a
+filter block two words instead of four (the plan's two-lane section, reviewed as rows L1 to
+L10 of doc/design_review.rst). The interface document gives both levels' cycle figures.
+
+Its RTL is frozen at 6f55606, with an outline of 185.868 x 132.840 um of core in a die of
+188.460 x 135.540 um (25,543.9 um2), declared in the plan at d692303. Its layout is a first
+pass: no closure work has been done on it, and it is not a release.
+
+| Target | Limit | Measured | Run (commit) |
+|---|---|---|---|
+| 2048-point FFT, last input to first output | at most 6,400 cycles | 6,228 | signoff-19 (064e056), bench test=workload |
+| 32-tap complex FIR | at most 12.0 cycles an output | 11.992 | signoff-19, bench test=fir32 |
+| Synthesized cells | ceiling 69,000 (planned 34,500) | 40,258 | signoff-19; by unit in lanes2-02 |
+| Setup at SS, 813.8 ps, extracted, 5% OCV | >= 0 | +32.6 ps (func), +43.1 ps (shift) | signoff-19 |
+| Hold at FF, extracted | >= 0 | +12.7 ps | signoff-19 |
+| Static IR drop per rail, SRAMs at 2 mW | at most 3% | 0.92% | signoff-19 |
+| Idle against sustained standard-cell power | at most 15% | 10.5% (1.98 of 18.82 mW) | signoff-19, check-power-ratio |
+| Instances outside the approved list | 0 | 0 of 50,683 | signoff-19, check-cells |
+| SLVT instances | at most 25% | 4.4% | signoff-19, check-vt |
+| Scan chains | 8, equal within 2% | 1,114 or 1,115 flops each | signoff-19, check-scan |
+| Spare cells | at least 1.0% of the instances, reach at most 15 um | 2,142 in 119 groups (4.23%), 14.67 um | signoff-19, check-spares |
+| Utilization at the floorplan | ceiling 59% (outline sized at 53%) | 52.97% | signoff-19 floorplan, check-floorplan in CI |
+| Coverage, mutants | 90% lines and branches; 85% and 70% of mutants | 99.50% / 98.22%; 90.0% / 75.0% | signoff-19 |
+
+- First whole pass (lanes2-02 at 29045f1, runs/lanes2-02.rst): SIGNOFF FAIL with 27 checks
+  passed. The one failure was the record, which had no row for the derivative; every check of
+  function, logic, timing, layout and decks passed.
+- The floorplan holds the input port stage by the stream pins with a placement region (lanes2-05);
+  the regions tried for the lanes overflowed the router, and one for the whole input interface
+  spread the lanes (runs/lanes2-03.rst, the plan's floorplan of the derivative). Its unit picture
+  is runs/lanes2-05-placement.png.
+- signoff-18 (acf785f) failed the spare reach at 36 um beside that region; spare groups now join
+  the region they fall in. signoff-19 (064e056, `make signoff`) ended SIGNOFF FAIL on the record
+  alone, with 9 of the 11 own checks passed (the hand-off refuses a failed run); signoff-20 wrote
+  the derivative's first record on the same layout and ended SIGNOFF PASS dspc_lanes2 with 28
+  checks (runs/signoff-19.rst). `make signoff` took 65 minutes and 12.9 GB for the derivative.
+- Power by unit and class: runs/power-04.rst. The derivative draws 21% less than release 2.0 over
+  the sustained transforms, not half, because the SRAM wrappers, the clock tree and the
+  free-running control do not shrink with the lanes.
+- Open: closure (setup margin, the release hold bar, useful skew); the clock tree's size moved
+  from 831 to 494 buffers between two placements (power-04), not looked into; the derivative's
+  release targets, `[frozen]` table and committed views wait for its outline to be in the locked
+  limits; the hand-off was not made for it.
 
 ## Release 2.0
 
@@ -270,9 +326,14 @@ None of these is a sign-off item.
 
 - The lane count comes from the `DSPC_LANES` macro: four for release 2.0 and two for the
   derivative. Six lanes were judged from the per-lane count of the first synthesis
-  (runs/synth-01.rst), not built.
-- The derivative's grid keeps release 2.0's strap pitches. Only sign-off's power and ir checks
-  have been run on its routed layout (runs/lanes2-01.rst); its first whole sign-off is to come.
+  (runs/synth-01.rst), not built. The RTL builds two or four; another value of the macro is
+  not refused when the RTL is read.
+- The derivative is a first pass, not closed (see Two-lane derivative).
+- Release 2.0's RTL at head differs from the release's only in the lane root gates' names, and
+  `make equiv-release` proves the two equal; that proof works on a copy of the synthesized
+  netlist with the four gates given the release's names, because without them the search had
+  not ended after eleven minutes. Given release 1.2's RTL instead, it ended undecided (exit 2)
+  after 982 s of proof, rather than with a counterexample, and the target failed.
 - Equivalence covers functional mode; shift mode rests on the scan shift simulation.
 - Eight mutants survive sign-off's draws (90.0% and 75% caught, bars 85% and 70%). Four of them
   are caught by the clock-gate checkers of `make bench`, which sign-off's bench may not hold; the
@@ -290,7 +351,7 @@ None of these is a sign-off item.
   the tap's input pins load the gate. Useful skew was not tried.
 - The hand-off SDC puts each clock's port budgets against one register, so its port slack lies
   up to 0.158 ps from sign-off's in release 2.0 (`make check-handoff-sdc`, limit 1 ps; 0.880 ps
-  in release 1.3).
+  in release 1.3, 0.904 ps on release 2.0's layout at head in signoff-19).
 - The DRC deck ran on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow; the clean detailed
   route is the evidence that they suffice.
@@ -312,6 +373,8 @@ None of these is a sign-off item.
     make power-breakdown  # the power runs of check-power-ratio by unit and cell class
     make signoff          # both levels to GDS, their sign-off, own checks and hand-off
     make signoff-level    # the same for the one level that LEVEL names
+    make equiv-release    # the four-lane build at head proved equal to release 2.0's RTL
+    make gate-check-faults  # each clock-gate checker seen to fail on a gate held open, at both lane counts
     make LEVEL=lanes2 place   # any target on the two-lane derivative, in build/lanes2/
     make handoff          # the hand-off under build/handoff/, after a sign-off run
     make ci               # the test command: what CI runs
