@@ -382,11 +382,10 @@ None of these is a sign-off item.
 `make ci` runs the model checks once and then, on each level in turn, the bench, sign-off's
 function checks (lock, design, bench, coverage, mutants), the flow through placement,
 equivalence of the placed netlist with the RTL, sign-off's early run on the placed layout, and
-the floorplan and scan target check. At four threads on a shared machine it took 23 minutes,
-13 for release 2.0 and 10 for the derivative with its synthesis already built
-(runs/lanes2-01.rst). Both levels are kept in, although CI's eight threads were not timed and
-may not bring the whole under 20 minutes: the mutant and early runs, which take most of each
-level's time, are the checks that hold each level's function and constraints at every landing.
+the floorplan and scan target check. In a fresh clone of a370301 with an empty HOME, `.ci/run`
+at CI's eight threads ended "ci: 14 passed, 0 failed" in 14.7 minutes: 8.0 for release 2.0 and
+6.5 for the derivative. `make equiv-release` and `make gate-check-faults` are not in CI; `make
+signoff` runs the first.
 
 ## Tools
 
