@@ -1,7 +1,7 @@
 # Bareilly-DSPC
 
 `dspc` is one cluster of a massive-MIMO baseband chip: a complex-arithmetic SIMD block with four
-multiply-accumulate lanes, an inter-lane network that forms them into a radix-4/radix-2 FFT of 64 to
+multiply-accumulate lanes (two in the derivative `dspc_lanes2`), an inter-lane network that forms them into a radix-4/radix-2 FFT of 64 to
 2048 points or a 2-parallel fast FIR of 4 to 64 taps, a bank crossbar and ten 256x64 SRAMs. Samples
 and configuration packets arrive on a 64-bit AXI4-Stream in the 1228.8 MHz core clock, and results
 leave on a 64-bit AXI4-Stream in the 800 MHz network clock. It is closed flat on ASAP7 with the
