@@ -62,3 +62,8 @@ max = 6400
 [[goal]]
 figure = "bench_fir32_cycles_per_output"   # FIGURE fir32_cycles_per_output: 32-tap complex filter
 max = 12.0
+
+# OUTLINE, FIXED AT THE DERIVATIVE'S RTL FREEZE
+[[goal]]
+figure = "die_area_um2"            # die 188.460 x 135.540 um, core 185.868 x 132.840 um
+max = 25544
