@@ -560,3 +560,12 @@ waits and a lane-level sketch of the filter. No serious fault was found.
      - minor
      - Moved to the transform subsection.
      - plan
+   * - L11
+     - A ``DSPC_LANES`` value other than 2 or 4 is accepted without a word,
+       though only those two are built and benched.
+     - minor
+     - The top stops elaboration with a message naming the built values.
+       Three, five and six lanes stay within the requirements' range but are
+       not built or benched (six is modelled); open.
+     - ``lanes-01``: refused at 3 and 6 by synthesis, both simulators and
+       the RTL reader; netlists at 2 and 4 unchanged

@@ -68,7 +68,11 @@ Units
 LANES is the sizing parameter of the requirements (planned 4, accepted 2 to
 6). The RTL builds four lanes (release 2.0) and two (the derivative below); a
 radix-4 butterfly then takes one cycle or two. Six lanes were judged from the
-per-lane cell count of the first synthesis (see the runs) and are not built. Their issue orders are checked by the model's
+per-lane cell count of the first synthesis (see the runs) and are not built. The top
+refuses any other value of ``DSPC_LANES`` when the RTL is elaborated, naming 2 and 4 as the
+built values, so that three, five or six lanes never reach synthesis or the bench unnoticed.
+Three, five and six lanes lie within the accepted range but are not built or benched, and
+six is modelled only; this stays open. The issue orders of two and six lanes are checked by the model's
 schedule check: with two lanes a butterfly pair's words are read in two halves
 two cycles apart (words of ``q`` = 0, 1, then 2, 3), and with six lanes three
 four-word jobs issue in four cycles; a six-word FIR block writes four words in
