@@ -62,6 +62,7 @@ set barred [lmap cell $approved {
 set_dont_use [get_lib_cells $barred]
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -sink_clustering_enable \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -repair_clock_nets {*}$::cts_tool_options
 unset_dont_use [get_lib_cells $barred]
 

@@ -82,6 +82,11 @@ set spare_sample 1.5                  ;# um between the points of the cell area 
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_R
 set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# Leaf clusters are bounded by count and span. Bounded by the slew aim alone, the tree builder
+# took BUFx6f leaves of 13 sinks on one placement and BUFx12f leaves of up to 48 on another
+# of the same netlist, 657 or 393 leaves (cts-01).
+set clock_cluster_size 40              ;# sinks a leaf buffer drives at most
+set clock_cluster_diameter 60          ;# um, span of a leaf cluster
 set sram_clock_lead 2                ;# buffer stages ahead of the wrapper registers
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_tap BUFx12f_ASAP7_75t_R

@@ -137,3 +137,11 @@ check-timing:
 	  grep -h '^check_timing\|^mode \|^'$$mode' ' $(CHECK_TIMING_DIR)/$$mode.log; \
 	done; \
 	exit $$status
+
+# CLOCK TREE
+# The routed tree by clock: buffers by level and cell, gates, leaf nets and sinks. A report,
+# not a check.
+.PHONY: clock-tree-report
+clock-tree-report: $(CHECK_LAYOUT)
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/clock_tree_report.py $(CHECK_LAYOUT) | tee $(CHECK_DIR)/clock_tree.txt
