@@ -120,6 +120,12 @@ set channel [open $pins_file r]
 set text [read $channel]
 close $channel
 if {![regexp {\nPINS (\d+) ;\n(.*)\nEND PINS} $text -> pin_count section]} { error "floorplan: no PINS in $pins_file" }
+# The pins file is also the frozen outline: its die must be the one just made.
+set die [$block getDieArea]
+if {![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> die_x die_y]} { error "floorplan: no DIEAREA in $pins_file" }
+if {$die_x != [$die xMax] || $die_y != [$die yMax]} {
+    error "floorplan: the die is [$die xMax] x [$die yMax], $pins_file has $die_x x $die_y"
+}
 set tech [ord::get_db_tech]
 set placed_pins 0
 foreach record [lrange [split $section ";"] 0 end-1] {

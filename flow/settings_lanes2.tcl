@@ -5,7 +5,9 @@ set outline {185.868 132.840}         ;# core width and height in um, die 188.46
 # Same rule as release 2.0's 57%: after 18% of growth in repair and the tree, the cells
 # fill at most 0.53 of the free core (the core less the SRAMs and their halos, 17,020 um2).
 set utilization_ceiling 0.59
-set pins_def pins_lanes2.def           ;# release 2.0's pins carried over to this outline
+# Release 2.0's pins were carried over to this outline by scripts/pins_for_outline.py. The
+# file now holds the freeze's die, rows, pins and SRAMs, taken from signoff-19's routed DEF.
+set pins_def pins_lanes2.def
 
 # POWER GRID
 # Release 2.0's strap pitches are kept. The worst drop lies on an SRAM and is set by the

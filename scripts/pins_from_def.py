@@ -17,6 +17,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="routed DEF of the release whose pins are kept")
     parser.add_argument("--release", required=True, help="release name for the header, such as 1.3")
+    parser.add_argument("--of", help="what the header names in place of the release, such as a level's freeze")
     parser.add_argument("--macro", default="fakeram_256x64", help="master of the macros that are kept")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -54,7 +55,7 @@ def main():
         sys.exit(f"pins_from_def: PINS says {count}, {placed} found")
 
     with open(args.out, "w") as out:
-        out.write(f"# Pins, outline and rows of release {args.release}, written by scripts/pins_from_def.py\n")
+        out.write(f"# Pins, outline and rows of {args.of or 'release ' + args.release}, written by scripts/pins_from_def.py\n")
         out.write(f"# from its routed DEF (sha256 {digest}).\n")
         out.write("\n".join(header + rows + pins) + "\n")
         out.write(f"COMPONENTS {len(macros)} ;\n" + "\n".join(macros) + "\nEND COMPONENTS\nEND DESIGN\n")
