@@ -18,6 +18,8 @@ set def [setting TIMING_DEF]
 set spef_dir [setting TIMING_SPEF_DIR]
 set top [setting TIMING_TOP dspc]
 set corners {SS TT FF}
+set hold_floor [setting TIMING_HOLD_FLOOR 0]      ;# ps, at the hold corner
+set hold_corner [setting TIMING_HOLD_CORNER FF]
 set_thread_count [setting THREADS 4]
 
 # INPUTS
@@ -88,9 +90,13 @@ foreach corner $corners {
         if {$slack < 0} { set failed 1 }
     }
     puts [format "%-6s %-3s %12.1f %12.1f %14.1f" $mode $corner $setup $hold $total]
+    if {$corner eq $hold_corner && $hold < $hold_floor} {
+        puts [format "check_timing: hold at %s %.1f ps, under the floor of %s ps" $corner $hold $hold_floor]
+        set failed 1
+    }
 }
 if {$failed} {
     report_checks -path_delay min_max -group_path_count 1 -format end
-    fail "negative slack in $mode"
+    fail "slack under its floor in $mode"
 }
 puts "check_timing: PASS $mode"

@@ -43,10 +43,9 @@ check-spares: $(CHECK_LAYOUT) flow/settings.tcl
 CHECK_POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 CHECK_POWER_DIR     ?= $(CHECK_DIR)/power
 CHECK_POWER_PERCENT ?= 15
-# Release targets, tighter than the specification: share and idle power from release 1.1, and
-# sustained power at 22.0 pJ a core cycle of the 1228.8 MHz grade
-# The derivative has no release targets yet, so it is held to the specification's share alone.
-CHECK_POWER_TARGETS ?= $(if $(filter lanes2,$(LEVEL)),,--target-share 12 --target-idle 3.15 --target-sustained 27.0)
+# Release targets, tighter than the specification: the 12% share at both levels; idle power from
+# release 1.1 and sustained power at 22.0 pJ a core cycle for the 1228.8 MHz grade.
+CHECK_POWER_TARGETS ?= --target-share 12 $(if $(filter lanes2,$(LEVEL)),,--target-idle 3.15 --target-sustained 27.0)
 CHECK_POWER_JOBS     = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # The two windows run side by side, each on half the threads.
@@ -126,12 +125,15 @@ CHECK_TIMING_SPEF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_LEVEL)/parasitics
 CHECK_TIMING_DEF      ?=
 CHECK_TIMING_MODES    ?= func shift
 CHECK_TIMING_DIR      ?= $(CHECK_DIR)/timing
+# release bar of both levels, hold at FF in every mode
+CHECK_HOLD_FLOOR_PS   ?= 6
 
 check-timing:
 	@mkdir -p $(CHECK_TIMING_DIR)
 	@status=0; \
 	for mode in $(CHECK_TIMING_MODES); do \
 	  TIMING_MODE=$$mode TIMING_SDC=constraints/$$mode.sdc TIMING_TOP=$(TOP) THREADS=$(THREADS) \
+	  TIMING_HOLD_FLOOR=$(CHECK_HOLD_FLOOR_PS) TIMING_HOLD_CORNER=FF \
 	  $(if $(CHECK_TIMING_DEF),TIMING_DEF=$(CHECK_TIMING_DEF),TIMING_NETLIST=$(CHECK_TIMING_NETLIST) TIMING_SPEF_DIR=$(CHECK_TIMING_SPEF_DIR)) \
 	  $(PNR_RUN) scripts/check_timing.tcl > $(CHECK_TIMING_DIR)/$$mode.log 2>&1 || status=1; \
 	  grep -h '^check_timing\|^mode \|^'$$mode' ' $(CHECK_TIMING_DIR)/$$mode.log; \
