@@ -10,9 +10,9 @@ THREADS ?= 8
 PYTHON ?= /usr/bin/python3
 
 # LEVELS
-# One source tree builds two levels, chosen by LEVEL. fast is release 2.0, four lanes, in the
-# build root itself. lanes2 is the two-lane derivative (DSPC_LANES=2) in a folder of its own
-# below it, so BUILD names the root on the command line and the level's folder from here on.
+# One source tree builds two levels, chosen by LEVEL. fast is the 1228.8 MHz grade, four lanes,
+# in the build root itself. lanes2 is the two-lane derivative (DSPC_LANES=2) in a folder of its
+# own below it, so BUILD names the root on the command line and the level's folder from here on.
 LEVEL ?= fast
 BUILD_ROOT := $(BUILD)
 ifeq ($(LEVEL),fast)
@@ -24,8 +24,7 @@ DESIGN_JSON = designs/dspc_lanes2.json
 SIGNOFF_LEVEL = dspc_lanes2
 LEVEL_SETTINGS = flow/settings_lanes2.tcl
 PINS_DEF = flow/pins_lanes2.def
-# no committed views yet, so that release 2.0's in views/ stay as they are
-VIEWS_DIR = $(BUILD)/views
+VIEWS_DIR = views/lanes2
 else
 $(error LEVEL is fast or lanes2, not $(LEVEL))
 endif
@@ -84,29 +83,29 @@ signoff-function:
 
 # SIGN-OFF OF BOTH LEVELS
 # From a clean checkout, each level is built to GDS and signed off with its configuration and
-# the project's own checks (signoff-level), the two side by side. Release 2.0 keeps the thread
-# count of its record and the derivative takes SIGNOFF_LANES2_THREADS, so that the two fit the
-# machine's 15 cores; a release 2.0 run peaked at 18.7 GB. SIGNOFF_FLAGS (--record) applies to
-# release 2.0 alone. The derivative is not yet closed, so its verdict and the count of its
-# checks are printed and kept in its build folder, but do not fail the target: only release
-# 2.0 decides it. Release 2.0's checks also prove its RTL at head equal to the release's. Each level's time and peak memory go to signoff-usage.txt in
-# its build folder.
+# the project's own checks (signoff-level), the two side by side. The four-lane grade keeps the
+# thread count of its record and the derivative takes SIGNOFF_LANES2_THREADS, so that the two
+# fit the machine's 15 cores at about 33 GB together. SIGNOFF_FLAGS (--record) applies to both.
+# The target fails unless both levels pass: the verdict SIGNOFF PASS, or SIGNOFF OPEN on rows
+# of signoff/pending alone, and every own check. Each level's time and peak memory go to
+# signoff-usage.txt in its build folder.
 SIGNOFF_LANES2_THREADS ?= 6
 signoff:
 	@mkdir -p $(BUILD_ROOT)/lanes2
 	@$(PYTHON) scripts/run_measured.py --label lanes2 --out $(BUILD_ROOT)/lanes2/signoff-usage.txt -- \
-	    $(MAKE) LEVEL=lanes2 THREADS=$(SIGNOFF_LANES2_THREADS) SIGNOFF_FLAGS= signoff-level \
+	    $(MAKE) LEVEL=lanes2 THREADS=$(SIGNOFF_LANES2_THREADS) signoff-level \
 	    > $(BUILD_ROOT)/lanes2/signoff.log 2>&1 & \
 	lanes2=$$!; \
 	$(PYTHON) scripts/run_measured.py --label fast --out $(BUILD_ROOT)/signoff-usage.txt -- $(MAKE) LEVEL=fast signoff-level; \
 	fast=$$?; \
 	wait $$lanes2; \
-	echo "signoff: lanes2 (not counted), log in $(BUILD_ROOT)/lanes2/signoff.log"; \
+	lanes2=$$?; \
+	echo "signoff: lanes2, log in $(BUILD_ROOT)/lanes2/signoff.log"; \
 	cat $(BUILD_ROOT)/lanes2/signoff-summary.txt 2>/dev/null || { echo "lanes2: no verdict"; tail -5 $(BUILD_ROOT)/lanes2/signoff.log; }; \
 	echo "signoff: fast"; \
 	cat $(BUILD_ROOT)/signoff-summary.txt 2>/dev/null || echo "fast: no verdict"; \
 	cat $(BUILD_ROOT)/signoff-usage.txt $(BUILD_ROOT)/lanes2/signoff-usage.txt; \
-	test $$fast -eq 0
+	test $$fast -eq 0 -a $$lanes2 -eq 0
 
 # The whole sign-off of one level and the project's own checks, from a clean build to GDS,
 # with the routed netlist proved equal to the RTL. The hand-off is completed after the run,

@@ -1,5 +1,4 @@
-# The two-lane derivative of release 2.0, built from the same RTL with DSPC_LANES=2. Its outline
-# and pins are its own and not frozen yet.
+# The two-lane derivative of the 1228.8 MHz grade, built from the same RTL with DSPC_LANES=2.
 include = "signoff/dspc_lanes2.limits.toml"
 design = "designs/dspc_lanes2.json"
 patience = 4
@@ -8,6 +7,16 @@ patience = 4
 synth = "build/lanes2/synth/dspc.v"
 def = "build/lanes2/finish/dspc.def"
 gds = "build/lanes2/finish/dspc.gds"
+
+# PINS AND OUTLINE OF THE FREEZE
+# The start holds the outline, rows, pins and SRAMs of the derivative's layout at its RTL
+# freeze (signoff-19), taken from its routed DEF by scripts/pins_from_def.py. The floorplan
+# places the pins from the same file.
+[frozen]
+start = "flow/pins_lanes2.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = """the derivative's outline and pins are fixed at its RTL freeze, so that a chip can plan
+its place now. The cells and wires are new."""
 
 # MODES
 [[mode]]
@@ -108,6 +117,20 @@ reason = "scan flops, chains and lockup latches are inserted in layout"
 what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain changes clock"
+
+# VIEWS
+# The committed views of release 2.1 equal the hand-off's.
+[[rebuilt]]
+committed = "views/lanes2/dspc_slow.lib"
+built = "build/lanes2/handoff/dspc_slow.lib"
+
+[[rebuilt]]
+committed = "views/lanes2/dspc_fast.lib"
+built = "build/lanes2/handoff/dspc_fast.lib"
+
+[[rebuilt]]
+committed = "views/lanes2/dspc.lef"
+built = "build/lanes2/handoff/dspc.lef"
 
 # POWER
 # The window is the sustained transforms; the idle check runs again with the idle window.
