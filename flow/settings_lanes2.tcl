@@ -21,3 +21,9 @@ set pins_def pins_lanes2.def
 set placement_regions {
     input_port {1.296 1.350 30.0 45.0} {u_stream_in.skid_* u_stream_in.head_* u_stream_in.u_skid_gate.* u_stream_in.u_head_gate.* u_stream_in.ready_q*}
 }
+
+# ROUTING
+# With the bounded clock tree, the crossbar's read multiplexers (south of bank A3's wrapper) took
+# one M2 track over the 0.25 reserve at one gcell edge, beside free tracks. A reserve of 0.20 on
+# M2 routes the derivative with no overflow and no detailed-routing violation (route-01).
+set layer_adjustments {M2 0.20 M3 0.25 M4 0.20 M5 0.20 M6 0.10 M7 0.10}
