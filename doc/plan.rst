@@ -894,6 +894,124 @@ and reads ``Xs(k0-i)`` into lane 0 as before; two post-adder pairs drain one a
 cycle into the same 16-word result buffer. The model's check covers 4 to 64
 taps at two lanes.
 
+The 32-tap figure and its margin
+""""""""""""""""""""""""""""""""
+
+The steady rate is exactly the goal. In fir-01 (the testbench's ``test=fir32``
+on the derivative's RTL at 62fd9a1) all 511 gaps between block starts are 48
+cycles. No block waits for input, for room in the result buffer or for the
+port. The figure of 11.992 is below 12.0 only because of where the testbench's
+window begins and ends, and because of the simulator's clock.
+
+The testbench measures each 32-tap result packet at the port, from its ninth
+beat (beat 8) to its last. It divides that time by the core period it was
+given and by two outputs a beat. The case sends one packet of 1,024 words,
+which is 512 blocks. Beat 8 is the first word of block 4 and beat 1,023 is the
+second word of block 511. The window counts 2,030 outputs, the work of 507.5
+blocks, but it spans only 507 block periods plus the one cycle between a
+block's two result words. For a packet of ``L`` words (``L`` even) the span of
+the result-buffer writes is ``S = (L/2 - 5) x 3T/2 + 1`` cycles for
+``2(L - 9)`` outputs, and the figure is
+
+    ``F = (S + q) / (2(L - 9)) = 3T/8 - (3T/4 - 1 - q) / (2(L - 9))``
+
+Here ``q`` is what the crossing to ``noc_clk`` adds to the span. The second
+word of a block leaves the port one ``noc_clk`` period (1.25 ns, 1.54 cycles)
+after the first, not one core cycle after it. Both beats also wait for a
+``noc_clk`` edge, so ``q`` lies between about -1.0 and +2.1 cycles at
+813.8 ps. The window therefore has a margin of ``3T/4 - 1 - q`` cycles, which
+is half a block period less the cycle between the two words, at every packet
+length. At 32 taps that is 23 - 1.14 = 21.9 cycles in fir-01.
+
+The simulator's time step is 1 ps. A core clock requested at 813.8 ps
+therefore runs at 814.0 ps, because the half period of 406.9 ps becomes
+407 ps, while the testbench still divides by 813.8 ps. At the sign-off period
+every figure that the testbench forms from times is 0.025% high. At 12 cycles
+that is 0.003, or six cycles of the window. At the bench target's period of 904 ps the step is exact, and the
+same run prints 11.989.
+
+The four-lane grade has the same form with blocks of four words. Its window
+runs from block 2 to block 255, which is 253 periods plus three cycles, so
+``F = 3T/16 - (9T/8 - 3 - q) / (2(L - 9))`` with ``L`` a multiple of four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 32 taps, 1,024 words (fir-01, 813.8 ps)
+     - ``dspc_lanes2``
+     - ``dspc_fast``
+   * - block, block period ``3T/2``
+     - 2 words, 48 cycles
+     - 4 words, 48 cycles
+   * - blocks in the packet, block periods in the window
+     - 512, 507
+     - 256, 253
+   * - cycles between the window's first and last result words
+     - 24,337 (507 x 48 + 1)
+     - 12,147 (253 x 48 + 3)
+   * - outputs counted
+     - 2,030
+     - 2,030
+   * - crossing to ``noc_clk`` (``q``)
+     - +1.14 cycles
+     - +1.34 cycles
+   * - window margin at the true period
+     - 21.9 cycles
+     - 31.7 cycles
+   * - figure at the true period (814.0 ps)
+     - 11.989
+     - 5.984
+   * - figure printed at 813.8 ps (goal)
+     - 11.992 (12.0)
+     - 5.986 (6.0)
+   * - figure printed at 904 ps
+     - 11.989
+     - 5.985
+
+In short, 12 - 11.992 = 0.0113 (the half block that the window does not span,
+less one cycle) - 0.0006 (the crossing) - 0.0030 (the clock step). In
+general the printed figure exceeds ``3T/8`` once the delays inside the window
+add up to more than ``3T/4 - 1 - q - 2(L - 9) x 3T/8 x e`` cycles, where ``e``
+is the clock step's error (0.0002/0.814 at 813.8 ps, zero at 904 ps). In
+fir-01 that is 21.9 less six, 15.9 cycles. A delay of ``b`` cycles in every
+block adds ``b (L/2 - 5)`` cycles, 507 a cycle here. Because the steady rate
+has no slack, the goal tolerates a one-off delay but no delay that repeats
+every block. We measured the cost of each kind
+of delay by holding back block starts or ``m_axis_tready`` in fir-01:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay
+     - Figure
+   * - none
+     - 11.992
+   * - one block after block 4 held 15 or 16 cycles (blocks 200 and 511 tried)
+     - 12.000
+   * - one block held 17 cycles
+     - 12.001, over the goal
+   * - block 2 held 40 cycles
+     - 11.992, because the window starts later by the same amount
+   * - one cycle more per block (block period 49)
+     - 12.242
+   * - ``m_axis_tready`` low for 600 ns, once
+     - 11.992, absorbed by the result buffer and the output FIFO
+   * - ``m_axis_tready`` low for 650 ns, once
+     - 12.008, one block waits 33 cycles for room
+   * - a history read meeting a write, one cycle per accumulation
+     - about 12.74 (not run, three cycles a block)
+
+A stall of 16 cycles lands on either side of the limit, depending on the
+phase of ``noc_clk``. Each cycle added to the block period costs 0.25 cycles
+an output, so there is no budget for it. The history cannot meet a write, since
+the block's two words are written in cycle 0, where tap 0 reads no history.
+The port is also not a limit. It takes a beat every 1.54 cycles, and a block
+needs two beats in 48 cycles. With ``m_axis_tready`` high, as in
+``test=fir32``, no more than four result words are ever claimed in the result
+buffer. A bubble at
+a packet's start costs nothing in this figure, while one in its last blocks
+counts in full.
+
 Size and outline
 ~~~~~~~~~~~~~~~~
 

@@ -343,5 +343,7 @@ two-lane derivative, its supply drop, and the floorplan check on a swapped pins 
 lanes2-02.rst (the derivative's synthesis by unit and its first whole sign-off),
 lanes2-03.rst (the placement regions of lanes2-03 to lanes2-05), signoff-18.rst
 (both levels at acf785f), signoff-19.rst (both levels at 064e056, release
-2.0's record renewed, and signoff-20, the derivative's first record) and
-power-04.rst (the derivative's power breakdown).
+2.0's record renewed, and signoff-20, the derivative's first record),
+power-04.rst (the derivative's power breakdown) and fir-01.rst (the
+derivative's 32-tap filter figure, its schedule and the delays that would take
+it over the goal).
