@@ -17,6 +17,7 @@ A chip takes release 2.0's views, pins and this note from that commit. Later
 commits build another layout of the same RTL function (the lane root gates were
 renamed and the spare lattice made finer), whose views stand in views/ at those
 commits and are not a release (runs/signoff-18.rst).
+The section Levels and their builds names its own runs.
 Figures taken from the sign-off report
 (``build/signoff/dspc_fast/report.json``) name its key in the column "Figure",
 so that a later run can replace them row by row.
@@ -717,6 +718,135 @@ What the checks covered
   the scan simulation of check-scan.
 - Power. The activity comes from a simulation without cell delays, so glitch
   power is left out of every power figure above.
+
+Levels and their builds
+-----------------------
+
+One source tree builds two levels, and make picks one with ``LEVEL``. The
+two-lane derivative is the same RTL with the macro ``DSPC_LANES=2``, for the
+chip's smaller part, which needs half the throughput in less area. It keeps
+release 2.0's ports, clocks, port budgets, memories and function, and every
+result packet holds the same beats in the same order. A butterfly takes two
+cycles instead of one, and a filter block two words instead of four (the plan,
+section The two-lane derivative, reviewed as rows L1 to L10 of the design
+review). The interface document gives both levels' cycle figures (Bareilly-DSPC
+interface, section Cycle figures by level).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LEVEL``
+     - Design
+     - Design description
+     - Configuration
+     - Build folder
+   * - ``fast`` (default)
+     - release 2.0, four lanes
+     - ``design.json``
+     - ``signoff/dspc_fast.toml``
+     - ``build/``
+   * - ``lanes2``
+     - the two-lane derivative, built with ``DSPC_LANES=2``
+     - ``designs/dspc_lanes2.json``
+     - ``signoff/dspc_lanes2.toml``
+     - ``build/lanes2/``
+
+``BUILD`` names the build root, and a lanes2 build goes to its lanes2 folder,
+so ``make LEVEL=lanes2 place BUILD=/scratch/build`` works in
+``/scratch/build/lanes2``. The level's macros (the design description's
+``defines``) reach synthesis, the bench build, the equivalence reference and
+the four-state reset check. The flow reads ``flow/settings.tcl`` at both levels
+and, for lanes2, ``flow/settings_lanes2.tcl`` after it. That file holds what
+differs, namely the outline, the utilization ceiling and the pins file.
+
+Release 2.0 keeps its paths. Its synthesized netlist and placed DEF came out
+the same bytes with and without the level selection (lanes2-01). They are not
+the bytes of release 2.0's commit, because the lane root gates moved into a
+generate loop and their new names change the placement (power-03).
+``make equiv-release`` proves the four-lane build at head equal to release
+2.0's RTL. The proof works on a copy of the synthesized netlist in which the
+four gates carry the release's names, because without them the search had not
+ended after eleven minutes. Given release 1.2's RTL instead, it ended
+undecided (exit 2) after 982 s of proof rather than with a counterexample, and
+the target failed. Release 2.0's layout at head went through sign-off again in
+signoff-18, which failed on its views and spare reach, and passed in
+signoff-19 (Bareilly-DSPC release notes, section After release 2.0).
+
+Configurations
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - File in ``signoff/``
+     - Signs off
+   * - ``dspc_fast.toml``
+     - Release 2.0, the 1228.8 MHz grade. It includes the locked
+       ``dspc_fast.limits.toml``. ``make signoff`` and CI use it for
+       ``LEVEL=fast``, and its verdict decides ``make signoff``.
+   * - ``dspc_fast.limits.toml``
+     - the grade's locked limits (clocks, ports, crossings, goals)
+   * - ``dspc_lanes2.toml``
+     - The two-lane derivative at 1228.8 MHz, built with ``DSPC_LANES=2`` from
+       ``designs/dspc_lanes2.json``. It includes the locked
+       ``dspc_lanes2.limits.toml`` and has no frozen outline and no committed
+       views yet. ``make signoff`` and CI use it for ``LEVEL=lanes2``.
+   * - ``dspc_lanes2.limits.toml``
+     - the derivative's locked limits (release 2.0's clocks and port budgets,
+       69,000 cells, throughput goals of half release 2.0's, and its die area)
+   * - ``dspc.limits.toml``
+     - The locked limits of the 1105.92 MHz grade, kept because they are
+       locked. No configuration at head includes them, since that grade
+       ships as release 1.3 and is signed off from its commit.
+
+Outline and pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's outline was made in two steps and fixed at its RTL freeze
+(the plan, section RTL freeze). ``scripts/outline.py`` derives core and die
+from a synthesized netlist, at the settings' utilization and aspect ratio, on
+the site and row grid and with release 2.0's margins. Its last line goes into
+``flow/settings_lanes2.tcl``::
+
+    python3 scripts/outline.py build/lanes2/synth/dspc.v --settings flow/settings.tcl flow/settings_lanes2.tcl
+
+``scripts/pins_for_outline.py`` then carries release 2.0's pins
+(``flow/pins.def``) over to that outline. Every signal pin keeps its edge, its
+order along the edge, its layer and its shape, and its place is scaled to the
+new edge and put on a routing track::
+
+    python3 scripts/pins_for_outline.py flow/pins.def --settings flow/settings.tcl flow/settings_lanes2.tcl \
+        --level lanes2 --out flow/pins_lanes2.def
+
+The floorplan places the pins from the level's file. ``make check-floorplan``
+holds each edge's pins and their order, and the die, against it
+(``CHECK_PINS`` names another file). The check was seen to fail on a copy with
+two pins swapped (lanes2-01).
+
+Sign-off and CI
+~~~~~~~~~~~~~~~
+
+``make signoff`` builds both levels from a clean checkout to GDS, side by
+side, and signs each off with its configuration and the project's own checks.
+``make signoff-level`` does the one level that ``LEVEL`` names. Release 2.0
+keeps the eight threads of its record and the derivative takes six
+(``SIGNOFF_LANES2_THREADS``). ``SIGNOFF_FLAGS=--record`` applies to release 2.0
+alone, and only its result decides the target. The derivative's verdict and
+the count of its own checks are printed and kept in
+``build/lanes2/signoff-summary.txt``. They do not fail ``make signoff``,
+because its first pass was expected to fail checks. Each level's time and peak
+memory go to ``signoff-usage.txt`` in its build folder and are printed at the
+end.
+
+``make ci`` is the test command. It runs the model checks once and then, on
+each level in turn, the bench, sign-off's function checks (lock, design,
+bench, coverage, mutants), the flow through placement, equivalence of the
+placed netlist with the RTL, sign-off's early run on the placed layout, and
+the floorplan and scan target check. In a fresh clone of a370301 with an empty
+HOME, ``.ci/run`` at CI's eight threads ended "ci: 14 passed, 0 failed" in
+14.7 minutes, 8.0 for release 2.0 and 6.5 for the derivative. ``make
+equiv-release`` and ``make gate-check-faults`` are not in CI, and ``make
+signoff`` runs the first.
 
 Open items
 ----------
