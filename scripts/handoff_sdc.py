@@ -82,9 +82,20 @@ if written["SS"][1].keys() != written["FF"][1].keys():
 # Sign-off counts a port budget at each corner from the register nearest that corner's mean
 # arrival, setup from its late arrival and hold from its early one. OpenSTA keeps one reference
 # pin for each port and clock, so one register serves both corners and both sides here, and
-# each side's delays are corrected by a fixed time. Paths under set_max_delay
-# -ignore_clock_latency are off by that time, the others by its difference from the register's
-# offset at the corner. The register and the times leave the least of either.
+# each side's delays are corrected by a fixed time. A path is off by that time's difference from
+# the register's offset at the corner, but a path to an output under a path delay with
+# -ignore_clock_latency drops the reference's arrival and is off by the time itself. The time
+# is held near zero only on the sides that such exceptions bound. Held there on the hold side as
+# well, it rules out every register that fits both corners when the two references sit on
+# differently gated branches of the tree. The register and the times leave the least error.
+statements, pending = [], ""
+for line in written["SS"][0]:
+    pending += line[:-1] if line.endswith("\\") else line
+    if not line.endswith("\\"):
+        statements.append(pending)
+        pending = ""
+latency_free = {side for side in ("min", "max") for statement in statements
+                if statement.startswith(f"set_{side}_delay ") and "-ignore_clock_latency" in statement.split()}
 picked = {}
 for clock in sorted(written["SS"][1]):
     pins = set(tables["SS"].get(clock, {})) & set(tables["FF"].get(clock, {}))
@@ -98,7 +109,8 @@ for clock in sorted(written["SS"][1]):
     for pin in sorted(pins):
         shift, left = {}, 0.0
         for side, index in (("min", 0), ("max", 1)):
-            points = [tables[corner][clock][pin][index] - target[corner][index] for corner in CORNERS] + [0.0]
+            points = [tables[corner][clock][pin][index] - target[corner][index] for corner in CORNERS]
+            points += [0.0] if side in latency_free else []
             shift[side] = (max(points) + min(points)) / 2
             left = max(left, (max(points) - min(points)) / 2)
         ranked.append((round(left, 3), pin, shift, left))
