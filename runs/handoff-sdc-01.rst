@@ -4,7 +4,7 @@ handoff-sdc-01: the hand-off SDC's port slack on signoff-19's layout
 We timed release 2.0's four-lane layout at head with sign-off's slack check
 (``signoff run signoff/dspc_fast.toml -j 4 --only slack``, 9.0 min) and then ran
 ``make THREADS=4 handoff-files check-handoff-sdc`` on the same layout, first at
-62fd9a1 and then with the fix at 782091c. The layout's DEF has sha256
+62fd9a1 and then with the fix at d1ac4c1. The layout's DEF has sha256
 5245e21f.... Its setup slack at SS (+33.8 ps) and hold slack at FF (+10.6 ps)
 are signoff-19's, and the largest port-slack difference before the fix
 (0.904 ps) is the one that signoff-19 recorded. No record holds the DEF's
