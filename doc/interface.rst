@@ -326,13 +326,15 @@ unload time (see Cycle figures by level).
 Cycle figures by level
 ----------------------
 
-The block is built at two levels from the same sources: ``dspc_fast``, release
-2.0 with four lanes, and ``dspc_lanes2``, a derivative with two lanes for half
+The block is built at two levels from the same sources: ``dspc_fast``, the
+1228.8 MHz grade with four lanes, and ``dspc_lanes2``, a derivative with two lanes for half
 the throughput. Both have the same ports, clocks and function. In a run without
 a reset every result packet holds the same beats in the same order at both
 levels; only the cycles differ. The figures below are in ``core_clk`` cycles at
-1228.8 MHz with ``noc_clk`` at 800 MHz, from the bench's FIGURE lines
-(``make bench``, both levels, at the 813.8 ps period).
+1228.8 MHz with ``noc_clk`` at 800 MHz, from the bench's FIGURE lines in
+sign-off's bench run at the 813.8 ps period (signoff-19). ``make bench`` runs the
+same bench at 904 ps, where the derivative prints 6,226 and 11.989 (fir-01), because
+the simulator's 1 ps step rounds 813.8 ps up to 814.0 ps.
 
 .. list-table::
    :header-rows: 1
