@@ -306,6 +306,16 @@ margins.
      - 0
      - 71,539 (fast), 50,683 (lanes2)
      - 9,568 (fast), 7,016 (lanes2)
+   * - signoff-21
+     - 3868095
+     - both levels, finish, GDS, whole sign-off (make signoff --record)
+     - +36.2 (fast), +27.4 (lanes2), sign-off
+     - 0
+     - +11.9 (fast), +13.1 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 71,277 (fast), 50,737 (lanes2)
+     - 9,541 (fast), 7,019 (lanes2)
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -346,4 +356,9 @@ lanes2-03.rst (the placement regions of lanes2-03 to lanes2-05), signoff-18.rst
 2.0's record renewed, and signoff-20, the derivative's first record),
 power-04.rst (the derivative's power breakdown) and fir-01.rst (the
 derivative's 32-tap filter figure, its schedule and the delays that would take
-it over the goal).
+it over the goal), lanes-01.rst (lane counts that are not built are refused),
+cts-01.rst (the clock tree's leaf clusters bounded), route-01.rst (the
+derivative's one-track overflow), frozen-01.rst (the derivative's start file
+under the frozen check), handoff-sdc-01.rst (the hand-off SDC's reference
+register), release-2.1.rst (signoff-21 and signoff-22) and power-05.rst (power
+and clock trees of both levels at release 2.1).

@@ -46,19 +46,19 @@ dspc_fast,bench_idle_end_ns,19617.4
 dspc_fast,bench_idle_start_ns,17117.2
 dspc_fast,bench_sustained_end_ns,15338.4
 dspc_fast,bench_sustained_start_ns,3842.2
-dspc_fast,cell_area_um2,9567.54
+dspc_fast,cell_area_um2,9541.22
 dspc_fast,core_area_um2,29180.9
 dspc_fast,die_area_um2,30107.8
 dspc_fast,excepted_endpoints,1890
 dspc_fast,exceptions,14
-dspc_fast,hold_slack_ns,0.010636
+dspc_fast,hold_slack_ns,0.011877
 dspc_fast,max_delays_ns,0.8138
 dspc_fast,period_ns,0.8138
-dspc_fast,power_mw,76.7108
-dspc_fast,setup_slack_ns,0.033805
+dspc_fast,power_mw,76.4725
+dspc_fast,setup_slack_ns,0.036158
 dspc_fast,synth_cells,58858
 dspc_fast,timed_endpoints,46962
-dspc_fast,wire_length_um,491018
+dspc_fast,wire_length_um,491878
 dspc_lanes2,bench_fft2048_cycles,6228
 dspc_lanes2,bench_fft2048_period_cycles,7781
 dspc_lanes2,bench_fir32_cycles_per_output,11.992
@@ -66,16 +66,16 @@ dspc_lanes2,bench_idle_end_ns,29619
 dspc_lanes2,bench_idle_start_ns,27118.4
 dspc_lanes2,bench_sustained_end_ns,25339.7
 dspc_lanes2,bench_sustained_start_ns,6342.2
-dspc_lanes2,cell_area_um2,7016.39
+dspc_lanes2,cell_area_um2,7019.03
 dspc_lanes2,core_area_um2,24690.7
 dspc_lanes2,die_area_um2,25543.9
 dspc_lanes2,excepted_endpoints,1890
 dspc_lanes2,exceptions,14
-dspc_lanes2,hold_slack_ns,0.01268
+dspc_lanes2,hold_slack_ns,0.013081
 dspc_lanes2,max_delays_ns,0.8138
 dspc_lanes2,period_ns,0.8138
-dspc_lanes2,power_mw,72.3555
-dspc_lanes2,setup_slack_ns,0.032575
+dspc_lanes2,power_mw,72.5934
+dspc_lanes2,setup_slack_ns,0.027396
 dspc_lanes2,synth_cells,40258
 dspc_lanes2,timed_endpoints,37488
-dspc_lanes2,wire_length_um,365784
+dspc_lanes2,wire_length_um,367985

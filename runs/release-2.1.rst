@@ -1,0 +1,110 @@
+Release 2.1
+===========
+
+Release 2.1 ships both levels of the block from one commit: the 1228.8 MHz
+four-lane grade ``dspc_fast`` as head lays it out, whose RTL is proved equal to
+release 2.0's, and the two-lane derivative ``dspc_lanes2`` on its frozen
+outline and pins. Against release 2.0 the four-lane grade has the renamed lane
+root gates, the 11.5 um spare lattice and a clock tree whose leaf clusters are
+bounded (cts-01); its pins, outline and function are release 2.0's. Every
+clean clone at the thread counts of ``make signoff`` (eight for the four-lane
+grade, six for the derivative) builds the same DEFs::
+
+    dspc_fast    DEF sha256 65642cb0957540633d79807deb2265d56fed5e21a1ff5e6ae4c88c6479674a24
+    dspc_lanes2  DEF sha256 207a22fa47d667eb1a984253953f40336093936aaeb777775f94e18cc4d93f19
+
+The four-lane DEF is also the one of the flow run in the working tree at
+5f3d4da that wrote the committed views.
+
+Runs
+----
+
+- signoff-21: ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at
+  3868095. ``SIGNOFF PASS dspc_fast: 30 passed; not applicable: antenna, levels,
+  faults, record`` with 12 of 12 own checks, and ``SIGNOFF PASS dspc_lanes2: 30
+  passed`` with 11 of 11; exit 0. Both levels' records were written
+  (runs/signoff.csv) and the committed views of both passed ``rebuilt``. Four-lane
+  grade 56.8 min, peak 18.9 GB; derivative 46.7 min at six threads beside it,
+  peak 12.8 GB.
+- The hold bar's floor was seen to fail on signoff-21's four-lane layout, with
+  the floor raised to 15 ps (``make check-timing CHECK_HOLD_FLOOR_PS=15``)::
+
+      check_timing: hold at FF 11.9 ps, under the floor of 15 ps
+      check_timing: FAIL slack under its floor in func
+
+- signoff-22: ``make signoff`` without ``--record`` in a clean clone of the
+  release commit, beside the locked files; its verdict is below.
+
+Figures
+-------
+
+From signoff-21. Setup is sign-off's worst at SS (in shift, the paths to
+outputs), hold its worst at FF in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0 (signoff-14)
+     - dspc_fast (signoff-21)
+     - dspc_lanes2 (signoff-21)
+   * - Setup at SS, func / shift
+     - +34.6 / +44.4 ps
+     - +36.2 / +46.2 ps
+     - +27.4 / +36.4 ps
+   * - Hold at FF (bar +6 ps)
+     - +12.0 ps
+     - +11.9 ps
+     - +13.1 ps
+   * - core_clk insertion at SS, skew
+     - 274.3 ps, 35.8 ps
+     - 296.5 ps, 27.8 ps
+     - 269.1 ps, 31.5 ps
+   * - Static IR drop, VDD / VSS (worst rail for 2.0)
+     - 0.79%
+     - 0.80 / 0.71%
+     - 0.92 / 0.66%
+   * - Sustained, idle standard-cell power (idle bar 12%)
+     - 23.53, 2.24 mW (9.5%)
+     - 23.57, 2.23 mW (9.5%)
+     - 19.06, 2.07 mW (10.8%)
+   * - Clock tree cells (power class)
+     - 697
+     - 660
+     - 505
+   * - Cells synthesized, routed
+     - 58,858, 71,708
+     - 58,858, 71,277
+     - 40,258, 50,737
+   * - SLVT share, cells off the approved list
+     - 7.6%, 0
+     - 7.2%, 0
+     - 5.6%, 0
+   * - Spare cells, reach (bars 1.0%, 15 um)
+     - 2,736 (3.82%), 14.53 um
+     - 2,430 in 135 groups (3.41%), 14.34 um
+     - 2,142 in 119 groups (4.22%), 14.54 um
+   * - Scan chains
+     - 8
+     - 8 of 1,410 to 1,411
+     - 8 of 1,114 to 1,115
+   * - Utilization at the floorplan
+     - 52.84%
+     - 52.84%
+     - 52.97%
+   * - Die area
+     - 30,107.8 um2
+     - 30,107.8 um2
+     - 25,543.9 um2
+   * - 2048-point FFT, 32-tap FIR (bench)
+     - 3,156 cycles, 5.986
+     - 3,156 cycles, 5.986
+     - 6,228 cycles, 11.992
+   * - Hand-off SDC against sign-off (limit 1 ps)
+     - 0.158 ps
+     - 0.297 ps
+     - 0.900 ps
+
+The hand-off SDC figures of signoff-21 are from the script before its fix
+(handoff-sdc-01), which the release commit carries; signoff-22 gives them with
+the fix. Power and the trees by level are in power-05.

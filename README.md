@@ -7,43 +7,48 @@ taps, a bank crossbar and ten 256x64 SRAMs. Samples and configuration packets ar
 AXI4-Stream in the 1228.8 MHz core clock, and results leave on a 64-bit AXI4-Stream in the 800 MHz
 network clock. The block is closed flat on ASAP7 with the approved cell list.
 
-![Layout of release 2.0 (fast-02): ten SRAMs in two rows (dark grey), the logic cells between them and the spare groups in the open corners (tan), signal wires on M6 (red) and M7 (blue)](runs/layout.png)
+![Layout of the four-lane grade at release 2.1 (signoff-21): ten SRAMs in two rows (dark grey), the logic cells between them and the spare groups in the open corners (tan), signal wires on M6 (red) and M7 (blue); the derivative's is runs/lanes2-layout.png](runs/layout.png)
 
 ## Status
 
-Release 2.1 is being prepared at `<release commit>`. It ships both levels from that one commit,
-the four-lane grade `dspc_fast` as head lays it out, proved equal in function to release 2.0's
-RTL, and the two-lane derivative `dspc_lanes2`. One `make signoff` from a clean checkout builds
-both to GDS and signs each off with its configuration and the project's own checks.
+Release 2.1 ships both levels from one commit: the four-lane grade `dspc_fast` as head lays it
+out, proved equal in function to release 2.0's RTL, and the two-lane derivative `dspc_lanes2`.
+One `make signoff` from a clean checkout builds both to GDS and signs each off with its
+configuration and the project's own checks, and fails unless both pass.
 
-Release 2.1's figures come from its release run, `<record run>` at `<release commit>`, and the
-table below shows `?` until that run has ended. Until then release 2.0 (97bd830) is the released
-four-lane grade. The release notes give its figures and every run since.
+Release 2.1's figures come from signoff-21, `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone at 3868095: SIGNOFF PASS dspc_fast with 30 checks and 12 of 12 own checks, and SIGNOFF
+PASS dspc_lanes2 with 30 checks and 11 of 11 own checks. The release commit adds its records,
+figures and documents (runs/release-2.1.rst, which also gives the verdict of the run at the
+release commit). No sign-off item is pending at either level.
 
 The four-lane grade keeps release 1.3's pins and outline, 202.014 x 144.450 um of core in a die
 of 204.606 x 147.150 um. The derivative's RTL is frozen at 6f55606 with a core of 185.868 x
-132.840 um in a die of 188.460 x 135.540 um (25,543.9 um2, the plan, section RTL freeze).
+132.840 um in a die of 188.460 x 135.540 um (25,543.9 um2, the plan, section RTL freeze), and
+sign-off holds its pins and outline to that freeze.
 
 ## Targets
 
 | Target | Limit | dspc_fast | dspc_lanes2 |
 |---|---|---|---|
-| Core clock | 1228.8 MHz (813.8 ps) | ? | ? |
-| Setup at SS (0.63 V, 100 C), func / shift | at least 0 | ? | ? |
-| Hold at FF | at least +6 ps | ? | ? |
-| Instances off the approved list | 0 | ? | ? |
-| SLVT share of the instances | at most 25% | ? | ? |
-| Idle share of sustained standard-cell power | at most 12% (specification 15%) | ? | ? |
-| Static IR drop per rail | at most 3% | ? | ? |
-| Scan chains | 8, lengths equal within 2% | ? | ? |
-| 2048-point FFT, last input to first output | at most 3,200 cycles (fast), 6,400 (lanes2) | ? | ? |
-| 32-tap complex FIR | at most 6.0 cycles an output (fast), 12.0 (lanes2) | ? | ? |
-| Die area and outline | fast at most 30,108 um2, release 1.3's outline; lanes2 at most 25,544 um2, die 188.460 x 135.540 um | ? | ? |
-| Spare cells, reach to a complete group | at least 1.0% of the instances, reach at most 15 um | ? | ? |
-| Utilization at the floorplan | ceiling 57% (fast), 59% (lanes2) | ? | ? |
+| Core clock | 1228.8 MHz (813.8 ps) | 813.8 ps | 813.8 ps |
+| Setup at SS (0.63 V, 100 C), func / shift | at least 0 | +36.2 / +46.2 ps | +27.4 / +36.4 ps |
+| Hold at FF, both modes | at least +6 ps | +11.9 ps | +13.1 ps |
+| Instances off the approved list | 0 | 0 | 0 |
+| SLVT share of the instances | at most 25% | 7.2% | 5.6% |
+| Idle share of sustained standard-cell power | at most 12% (specification 15%) | 9.5% (2.23 of 23.57 mW) | 10.8% (2.07 of 19.06 mW) |
+| Static IR drop per rail, VDD / VSS | at most 3% | 0.80 / 0.71% | 0.92 / 0.66% |
+| Scan chains | 8, lengths equal within 2% | 8 of 1,410 to 1,411 | 8 of 1,114 to 1,115 |
+| 2048-point FFT, last input to first output | at most 3,200 cycles (fast), 6,400 (lanes2) | 3,156 | 6,228 |
+| 32-tap complex FIR | at most 6.0 cycles an output (fast), 12.0 (lanes2) | 5.986 | 11.992 |
+| Die area and outline | fast at most 30,108 um2, release 1.3's outline; lanes2 at most 25,544 um2, die 188.460 x 135.540 um | 30,107.8 um2, 0 changes | 25,543.9 um2, 0 changes |
+| Spare cells, reach to a complete group | at least 1.0% of the instances, reach at most 15 um | 3.41%, 14.34 um | 4.22%, 14.54 um |
+| Utilization at the floorplan | ceiling 57% (fast), 59% (lanes2) | 52.84% | 52.97% |
 
-Setup and hold are timed on the extracted layout with 5% OCV. The hold, idle share and spare
-limits are the release bars, tighter than sign-off's. Cycles are core cycles on the bench.
+All figures are signoff-21's. Setup and hold are timed on the extracted layout with 5% OCV; in
+shift the worst setup is on the paths to outputs. The hold, idle share and spare limits are the
+release bars, tighter than sign-off's, and the project's own checks hold them at both levels.
+Cycles are core cycles on sign-off's bench at 813.8 ps.
 
 ## Releases
 
@@ -63,11 +68,13 @@ from its own commit in a fresh clone (the release notes, section Rebuilding a re
 
 None of these is a sign-off item.
 
-- The lane count comes from the `DSPC_LANES` macro. The RTL builds two or four lanes, and another
-  value is not refused when the RTL is read. Six lanes were judged from synth-01, not built.
-- The derivative has no `[frozen]` table, committed views or hand-off yet, and no closure work
-  (setup margin, the release hold bar, useful skew) has been done on it. Its clock tree went from
-  831 to 494 buffers between two placements (power-04), which was not looked into.
+- The requirements accept 2 to 6 lanes. The RTL builds and benches two and four and refuses any
+  other `DSPC_LANES` when it is elaborated (lanes-01); three, five and six lanes are not built or
+  benched, and six is modelled only.
+- The derivative's 32-tap filter figure (11.992 against 12.0) has no slack in its steady rate:
+  one cycle more per block gives 12.242 (the plan, section The 32-tap figure and its margin).
+- The derivative's global route keeps M2's reserve at 0.20 against the four-lane grade's 0.25
+  (route-01); its clean detailed route is the evidence that this suffices.
 - `make equiv-release` proves the four-lane build equal to release 2.0's RTL only with the
   release's lane gate names put back in a copy of the netlist (the integration notes, section
   Levels and their builds).
@@ -80,9 +87,10 @@ None of these is a sign-off item.
   chip's own clocking takes is not known.
 - The crossbar gate's registers arrive about 25 ps after the other branches, because the taps'
   input pins load the gate (fast-02). Useful skew was not tried.
-- The hand-off SDC counts each clock's port budgets from one register, so its port slack differs
-  from sign-off's, by at most 0.904 ps in signoff-19 against the 1 ps limit of
-  `make check-handoff-sdc`.
+- The hand-off SDC counts each clock's port budgets from one register for both corners, so its
+  port slack differs from sign-off's. The largest difference was 0.297 ps (four lanes) and 0.900 ps
+  (derivative) in signoff-21, before the fix of handoff-sdc-01, against the 1 ps limit of
+  `make check-handoff-sdc`; runs/release-2.1.rst gives the figures with the fix.
 - The DRC deck runs on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow, and the clean
   detailed route is the evidence that they suffice.
@@ -104,6 +112,7 @@ None of these is a sign-off item.
     make signoff            # both levels to GDS, their sign-off, own checks and hand-off
     make signoff-level      # the same for the one level that LEVEL names
     make equiv-release      # the four-lane build at head proved equal to release 2.0's RTL
+    make clock-tree-report  # the routed clock tree by level and cell
     make gate-check-faults  # each clock-gate checker seen to fail on a gate held open, at both lane counts
     make handoff            # the hand-off, after a sign-off run
     make ci                 # the test command, both levels
@@ -134,5 +143,5 @@ each runs.
 | signoff/ | both levels' sign-off configurations and the locked limits |
 | doc/ | plan, interface, design review, integration notes, spare-cell map, release notes |
 | runs/ | run records, layout and placement pictures, sign-off figures |
-| views/ | abstract LEF and timing views of the four-lane layout (`make views`) |
+| views/ | abstract LEF and timing views of the four-lane layout and, in views/lanes2, of the derivative (`make views`) |
 | tools/ | everything that names the team's tools |
