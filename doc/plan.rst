@@ -726,6 +726,21 @@ Timing plan
   needs it, at most 25% of instances.
 - Placed timing at SS with scan flops, clock gates, 5% OCV and the
   uncertainties must be within 5% of the period (45 ps) before RTL freeze.
+- Clock tree. Each leaf buffer drives at most 40 register pins within 60 um.
+  Without that bound the tree builder chose the leaf driver itself, from the
+  placement: the derivative's tree had 796 builder buffers on one placement
+  (BUFx6f leaves of 14 sinks) and 467 on another of the same netlist (BUFx12f
+  leaves of up to 48), and idle power moved 0.37 mW with it. With the bound
+  both placements give about 23 sinks a leaf and within 3% of one another
+  (cts-01), and the routed trees hold 647 buffers at four lanes and 490 at two
+  (power-05).
+- Hand-off SDC. Sign-off counts each port budget from the register whose
+  clock arrival lies nearest the mean, at each corner on its own, and may take
+  registers on a gated and an ungated branch at SS and FF. The hand-off SDC
+  holds one register for both corners, chosen so that its offset is near zero
+  on the setup side only, where ``-ignore_clock_latency`` path delays need it.
+  Its port slack then lies within 0.27 ps of sign-off's on signoff-19's
+  four-lane layout (handoff-sdc-01), where it had reached 0.904 ps.
 
 The 1228.8 MHz grade
 ~~~~~~~~~~~~~~~~~~~~

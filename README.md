@@ -18,9 +18,9 @@ configuration and the project's own checks, and fails unless both pass.
 
 Release 2.1's figures come from signoff-21, `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone at 3868095: SIGNOFF PASS dspc_fast with 30 checks and 12 of 12 own checks, and SIGNOFF
-PASS dspc_lanes2 with 30 checks and 11 of 11 own checks. The release commit adds its records,
-figures and documents (runs/release-2.1.rst, which also gives the verdict of the run at the
-release commit). No sign-off item is pending at either level.
+PASS dspc_lanes2 with 30 checks and 11 of 11 own checks. The release commit 96dc234 adds its
+records and figures; runs/release-2.1.rst gives them and the verdict of signoff-22, `make
+signoff` in a clean clone of 96dc234. No sign-off item is pending at either level.
 
 The four-lane grade keeps release 1.3's pins and outline, 202.014 x 144.450 um of core in a die
 of 204.606 x 147.150 um. The derivative's RTL is frozen at 6f55606 with a core of 185.868 x
@@ -62,7 +62,7 @@ from its own commit in a fresh clone (the release notes, section Rebuilding a re
 | 1.2 | 27b283e | 1105.92 MHz | 152 groups of spare cells in the base layout; an enable flop at each root clock gate; setup repaired to a 20 ps margin in the ECO stage; the power gate checker also checks an idle FIR stretch |
 | 1.3 | 421395b | 1105.92 MHz | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
 | 2.0 | 97bd830 | 1228.8 MHz | the faster grade on 1.3's function, outline and pins; SRAM clocks tapped at their gate; hold repaired to a 12 ps margin |
-| 2.1 | `<release commit>` | 1228.8 MHz | both levels from one commit: the four-lane grade with renamed lane gates and an 11.5 um spare lattice, and the two-lane derivative |
+| 2.1 | 96dc234 | 1228.8 MHz | both levels from one commit: the four-lane grade with renamed lane gates, an 11.5 um spare lattice and bounded clock-tree leaves, and the two-lane derivative on its frozen outline and pins |
 
 ## Open
 
