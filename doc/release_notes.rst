@@ -13,7 +13,53 @@ Release 2.1 ships both levels from one commit: the four-lane grade as head lays
 it out, proved equal in function to release 2.0's RTL, and the two-lane
 derivative, closed and handed off.
 
-.. release 2.1 figures: filled from the release run
+The release commit is 96dc234. Its figures are signoff-21's, ``make signoff
+SIGNOFF_FLAGS=--record`` in a clean clone at 3868095, which ended SIGNOFF PASS
+at both levels with every own check passing (run record release-2.1, which also
+gives the verdict of signoff-22 at the release commit).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dspc_fast
+     - dspc_lanes2
+   * - Setup at SS, func / shift
+     - +36.2 / +46.2 ps
+     - +27.4 / +36.4 ps
+   * - Hold at FF, both modes (bar +6 ps)
+     - +11.9 ps
+     - +13.1 ps
+   * - Idle share (bar 12%)
+     - 9.5% (2.23 of 23.57 mW)
+     - 10.8% (2.07 of 19.06 mW)
+   * - Static IR drop, VDD / VSS
+     - 0.80 / 0.71%
+     - 0.92 / 0.66%
+   * - Spare cells, reach
+     - 3.41%, 14.34 um
+     - 4.22%, 14.54 um
+   * - Clock tree cells, core_clk insertion at SS
+     - 660, 296.5 ps
+     - 505, 269.1 ps
+
+What changed from release 2.0:
+
+- The derivative is closed: sign-off's ``[frozen]`` table holds its pins, pin
+  order, outline and ports to flow/pins_lanes2.def, written from its routed DEF
+  at the RTL freeze (frozen-01); its views are committed in views/lanes2, and
+  ``make signoff`` hands it off and fails unless it passes.
+- The clock tree's leaf clusters are bounded at 40 sinks within 60 um, so that
+  one netlist's tree no longer changes size with the placement (cts-01). This
+  moves the four-lane layout again, so its views, records and integration
+  notes are renewed; pins, outline and function are release 2.0's.
+- The derivative routes with M2's global-route reserve at 0.20 (route-01).
+- The hand-off SDC takes its reference register with a zero offset on the setup
+  side only (handoff-sdc-01).
+- The own checks hold the release bars at both levels: hold at FF at least
+  +6 ps (check-timing, seen to fail with the floor raised) and an idle share of
+  at most 12%.
+- A ``DSPC_LANES`` other than 2 or 4 stops elaboration (lanes-01).
 
 After release 2.0
 -----------------
