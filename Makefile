@@ -113,7 +113,7 @@ signoff:
 # failed, and the last line counts them. signoff-summary.txt keeps the verdict and the count.
 SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing \
                  equiv-final handoff check-handoff-sdc $(if $(filter fast,$(LEVEL)),equiv-release)
-SIGNOFF_FLAGS ?=                       # --record after a change that moves release 2.0's figures
+SIGNOFF_FLAGS ?=                       # --record after a change that moves a level's figures
 signoff-level: gds handoff-files
 	@rm -f $(BUILD)/signoff-summary.txt
 	@passed=0; failed=0; \
