@@ -6,85 +6,146 @@ The ``dspc`` block is placed in the baseband chip as a hard macro of
 ``core_clk``, the results leave on the east edge in ``noc_clk``, and the core
 clock, the core reset and the test pins are on the south edge. Ten
 SRAMs stand in two rows along the north and south edges, and each supply rail
-comes out as ten M9 straps. The port behaviour is in the interface document
-and the derivations are in the plan.
+comes out as ten M9 straps. The two-lane derivative ``dspc_lanes2`` is the
+same block with two lanes instead of four in a die of 188.460 x 135.540 um,
+for the chip's smaller part (section The two-lane derivative). The port
+behaviour is in the interface document and the derivations are in the plan.
 
-Every figure here is from layout fast-02 of release 2.0 (commit f7a1d2a,
-runs/fast-02.rst) or from signoff-14, its whole sign-off run (``make signoff
-SIGNOFF_FLAGS=--record`` in a clean clone at the same commit). The release
-commit 97bd830 adds the run records and documents and builds the same DEF.
-A chip takes release 2.0's views, pins and this note from that commit. Later
-commits build another layout of the same RTL function (the lane root gates were
-renamed and the spare lattice made finer), whose views stand in views/ at those
-commits and are not a release (runs/signoff-18.rst).
-The section Levels and their builds names its own runs.
-Figures taken from the sign-off report
-(``build/signoff/dspc_fast/report.json``) name its key in the column "Figure",
-so that a later run can replace them row by row.
+Release 2.1 ships both levels from one commit. Every figure here is from
+signoff-21, its release run, unless the text names another run. signoff-21 is
+``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit 3868095,
+which built both levels to GDS side by side and signed each off with its
+configuration and the project's own checks. The release commit
+``<release commit>`` adds the run records and these notes, and a chip takes
+release 2.1's views, pins and this note from that commit. Figures taken from a
+sign-off report (``build/signoff/dspc_fast/report.json``, and
+``build/lanes2/signoff/dspc_lanes2/report.json`` for the derivative) name its
+key in the column "Figure", so that a later run can replace them row by row.
 
-signoff-14 ended ``SIGNOFF PASS dspc_fast`` with 30 checks passed, and
-``make signoff`` counted 11 passed and 0 failed: the sign-off run and the
-project's ten checks (cells, threshold, spares, power, scan, reset, flat
-timing, final-netlist equivalence, hand-off and hand-off SDC). The hand-off's
-``reports/`` and ``NOTES.txt`` were written from this run.
+.. list-table:: signoff-21 (3868095)
+   :header-rows: 1
 
-Release 2.0
+   * - Level
+     - Sign-off verdict
+     - Own checks
+     - Time, peak memory
+   * - ``dspc_fast``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, levels, faults,
+       record
+     - 12 passed, 0 failed
+     - 56.8 min, 18.9 GB
+   * - ``dspc_lanes2``
+     - SIGNOFF PASS, 30 passed; not applicable: antenna, levels, faults,
+       record
+     - 11 passed, 0 failed
+     - 46.7 min, 12.8 GB
+
+``make signoff`` ended with exit 0. The own checks are the sign-off run and
+the project's checks of cells, threshold, spares, power ratio, scan, reset,
+flat timing, final-netlist equivalence, hand-off and hand-off SDC. The
+four-lane grade has one more, the proof that its RTL equals release 2.0's
+(``make equiv-release``). With ``--record`` the record check writes 20 figures
+of each level to ``runs/signoff.csv`` and compares none, so it counts as not
+applicable. The hand-off's ``reports/`` and ``NOTES.txt`` of both levels were
+written from this run.
+
+Release 2.1
 -----------
 
-Release 2.0 is the block's 1228.8 MHz grade. ``core_clk`` runs at 813.8 ps,
-ten times the 122.88 MHz sample rate, where releases 1.0 to 1.3 ran it at
-904 ps (1105.92 MHz). ``noc_clk`` stays at 1250 ps and scan shift at 10 ns.
-The clock uncertainties, the 5% OCV and the port budgets are unchanged.
+For the four-lane grade, release 2.1 is a new layout of release 2.0's function
+at the same outline and pins. ``core_clk`` runs at 813.8 ps (1228.8 MHz),
+``noc_clk`` at 1250 ps and scan shift at 10 ns, with release 2.0's clock
+uncertainties, 5% OCV and port budgets. The root gates of the four lanes
+moved into a generate loop (``gen_cg_lane[i].u_cg``), and their new names
+change the placement (power-03). ``make equiv-release`` proved the RTL equal to release
+2.0's in signoff-21. Two flow changes came with the new layout:
 
-Release 2.0 is a drop-in replacement for release 1.3, with the same function,
-outline and pins. FIR results clamp at -32767 as in release 1.3 (the interface
-document, Result packets), and the change is now in the RTL instead of a metal
-change on release 1.2's layout. The cells, placement and wires are new, so the
-chip must take every file of the hand-off again. Its clock tree must match the
-new insertion delays, and its power budget must allow for the faster clock.
+- The spare lattice went from 12 to 11.5 um, after one point of the cell area
+  lay 15.07 um from a complete group (signoff-18).
+- The clock tree's leaf clusters are bounded at 40 sinks within 60 um, so
+  that one netlist gives one tree size whatever the placement (cts-01).
 
-.. list-table::
+Between the two releases, signoff-19 (064e056) signed off the renamed gates
+and the finer lattice before the tree was bounded (Bareilly-DSPC release
+notes, section After release 2.0).
+
+.. list-table:: The four-lane grade, release 2.0 against release 2.1
    :header-rows: 1
 
    * - Figure
-     - Release 1.3 (signoff-11)
-     - Release 2.0 (signoff-14)
-   * - ``core_clk`` insertion delay at SS
-     - 313.3 ps
-     - 274.3 ps
-   * - ``noc_clk`` insertion delay at SS
-     - 105.6 ps, release 1.2's layout (signoff-09)
-     - 99.2 ps
-   * - sustained standard-cell power at TT
-     - 22.12 mW at 1105.92 MHz, 20.0 pJ a core cycle
-     - 23.53 mW at 1228.8 MHz, 19.2 pJ a core cycle
-   * - idle standard-cell power, share of sustained
-     - 1.82 mW, 8.2%
+     - Release 2.0 (signoff-14, f7a1d2a)
+     - Release 2.1 (signoff-21, 3868095)
+   * - Views in ``views/``
+     - of layout fast-02
+     - of the new layout, equal to signoff-21's built views (``rebuilt``)
+   * - Clock tree buffers, both clocks
+     - 679 (power-03)
+     - 660, of which 647 on ``core_clk`` and 13 on ``noc_clk``
+   * - ``core_clk`` insertion delay at SS, TT, FF
+     - 274.3, 192.5, 147.4 ps
+     - 296.5, 206.7, 156.8 ps
+   * - ``noc_clk`` insertion delay at SS, TT, FF
+     - 99.2, 69.8, 53.3 ps
+     - 103.2, 72.5, 55.4 ps
+   * - Skew over the whole tree at SS
+     - 35.8 ps
+     - 27.8 ps
+   * - Setup at SS, func and shift
+     - +34.6, +44.4 ps
+     - +36.2, +46.2 ps
+   * - Hold at FF
+     - +12.0 ps
+     - +11.9 ps
+   * - Spare groups, spare cells
+     - 152, 2,736 (3.82%), 12 um lattice
+     - 135, 2,430 (3.41%), 11.5 um lattice
+   * - Sustained standard-cell power at TT
+     - 23.53 mW, 19.2 pJ a core cycle
+     - 23.57 mW, 19.2 pJ a core cycle
+   * - Idle standard-cell power, share of sustained
      - 2.24 mW, 9.5%
+     - 2.23 mW, 9.5%
+   * - Hand-off SDC against sign-off's port slack
+     - 0.158 ps
+     - 0.297 ps (limit 1 ps)
+   * - Pins, outline, function
+     - release 1.3's
+     - unchanged (``frozen`` 0 changes, RTL proved equal)
 
-The insertion delays at TT and FF are under Clocks below.
+Both tree counts take every buffer between a clock port and the clock pins,
+the SRAM clock buffers included. Release 2.0's is the power breakdown's count
+of its layout in power-03, and release 2.1's comes from
+``scripts/clock_tree_report.py`` on signoff-21's routed DEF.
+
+Pins, outline and function do not change, so a chip floorplan made for release
+2.0 holds as it stands. The cells, placement, wires and scan chains are new,
+so the chip must take every file of the hand-off again. Its clock tree must
+match the new insertion delays, which are 22.2 ps later on ``core_clk`` at SS,
+and its test patterns must be generated from release 2.1's ``dspc.v``.
 
 Every signal pin keeps release 1.3's place, layer and shape. The floorplan
 places every pin from ``flow/pins.def``, which ``scripts/pins_from_def.py``
 wrote from release 1.2's routed DEF (release 1.3 changed no pin). Sign-off's
 ``frozen`` check holds pins, pin order, outline and ports to that file and
-counted 0 changes in signoff-14. We also compared the PINS sections of release
-1.2's routed DEF (the DEF of its record) and of fast-02's. Both hold the same
-167 pins, 165 signal pins and the two supply pins, in the same order, and the
-two sections are identical line for line.
+counted 0 changes in signoff-21. We also compared the PINS section of
+signoff-21's routed DEF with that of ``flow/pins.def``. Both hold the same 167
+pins, 165 signal pins and the two supply pins, in the same order, and the two
+sections are identical line for line.
 
-Release 1.3's integration notes are this document at its commit 421395b.
+Release 2.0's integration notes are this document at commit 97bd830, and
+release 1.3's at 421395b.
 
 Hand-off
 --------
 
-``make handoff`` writes the files below into ``build/handoff/``. All but
-``reports/`` and ``NOTES.txt`` need the routed layout alone (``make
-handoff-files``). Those two are taken from the whole sign-off run of the same
-layout and from the two power runs of check-power-ratio, so ``make signoff``
-writes them after its run. The abstract and the timing views of the released
-layout are also committed under ``views/``, and sign-off's ``rebuilt`` check
-holds them to the built ones.
+``make handoff`` writes the files below into ``build/handoff/``, and into
+``build/lanes2/handoff/`` for the derivative. All but ``reports/`` and
+``NOTES.txt`` need the routed layout alone (``make handoff-files``). Those two
+are taken from the whole sign-off run of the same layout and from the two
+power runs of check-power-ratio, so ``make signoff`` writes them after its
+run. The abstract and the timing views of the released layout are also
+committed under ``views/``, and sign-off's ``rebuilt`` check holds them to the
+built ones. In signoff-21 it found no entry that differs.
 
 .. list-table::
    :header-rows: 1
@@ -141,6 +202,10 @@ holds them to the built ones.
        with its size and SHA-256
      - checking the delivery
 
+``NOTES.txt`` lists 33 files at each level, the others above and the 20 files
+of ``reports/``. The folder ``work/`` beside them holds the intermediate files of
+``make handoff-files`` and is not among them.
+
 The pin and cell lists are generated. ``scripts/pin_order.py`` reads the
 routed DEF and the functional constraints, ``scripts/cell_report.py`` reads the
 routed DEF, the kit's LEF sizes and the cell lists that
@@ -150,7 +215,7 @@ with a line that names its generator. ``scripts/handoff_reports.py`` gathers
 ``reports/`` and stops if a run read another DEF or if the sign-off run failed
 or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 
-.. list-table:: Cell usage of fast-02
+.. list-table:: Cell usage of the four-lane grade, signoff-21
    :header-rows: 1
 
    * - Group
@@ -158,61 +223,68 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
      - Area (um2)
      - Figure
    * - logic, LVT
-     - 15,298
-     - 1,925.1
+     - 14,893
+     - 1,910.8
      -
    * - logic, RVT
-     - 50,942
-     - 7,225.0
+     - 51,231
+     - 7,223.1
      -
    * - logic, SLVT
-     - 5,468 (7.6%)
-     - 437.6
+     - 5,153 (7.2%)
+     - 407.3
      -
    * - logic, all
-     - 71,708
-     - 9,587.7
+     - 71,277
+     - 9,541.2
      - ``placed_cells``, ``cell_area_um2``
    * - tap
      - 5,430
      - 158.3
      -
    * - fill
-     - 38,822
-     - 805.7
+     - 37,844
+     - 785.5
      -
    * - decap
-     - 54,587
-     - 11,013.3
+     - 54,295
+     - 11,080.1
      -
    * - SRAM
      - 10
      - 7,022.4
      - ``macro_area_um2``
 
-The RVT logic includes the 2,736 spare cells and their 304 tie cells, which
-take 396.7 um2 together (see Spare cells below).
+The RVT logic includes the 2,430 spare cells and their 270 tie cells, which
+take 352.3 um2 together (see Spare cells below).
 
 Each hand-off SDC counts the port budgets from one register of each clock, and
-its head gives how far the budgets can then be off at SS and FF. For fast-02
-that is 0.157 ps on ``core_clk`` and 0.028 ps on ``noc_clk``.
-``make check-handoff-sdc``, which ``make signoff`` runs, reads each mode's SDC
-in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For setup and for hold,
-the worst slack of the paths from inputs and of the paths to outputs, and the
-slack at each of their endpoints, must lie within 1 ps of sign-off's timing
-tables of the same layout. In signoff-14's run of ``make signoff`` the worst
-slacks differed by at most 0.157 ps (func, setup at SS, from inputs and to
-outputs), and single endpoints by at most 0.158 ps (shift, setup at SS).
+its head gives how far the budgets can then be off at SS and FF. In
+signoff-21's four-lane hand-off that is 0.296 ps on ``core_clk`` and 0.116 ps
+on ``noc_clk``. ``make check-handoff-sdc``, which ``make signoff`` runs, reads
+each mode's SDC in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For
+setup and for hold, the worst slack of the paths from inputs and of the paths
+to outputs, and the slack at each of their endpoints, must lie within 1 ps of
+sign-off's timing tables of the same layout. In signoff-21 the worst slacks
+differed by at most 0.297 ps (func, setup at FF, from inputs and to outputs),
+and single endpoints by at most 0.297 ps as well.
+
+signoff-21's hand-off SDCs were written by ``scripts/handoff_sdc.py`` as it
+stood at 3868095. The script changed after the run, at d1ac4c1, so that the
+reference register is held to zero offset only on the setup side (run record
+handoff-sdc-01). A hand-off made again at the release commit therefore holds
+other SDC files than signoff-21's, and those were not checked on release
+2.1's layouts.
 
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
-on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The north
-edge has no pins. The table sums up ``dspc_pins.txt`` of fast-02 by bus. A
-position is the pin centre along its edge in um from the die's south-west
-corner, y on the west and east edges and x on the south edge. The clock is the
-one that the functional constraints time the pin against.
+on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The
+north edge has no pins. The table sums up ``dspc_pins.txt`` of signoff-21 by
+bus. A position is the pin centre along its edge in um from the die's
+south-west corner, y on the west and east edges and x on the south edge. The
+clock is the one that the functional constraints time the pin against.
 
 .. list-table::
    :header-rows: 1
@@ -301,8 +373,8 @@ across the middle of the edge. Their southern 7 um (up to 55.500 um) hold
 ``noc_rst_n`` and the valid, ready, user and last pins, and the data bits
 follow to the north with ``noc_clk`` among them.
 
-These are the pins of releases 1.2 and 1.3, so a chip floorplan made for
-either holds as it stands. Release 1.2's pin placer placed the stream pins
+These are the pins of releases 1.2 to 2.0, so a chip floorplan made for any of
+them holds as it stands. Release 1.2's pin placer placed the stream pins
 freely on their edges, so they are not where release 1.1 had them (west 96.588
 to 117.228 um, east 76.044 to 117.516 um). ``scan_en``, ``core_rst_n`` and
 ``test_mode`` also moved along the south edge, while the scan pins and
@@ -311,8 +383,8 @@ positions again from ``dspc_pins.txt``.
 
 The bits of a bus are not in index order. Release 1.2's pin placer ordered them
 by the logic behind them (the west data pins start with ``s_axis_tdata[56]``,
-``[52]`` and ``[50]``), and release 2.0 keeps that order, so the chip's routing
-must take the order from ``dspc_pins.txt``.
+``[52]`` and ``[50]``), and releases 2.0 and 2.1 keep that order, so the chip's
+routing must take the order from ``dspc_pins.txt``.
 
 Every stream port has a flip-flop right behind it. The functional constraints
 give each port a budget outside the block, counted from the mean clock arrival
@@ -362,7 +434,7 @@ block should see its edge at the same time, and the port budgets above then
 hold as they stand. The same figures hold in shift mode (keys with ``shift``
 for ``func``).
 
-.. list-table:: Insertion delay, signoff-14
+.. list-table:: Insertion delay of the four-lane grade, signoff-21
    :header-rows: 1
 
    * - Clock
@@ -371,25 +443,65 @@ for ``func``).
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 274.3
-     - 192.5
-     - 147.4
+     - 296.5
+     - 206.7
+     - 156.8
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 99.2
-     - 69.8
-     - 53.3
+     - 103.2
+     - 72.5
+     - 55.4
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 9.6 ps of these means at SS (``port_skew_ns``,
+The port registers lie within 10.9 ps of these means at SS (``port_skew_ns``,
 154 registers on ``core_clk`` and 76 on ``noc_clk``), where sign-off allows
 40.7 ps on ``core_clk`` and 62.5 ps on ``noc_clk``. The worst of them is on
-``core_clk``, and the ``noc_clk`` port registers lie within 0.8 ps of their
-mean. The skew over the whole tree is 35.8 ps (``clock_skew_ns``) and the worst
-clock slew 31.1 ps at TT (``clock_slew_ps``). With these clocks the block meets
-setup by 34.6 ps in func at SS (``setup_slack_func_SS_ns``), 44.4 ps in shift
-(``setup_slack_shift_SS_ns``), and hold by 12.0 ps at FF
+``core_clk``, and the ``noc_clk`` port registers lie within 0.9 ps of their
+mean. The skew over the whole tree is 27.8 ps (``clock_skew_ns``) and the worst
+clock slew 34.0 ps at TT (``clock_slew_ps``). With these clocks the block meets
+setup by 36.2 ps in func at SS (``setup_slack_func_SS_ns``), 46.2 ps in shift
+(``setup_slack_shift_SS_ns``), and hold by 11.9 ps at FF
 (``hold_slack_func_FF_ns``).
+
+The tree has 647 buffers on ``core_clk``, the 20 SRAM clock buffers among them,
+in eight levels, and 13 on ``noc_clk``. Its 523 leaf nets
+drive 21.3 sinks each and 40 at most (``scripts/clock_tree_report.py`` on the
+routed DEF).
+
+The port slack below is the worst over the paths from inputs and over the paths
+to outputs, from sign-off's timing table of each mode and corner (the same
+tables that ``make check-handoff-sdc`` reads). In shift the worst setup path at
+the ports runs from ``noc_rst_n`` to ``m_axis_tvalid`` and counts both as from
+an input and as to an output.
+
+.. list-table:: Worst slack at the ports of the four-lane grade, signoff-21 (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup from inputs
+     - Setup to outputs
+     - Hold from inputs
+     - Hold to outputs
+   * - func, SS
+     - 75.5
+     - 173.8
+     - 51.5
+     - 142.9
+   * - func, FF
+     - 246.0
+     - 284.6
+     - 18.1
+     - 65.9
+   * - shift, SS
+     - 46.2
+     - 46.2
+     - 51.5
+     - 143.3
+   * - shift, FF
+     - 107.2
+     - 107.2
+     - 18.1
+     - 65.9
 
 Power
 -----
@@ -406,7 +518,7 @@ power only.
 The static drop was analysed at TT over the sustained transforms of the
 workload, with ideal supplies on each rail's ten straps.
 
-.. list-table:: Static IR drop, signoff-14
+.. list-table:: Static IR drop of the four-lane grade, signoff-21
    :header-rows: 1
 
    * - Rail
@@ -415,24 +527,24 @@ workload, with ideal supplies on each rail's ten straps.
      - Worst at
      - Figure
    * - VDD
-     - 0.79% (5.52 mV of 0.7 V)
-     - 26%
-     - ``u_sram_b1.u_macro`` at (80.558, 22.200) um
+     - 0.80% (5.60 mV of 0.7 V)
+     - 27%
+     - ``u_sram_a1.u_macro`` at (80.558, 124.944) um
      - ``ir_drop_pct``, ``ir_drop_mv``
    * - VSS
-     - 0.70% (4.90 mV)
-     - 23%
-     - ``u_sram_a1.u_macro`` at (80.558, 124.560) um
+     - 0.71% (4.98 mV)
+     - 24%
+     - ``u_sram_a0.u_macro`` at (53.838, 124.560) um
      - item ``drop/VSS`` of the ir check
 
-Both worst points lie on SRAMs, near the middle of ``u_sram_b1`` in the south
-row for VDD and of ``u_sram_a1`` above it in the north row for VSS. In release
-1.2 (signoff-09) they lay in the cell area beside ``u_sram_b2``.
+Both worst points lie on SRAMs of the north row, ``u_sram_a1`` for VDD and
+``u_sram_a0`` beside it for VSS. In release 2.0 (signoff-14) the VDD point lay
+on ``u_sram_b1`` in the south row and the VSS point on ``u_sram_a1``.
 
 If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
-drop at most 2.21% (15.5 mV) on VDD and 2.30% on VSS down to the straps.
+drop at most 2.20% (15.4 mV) on VDD and 2.29% on VSS down to the straps.
 
-.. list-table:: Power at TT, signoff-14
+.. list-table:: Power of the four-lane grade at TT, signoff-21
    :header-rows: 1
 
    * - Window
@@ -441,38 +553,37 @@ drop at most 2.21% (15.5 mV) on VDD and 2.30% on VSS down to the straps.
      - Clock tree (mW)
      - Figure
    * - sustained transforms
-     - 76.42
-     - 52.89
-     - 4.54
+     - 76.47
+     - 52.90
+     - 4.64
      - ``power_mw``, ``macro_power_mw``, ``clock_power_mw``
    * - idle
-     - 23.53
+     - 23.52
      - 21.29
      - 1.25
      - the same keys in the idle run of check-power-ratio
 
-The standard cells draw 23.53 mW in the sustained window and 2.24 mW in the
+The standard cells draw 23.57 mW in the sustained window and 2.23 mW in the
 idle one, 9.5% of sustained. The specification holds the idle share to 15%.
-Release 2.0 keeps the lower idle targets of releases 1.1 to 1.3 and allows
-27.0 mW sustained (22.0 pJ a core cycle) where release 1.3 allowed 25.0 mW at
-1105.92 MHz. In signoff-14's run of ``make signoff``, check-power-ratio found
-every limit met.
+The grade keeps release 2.0's targets, the lower idle figures of releases 1.1
+to 1.3 and 27.0 mW sustained (22.0 pJ a core cycle). In signoff-21's run of
+``make signoff``, check-power-ratio found every limit met.
 
-.. list-table:: Standard-cell power at TT, signoff-14
+.. list-table:: Standard-cell power of the four-lane grade at TT, signoff-21
    :header-rows: 1
 
    * - Figure
      - Specification
-     - Release 2.0
-     - signoff-14
+     - Release target
+     - signoff-21
    * - sustained
      - none
      - 27.0 mW at most
-     - 23.53 mW
+     - 23.57 mW
    * - idle
      - none
      - 3.15 mW at most
-     - 2.24 mW
+     - 2.23 mW
    * - idle share of sustained
      - 15% at most
      - 12% at most
@@ -491,7 +602,8 @@ the plan describes (Clock gating):
 
 Release 1.2 keeps these gates and gives each root gate an enable flop of its
 own beside it. Synthesis had shared one enable flop among the gates with the
-same enable. Release 2.0 changed no RTL for the grade and keeps both.
+same enable. Releases 2.0 and 2.1 keep both, and in release 2.1 the lane root
+gates carry their generate-loop names.
 
 Resets and test mode
 --------------------
@@ -522,16 +634,16 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 odd length returns its pattern inverted. The synchronizer flops and the spare
 flops are not on the chains. The 159 ``noc_clk`` flops close chain 7, between
 two lockup latches (``DLLx1_ASAP7_75t_R``), which add no shift cycle. The
-lengths come from the placement report of fast-02 and agree with the chains
-that check-scan traced in the routed netlist and shifted end to end in
-simulation in signoff-14's run of ``make signoff``.
+lengths come from the placement report of signoff-21's four-lane build and
+agree with the chains that check-scan traced in the routed netlist and shifted
+end to end in simulation in the same run.
 
 Chains 0 to 3 are 1,411 flops long and return their pattern inverted, and
 chains 4 to 7 are 1,410 long and return it true. The test patterns must
-therefore expect ``scan_out[0]`` to ``scan_out[3]`` inverted. Releases 1.2 and
-1.3 had the same lengths and inversions, and in release 1.1 every chain was
+therefore expect ``scan_out[0]`` to ``scan_out[3]`` inverted. Releases 1.2 to
+2.0 had the same lengths and inversions, and in release 1.1 every chain was
 1,410 long and returned its pattern true. The chains were stitched again in
-the new placement, so the patterns must be generated from release 2.0's
+the new placement, so the patterns must be generated from release 2.1's
 ``dspc.v``.
 
 .. list-table::
@@ -562,8 +674,9 @@ Spare cells
 
 From release 1.2 the base layout holds spare cells, so that a fault or a late
 change found after the base masks can be mended in the metal and via layers
-alone. The spares come in 152 identical groups of 18 RVT cells from the
-approved list, and each group has two tie-low cells of its own.
+alone. The spares come in identical groups of 18 RVT cells from the approved
+list, and each group has two tie-low cells of its own. Release 2.1's four-lane
+layout holds 135 groups.
 
 .. list-table::
    :header-rows: 1
@@ -571,86 +684,89 @@ approved list, and each group has two tie-low cells of its own.
    * - Cell (``_ASAP7_75t_R``)
      - Role in the name
      - In a group
-     - In the block
+     - In the four-lane block
    * - ``INVx1``
      - ``inv``
      - 2
-     - 304
+     - 270
    * - ``BUFx2``
      - ``buf``
      - 1
-     - 152
+     - 135
    * - ``NAND2x1``, ``NOR2x1``
      - ``nand2``, ``nor2``
      - 1 each
-     - 152 each
+     - 135 each
    * - ``NAND3x1``, ``NOR3x1``
      - ``nand3``, ``nor3``
      - 2 each
-     - 304 each
+     - 270 each
    * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1``
      - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
      - 1 each
-     - 152 each
+     - 135 each
    * - ``XNOR2x1``
      - ``xnor2``
      - 1
-     - 152
+     - 135
    * - ``AO22x1``, as a mux or, with inputs joined, an OR2
      - ``mux``
      - 2
-     - 304
+     - 270
    * - ``DFFHQNx1``
      - ``flop``
      - 2
-     - 304
+     - 270
    * - ``TIELOx1``, not a spare
      - ``tie``
      - 2
-     - 304
+     - 270
 
 The two tie cells hold every input of the group low, and every output is
 left open. The flops are not scan flops, so they are on no chain, and their
 clock pins sit on the tie nets, so they are no sink of the clock tree. A group
 is named by its lattice point in um from the core's lower-left corner, and
-each cell by its role and index (``spare_x169_y096_nor3_1``).
+each cell by its role and index (``spare_x086_y086_nor3_1``).
 
-The group centres lie on a diamond lattice of 12 um pitch. Every point of the
+The group centres lie on a diamond lattice of 11.5 um pitch. Every point of the
 cell area must lie within 15 um (Manhattan) of the farthest cell of a
-complete group, which leaves 3 um for a group's spread and for legalization.
+complete group, which leaves 3.5 um for a group's spread, for legalization
+and for the checked points between the sampled ones. At 12 um, release 2.0's
+pitch, the layout at head had one point 15.07 um from a group (signoff-18).
 Lattice points that fell on an SRAM or its halo were moved to the nearest cell
 area, and the channels between the SRAMs and the core's edges have groups of
-their own. The plan (Spare cells) derives the mix and the lattice.
-``make check-spares``, which ``make signoff`` runs, measured these
-figures on the routed DEF of fast-02 in signoff-14, and
-``scripts/check_spares.py`` gives the same on ``dspc.def`` of the hand-off,
-which is that DEF.
+their own. A group whose centre lies in a placement region joins the region,
+which matters for the derivative alone, since the four-lane grade has no
+region. The plan (Spare cells) derives the mix and the lattice.
+``make check-spares``, which ``make signoff`` runs, measured these figures on
+the routed DEF of signoff-21, and ``scripts/check_spares.py`` gives the same
+on ``dspc.def`` of the hand-off, which is that DEF.
 
-.. list-table:: Spare cells of fast-02
+.. list-table:: Spare cells of the four-lane grade, signoff-21
    :header-rows: 1
 
    * - Figure
      - Release target
-     - fast-02
+     - signoff-21
    * - groups, complete
      -
-     - 152, 152
-   * - spare cells, of the 71,708 instances without tap, fill and decap
+     - 135, 135
+   * - spare cells, of the 71,277 instances without tap, fill and decap
      - 1.0% at least
-     - 2,736 (3.82%)
+     - 2,430 (3.41%)
    * - worst reach from the cell area to a complete group
      - 15 um at most
-     - 14.53 um, at (114.8, 103.0) um on the die
+     - 14.34 um, at (98.8, 85.7) um on the die
    * - spare cells used
      -
      - none
    * - area of the groups with their tie cells
      -
-     - 396.7 um2
+     - 352.3 um2
 
-Release 1.3 used 48 spare cells of four groups for its FIR change. Release 2.0
-has that change in its RTL and a new base layout, so every group is complete
-again.
+Release 1.3 used 48 spare cells of four groups for its FIR change. Releases
+2.0 and 2.1 have that change in their RTL and a new base layout each, so every
+group is complete.
 
 The groups need nothing from the chip. A chip flow that reads ``dspc.v`` flat
 must keep the ``spare_*`` instances and their tie nets, for example with
@@ -665,7 +781,9 @@ via layers. A spare flop takes its clock from the nearest leaf of the tree.
 its column "Used". The map gives each group's centre on the die as the mean of
 its cells' centres, so it lies near, but not on, the lattice point of the name,
 which counts from the core's corner (1.296 um in and 1.350 um up from the
-die's).
+die's). The map was made from signoff-21's routed DEF::
+
+    python3 scripts/check_spares.py build/finish/dspc.def --settings flow/settings.tcl --map doc/spare_map.rst
 
 .. include:: spare_map.rst
 
@@ -673,18 +791,18 @@ Estimates from the SRAM view
 ----------------------------
 
 The SRAM ``fakeram_256x64`` comes with a typical Liberty view and an abstract
-only. What rests on that view is an estimate:
+only. What rests on that view is an estimate, at both levels:
 
 - SRAM timing. Every corner uses the typical view with its cell delays derated
   by 10% (0.90 early, 1.10 late), twice the derate of the kit's cells. Paths
   that touch an SRAM, and the arcs through them in ``dspc_slow.lib`` and
   ``dspc_fast.lib``, are estimates.
 - SRAM power. Sign-off counts each SRAM at its typical Liberty power plus
-  2.0 mW (``power.macro_mw`` in the locked limits). Of the 52.89 mW of SRAM
-  power in the sustained window (``macro_power_mw``), 32.89 mW is the Liberty
-  view's (3.5 to 3.6 mW for each data SRAM and 2.3 mW for T0 and T1, in
-  ``power/instances.tsv`` of the run) and 20.0 mW the added 2.0 mW a macro.
-  In the idle window the added power is 20.0 of the 21.29 mW.
+  2.0 mW (``power.macro_mw`` in the locked limits). Of the four-lane grade's
+  52.90 mW of SRAM power in the sustained window (``macro_power_mw``),
+  32.90 mW is the Liberty view's (3.5 to 3.6 mW for each data SRAM and 2.3 mW
+  for T0 and T1, in ``power/instances.tsv`` of the run) and 20.0 mW the added
+  2.0 mW a macro. In the idle window the added power is 20.0 of the 21.29 mW.
 - IR drop. The same currents, 5.5 to 5.6 mW for each data SRAM and 4.3 mW for
   T0 and T1, feed the IR analysis (``ir/VDD.tcl`` of the run). The worst drop
   of both rails lies on an SRAM, so the IR figures rest directly on the
@@ -692,45 +810,482 @@ only. What rests on that view is an estimate:
 - SRAM layout. The GDS holds the SRAMs as abstracts, and DRC and LVS took them
   as black boxes with their LEF pins.
 
+The derivative's figures of the same kind are in its section below.
+
 What the checks covered
 -----------------------
 
 - DRC. The KLayout deck of the kit's flow platform (258 rules) ran on 63 of
-  the die's 315 windows of 10 um, drawn by the run's seed, and found no
-  violation (``drc_violations``). The other 252 windows were not checked.
-  54,836 markers (``drc_stock_markers``) fell in 14 rules that the kit's stock
+  the four-lane die's 315 windows of 10 um and on 54 of the derivative's 266,
+  drawn by the run's seed, and found no violation (``drc_violations``). The
+  other windows were not checked. 55,531 markers at four lanes and 46,300 at
+  two (``drc_stock_markers``) fell in 15 and 14 rules that the kit's stock
   blocks also break, and were counted but not judged.
 - LVS. The kit has no LVS deck. The GDS's metal and vias were traced to every
   cell pin (no opens, no shorts, all 167 port labels on their pins), and no
   device was extracted.
 - Antenna. The kit has no antenna rules, so none was checked.
 - Parasitics. ASAP7 has one set of extraction rules, so the SS and FF SPEF come
-  from the same extraction (79.49 pF of wire at both,
-  ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
+  from the same extraction (80.36 pF of wire at both corners at four lanes,
+  59.87 pF at two, ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
 - Equivalence. The routed netlist was proved equal to the synthesized one with
   ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Sign-off's
-  check against the RTL left 1,050 of its 34,856 compare points to 20,000
-  random cycles (1,040 in the lane multipliers and 10 in the address generator
-  and the output stream, as listed in ``rtl/points.txt`` of the run).
-  ``make equiv-final`` in signoff-14's run of ``make signoff`` proved the
-  finished netlist equal to the RTL in the same mode without pairing its
-  registers, so the outputs no longer rest on those cycles. Shift mode rests on
-  the scan simulation of check-scan.
+  check against the RTL left 1,041 of the four-lane grade's 34,856 compare
+  points to 20,000 random cycles (1,030 in the lane multipliers, 10 in the
+  address generator and 1 in the output stream), and 549 of the derivative's
+  27,662 (515, 31, one in the network and two in the output stream), as listed
+  in ``rtl/points.txt`` of each run. ``make equiv-final`` in signoff-21's run
+  of ``make signoff`` proved each finished netlist equal to its RTL in the same
+  mode without pairing its registers, so the outputs no longer rest on those
+  cycles. Shift mode rests on the scan simulation of check-scan.
+- Release equivalence. ``make equiv-release`` proved the four-lane netlist
+  equal to release 2.0's RTL (EQUIVALENT after 93 s of proof).
 - Power. The activity comes from a simulation without cell delays, so glitch
-  power is left out of every power figure above.
+  power is left out of every power figure in these notes.
+
+The two-lane derivative
+-----------------------
+
+``dspc_lanes2`` is the block built from the same RTL with ``DSPC_LANES=2``,
+for the chip's smaller part, which needs half the throughput in less area. It
+keeps the four-lane grade's ports, clocks, port budgets, memories, resets, test
+mode and function, and every result packet holds the same beats in the same
+order. A butterfly takes two issue cycles instead of one and a filter block two
+words instead of four, so only the cycle counts differ (the plan, section The
+two-lane derivative). Release 2.1 is its first release. Its figures are from
+signoff-21, in which the derivative was built and signed off at six threads
+beside the four-lane grade.
+
+.. list-table:: The derivative against the four-lane grade, signoff-21
+   :header-rows: 1
+
+   * - Figure
+     - ``dspc_fast``
+     - ``dspc_lanes2``
+   * - Lanes
+     - 4
+     - 2
+   * - Die, core (um)
+     - 204.606 x 147.150, 202.014 x 144.450
+     - 188.460 x 135.540, 185.868 x 132.840
+   * - Die area (``die_area_um2``)
+     - 30,107.8 um2
+     - 25,543.9 um2
+   * - SRAM rows, lower edge of the north row
+     - y = 103.776 um
+     - y = 92.160 um
+   * - SRAM columns, west edge of the first
+     - x = 45.478 um
+     - x = 37.432 um
+   * - M9 supply straps a rail
+     - 10
+     - 9
+   * - 2048-point transform, last input beat to first result beat
+     - 3,156 cycles
+     - 6,228 cycles
+   * - back-to-back 2048-point transforms, one every
+     - 4,709 cycles
+     - 7,781 cycles
+   * - 32-tap FIR, cycles an output sample
+     - 5.986 (``3T/16``)
+     - 11.992 (``3T/8``)
+   * - Synthesized cells (``synth_cells``)
+     - 58,858
+     - 40,258
+   * - Routed cells without tap, fill and decap (``placed_cells``)
+     - 71,277
+     - 50,737
+   * - Cell area (``cell_area_um2``)
+     - 9,541.2 um2
+     - 7,019.0 um2
+   * - SLVT share of the routed cells
+     - 7.2%
+     - 5.6%
+   * - Utilization at the floorplan
+     - 52.84%
+     - 52.97%
+   * - Registers (``registers``), scan flops
+     - 11,316, 11,284
+     - 8,950, 8,918
+   * - Sustained, idle standard-cell power at TT
+     - 23.57, 2.23 mW
+     - 19.06, 2.07 mW
+   * - Whole power in the sustained window (``power_mw``)
+     - 76.47 mW
+     - 72.59 mW
+   * - Static IR drop, VDD (``ir_drop_pct``)
+     - 0.80%
+     - 0.92%
+
+Both levels place the ten SRAMs in the same two rows of five, in the same order
+(A0, A1, T0, A2, A3 in the north row and B0, B1, T1, B2, B3 in the south row)
+and with the same 10 um channels between them. The south row sits at
+y = 1.368 um at both levels. The derivative's rows start 8.046 um further west,
+and its north row sits 11.616 um lower, along the smaller die's north edge. The
+cycle figures are those of the interface document (Bareilly-DSPC interface,
+section Cycle figures by level), and signoff-21's bench gave the same. The
+derivative's sustained window is longer than the four-lane grade's, because
+each transform takes longer, so the power of the two levels compares per
+window and not per transform.
+
+Pins of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the same 165 signal pins on the same edges, layers and
+shapes as the four-lane grade, in the same order along each edge. Each pin's
+place is the four-lane place scaled to the smaller edge and put on a routing
+track (section Levels and their builds), so the chip cannot take the four-lane
+positions for it. The west and east edges are 135.540 um long and the south
+edge 188.460 um. The north edge has no pins. The table sums up
+``dspc_pins.txt`` of the derivative's hand-off, in the same terms as the
+four-lane table (section Pins).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Bits
+     - Along the edge (um)
+     - Clock
+   * - west
+     - ``s_axis_tdata``
+     - 64
+     - 14.604 to 28.140
+     - ``core_clk``
+   * - west
+     - ``s_axis_tlast``
+     - 1
+     - 26.796, between data bits
+     - ``core_clk``
+   * - west
+     - ``s_axis_tready``
+     - 1
+     - 28.236
+     - ``core_clk``
+   * - west
+     - ``s_axis_tvalid``, ``s_axis_tuser``
+     - 2
+     - 28.476 and 28.668
+     - ``core_clk``
+   * - east
+     - ``noc_rst_n``
+     - 1
+     - 44.652
+     - asynchronous
+   * - east
+     - ``m_axis_tvalid``, ``m_axis_tready``
+     - 2
+     - 45.996 and 47.580
+     - ``noc_clk``
+   * - east
+     - ``m_axis_tuser``, ``m_axis_tlast``
+     - 9
+     - 48.540 to 51.132
+     - ``noc_clk``
+   * - east
+     - ``m_axis_tdata``
+     - 64
+     - 52.524 to 83.052
+     - ``noc_clk``
+   * - east
+     - ``noc_clk``
+     - 1
+     - 63.660, between data bits
+     - clock
+   * - south
+     - ``scan_in[i]`` and ``scan_out[i]``, in pairs about 2 um apart
+     - 16
+     - 11.925 to 176.697, a pair about every 23.26 um, chain 0 at the west
+       end
+     - ``core_clk``
+   * - south
+     - ``core_clk``
+     - 1
+     - 94.257
+     - clock
+   * - south
+     - ``scan_en``
+     - 1
+     - 101.421
+     - static in operation
+   * - south
+     - ``core_rst_n``
+     - 1
+     - 161.289
+     - asynchronous
+   * - south
+     - ``test_mode``
+     - 1
+     - 166.257
+     - static in operation
+
+The west pins span 14.604 to 28.668 um and the east pins 44.652 to
+83.052 um. The bits of a bus are in the four-lane grade's order, so the chip's
+routing must take the order from ``dspc_pins.txt``. Each rail's supply pins
+are nine vertical M9 straps, 1.6 um wide, from y = 1.341 to 134.199 um, at the
+four-lane grade's x positions for k = 0 to 8. The ``[frozen]`` table of the
+derivative's configuration holds pins, pin order, outline and ports to
+``flow/pins_lanes2.def``, and counted 0 changes in signoff-21. The PINS section
+of signoff-21's routed DEF is identical line for line to that file's.
+
+Clocks and timing of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The insertion delays are given as for the four-lane grade (section Clocks),
+and the same figures hold in shift mode.
+
+.. list-table:: Insertion delay of the derivative, signoff-21
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Figure
+   * - ``core_clk``
+     - 269.1
+     - 187.9
+     - 142.6
+     - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
+   * - ``noc_clk``
+     - 101.0
+     - 71.2
+     - 54.6
+     - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
+
+The port registers lie within 9.4 ps of these means at SS (``port_skew_ns``,
+151 registers on ``core_clk`` and 76 on ``noc_clk``), against sign-off's
+40.7 ps and 62.5 ps. The skew over the whole tree is 31.5 ps
+(``clock_skew_ns``) and the worst clock slew 31.2 ps at TT
+(``clock_slew_ps``). The tree has 490 buffers on ``core_clk``, the 20 SRAM
+clock buffers among them, and 15 on ``noc_clk``. Its 377 leaf nets drive 23.3
+sinks each and 40 at most.
+
+.. list-table:: Slack of the derivative, signoff-21 (ps)
+   :header-rows: 1
+
+   * - Mode
+     - Setup at SS
+     - Setup at TT
+     - Setup at FF
+     - Hold at SS
+     - Hold at TT
+     - Hold at FF
+   * - func
+     - +27.4
+     - +208.0
+     - +264.7
+     - +33.8
+     - +20.5
+     - +13.1
+   * - shift
+     - +36.4
+     - +77.8
+     - +101.2
+     - +33.8
+     - +20.5
+     - +13.1
+
+The keys are ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``.
+Hold at FF meets the release bar of +6 ps in each mode, which check-timing
+also holds in ``make signoff``. It passed in signoff-21.
+
+.. list-table:: Worst slack at the ports of the derivative, signoff-21 (ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup from inputs
+     - Setup to outputs
+     - Hold from inputs
+     - Hold to outputs
+   * - func, SS
+     - 82.3
+     - 172.9
+     - 38.8
+     - 141.2
+   * - func, FF
+     - 264.7
+     - 285.0
+     - 18.8
+     - 65.1
+   * - shift, SS
+     - 36.4
+     - 36.4
+     - 38.8
+     - 141.2
+   * - shift, FF
+     - 101.2
+     - 101.2
+     - 18.8
+     - 65.1
+
+The port slack comes from sign-off's timing tables, as for the four-lane grade.
+The derivative's hand-off SDCs give 0.899 ps on ``core_clk`` and 0.096 ps on
+``noc_clk`` in their heads, and ``make check-handoff-sdc`` found their port
+slack at most 0.900 ps from sign-off's (hold at SS, in both modes), within its
+1 ps limit. They were written by the script at 3868095, as in the
+four-lane hand-off (section Hand-off).
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Power of the derivative at TT, signoff-21
+   :header-rows: 1
+
+   * - Window
+     - Total (mW)
+     - SRAMs (mW)
+     - Clock tree (mW)
+     - Standard cells (mW)
+   * - sustained transforms, 6,342.2 to 25,339.7 ns
+     - 72.59
+     - 53.53
+     - 4.04
+     - 19.06
+   * - idle, 27,118.4 to 29,619.0 ns
+     - 23.36
+     - 21.29
+     - 1.12
+     - 2.07
+
+The standard cells draw 19.06 mW over the sustained transforms (15.5 pJ a
+core cycle) and 2.07 mW when idle, 10.8% of sustained, against the release
+target of 12% and the specification's 15%. The derivative has no release
+target on the two figures themselves. The sustained figure is 19% below the
+four-lane grade's, not half, because the SRAM wrappers, the clock tree and the
+free-running control do not shrink with the lanes (run record power-04). The
+sustained row is the sign-off report's (``power_mw``, ``macro_power_mw``,
+``clock_power_mw``), and the idle row the same keys in the idle run of
+check-power-ratio.
+
+The SRAM power and the IR drop are estimates, as at four lanes (section
+Estimates from the SRAM view). Of the 53.53 mW of SRAM power in the sustained
+window, 33.53 mW is the typical Liberty view's (about 3.5 mW for each data
+SRAM and 2.8 mW for T0 and T1) and 20.0 mW the added 2.0 mW a macro. In the
+idle window the added power is 20.0 of the 21.29 mW.
+
+.. list-table:: Static IR drop of the derivative, signoff-21
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Share of the 3% limit
+     - Worst at
+   * - VDD
+     - 0.92% (6.43 mV of 0.7 V)
+     - 31%
+     - ``u_sram_a2.u_macro`` at (125.952, 113.328) um
+   * - VSS
+     - 0.66% (4.60 mV)
+     - 22%
+     - ``u_sram_b2.u_macro`` at (125.952, 22.584) um
+
+The drop was analysed as at four lanes, with each data SRAM drawing about
+5.5 mW and T0 and T1 4.8 mW each. The chip's grid may then
+drop at most 2.08% (14.6 mV) on VDD and 2.34% on VSS down to the straps.
+
+Spare cells of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative has the four-lane grade's groups, lattice and rules (section
+Spare cells). Its spare groups that fall in the input port stage's placement
+region join the region, because the legalizer keeps every other cell out of
+it. Without that the derivative's south-west corner lay 36 um from a group
+(signoff-18).
+
+.. list-table:: Spare cells of the derivative, signoff-21
+   :header-rows: 1
+
+   * - Figure
+     - Release target
+     - signoff-21
+   * - groups, complete
+     -
+     - 119, 119
+   * - spare cells, of the 50,737 instances without tap, fill and decap
+     - 1.0% at least
+     - 2,142 (4.22%)
+   * - worst reach from the cell area to a complete group
+     - 15 um at most
+     - 14.54 um, at (59.8, 70.6) um on the die
+   * - spare cells used
+     -
+     - none
+   * - area of the groups with their 238 tie cells
+     -
+     - 310.6 um2
+
+The map below was made from the derivative's routed DEF in signoff-21, in the
+same way as the four-lane map::
+
+    python3 scripts/check_spares.py build/lanes2/finish/dspc.def --settings flow/settings.tcl --map doc/spare_map_lanes2.rst
+
+.. include:: spare_map_lanes2.rst
+
+Scan chains of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's 8,918 scan flops are stitched into eight chains in the same
+way, with the 159 ``noc_clk`` flops and the two lockup latches closing chain 7.
+Chains 0 to 5 are 1,115 flops long and return their pattern inverted, and
+chains 6 and 7 are 1,114 long and return it true (check-scan in signoff-21).
+The test patterns must be generated from the derivative's own ``dspc.v`` and
+must expect ``scan_out[0]`` to ``scan_out[5]`` inverted.
+
+Hand-off and views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make LEVEL=lanes2 handoff`` writes the same files as at four lanes (section
+Hand-off) into ``build/lanes2/handoff/``, and ``NOTES.txt`` there lists the
+33 files with their sizes and SHA-256. The derivative's abstract and timing
+views are committed under ``views/lanes2/`` (``views/lanes2/dspc_slow.lib``,
+``views/lanes2/dspc_fast.lib`` and ``views/lanes2/dspc.lef``), and sign-off's
+``rebuilt`` check found no entry that differs from signoff-21's built views.
+
+.. list-table:: Cell usage of the derivative, signoff-21
+   :header-rows: 1
+
+   * - Group
+     - Instances
+     - Area (um2)
+   * - logic, LVT
+     - 8,542
+     - 1,078.3
+   * - logic, RVT
+     - 39,360
+     - 5,727.8
+   * - logic, SLVT
+     - 2,835 (5.6%)
+     - 213.0
+   * - logic, all
+     - 50,737
+     - 7,019.0
+   * - tap
+     - 5,085
+     - 148.3
+   * - fill
+     - 28,924
+     - 597.8
+   * - decap
+     - 44,236
+     - 9,309.8
+   * - SRAM
+     - 10
+     - 7,022.4
+
+The derivative's checks covered what the four-lane grade's did, with the
+windows, markers and compare points given in section What the checks covered.
 
 Levels and their builds
 -----------------------
 
-One source tree builds two levels, and make picks one with ``LEVEL``. The
-two-lane derivative is the same RTL with the macro ``DSPC_LANES=2``, for the
-chip's smaller part, which needs half the throughput in less area. It keeps
-release 2.0's ports, clocks, port budgets, memories and function, and every
-result packet holds the same beats in the same order. A butterfly takes two
-cycles instead of one, and a filter block two words instead of four (the plan,
-section The two-lane derivative, reviewed as rows L1 to L10 of the design
-review). The interface document gives both levels' cycle figures (Bareilly-DSPC
-interface, section Cycle figures by level).
+One source tree builds both levels, and make picks one with ``LEVEL``. The
+derivative is the same RTL with the macro ``DSPC_LANES=2`` (the plan, section
+The two-lane derivative, reviewed as rows L1 to L10 of the design review). The
+top stops elaboration for any other value than 2 or 4 (lanes-01). The
+interface document gives both levels' cycle figures (Bareilly-DSPC interface,
+section Cycle figures by level).
 
 .. list-table::
    :header-rows: 1
@@ -741,7 +1296,7 @@ interface, section Cycle figures by level).
      - Configuration
      - Build folder
    * - ``fast`` (default)
-     - release 2.0, four lanes
+     - the 1228.8 MHz grade, four lanes
      - ``design.json``
      - ``signoff/dspc_fast.toml``
      - ``build/``
@@ -757,20 +1312,19 @@ so ``make LEVEL=lanes2 place BUILD=/scratch/build`` works in
 ``defines``) reach synthesis, the bench build, the equivalence reference and
 the four-state reset check. The flow reads ``flow/settings.tcl`` at both levels
 and, for lanes2, ``flow/settings_lanes2.tcl`` after it. That file holds what
-differs, namely the outline, the utilization ceiling and the pins file.
+differs: the outline, the utilization ceiling, the pins file, the placement
+region of the input port stage and the M2 routing reserve (route-01).
 
-Release 2.0 keeps its paths. Its synthesized netlist and placed DEF came out
-the same bytes with and without the level selection (lanes2-01). They are not
-the bytes of release 2.0's commit, because the lane root gates moved into a
-generate loop and their new names change the placement (power-03).
-``make equiv-release`` proves the four-lane build at head equal to release
-2.0's RTL. The proof works on a copy of the synthesized netlist in which the
-four gates carry the release's names, because without them the search had not
-ended after eleven minutes. Given release 1.2's RTL instead, it ended
-undecided (exit 2) after 982 s of proof rather than with a counterexample, and
-the target failed. Release 2.0's layout at head went through sign-off again in
-signoff-18, which failed on its views and spare reach, and passed in
-signoff-19 (Bareilly-DSPC release notes, section After release 2.0).
+The four-lane grade keeps its paths. Its synthesized netlist and placed DEF
+came out the same bytes with and without the level selection (lanes2-01).
+They are not the bytes of release 2.0's commit, because the lane root gates
+moved into a generate loop and their new names change the placement
+(power-03). ``make equiv-release`` proves the four-lane build at head equal to
+release 2.0's RTL. The proof works on a copy of the synthesized netlist in
+which the four gates carry the release's names, because without them the
+search had not ended after eleven minutes. Given release 1.2's RTL instead, it
+ended undecided (exit 2) after 982 s of proof rather than with a
+counterexample, and the target failed. In signoff-21 it ended EQUIVALENT.
 
 Configurations
 ~~~~~~~~~~~~~~
@@ -781,19 +1335,23 @@ Configurations
    * - File in ``signoff/``
      - Signs off
    * - ``dspc_fast.toml``
-     - Release 2.0, the 1228.8 MHz grade. It includes the locked
-       ``dspc_fast.limits.toml``. ``make signoff`` and CI use it for
-       ``LEVEL=fast``, and its verdict decides ``make signoff``.
+     - The four-lane 1228.8 MHz grade. It includes the locked
+       ``dspc_fast.limits.toml`` and holds pins, pin order, outline and ports
+       to ``flow/pins.def`` in its ``[frozen]`` table. ``make signoff`` and CI
+       use it for ``LEVEL=fast``.
    * - ``dspc_fast.limits.toml``
      - the grade's locked limits (clocks, ports, crossings, goals)
    * - ``dspc_lanes2.toml``
      - The two-lane derivative at 1228.8 MHz, built with ``DSPC_LANES=2`` from
        ``designs/dspc_lanes2.json``. It includes the locked
-       ``dspc_lanes2.limits.toml`` and has no frozen outline and no committed
-       views yet. ``make signoff`` and CI use it for ``LEVEL=lanes2``.
+       ``dspc_lanes2.limits.toml`` and holds pins, pin order, outline and
+       ports to ``flow/pins_lanes2.def`` in its ``[frozen]`` table. Its views
+       are committed in ``views/lanes2/``. ``make signoff`` and CI use it for
+       ``LEVEL=lanes2``.
    * - ``dspc_lanes2.limits.toml``
      - the derivative's locked limits (release 2.0's clocks and port budgets,
-       69,000 cells, throughput goals of half release 2.0's, and its die area)
+       69,000 cells, throughput goals of half release 2.0's, and its die area
+       of at most 25,544 um2)
    * - ``dspc.limits.toml``
      - The locked limits of the 1105.92 MHz grade, kept because they are
        locked. No configuration at head includes them, since that grade
@@ -810,33 +1368,42 @@ the site and row grid and with release 2.0's margins. Its last line goes into
 
     python3 scripts/outline.py build/lanes2/synth/dspc.v --settings flow/settings.tcl flow/settings_lanes2.tcl
 
-``scripts/pins_for_outline.py`` then carries release 2.0's pins
-(``flow/pins.def``) over to that outline. Every signal pin keeps its edge, its
-order along the edge, its layer and its shape, and its place is scaled to the
+``scripts/pins_for_outline.py`` then carried release 2.0's pins
+(``flow/pins.def``) over to that outline. Every signal pin kept its edge, its
+order along the edge, its layer and its shape, and its place was scaled to the
 new edge and put on a routing track::
 
     python3 scripts/pins_for_outline.py flow/pins.def --settings flow/settings.tcl flow/settings_lanes2.tcl \
         --level lanes2 --out flow/pins_lanes2.def
 
-The floorplan places the pins from the level's file. ``make check-floorplan``
-holds each edge's pins and their order, and the die, against it
-(``CHECK_PINS`` names another file). The check was seen to fail on a copy with
-two pins swapped (lanes2-01).
+At the freeze, ``scripts/pins_from_def.py`` wrote ``flow/pins_lanes2.def``
+again from the derivative's routed DEF of signoff-19 (sha256 0e21b22c...),
+the same way as ``flow/pins.def`` came from release 1.2's. The file now holds
+the die, the 2,072 rows, the 167 pins and the ten SRAMs, and its signal pins
+are those of the file before, shape for shape (frozen-01). The floorplan
+places the pins from it and stops if its die differs from the one that the
+floorplan makes. ``make check-floorplan`` holds each edge's pins and their
+order, and the die, against it (``CHECK_PINS`` names another file), and was
+seen to fail on a copy with two pins swapped (lanes2-01). Sign-off's
+``frozen`` check reads the same file. It failed on a copy with two pins
+swapped (frozen-01), and counted 0 changes in signoff-21.
 
 Sign-off and CI
 ~~~~~~~~~~~~~~~
 
 ``make signoff`` builds both levels from a clean checkout to GDS, side by
 side, and signs each off with its configuration and the project's own checks.
-``make signoff-level`` does the one level that ``LEVEL`` names. Release 2.0
-keeps the eight threads of its record and the derivative takes six
-(``SIGNOFF_LANES2_THREADS``). ``SIGNOFF_FLAGS=--record`` applies to release 2.0
-alone, and only its result decides the target. The derivative's verdict and
-the count of its own checks are printed and kept in
-``build/lanes2/signoff-summary.txt``. They do not fail ``make signoff``,
-because its first pass was expected to fail checks. Each level's time and peak
-memory go to ``signoff-usage.txt`` in its build folder and are printed at the
-end.
+``make signoff-level`` does the one level that ``LEVEL`` names. The four-lane
+grade keeps the eight threads of its record and the derivative takes six
+(``SIGNOFF_LANES2_THREADS``). ``SIGNOFF_FLAGS=--record`` applies to both
+levels. The target fails unless both levels pass, each with the verdict
+SIGNOFF PASS, or SIGNOFF OPEN with nothing open but the configuration's
+pending rows, and with every own check passed. Each level's verdict and count
+of own checks are kept in ``signoff-summary.txt`` of its build folder, its time
+and peak memory in ``signoff-usage.txt`` beside it, and ``make signoff``
+prints them all at the end. The derivative's log goes to
+``build/lanes2/signoff.log``. In signoff-21 the four-lane grade took 56.8
+minutes at a peak of 18.9 GB and the derivative 46.7 minutes at 12.8 GB.
 
 ``make ci`` is the test command. It runs the model checks once and then, on
 each level in turn, the bench, sign-off's function checks (lock, design,
@@ -844,7 +1411,7 @@ bench, coverage, mutants), the flow through placement, equivalence of the
 placed netlist with the RTL, sign-off's early run on the placed layout, and
 the floorplan and scan target check. In a fresh clone of a370301 with an empty
 HOME, ``.ci/run`` at CI's eight threads ended "ci: 14 passed, 0 failed" in
-14.7 minutes, 8.0 for release 2.0 and 6.5 for the derivative. ``make
+14.7 minutes, 8.0 for the four-lane grade and 6.5 for the derivative. ``make
 equiv-release`` and ``make gate-check-faults`` are not in CI, and ``make
 signoff`` runs the first.
 
@@ -852,6 +1419,12 @@ Open items
 ----------
 
 - The SRAM's real views (corner Liberty, layout, power) replace the estimates
-  above when they come, and the timing, power and IR figures must then be run
-  again.
-- DRC has covered a fifth of the die's windows.
+  above when they come, and the timing, power and IR figures of both levels
+  must then be run again.
+- DRC has covered about a fifth of each die's windows (63 of 315 at four
+  lanes, 54 of 266 at two).
+- The hand-off SDCs made at the release commit come from the script as changed
+  at d1ac4c1, and were not checked on release 2.1's layouts (section
+  Hand-off).
+- The chip's flat timing has not been run with either level, so how much of
+  the hold margin the chip's own clocking takes is not known.
