@@ -16,7 +16,7 @@ signoff-21, its release run, unless the text names another run. signoff-21 is
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit 3868095,
 which built both levels to GDS side by side and signed each off with its
 configuration and the project's own checks. The release commit
-``<release commit>`` adds the run records and these notes, and a chip takes
+96dc234 adds the run records, and these notes come after it, and a chip takes
 release 2.1's views, pins and this note from that commit. Figures taken from a
 sign-off report (``build/signoff/dspc_fast/report.json``, and
 ``build/lanes2/signoff/dspc_lanes2/report.json`` for the derivative) name its

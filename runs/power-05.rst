@@ -74,6 +74,6 @@ Clock trees
 Against power-04, the derivative's tree holds 505 clock cells against 831
 (signoff-18) and 494 (signoff-19), and its clock buffers draw 1.078 mW idle
 against 1.374 and 1.005 mW; the four-lane tree holds 660 against release
-2.0's 697. The derivative's idle power rose by 0.08 mW from signoff-19, all of
+2.0's 679 and power-03's 697. The derivative's idle power rose by 0.08 mW from signoff-19, all of
 it in the clock buffers (1.005 to 1.078 mW); its sustained power rose by
 0.24 mW, also mostly there (3.712 to 3.879 mW).

@@ -69,7 +69,7 @@ outputs), hold its worst at FF in both modes.
      - 23.57, 2.23 mW (9.5%)
      - 19.06, 2.07 mW (10.8%)
    * - Clock tree cells (power class)
-     - 697
+     - 679
      - 660
      - 505
    * - Cells synthesized, routed
