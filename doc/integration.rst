@@ -15,9 +15,10 @@ Release 2.1 ships both levels from one commit. Every figure here is from
 signoff-21, its release run, unless the text names another run. signoff-21 is
 ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit 3868095,
 which built both levels to GDS side by side and signed each off with its
-configuration and the project's own checks. The release commit
-96dc234 adds the run records, and these notes come after it, and a chip takes
-release 2.1's views, pins and this note from that commit. Figures taken from a
+configuration and the project's own checks. The release commit 96dc234
+adds its records and figures. These notes were written from the same run after
+that commit; a chip takes release 2.1's views and pins from 96dc234, which
+every later commit builds again. Figures taken from a
 sign-off report (``build/signoff/dspc_fast/report.json``, and
 ``build/lanes2/signoff/dspc_lanes2/report.json`` for the derivative) name its
 key in the column "Figure", so that a later run can replace them row by row.
