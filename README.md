@@ -98,8 +98,9 @@ None of these is a sign-off item.
   interface in the south row's channels). The plan, section Floorplan, reads the placement picture.
 - An odd-length scan chain shifts its pattern inverted (chains 0 to 3 of the four-lane grade,
   1,411 flops), and test patterns must expect it.
-- The bench's own make file is locked and keeps a 0.904 ns clock for `make bench`. The cycle
-  counts do not depend on it, and sign-off's bench runs at 813.8 ps.
+- The bench's own make file is locked and keeps a 0.904 ns clock for `make bench`, while
+  sign-off's bench runs at 813.8 ps. The simulator's 1 ps step runs that clock at 814.0 ps, so
+  sign-off's cycle figures read 0.025% high (6,228 against 6,226 cycles for the derivative, fir-01).
 
 ## Use
 
