@@ -273,9 +273,11 @@ and single endpoints by at most 0.297 ps as well.
 signoff-21's hand-off SDCs were written by ``scripts/handoff_sdc.py`` as it
 stood at 3868095. The script changed after the run, at d1ac4c1, so that the
 reference register is held to zero offset only on the setup side (run record
-handoff-sdc-01). A hand-off made again at the release commit therefore holds
-other SDC files than signoff-21's, and those were not checked on release
-2.1's layouts.
+handoff-sdc-01). signoff-22, ``make signoff`` in a clean clone of the release
+commit 96dc234, built the same layouts and wrote the hand-off with the fixed
+script; a chip takes that hand-off. Its four-lane SDCs lie at most 0.297 ps
+from sign-off's as before, and the derivative's at most 0.772 ps (setup from
+inputs at SS), where signoff-21's had 0.900 ps on hold.
 
 Pins
 ----
@@ -1126,7 +1128,9 @@ The derivative's hand-off SDCs give 0.899 ps on ``core_clk`` and 0.096 ps on
 ``noc_clk`` in their heads, and ``make check-handoff-sdc`` found their port
 slack at most 0.900 ps from sign-off's (hold at SS, in both modes), within its
 1 ps limit. They were written by the script at 3868095, as in the
-four-lane hand-off (section Hand-off).
+four-lane hand-off (section Hand-off). signoff-22's, written with the fixed
+script at the release commit, lie at most 0.772 ps from sign-off's (setup,
+func at SS, from inputs) and 0.395 ps on hold.
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -33,7 +33,14 @@ Runs
       check_timing: FAIL slack under its floor in func
 
 - signoff-22: ``make signoff`` without ``--record`` in a clean clone of the
-  release commit, beside the locked files; its verdict is below.
+  release commit 96dc234, from an empty build folder, beside the locked files.
+  ``SIGNOFF PASS dspc_fast: 31 passed; not applicable: antenna, levels,
+  faults`` and ``SIGNOFF PASS dspc_lanes2: 31 passed; not applicable: antenna,
+  levels, faults``, with lock, frozen, rebuilt and record compared and passing
+  at both levels; 12 of 12 own checks at four lanes and 11 of 11 for the
+  derivative; exit 0. Four-lane grade 64.0 min, peak 17.4 GB; derivative
+  55.3 min, peak 16.3 GB. Both DEFs are signoff-21's (sha256 above), and the
+  hand-off of both levels in its build folder is release 2.1's.
 
 Figures
 -------
@@ -106,5 +113,7 @@ outputs), hold its worst at FF in both modes.
      - 0.900 ps
 
 The hand-off SDC figures of signoff-21 are from the script before its fix
-(handoff-sdc-01), which the release commit carries; signoff-22 gives them with
-the fix. Power and the trees by level are in power-05.
+(handoff-sdc-01), which the release commit carries. With the fix, in
+signoff-22, the four-lane SDCs stay at 0.297 ps and the derivative's come to
+0.772 ps (setup from inputs at SS; hold 0.395 ps, where it was 0.900 ps).
+Power and the trees by level are in power-05.

@@ -316,6 +316,16 @@ margins.
      - 0
      - 71,277 (fast), 50,737 (lanes2)
      - 9,541 (fast), 7,019 (lanes2)
+   * - signoff-22
+     - 96dc234
+     - both levels, finish, GDS, whole sign-off (make signoff), record compared
+     - +36.2 (fast), +27.4 (lanes2), sign-off
+     - 0
+     - +11.9 (fast), +13.1 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 71,277 (fast), 50,737 (lanes2)
+     - 9,541 (fast), 7,019 (lanes2)
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on

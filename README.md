@@ -19,8 +19,10 @@ configuration and the project's own checks, and fails unless both pass.
 Release 2.1's figures come from signoff-21, `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone at 3868095: SIGNOFF PASS dspc_fast with 30 checks and 12 of 12 own checks, and SIGNOFF
 PASS dspc_lanes2 with 30 checks and 11 of 11 own checks. The release commit 96dc234 adds its
-records and figures; runs/release-2.1.rst gives them and the verdict of signoff-22, `make
-signoff` in a clean clone of 96dc234. No sign-off item is pending at either level.
+records and figures. signoff-22, `make signoff` in a clean clone of 96dc234 beside the locked
+files, ended SIGNOFF PASS at both levels with 31 checks each (lock, frozen, rebuilt and record
+compared), 12 and 11 own checks passing and exit 0, and built release 2.1's hand-off
+(runs/release-2.1.rst). No sign-off item is pending at either level.
 
 The four-lane grade keeps release 1.3's pins and outline, 202.014 x 144.450 um of core in a die
 of 204.606 x 147.150 um. The derivative's RTL is frozen at 6f55606 with a core of 185.868 x
@@ -88,9 +90,8 @@ None of these is a sign-off item.
 - The crossbar gate's registers arrive about 25 ps after the other branches, because the taps'
   input pins load the gate (fast-02). Useful skew was not tried.
 - The hand-off SDC counts each clock's port budgets from one register for both corners, so its
-  port slack differs from sign-off's. The largest difference was 0.297 ps (four lanes) and 0.900 ps
-  (derivative) in signoff-21, before the fix of handoff-sdc-01, against the 1 ps limit of
-  `make check-handoff-sdc`; runs/release-2.1.rst gives the figures with the fix.
+  port slack differs from sign-off's: at most 0.297 ps at four lanes and 0.772 ps for the
+  derivative in signoff-22, against the 1 ps limit of `make check-handoff-sdc` (handoff-sdc-01).
 - The DRC deck runs on 63 of the die's 315 windows, as sign-off draws them.
 - The global-route margins were lowered on M4 to M7 to reach zero overflow, and the clean
   detailed route is the evidence that they suffice.
