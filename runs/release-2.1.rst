@@ -42,6 +42,46 @@ Runs
   55.3 min, peak 16.3 GB. Both DEFs are signoff-21's (sha256 above), and the
   hand-off of both levels in its build folder is release 2.1's.
 
+signoff-22's checks, four-lane grade (the derivative's list is the same, item for item)::
+
+    N/A   antenna      the kit has no antenna rules
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   levels       no macro is a hardened block
+    PASS  bench        16 of 16 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  crossings    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  frozen       4 of 4 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  goals        3 of 3 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lock         3 of 3 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  macros       7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  placement    4 of 4 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rebuilt      3 of 3 items passed
+    PASS  record       22 of 22 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  size         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  structure    7 of 7 items passed
+
+    SIGNOFF PASS dspc_fast: 31 passed; not applicable: antenna, levels, faults
+    SIGNOFF PASS dspc_lanes2: 31 passed; not applicable: antenna, levels, faults
+
 Figures
 -------
 
