@@ -55,7 +55,9 @@ Cycles are core cycles on sign-off's bench at 813.8 ps.
 ## Releases
 
 Releases are named by commit, and the repository carries no tags. Every release builds again
-from its own commit in a fresh clone (the release notes, section Rebuilding a release).
+from its own commit in a fresh clone (the release notes, section Rebuilding a release). Release
+2.0's commit still builds release 2.0's layout, but it is not signed off against today's locked
+files, which changed after it; release 2.1 is the signed-off four-lane grade.
 
 | Release | Commit | Core clock | What changed |
 |---|---|---|---|
