@@ -1414,9 +1414,10 @@ minutes at a peak of 18.9 GB and the derivative 46.7 minutes at 12.8 GB.
 each level in turn, the bench, sign-off's function checks (lock, design,
 bench, coverage, mutants), the flow through placement, equivalence of the
 placed netlist with the RTL, sign-off's early run on the placed layout, and
-the floorplan and scan target check. In a fresh clone of a370301 with an empty
-HOME, ``.ci/run`` at CI's eight threads ended "ci: 14 passed, 0 failed" in
-14.7 minutes, 8.0 for the four-lane grade and 6.5 for the derivative. ``make
+the floorplan and scan target check. In a fresh clone of 9b7256d (release
+2.1's documents) with an empty HOME, ``.ci/run`` at CI's eight threads ended
+"ci: 14 passed, 0 failed" in 17.6 minutes, 9.8 for the four-lane grade and 7.6
+for the derivative, against an aim of 20 minutes. ``make
 equiv-release`` and ``make gate-check-faults`` are not in CI, and ``make
 signoff`` runs the first.
 
