@@ -10,9 +10,10 @@ THREADS ?= 8
 PYTHON ?= /usr/bin/python3
 
 # LEVELS
-# One source tree builds two levels, chosen by LEVEL. fast is the 1228.8 MHz grade, four lanes,
-# in the build root itself. lanes2 is the two-lane derivative (DSPC_LANES=2) in a folder of its
-# own below it, so BUILD names the root on the command line and the level's folder from here on.
+# One source tree builds three levels, chosen by LEVEL. fast is the 1228.8 MHz grade, four lanes,
+# in the build root itself. lanes2 and lanes6 are the two- and six-lane derivatives (DSPC_LANES=2
+# or 6), each in a folder of its own below it, so BUILD names the root on the command line and
+# the level's folder from here on.
 LEVEL ?= fast
 BUILD_ROOT := $(BUILD)
 ifeq ($(LEVEL),fast)
@@ -25,8 +26,14 @@ SIGNOFF_LEVEL = dspc_lanes2
 LEVEL_SETTINGS = flow/settings_lanes2.tcl
 PINS_DEF = flow/pins_lanes2.def
 VIEWS_DIR = views/lanes2
+else ifeq ($(LEVEL),lanes6)
+override BUILD := $(BUILD_ROOT)/lanes6
+DESIGN_JSON = designs/dspc_lanes6.json
+SIGNOFF_LEVEL = dspc_lanes6
+LEVEL_SETTINGS = flow/settings_lanes6.tcl
+PINS_DEF = flow/pins_lanes6.def
 else
-$(error LEVEL is fast or lanes2, not $(LEVEL))
+$(error LEVEL is fast, lanes2 or lanes6, not $(LEVEL))
 endif
 RTL_LIST = $(DESIGN_JSON)
 RTL_DEFINES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in (json.load(open(sys.argv[1])).get("defines") or {}).items()))' $(DESIGN_JSON))
