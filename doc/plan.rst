@@ -66,17 +66,17 @@ Units
      - the only modules that instantiate kit cells or macros
 
 LANES is the sizing parameter of the requirements (planned 4, accepted 2 to
-6). The RTL builds four lanes (release 2.0) and two (the derivative below); a
-radix-4 butterfly then takes one cycle or two. Six lanes were judged from the
-per-lane cell count of the first synthesis (see the runs) and are not built. The top
-refuses any other value of ``DSPC_LANES`` when the RTL is elaborated, naming 2 and 4 as the
-built values, so that three, five or six lanes never reach synthesis or the bench unnoticed.
-Three, five and six lanes lie within the accepted range but are not built or benched, and
-six is modelled only; this stays open. The issue orders of two and six lanes are checked by the model's
-schedule check: with two lanes a butterfly pair's words are read in two halves
-two cycles apart (words of ``q`` = 0, 1, then 2, 3), and with six lanes three
-four-word jobs issue in four cycles; a six-word FIR block writes four words in
-the first cycle of its first accumulation and two in that of the second.
+6, with throughput in proportion). The RTL builds four lanes (release 2.0),
+two and six (the derivatives below). A radix-4 butterfly then takes one issue
+cycle at four lanes and two at two lanes, and at six lanes two butterflies
+issue together, three such jobs in four cycles. The top refuses any other value
+of ``DSPC_LANES`` when the RTL is elaborated, naming 2, 4 and 6 as the built
+values, so that three or five lanes never reach synthesis or the bench
+unnoticed. Three and five lanes lie within the accepted range but are not built
+or benched. Each would need an issue order, trees and FIR blocks of its own,
+with the design and verification that they cost, so this narrowing of the
+accepted range stays open. The model's schedule check covers the issue orders
+and the FIR history writes of all three built lane counts.
 
 Memories
 --------
@@ -129,6 +129,8 @@ mode T0 word ``i`` holds ``{h[2i+1], h[2i]}`` = ``{H1[i], H0[i]}`` as loaded,
 and T1 word ``i`` holds ``H2[i] = H0[i] + H1[i]`` as 17-bit values, real part
 in bits 16:0 and imaginary part in bits 48:32, sign-extended to 32 bits per
 half. The input interface forms ``H2`` while the coefficients are loaded.
+At six lanes the twiddles are laid out by the parity of ``m`` instead, so that
+a job reads both tables in one cycle (see the six-lane derivative).
 
 FFT arithmetic
 --------------
@@ -1114,6 +1116,517 @@ the twiddle path, in the centre band overflowed the router by 2 and 171
 tracks (lanes2-04), so the lanes stay where the placer puts them at the west
 end. Setup at SS in the flow after routing is +20.3 to +28.8 ps in every run
 that routed, within 5% of the period (40.7 ps).
+
+The six-lane derivative
+-----------------------
+
+``dspc_lanes6`` is the same block with ``LANES`` = 6, the top of the range
+that the requirements accept (2 to 6 lanes, with throughput in proportion).
+Its goals are therefore the four-lane goals divided by 1.5, at most 2,133
+cycles for a 2048-point transform and 4.0 cycles an output for the 32-tap
+filter. It is built from the same RTL files with the define
+``DSPC_LANES=6`` (designs/dspc_lanes6.json). Function, ports, clocks, port
+budgets, memories and the data bank mapping are release 2.1's. In a run
+without a reset every result packet holds the same beats in the same order at
+every lane count.
+
+Every six-lane change sits in logic that only ``LANES`` = 6 elaborates: a
+generate branch or block of its own, or a constant whose value at two and four
+lanes is today's. Synthesis of the two released levels must still give release
+2.1's netlists byte for byte.
+
+Units that follow ``LANES``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - At six lanes
+   * - lanes and their root clock gates
+     - ``gen_lane[0..5]``, ``gen_cg_lane[0..5]``
+   * - transform control
+     - ``N/8`` jobs of four words a pass, three issued in every four cycles,
+       and the next pass 11 cycles after the last job
+   * - address generators
+     - the four words of a job, read in one cycle and written in one, and the
+       T0 and T1 addresses of its two butterflies
+   * - input interface
+     - twiddle word ``m`` to the table of ``m``'s parity, at address ``m >> 1``
+   * - network
+     - two four-input trees (X and Y) with a bypass each, the FIR shift chain
+       over six lanes and six post-adder pairs
+   * - twiddle path
+     - T0 and T1 read together, a twiddle delay line of seven stages, the cube
+       operands of all six lanes and a six-word cube hold register
+   * - crossbar
+     - eight tree inputs on the read side, eight result sources into eight
+       banks on the write side, no hold words
+   * - FIR control
+     - blocks of six words, six staging words (``gen_staging[0..5]``), history
+       writes in two cycles, a three-bit output lane counter
+   * - top
+     - accepts ``DSPC_LANES`` 2, 4 and 6
+
+The lane root gates and the staging word gates keep their names, so both
+clock-gate checkers find them by their loops over ``LANES``.
+
+Transform at six lanes
+~~~~~~~~~~~~~~~~~~~~~~
+
+The butterflies are those of the pipelined radix-4 algorithm (Adaptation of
+The ePUMA DSP Platform for Coarse Grain Configurability, section 4.3). Only
+the number issued together changes. A job is four data words, read together in
+one cycle and written together in one cycle:
+
+- Shared passes (span ``s`` >= 3, ``L`` >= 8). Butterflies ``j`` and ``j+1``
+  (``j`` even) of group ``g``. Word ``q`` (0 to 3) is ``(gL + j + qL/4) >> 1``
+  and holds input ``q`` of butterfly ``j`` in bits 31:0 and that of ``j+1`` in
+  bits 63:32. The digit-sum mapping puts the four words in four banks.
+- Span 2 (``L`` = 4). Words ``4h`` to ``4h+3``, which hold two butterflies
+  (words ``4h`` and ``4h+1``, words ``4h+2`` and ``4h+3``).
+- Radix-2 pass. Words ``4h`` to ``4h+3``, four radix-2 pairs, one a word.
+
+A pass has ``N/8`` jobs. Job ``k`` issues in pass cycle ``4 floor(k/3) + (k
+mod 3)``, so the jobs form frames of three (A, B and C) that issue in frame
+phases 0, 1 and 2, and phase 3 issues nothing. ``N/8`` is a power of two and
+never a multiple of three, so every pass ends with a partial frame of one or
+two jobs.
+
+Two butterfly trees, X and Y, each the four-input tree of four lanes, take the
+job's words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Tree X, inputs 0 to 3
+     - Tree Y, inputs 0 to 3
+   * - shared
+     - low halves of words 0 to 3 (butterfly ``j``)
+     - high halves of words 0 to 3 (butterfly ``j+1``)
+   * - span 2
+     - word 0 low, word 0 high, word 1 low, word 1 high
+     - the same of words 2 and 3
+   * - radix 2
+     - inputs 0 and 2 from word 0 (low, high), 1 and 3 from word 1, as the
+       four-lane radix-2 mapping
+     - the same of words 2 and 3
+
+Lanes 0, 1 and 2 take X's ``B1``, ``B2`` and ``B3``, and lanes 3, 4 and 5 take
+Y's. ``B0`` of each tree goes through its own bypass, saturated and delayed to
+meet the lane results. Lanes 0 and 3 multiply by ``W^m``, lanes 1 and 4 by
+``W^2m`` and lanes 2 and 5 by ``W^3m``, with ``m`` of butterfly ``j`` for X and
+of ``j+1`` for Y. They multiply by UNIT (2^15) where ``m`` = 0, which is tree X
+at ``j`` = 0 in shared passes and both trees in every span-2 and radix-2 pass.
+
+Entries of a job, in cycles after its issue. As at four lanes the address
+generator works one cycle ahead, and a request is the cycle in which the
+registered chip enable is valid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Step
+   * - 0
+     - twiddle address generation (shared passes only)
+   * - 1
+     - T0 and T1 requests
+   * - 4
+     - both table words valid, into the twiddle delay line
+   * - 5
+     - data address generation
+   * - 6
+     - data read request
+   * - 8
+     - read shift register loads, for the first job of a pass
+   * - 9
+     - data valid in the wrapper's output register, crossbar select and read
+       shift
+   * - 10
+     - tree inputs registered (``lane_input``)
+   * - 11
+     - first tree stage registered and second stage combinational, lane
+       operands load at the end of the cycle
+   * - 12
+     - lane operands valid (multiplier stage 1)
+   * - 15
+     - write address generation
+   * - 16
+     - lane results and bypasses valid, write request and flags
+
+The write request follows the read request by 10 cycles, within the 12 of the
+requirements. Both butterflies of a job finish in the same cycle, so the write
+side needs no hold words and no cycle of waiting for a shared word's partner.
+
+The job writes its four words at its write request:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Word 0
+     - Word 1
+     - Word 2
+     - Word 3
+   * - shared
+     - ``{Y y0, X y0}``
+     - ``{Y y1, X y1}``
+     - ``{Y y2, X y2}``
+     - ``{Y y3, X y3}``
+   * - span 2 and radix 2
+     - ``{X y1, X y0}``
+     - ``{X y3, X y2}``
+     - ``{Y y1, Y y0}``
+     - ``{Y y3, Y y2}``
+
+Here ``y0`` of a tree comes from its bypass and ``y1`` to ``y3`` from its
+lanes. In the radix-2 pass ``y0`` of a word's pair is the sum and ``y1`` the
+difference, as at four lanes.
+
+Cube slot. No lane forms ``W^3m`` in its job's own cycle. Phase 3 of each
+frame leaves the lanes one free operand slot every four cycles, and in it all
+six lanes form the six cubes ``W^3m = W^m W^2m`` of the next frame's six
+butterflies. Lane ``2k`` takes butterfly ``j`` of job ``k`` (operands ``W^m``
+and ``W^2m``) and lane ``2k+1`` butterfly ``j+1``. For a frame whose first job
+issues in cycle ``i0``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - ``i0+4``, ``i0+5``, ``i0+6``
+     - table words of A, B and C valid, into the twiddle delay line
+   * - end of ``i0+6``
+     - cube operands of all six lanes load
+   * - ``i0+7``
+     - cube operands valid (the free slot)
+   * - ``i0+11``
+     - cubes valid at the lane results, where the cube hold register captures
+       them and A's lanes take them
+   * - end of ``i0+12``, ``i0+13``
+     - B's and C's lanes load, taking ``W^3m`` from the cube hold register
+   * - ``i0+15``
+     - the next frame's cubes replace the hold register
+
+``W^m`` and ``W^2m`` of lanes 0, 1, 3 and 4 come from the twiddle delay line at
+entry 11, seven stages after the table word. Frame ``i0`` loads its data
+operands at the ends of ``i0+11`` to ``i0+13`` and its cubes at ``i0+6``, and
+frame ``i0-4`` loads its data at ``i0+7`` to ``i0+9``, so inside a pass the two
+kinds of load never meet.
+
+Between passes, the next pass's first job issues 11 cycles after the last job
+of the pass before. Its first read request (entry 6) then comes in the cycle
+after the last write request (entry 16), and its first cube load (``i0+6``)
+six cycles after the last data load (``i_last+11``). A partial last frame keeps
+its cube slot at entry 6 of its first job.
+
+Sizes 64 and 128 have the shortest passes. At 64 points a pass holds eight jobs
+in frames of three, three and two, issued in pass cycles 0 to 9, and the next
+pass issues at pass cycle 20. At 128 points sixteen jobs (five frames and one
+job) issue in pass cycles 0 to 20. The model gives 62 and 126 cycles for the
+two sizes, against 81 and 172 at four lanes.
+
+The model's schedule check (``make model-check``) runs this order at every
+size from 64 to 2048, two transforms back to back. It holds every bank to one
+access a cycle, every read to data written by the pass before, every job's read
+to write window within 12 cycles, and, at six lanes, the lane slots. Data and
+cube loads must never fall in one cycle, inside a pass or across a pass
+boundary, every job's table words must be valid by its frame's cube load, and
+each job's cube must be ready and not yet replaced when its lanes load it. The
+check counts a cube slot in every frame, also in span-2 and radix-2 passes,
+where no table is read. Each part was seen to fail on a changed copy of the
+model. A pass turnaround of 10 cycles puts pass 1's first reads on banks B0 to
+B3 in the cycle of pass 0's last writes (64 points). A cube load at entry 7
+meets the data load of job A of the following frame, and its cube is not ready
+for job A. Jobs issued in consecutive cycles, with no free phase, put job B's
+data load in the cycle of the next frame's cube load. A table word valid at
+entry 5 misses job C's cube load.
+
+The cycles against the goal
+"""""""""""""""""""""""""""
+
+For 2048 points the transform makes six passes of 256 jobs. The last job of a
+pass issues in pass cycle 340 (frame 85, phase 0), and the next pass 11 cycles
+later, so a pass takes 351 cycles. The last write request comes ``5 x 351 +
+340 + 16`` = 2,111 cycles after the first issue.
+
+The model counts from the first read of the four-lane order and gives 2,108
+cycles. Its earlier six-lane order spread each job's words over the lanes at
+three words a cycle and wrote 12 cycles after the read, which gave 2,118. The
+planned order saves 2 cycles at each of the five pass boundaries and 2 at the
+end, because its window is 10 cycles. It costs 2 cycles at the first pass,
+whose first data read waits for its table words. The data address generation
+moves from entry 3 at four lanes to entry 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 2048 points at six lanes
+     - Cycles
+   * - model, earlier six-lane order
+     - 2,118
+   * - 10-cycle window, five pass boundaries and the end
+     - -12
+   * - first data read behind the table words
+     - +2
+   * - model, planned order
+     - 2,108
+   * - bench less model at two and four lanes (6,228 - 6,210 and
+       3,156 - 3,138, signoff-19)
+     - +18
+   * - expected on the bench
+     - 2,126
+   * - goal
+     - 2,133
+   * - margin
+     - 7
+
+The 18 cycles lie outside the passes, where the lane count changes nothing,
+as the equal figure at two and four lanes shows. We expect the same at six
+lanes until the bench shows otherwise. The margin holds one more cycle in the
+read-to-write window, which moves every pass boundary and the end (6 cycles),
+but not two. Each cycle added to the pass turnaround alone costs 5.
+
+Twiddle layout and reads
+""""""""""""""""""""""""
+
+The two butterflies of a job have ``m_j = j 2048/L`` and ``m_(j+1) = m_j +
+2048/L``. With ``j`` even, ``m_j`` has a zero in the bit that ``2048/L`` sets,
+so the two differ in that bit alone and their parities differ. At six lanes,
+word ``m`` of a load-twiddles packet is therefore written to table
+``parity(m)`` (the XOR of ``m``'s nine bits, T0 for even parity and T1 for odd)
+at address ``m >> 1``. Each job then reads T0 and T1 once, both in the same
+cycle. The map from ``m`` to table and address is one to one, so the layout
+holds for any table that a packet loads. At two and four lanes the layout stays
+T0 for ``m`` < 256 and T1 above, and the FIR coefficient layout is the same at
+every lane count.
+
+Reads and products, per job of a shared pass and per frame:
+
+- T0 and T1 requests at entry 1, words valid at entry 4, both into the twiddle
+  delay line.
+- ``W^m`` and ``W^2m`` into lanes 0, 1, 3 and 4 at the end of entry 11.
+- ``W^3m`` of all six butterflies of a frame: operands load at the end of
+  ``i0+6`` and products are valid at ``i0+11``, as in the cube slot above.
+  Job A takes its cubes at the end of ``i0+11``, B at ``i0+12`` and C at
+  ``i0+13``.
+
+The model checks at every lane count that the layout is one to one over ``m`` =
+0 to 511 and that, over every pass of every size, no table is read twice in a
+cycle. At six lanes both words of a job are read in one cycle, and at two and
+four lanes one word a cycle. The check was seen to fail at six lanes with T0
+for ``m`` < 256, where a job reads one table twice in a cycle, and on a layout
+that puts two words at one address (``m >> 2``). At two and four lanes the
+reads cannot share a cycle, since one butterfly issues a cycle, so there only
+the layout part can fail.
+
+Block exponent
+""""""""""""""
+
+The flags are taken at the write request from all eight result sources (bypass
+X, lanes 0 to 2, bypass Y, lanes 3 to 5) whenever a job writes. Cubes leave the
+lanes at ``i0+11``, a cycle in which no job writes, so they never reach the
+flags. The read shift of a pass loads at entry 8 of its first job, at
+``i_last+19`` or later, three cycles after the last flags of the pass before
+(``i_last+16``).
+
+Crossbar
+""""""""
+
+On the read side the crossbar takes the eight data banks into two trees of
+four inputs, eight tree inputs where four lanes have four. Each input selects
+a 32-bit half from one of the eight banks, the same 16-to-1 select as at four
+lanes, and its select follows the pass type as in the tree table above. On
+the write side eight result sources (the two bypasses and the six lanes) go
+into the eight banks. In each bank word the low half comes from one of six
+sources (X's ``y0`` to ``y3``, Y's ``y0`` and ``y2``) and the high half from
+one of six (Y's ``y0`` to ``y3``, X's ``y1`` and ``y3``). The hold words of
+four lanes are not needed.
+
+Sustained FFT rate
+""""""""""""""""""
+
+The unload of a 2048-point result is 1,024 beats on ``noc_clk``, about 1,573
+core cycles, and it does not overlap the next transform's passes, because a
+transform holds both buffers. At both built levels the back-to-back period
+exceeds the single transform by 1,553 cycles (signoff-19). At six lanes we
+therefore expect about 2,126 + 1,553 = 3,680 cycles, which is 1.28 times the
+four-lane rate and not 1.5. The lane count shortens only the passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lanes
+     - 2048-point transform
+     - Back-to-back period
+     - Rate against four lanes
+   * - ``dspc_lanes2``
+     - 2
+     - 6,228
+     - 7,781
+     - 0.61
+   * - ``dspc_fast``
+     - 4
+     - 3,156
+     - 4,709
+     - 1
+   * - ``dspc_lanes6``
+     - 6
+     - about 2,126 (expected)
+     - about 3,680 (expected)
+     - 1.28
+
+The built levels' figures are sign-off's bench at 813.8 ps (signoff-19). A
+six-lane rate in proportion to the lanes would need the unload to overlap the
+passes, which the two buffers do not allow.
+
+Filter at six lanes
+~~~~~~~~~~~~~~~~~~~
+
+A block holds six words (``k0`` to ``k0+5``), and its three accumulations of
+``K`` = ``T/2`` cycles (``Y0``, ``Y1``, ``Y2``) give twelve output samples.
+That is ``3T/(4 x 6)`` = ``T/8`` cycles an output, exactly 4.0 at 32 taps with
+a block period of 48 cycles. The fast FIR itself is the four-lane one
+(Adaptation of The ePUMA DSP Platform for Coarse Grain Configurability, section
+7.1).
+
+- The staging holds six words, and a block starts when six are staged or the
+  packet's last word is.
+- Words ``k0`` to ``k0+3`` are written to the history in cycle 0 of the
+  ``Y0`` accumulation, from the staging words as at four lanes. Words ``k0+4``
+  and ``k0+5`` are written in cycle 0 of the ``Y1`` accumulation from the
+  network's block register, because by then the staging may hold the next
+  block's words. No history read falls in cycle 0 of an accumulation, so
+  neither write meets a read. A partial block writes only its own words.
+- Lane ``l`` accumulates ``Hs[i] Xs(k0 + l - i)``. All six lanes load from the
+  preload register in cycle 0, and the chain then shifts lane ``l-1`` into
+  lane ``l``, with lane 0 fed from the history (word ``k0 - i``).
+- Six post-adder pairs form the outputs, and the result words leave one lane a
+  cycle, under a three-bit output lane counter, into the 16-word result buffer.
+  A block starts only when the buffer has room for its six results, counting
+  blocks in flight. The buffer holds two blocks' results and four words more,
+  and at 32 taps the port drains a block's six words in about 9.2 of its 48
+  cycles.
+
+The model's FIR check covers 4 to 64 taps at six lanes with these writes. It
+holds every history bank to one access a cycle and every read to the word it
+needs, in time for lane 0.
+
+The 32-tap figure at six lanes
+""""""""""""""""""""""""""""""
+
+The testbench's window is the two-lane one: a 1,024-word packet, from beat 8
+to the last beat, at two outputs a beat. With blocks of six, beat 8 is word 2
+of block 1, and beat 1,023 is word 3 of block 170, the last block, which holds
+four words. The span of the result-buffer writes is ``S = 169 x 48 + 1`` =
+8,113 cycles for 2,030 outputs. For a packet of ``L`` words with ``r = (L-1)
+mod 6`` (the last beat's word in its block) the figure is
+
+    ``F = (S + q) / (2(L - 9)) = T/8 - ((r - 2)(T/4 - 1) - q) / (2(L - 9))``
+
+with ``q`` the crossing to ``noc_clk`` as before (about -1.0 to +2.1 cycles).
+On the bench's packet (``r`` = 3) the window's margin is ``T/4 - 1 - q``, a
+sixth of a block period less one cycle, which is 7 - ``q`` cycles at 32 taps.
+Note that the margin depends on where the last beat falls in its block. For
+``r`` = 2 it is ``-q`` alone, and for ``r`` = 0 or 1 it is negative, because
+the window starts at word 2 of block 1, and a window that ends before word 2 of
+its last block takes fewer words than its block periods carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 32 taps, 1,024 words, 813.8 ps
+     - ``dspc_lanes6``, expected
+   * - block, block period ``3T/2``
+     - 6 words, 48 cycles
+   * - blocks in the packet, block periods in the window
+     - 171 (the last of four words), 169
+   * - cycles between the window's first and last result words
+     - 8,113 (169 x 48 + 1)
+   * - outputs counted
+     - 2,030
+   * - window margin at the true period
+     - 7 - ``q``, 5.7 cycles for ``q`` = +1.3
+   * - figure at the true period (814.0 ps)
+     - 3.997
+   * - figure printed at 813.8 ps (goal)
+     - 3.998 (4.0)
+
+We took ``q`` = +1.3 from the built levels (+1.14 and +1.34 cycles in fir-01).
+The clock step takes ``2(L - 9) x T/8 x e`` = 2.0 cycles of the margin, so the
+printed figure passes 4.0 once the delays inside the window add up to about
+3.7 cycles, where the two-lane derivative has 15.9. A single stall of four
+cycles inside the window would therefore break the goal on the bench.
+
+The steady rate has no slack either. One cycle more in every block makes the
+block period 49 cycles, 4.083 cycles an output, whatever the window. Such a
+stall would come from a block that waits for its sixth staging word, for room
+in the result buffer or for the second history write. The history writes fall
+in cycle 0 of ``Y0`` and ``Y1``, where tap 0 reads no history, and the result
+buffer has room at 32 taps, so none of these is expected. A bubble at a
+packet's start costs nothing, since the window begins at block 1.
+
+Size and outline at six lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The estimate is 77,500 cells: release 2.0's 58,858 and two lanes more at the
+9,300 cells a lane (lane and network share) that the two-lane derivative's
+first synthesis gave. The six-lane limits allow twice that, 155,000. The
+estimate may be low, because the second tree, the eight tree inputs of the
+crossbar, the cube hold register and the twiddle delay line are new at six
+lanes and not only a lane's share.
+
+FIRST SYNTHESIS: to be filled
+
+The unit table of the two-lane section (``scripts/unit_cells.py``) goes here
+from the first synthesis, with release 2.0's column beside it.
+
+The outline is a rectangle near 1.4 : 1 at 53% starting utilization, as at
+both built levels. Release 2.0 holds 8,396.9 um2 of standard cells with scan
+flops for 58,858 cells (lanes2-01) and the two-lane derivative 6,055.5 um2 for
+40,258, which is 0.126 um2 for each cell between them. At the estimate that
+gives about 10,740 um2 of standard cells, and with the 7,022.4 um2 of SRAM a
+core of about 33,500 um2, about 217 x 155 um.
+
+FIRST SYNTHESIS: to be filled (core and die from ``scripts/outline.py`` on
+the six-lane netlist, and the floorplan check's ceiling)
+
+Floorplan of the six-lane derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow. Data leaves a bank, crosses the crossbar
+into a tree, passes a lane and comes back through the crossbar into a bank of
+the other buffer.
+
+- The two macro rows, their order, orientation and wrapper channels are
+  release 2.0's. North row A0, A1, T0, A2, A3, south row B0, B1, T1, B2, B3,
+  upright with their pins to the west. At a core height of about 155 um the
+  centre band between the rows is about 70 um high.
+- The six lanes lie across the centre band in data order, lanes 0 to 2 (tree
+  X) west of lanes 3 to 5 (tree Y). The network lies beside them, each tree
+  next to its own three lanes, and the twiddle path between the lanes and
+  T0/T1 at the middle of the rows.
+- The crossbar's read multiplexers sit next to the banks they read, at the
+  mouths of the wrapper channels, and its write multiplexers next to the banks
+  they write.
+- The input interface lies at the west end with the port stage in its
+  placement region by the stream pins, as in the two-lane derivative. The
+  output path and the FIFO lie at the east edge by the ``m_axis`` pins and
+  ``noc_clk``.
+- The root clock gates sit near the centre, where the tree enters from the
+  south edge.
+
+The read multiplexers' outputs cross the centre band to the trees, eight
+32-bit samples where four lanes have four, and the lanes' results cross it
+back. That band is where the two-lane derivative's global route
+overflowed once its lanes were held there (lanes2-04, 2 and 171 tracks). We
+therefore plan the band's routing for the crossbar first. The lanes are not
+fenced at the start, release 2.0's routing margins stay, and the routability
+report of the first placement decides whether the band needs a lower
+placement density before any region is tried.
 
 Verification
 ------------
