@@ -129,7 +129,7 @@ module dspc_engine
   logic             capture_last;
   logic [2:0]       capture_count;
   logic             capture_restart;
-  logic [1:0]       output_lane;
+  logic [BLOCK_WORD_BITS-1:0] output_lane;
   logic [63:0]      output_word;
   logic             fir_busy;
   logic             fir_clocks_needed;

@@ -44,7 +44,7 @@ module dspc_fir_control
   output logic             capture_last,
   output logic [2:0]       capture_count,
   output logic             capture_restart,
-  output logic [1:0]       output_lane,
+  output logic [BLOCK_WORD_BITS-1:0] output_lane,
   input  logic [63:0]      output_word,
   output logic             busy,
   output logic             clocks_needed,
@@ -83,7 +83,7 @@ module dspc_fir_control
 
     dspc_enable_gate u_gate (
       .clk         (clk),
-      .enable      (accept && staged_base[1:0] == 2'(word)),
+      .enable      (accept && staged_base[BLOCK_WORD_BITS-1:0] == BLOCK_WORD_BITS'(word)),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
@@ -246,8 +246,8 @@ module dspc_fir_control
       draining <= 1'b1;
       output_lane <= '0;
     end else if (draining) begin
-      draining <= output_lane != 2'(LANES - 1);
-      output_lane <= output_lane + 2'd1;
+      draining <= output_lane != BLOCK_WORD_BITS'(LANES - 1);
+      output_lane <= output_lane + BLOCK_WORD_BITS'(1);
     end
   end
 

@@ -32,7 +32,7 @@ module dspc_network
   input  logic             capture_last,      // end of the Y2 accumulation
   input  logic [2:0]       capture_count,     // words in the block
   input  logic             capture_restart,   // the block starts a new history
-  input  logic [1:0]       output_lane,
+  input  logic [BLOCK_WORD_BITS-1:0] output_lane,
   output logic [63:0]      output_word
 );
 
@@ -262,7 +262,7 @@ module dspc_network
       second_sum <= sum;
     end
     if (capture_last) begin
-      carry <= second_sum[LANE_BITS'(capture_count - 3'd1)];
+      carry <= second_sum[SUM_SELECT_BITS'(capture_count - 3'd1)];
       even_output <= even_next;
       odd_output <= odd_next;
     end
@@ -289,8 +289,8 @@ module dspc_network
   logic [83:0] odd_selected;
   logic signed [3:0][41:0] shifted;
 
-  assign even_selected = even_output[output_lane[LANE_BITS-1:0]];
-  assign odd_selected = odd_output[output_lane[LANE_BITS-1:0]];
+  assign even_selected = even_output[output_lane[SUM_SELECT_BITS-1:0]];
+  assign odd_selected = odd_output[output_lane[SUM_SELECT_BITS-1:0]];
 
   always_ff @(posedge clk_history) begin
     shifted[0] <= $signed(even_selected[41:0]) >>> shift;

@@ -14,6 +14,11 @@ package dspc_pkg;
   localparam int MACRO_T0 = 8;
   localparam int MACRO_T1 = 9;
 
+  // FIR BLOCKS
+  // Two and four lanes keep their released widths, so only six lanes take three bits.
+  localparam int BLOCK_WORD_BITS = LANES == 6 ? 3 : 2;           // staging word, output lane
+  localparam int SUM_SELECT_BITS = LANES == 6 ? 3 : LANE_BITS;   // post-adder pair of a lane
+
   // PACKET CODES
   localparam logic [15:0] CHECK_FIELD = 16'hD5C7;
   localparam logic [7:0] OP_SET_FFT = 8'h01;
