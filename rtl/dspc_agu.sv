@@ -211,6 +211,15 @@ module dspc_agu
           next_addr[{2'b00, block_word[1:0]}] = block_word[9:2];
         end
       end
+      // Words 4 and 5 of a six-word block go in the first cycle of the Y1 accumulation.
+      for (int slot = 4; slot < LANES; slot++) begin
+        block_word = fir_base + 10'(slot);
+        if (fir_valid && fir_stage == 2'd1 && fir_tap == 5'd0 && 3'(slot) < fir_count) begin
+          next_ce[{2'b00, block_word[1:0]}] = 1'b1;
+          next_we[{2'b00, block_word[1:0]}] = 1'b1;
+          next_addr[{2'b00, block_word[1:0]}] = block_word[9:2];
+        end
+      end
     end else begin
       if (twiddle_valid) begin
         next_ce[MACRO_T0 + 32'(twiddle_index[8])] = 1'b1;

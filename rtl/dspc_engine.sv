@@ -117,6 +117,7 @@ module dspc_engine
   logic [9:0]       request_base;
   logic [2:0]       request_count;
   logic             block_load;
+  logic             upper_write;
   logic             preload_load;
   logic [1:0]       preload_stage;
   logic             operand_load;
@@ -162,6 +163,7 @@ module dspc_engine
     .request_base         (request_base),
     .request_count        (request_count),
     .block_load           (block_load),
+    .upper_write          (upper_write),
     .preload_load         (preload_load),
     .preload_stage        (preload_stage),
     .operand_load         (operand_load),
@@ -267,9 +269,13 @@ module dspc_engine
 
   // Data banks take the crossbar in FFT mode and a FIR block's staged words,
   // rotated to their banks, in FIR mode. T0 and T1 are never written here.
-  logic [3:0][63:0] staging_words;
+  // Words 4 and 5 of a six-word block are written with the Y1 accumulation, when
+  // the staging may already hold the next block, so they come from the network's
+  // block register and land at the rotation of words 0 and 1.
+  logic [3:0][63:0]       staging_words;
+  logic [LANES-1:0][63:0] block_words;
 
-  assign staging_words = 256'(staging);
+  assign staging_words = LANES == 6 && upper_write ? {2{block_words[LANES-1 -: 2]}} : 256'(staging);
 
   for (genvar macro = 0; macro < NUM_MACROS; macro++) begin : gen_write_data
     if (macro < MACRO_T0) begin : gen_data_bank
@@ -301,6 +307,7 @@ module dspc_engine
     .result_half      (result_half),
     .staging          (staging),
     .block_load       (block_load),
+    .block_words      (block_words),
     .preload_load     (preload_load),
     .preload_stage    (preload_stage),
     .operand_load     (operand_load),

@@ -32,6 +32,7 @@ module dspc_fir_control
   output logic [2:0]       request_count,
   // datapath controls
   output logic             block_load,
+  output logic             upper_write,       // words 4 and 5 of a six-word block
   output logic             preload_load,
   output logic [1:0]       preload_stage,
   output logic             operand_load,
@@ -211,6 +212,7 @@ module dspc_fir_control
 
   assign emptying = stage_valid[0] && stage_subfilter[0] == 2'd0 && stage_first[0];
   assign block_load = emptying;
+  assign upper_write = stage_valid[0] && stage_subfilter[0] == 2'd1 && stage_first[0];
   assign preload_load = stage_valid[PRELOAD_STAGE] && stage_first[PRELOAD_STAGE];
   assign preload_stage = stage_subfilter[PRELOAD_STAGE];
   assign operand_load = stage_valid[OPERAND_STAGE] && stage_first[OPERAND_STAGE];

@@ -18,6 +18,7 @@ module dspc_network
   // FIR SAMPLES
   input  logic [LANES-1:0][63:0] staging,
   input  logic             block_load,
+  output logic [LANES-1:0][63:0] block_words,
   input  logic             preload_load,
   input  logic [1:0]       preload_stage,
   input  logic             operand_load,      // first cycle of an accumulation
@@ -137,6 +138,8 @@ module dspc_network
       end
     end
   end
+
+  assign block_words = block;
 
   // LANE OPERANDS
   // In FIR mode the operands form the sample chain: parallel load from the
