@@ -32,6 +32,7 @@ module dspc_fir_control
   output logic [2:0]       request_count,
   // datapath controls
   output logic             block_load,
+  output logic             upper_write,       // words 4 and 5 of a six-word block
   output logic             preload_load,
   output logic [1:0]       preload_stage,
   output logic             operand_load,
@@ -44,7 +45,7 @@ module dspc_fir_control
   output logic             capture_last,
   output logic [2:0]       capture_count,
   output logic             capture_restart,
-  output logic [1:0]       output_lane,
+  output logic [BLOCK_WORD_BITS-1:0] output_lane,
   input  logic [63:0]      output_word,
   output logic             busy,
   output logic             clocks_needed,
@@ -83,7 +84,7 @@ module dspc_fir_control
 
     dspc_enable_gate u_gate (
       .clk         (clk),
-      .enable      (accept && staged_base[1:0] == 2'(word)),
+      .enable      (accept && staged_base[BLOCK_WORD_BITS-1:0] == BLOCK_WORD_BITS'(word)),
       .test_enable (test_enable),
       .gated_clk   (word_clk)
     );
@@ -211,6 +212,7 @@ module dspc_fir_control
 
   assign emptying = stage_valid[0] && stage_subfilter[0] == 2'd0 && stage_first[0];
   assign block_load = emptying;
+  assign upper_write = stage_valid[0] && stage_subfilter[0] == 2'd1 && stage_first[0];
   assign preload_load = stage_valid[PRELOAD_STAGE] && stage_first[PRELOAD_STAGE];
   assign preload_stage = stage_subfilter[PRELOAD_STAGE];
   assign operand_load = stage_valid[OPERAND_STAGE] && stage_first[OPERAND_STAGE];
@@ -246,8 +248,8 @@ module dspc_fir_control
       draining <= 1'b1;
       output_lane <= '0;
     end else if (draining) begin
-      draining <= output_lane != 2'(LANES - 1);
-      output_lane <= output_lane + 2'd1;
+      draining <= output_lane != BLOCK_WORD_BITS'(LANES - 1);
+      output_lane <= output_lane + BLOCK_WORD_BITS'(1);
     end
   end
 
