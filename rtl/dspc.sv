@@ -25,9 +25,9 @@ module dspc
 );
 
   // LANE COUNT
-  // The requirements accept 2 to 6 lanes, but only 2 and 4 are built and benched.
-  if (LANES != 2 && LANES != 4) begin : gen_lanes_refused
-    $fatal(1, "dspc: DSPC_LANES=%0d is not built; the built values are 2 and 4", LANES);
+  // The requirements accept 2 to 6 lanes, but only 2, 4 and 6 are built and benched.
+  if (LANES != 2 && LANES != 4 && LANES != 6) begin : gen_lanes_refused
+    $fatal(1, "dspc: DSPC_LANES=%0d is not built; the built values are 2, 4 and 6", LANES);
   end
 
   logic              core_rst_sync_n;

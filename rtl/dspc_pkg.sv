@@ -2,7 +2,7 @@
 package dspc_pkg;
 
   // LANES
-  // A level picks its lane count with DSPC_LANES: 2 or 4.
+  // A level picks its lane count with DSPC_LANES: 2, 4 or 6.
 `ifdef DSPC_LANES
   localparam int LANES = `DSPC_LANES;
 `else
@@ -10,6 +10,8 @@ package dspc_pkg;
 `endif
   localparam int LANE_BITS = LANES == 2 ? 1 : 2;
   localparam int ISSUE_BITS = LANES == 2 ? 10 : 9;   // issue cycles of one pass
+  localparam int RESULT_SOURCES = LANES == 6 ? 8 : LANES;     // results written in one cycle
+  localparam int SOURCE_BITS = LANES == 6 ? 3 : LANE_BITS;    // write select of a half word
   localparam int NUM_MACROS = 10;
   localparam int MACRO_T0 = 8;
   localparam int MACRO_T1 = 9;
