@@ -43,11 +43,16 @@ module dspc_agu
   output logic                unit_twiddle,
   output logic                radix2,
   output logic                tree_half,          // second half of a two-lane butterfly
-  output logic                cube_load,          // lane 0 takes the W^3m operands (two lanes)
-  output logic [3:0][LANE_BITS-1:0] write_low,
-  output logic [3:0][LANE_BITS-1:0] write_high,
+  output logic                cube_load,          // the lanes take the W^3m operands (two and six lanes)
+  output logic [3:0][SOURCE_BITS-1:0] write_low,
+  output logic [3:0][SOURCE_BITS-1:0] write_high,
   output logic                write_pair,
-  output logic [1:0]          write_rotate
+  output logic [1:0]          write_rotate,
+  // SECOND TREE AND PAIRED TABLES (SIX LANES)
+  output logic [3:0][2:0]     read_bank_y,
+  output logic [3:0]          read_high_y,
+  output logic                unit_twiddle_y,
+  output logic                twiddle_swap        // T1 holds the twiddles of the job's first butterfly
 );
 
   // PASS GEOMETRY
@@ -111,6 +116,16 @@ module dspc_agu
     assign {read_half, read_butterfly} = split(read_span, read_cycle);
     assign {tree_second, tree_butterfly} = split(tree_span, tree_cycle);
     assign {write_half, write_butterfly} = split(write_span, write_cycle);
+  end else if (LANES == 6) begin : gen_six_lanes
+    // The cycle field holds the job index. A job of a shared pass takes
+    // butterflies j and j + 1 with j = 2 k.
+    assign twiddle_butterfly = {twiddle_cycle[7:0], 1'b0};
+    assign read_butterfly = {read_cycle[7:0], 1'b0};
+    assign tree_butterfly = {tree_cycle[7:0], 1'b0};
+    assign write_butterfly = {write_cycle[7:0], 1'b0};
+    assign read_half = 1'b0;
+    assign tree_second = 1'b0;
+    assign write_half = 1'b0;
   end else begin : gen_whole
     assign twiddle_butterfly = twiddle_cycle;
     assign read_butterfly = read_cycle;
@@ -133,6 +148,8 @@ module dspc_agu
   logic [3:0]      read_slots;
   logic [3:0]      write_slots;
   logic [9:0]      block_word;
+  logic [9:0]      paired_ce;
+  logic [9:0][7:0] paired_addr;
 
   assign twiddle_index = twiddle_of(twiddle_span, twiddle_butterfly);
   assign read_buffer = source ^ read_odd;
@@ -169,6 +186,25 @@ module dspc_agu
         write_words[0] = {write_butterfly, write_half};
         write_slots = {3'b000, write_valid};
       end
+    end
+  end else if (LANES == 6) begin : gen_words_six
+    // A job reads its four words in one cycle and writes them in one cycle.
+    // Spans 2 and 1 take words 4k to 4k + 3.
+    always_comb begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (shared_of(read_span)) begin
+          read_words[slot] = slot_word(read_span, read_butterfly, 2'(slot));
+        end else begin
+          read_words[slot] = {read_cycle[7:0], 2'(slot)};
+        end
+        if (shared_of(write_span)) begin
+          write_words[slot] = slot_word(write_span, write_butterfly, 2'(slot));
+        end else begin
+          write_words[slot] = {write_cycle[7:0], 2'(slot)};
+        end
+      end
+      read_slots = {4{read_valid}};
+      write_slots = {4{write_valid}};
     end
   end else begin : gen_words_four
     always_comb begin
@@ -230,6 +266,44 @@ module dspc_agu
     end
   end
 
+  // PAIRED TABLE READS
+  // At six lanes twiddle word m sits in T0 or T1 by the parity of m, at address
+  // m >> 1. The m of a job's two butterflies differ in one bit, so the job reads
+  // each table once, and the twiddle path learns which table holds butterfly j.
+  if (LANES == 6) begin : gen_paired_tables
+    logic [8:0] first_index;
+    logic [8:0] second_index;
+    logic       first_odd;
+    logic [2:0] swap_delay;
+
+    assign first_index = twiddle_of(twiddle_span, twiddle_butterfly);
+    assign second_index = twiddle_of(twiddle_span, twiddle_butterfly | 9'd1);
+    // the shift in twiddle_of leaves the parity as it is
+    assign first_odd = ^(twiddle_butterfly & mask_of(twiddle_span));
+
+    always_comb begin
+      paired_ce = next_ce;
+      paired_addr = next_addr;
+      if (!fir) begin
+        paired_ce[MACRO_T1:MACRO_T0] = {2{twiddle_valid && shared_of(twiddle_span)}};
+        paired_addr[MACRO_T0] = first_odd ? second_index[8:1] : first_index[8:1];
+        paired_addr[MACRO_T1] = first_odd ? first_index[8:1] : second_index[8:1];
+      end
+    end
+
+    // to the cycle in which the table words return
+    always_ff @(posedge clk) begin
+      if (active) begin
+        swap_delay <= {swap_delay[1:0], first_odd};
+        twiddle_swap <= swap_delay[2];
+      end
+    end
+  end else begin : gen_single_table
+    assign paired_ce = next_ce;
+    assign paired_addr = next_addr;
+    assign twiddle_swap = 1'b0;
+  end
+
   // Read data of a macro is used only in the third cycle after its read.
   // Only the history banks and the tables are tracked: {T1, T0, A3..A0}.
   logic [5:0] read_issued;
@@ -244,7 +318,7 @@ module dspc_agu
       read_waiting <= '0;
       read_returned <= '0;
     end else begin
-      mem_ce <= next_ce;
+      mem_ce <= LANES == 6 ? paired_ce : next_ce;
       mem_we <= next_we;
       read_issued <= {mem_ce[MACRO_T1:MACRO_T0] & ~mem_we[MACRO_T1:MACRO_T0], mem_ce[3:0] & ~mem_we[3:0]};
       read_waiting <= read_issued;
@@ -257,7 +331,7 @@ module dspc_agu
 
   always_ff @(posedge clk) begin
     if (active) begin
-      mem_addr <= next_addr;
+      mem_addr <= LANES == 6 ? paired_addr : next_addr;
       write_rotate <= fir_base[1:0];
     end
   end
@@ -310,6 +384,53 @@ module dspc_agu
     end
   end
 
+  // SECOND TREE
+  // At six lanes the second tree takes the high halves of a shared job's words,
+  // or words 2 and 3 of the others, as the first tree takes words 0 and 1.
+  if (LANES == 6) begin : gen_second_tree
+    logic [3:0][2:0]      bank_select_y;
+    logic [3:0]           high_select_y;
+    logic [2:0][3:0][2:0] bank_delay_y;
+    logic [2:0][3:0]      high_delay_y;
+
+    always_comb begin
+      logic [1:0] low_bank;
+      logic [1:0] high_bank;
+      low_bank = bank_of(read_words[2]);
+      high_bank = bank_of(read_words[3]);
+      if (shared_of(read_span)) begin
+        for (int lane = 0; lane < 4; lane++) begin
+          bank_select_y[lane] = {read_buffer, bank_of(read_words[lane])};
+        end
+        high_select_y = 4'b1111;
+      end else if (read_span == 4'd2) begin
+        bank_select_y = {{read_buffer, high_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, low_bank}};
+        high_select_y = 4'b1010;
+      end else begin
+        bank_select_y = {{read_buffer, high_bank}, {read_buffer, low_bank}, {read_buffer, high_bank}, {read_buffer, low_bank}};
+        high_select_y = 4'b1100;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (active) begin
+        bank_delay_y[0] <= bank_select_y;
+        high_delay_y[0] <= high_select_y;
+        for (int stage = 1; stage < 3; stage++) begin
+          bank_delay_y[stage] <= bank_delay_y[stage - 1];
+          high_delay_y[stage] <= high_delay_y[stage - 1];
+        end
+        read_bank_y <= bank_delay_y[2];
+        read_high_y <= high_delay_y[2];
+        unit_twiddle_y <= !shared_of(tree_span);
+      end
+    end
+  end else begin : gen_one_tree
+    assign read_bank_y = '0;
+    assign read_high_y = '0;
+    assign unit_twiddle_y = 1'b0;
+  end
+
   // TREE AND TWIDDLE MODES
   always_ff @(posedge clk) begin
     if (active) begin
@@ -330,6 +451,20 @@ module dspc_agu
         cube_load <= cube_delay;
       end
     end
+  end else if (LANES == 6) begin : gen_six_lane_modes
+    // The lanes form the W^3m of a frame's three jobs in the free slot of the
+    // frame. Their operands load in entry 6 of the frame's first job, which is
+    // the first job after a cycle without one.
+    logic read_before;
+
+    always_ff @(posedge clk) begin
+      if (active) begin
+        read_before <= read_valid;
+        cube_load <= read_valid && !read_before;
+      end
+    end
+
+    assign tree_half = 1'b0;
   end else begin : gen_four_lane_modes
     assign tree_half = 1'b0;
     assign cube_load = 1'b0;
@@ -352,6 +487,25 @@ module dspc_agu
         end
       end
     end
+  end else if (LANES == 6) begin : gen_write_six
+    // Results 0 to 3 are the first tree's y0 to y3 (bypass and lanes 0 to 2),
+    // results 4 to 7 the second tree's. A shared word takes y_q of both trees,
+    // and the words of spans 2 and 1 take a tree's y0, y1 or y2, y3.
+    always_ff @(posedge clk) begin
+      if (active) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (shared_of(write_span)) begin
+            write_low[bank_of(write_words[slot])] <= 3'(slot);
+            write_high[bank_of(write_words[slot])] <= 3'(4 + slot);
+          end else begin
+            write_low[bank_of(write_words[slot])] <= 3'(2 * slot);
+            write_high[bank_of(write_words[slot])] <= 3'(2 * slot + 1);
+          end
+        end
+      end
+    end
+
+    assign write_pair = 1'b0;
   end else begin : gen_write_four
     always_ff @(posedge clk) begin
       if (active) begin

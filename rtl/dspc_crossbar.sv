@@ -10,8 +10,8 @@ module dspc_crossbar
   input  logic [1:0]       read_shift,
   output logic [3:0][33:0] lane_input,    // {im, im round, re, re round} per butterfly input
   input  logic [LANES-1:0][31:0] result,  // {im, re} per lane
-  input  logic [3:0][LANE_BITS-1:0] write_low,   // per bank: lane of bits 31:0
-  input  logic [3:0][LANE_BITS-1:0] write_high,  // per bank: lane of bits 63:32
+  input  logic [3:0][SOURCE_BITS-1:0] write_low,   // per bank: lane of bits 31:0
+  input  logic [3:0][SOURCE_BITS-1:0] write_high,  // per bank: lane of bits 63:32
   input  logic             write_pair,    // both halves from the hold registers
   output logic [3:0][63:0] write_data     // per bank of the written buffer
 );

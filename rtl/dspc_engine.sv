@@ -196,10 +196,14 @@ module dspc_engine
   logic            radix2;
   logic            tree_half;
   logic            cube_load;
-  logic [3:0][LANE_BITS-1:0] write_low;
-  logic [3:0][LANE_BITS-1:0] write_high;
+  logic [3:0][SOURCE_BITS-1:0] write_low;
+  logic [3:0][SOURCE_BITS-1:0] write_high;
   logic            write_pair;
   logic [1:0]      write_rotate;
+  logic [3:0][2:0] read_bank_y;
+  logic [3:0]      read_high_y;
+  logic            unit_twiddle_y;
+  logic            twiddle_swap;
 
   dspc_agu u_agu (
     .clk              (clk_control),
@@ -243,7 +247,11 @@ module dspc_engine
     .write_low        (write_low),
     .write_high       (write_high),
     .write_pair       (write_pair),
-    .write_rotate     (write_rotate)
+    .write_rotate     (write_rotate),
+    .read_bank_y      (read_bank_y),
+    .read_high_y      (read_high_y),
+    .unit_twiddle_y   (unit_twiddle_y),
+    .twiddle_swap     (twiddle_swap)
   );
 
   // CROSSBAR

@@ -32,18 +32,23 @@ module dspc_fft_control
 
   // Entry k of the pipeline is the butterfly issued k cycles ago. Its twiddle
   // is requested from entry 0, its words from entry 3 and written from entry
-  // 14; its results reach the lane outputs with entry 14.
+  // 14; its results reach the lane outputs with entry 14. At six lanes an
+  // entry is a job of four words, read from entry 5 and written from entry 15,
+  // and its results reach the lane outputs with entry 16.
   localparam int TWIDDLE_ENTRY = 0;
-  localparam int READ_ENTRY = 3;
-  localparam int SHIFT_ENTRY = 6;
-  localparam int TREE_ENTRY = 8;
-  localparam int WRITE_ENTRY = 14;
-  localparam int DONE_ENTRY = 15;
+  localparam int READ_ENTRY = LANES == 6 ? 5 : 3;
+  localparam int SHIFT_ENTRY = LANES == 6 ? 8 : 6;
+  localparam int TREE_ENTRY = LANES == 6 ? 10 : 8;
+  localparam int WRITE_ENTRY = LANES == 6 ? 15 : 14;
+  localparam int DONE_ENTRY = LANES == 6 ? 16 : 15;
+  localparam int FLAG_ENTRY = LANES == 6 ? 16 : 14;
 
   // ISSUE
   // A pass of span s = log2n - 2p has butterflies of L = 2^s points; span 2
   // or 1 is the last pass. A pass issues N/4 cycles at four lanes and N/2 at
-  // two, where each butterfly takes two. After the last butterfly of a pass the issue waits
+  // two, where each butterfly takes two. At six lanes the count runs over frames
+  // of four cycles, in which three jobs issue and the fourth cycle is left free
+  // for the W^3m products. After the last butterfly of a pass the issue waits
   // until the next pass's first read can follow the last write: ten cycles
   // after a pass of shared words (span 3 and more), eleven after the others.
   logic       issuing;
@@ -54,7 +59,20 @@ module dspc_fft_control
   logic       issue_odd;
   logic       issue_first_pass;
   logic [ISSUE_BITS-1:0] issue_cycle;
+  logic [7:0] issue_job;
   logic       final_entry;
+
+  // Pass cycle of the last job at six lanes: job k issues in cycle 4 (k / 3) + k mod 3.
+  function automatic logic [ISSUE_BITS-1:0] last_frame_cycle(input logic [3:0] size);
+    case (size)
+      4'd6: last_frame_cycle = ISSUE_BITS'(9);
+      4'd7: last_frame_cycle = ISSUE_BITS'(20);
+      4'd8: last_frame_cycle = ISSUE_BITS'(41);
+      4'd9: last_frame_cycle = ISSUE_BITS'(84);
+      4'd10: last_frame_cycle = ISSUE_BITS'(169);
+      default: last_frame_cycle = ISSUE_BITS'(340);
+    endcase
+  endfunction
 
   assign final_entry = issue_span <= 4'd2 && issue_cycle == last_cycle;
 
@@ -71,7 +89,8 @@ module dspc_fft_control
     end else if (start) begin
       issuing <= 1'b1;
       wait_count <= '0;
-      last_cycle <= ISSUE_BITS'((11'd1 << (log2n - 4'(LANES / 2))) - 11'd1);
+      last_cycle <= LANES == 6 ? last_frame_cycle(log2n)
+                               : ISSUE_BITS'((11'd1 << (log2n - 4'(LANES / 2))) - 11'd1);
       issue_valid <= 1'b1;
       issue_span <= log2n;
       issue_odd <= 1'b0;
@@ -100,6 +119,20 @@ module dspc_fft_control
     end
   end
 
+  // JOB COUNT
+  // At six lanes an entry carries its job's index in the pass rather than the pass cycle.
+  if (LANES == 6) begin : gen_six_lanes
+    always_ff @(posedge clk) begin
+      if (rst || !issue_valid) begin
+        issue_job <= '0;
+      end else if (issue_cycle[1:0] != 2'd3) begin
+        issue_job <= issue_job + 8'd1;
+      end
+    end
+  end else begin : gen_pass_cycles
+    assign issue_job = '0;
+  end
+
   // ENTRY PIPELINE
   logic [DONE_ENTRY:0]       entry_valid;
   logic [DONE_ENTRY:0]       entry_last;
@@ -109,13 +142,13 @@ module dspc_fft_control
   logic [WRITE_ENTRY:0][3:0] entry_span;
   logic [WRITE_ENTRY:0][ISSUE_BITS-1:0] entry_cycle;
 
-  assign entry_valid[0] = issue_valid;
+  assign entry_valid[0] = LANES == 6 ? issue_valid && issue_cycle[1:0] != 2'd3 : issue_valid;
   assign entry_last[0] = issue_valid & final_entry;
   assign entry_first[0] = issue_cycle == '0;
   assign entry_first_pass[0] = issue_first_pass;
   assign entry_odd[0] = issue_odd;
   assign entry_span[0] = issue_span;
-  assign entry_cycle[0] = issue_cycle;
+  assign entry_cycle[0] = LANES == 6 ? ISSUE_BITS'(issue_job) : issue_cycle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +237,7 @@ module dspc_fft_control
       pass_flags <= '0;
       read_shift <= next_shift;
       exponent <= (entry_first_pass[SHIFT_ENTRY] ? 5'd0 : exponent) + 5'(next_shift);
-    end else if (entry_valid[WRITE_ENTRY]) begin
+    end else if (entry_valid[FLAG_ENTRY]) begin
       pass_flags <= pass_flags | result_flags;
     end
   end

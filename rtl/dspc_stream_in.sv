@@ -545,10 +545,12 @@ module dspc_stream_in
   assign load_shift = level_max_q;
 
   // TABLE LOAD
+  // Twiddle word m goes to T1 from m = 256 on, or at six lanes to T1 when m
+  // has odd parity, at m >> 1, so that a job's two butterflies read one table each.
   always_comb begin
     table_ce_next = 2'b00;
     if (twiddle_write) begin
-      table_ce_next = table_count[8] ? 2'b10 : 2'b01;
+      table_ce_next = (LANES == 6 ? ^table_count[8:0] : table_count[8]) ? 2'b10 : 2'b01;
     end else if (coef_write) begin
       table_ce_next = 2'b11;
     end
@@ -582,7 +584,8 @@ module dspc_stream_in
   );
 
   always_ff @(posedge table_clk) begin
-    table_addr_q <= table_count[7:0];
+    table_addr_q <= LANES == 6 ? (state == STATE_TWIDDLE ? table_count[8:1] : table_count[7:0])
+                               : table_count[7:0];
     table_wdata0_q <= head_data;
     if (state == STATE_COEF) begin
       table_wdata1_q <= {sum_half(head_data[31:16], head_data[63:48]),
