@@ -9,11 +9,15 @@ module dspc_crossbar
   input  logic             read_spare,    // second butterfly of a shared read
   input  logic [1:0]       read_shift,
   output logic [3:0][33:0] lane_input,    // {im, im round, re, re round} per butterfly input
-  input  logic [LANES-1:0][31:0] result,  // {im, re} per lane
+  input  logic [RESULT_SOURCES-1:0][31:0] result,  // {im, re} per lane or bypass
   input  logic [3:0][SOURCE_BITS-1:0] write_low,   // per bank: lane of bits 31:0
   input  logic [3:0][SOURCE_BITS-1:0] write_high,  // per bank: lane of bits 63:32
   input  logic             write_pair,    // both halves from the hold registers
-  output logic [3:0][63:0] write_data     // per bank of the written buffer
+  output logic [3:0][63:0] write_data,    // per bank of the written buffer
+  // SECOND TREE (SIX LANES)
+  input  logic [3:0][2:0]  read_bank_y,
+  input  logic [3:0]       read_high_y,
+  output logic [3:0][33:0] lane_input_y
 );
 
   // Arithmetic right shift by s, with the last bit shifted out beside it: the
@@ -49,18 +53,37 @@ module dspc_crossbar
     end
   end
 
+  // SECOND TREE
+  if (LANES == 6) begin : gen_read_six
+    for (genvar lane = 0; lane < 4; lane++) begin : gen_read_y
+      logic [63:0] word;
+      logic [31:0] sample;
+
+      assign word = bank_data[read_bank_y[lane]];
+      assign sample = read_high_y[lane] ? word[63:32] : word[31:0];
+
+      always_ff @(posedge clk_crossbar) begin
+        lane_input_y[lane] <= {scale(sample[31:16], read_shift), scale(sample[15:0], read_shift)};
+      end
+    end
+  end else begin : gen_one_tree
+    assign lane_input_y = '0;
+  end
+
   // WRITE SIDE
   // The first butterfly of a shared word waits one cycle in the hold register
-  // because the macro has no write mask.
-  logic [LANES-1:0][31:0] hold;
+  // because the macro has no write mask. At six lanes both butterflies of a
+  // job finish together, and each half takes one of the eight results.
+  logic [RESULT_SOURCES-1:0][31:0] hold;
 
   always_ff @(posedge clk_crossbar) begin
     hold <= result;
   end
 
   for (genvar bank = 0; bank < 4; bank++) begin : gen_write
-    assign write_data[bank][31:0] = hold[write_low[bank]];
-    assign write_data[bank][63:32] = write_pair ? hold[write_high[bank]] : result[write_high[bank]];
+    assign write_data[bank][31:0] = LANES == 6 ? result[write_low[bank]] : hold[write_low[bank]];
+    assign write_data[bank][63:32] = LANES == 6 ? result[write_high[bank]]
+                                                : write_pair ? hold[write_high[bank]] : result[write_high[bank]];
   end
 
 endmodule

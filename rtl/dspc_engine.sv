@@ -75,7 +75,7 @@ module dspc_engine
   logic [ISSUE_BITS-1:0] write_cycle;
   logic [1:0]       read_shift;
   logic             fft_running;
-  logic [LANES-1:0][31:0] result;
+  logic [RESULT_SOURCES-1:0][31:0] result;
 
   dspc_fft_control u_fft_control (
     .clk           (clk_control),
@@ -257,6 +257,7 @@ module dspc_engine
   // CROSSBAR
   logic [3:0][33:0] lane_input;
   logic [3:0][63:0] crossbar_write;
+  logic [3:0][33:0] lane_input_y;
 
   dspc_crossbar u_crossbar (
     .clk_crossbar (clk_crossbar),
@@ -270,7 +271,10 @@ module dspc_engine
     .write_low    (write_low),
     .write_high   (write_high),
     .write_pair   (write_pair),
-    .write_data   (crossbar_write)
+    .write_data   (crossbar_write),
+    .read_bank_y  (read_bank_y),
+    .read_high_y  (read_high_y),
+    .lane_input_y (lane_input_y)
   );
 
   // Data banks take the crossbar in FFT mode and a FIR block's staged words,
@@ -293,6 +297,8 @@ module dspc_engine
   logic [31:0]      bypass_result;
   logic             result_half;
   logic [LANES-1:0][79:0] sum;
+  logic [5:0][31:0] cube_twiddle;
+  logic [31:0]      bypass_result_y;
 
   dspc_network u_network (
     .clk_network      (clk_network),
@@ -323,7 +329,10 @@ module dspc_engine
     .capture_count    (capture_count),
     .capture_restart  (capture_restart),
     .output_lane      (output_lane),
-    .output_word      (output_word)
+    .output_word      (output_word),
+    .lane_input_y     (lane_input_y),
+    .cube_twiddle     (cube_twiddle),
+    .bypass_result_y  (bypass_result_y)
   );
 
   // TWIDDLE PATH
@@ -341,17 +350,28 @@ module dspc_engine
     .cube              (lane_result[0]),
     .coefficient_stage (operand_stage),
     .twiddle           (twiddle),
-    .operand           (twiddle_operand)
+    .operand           (twiddle_operand),
+    .twiddle_swap      (twiddle_swap),
+    .unit_twiddle_y    (unit_twiddle_y),
+    .cubes             (lane_result),
+    .cube_twiddle      (cube_twiddle)
   );
 
   // LANES
   // Lane 0 multiplies W^m by W^2m in FFT mode; B0 reaches the banks through
   // the network's bypass instead. At two lanes lane 0 also gives B2 W^2m in
-  // second halves.
+  // second halves. At six lanes each of the two trees writes B0 through a
+  // bypass of its own and B1 to B3 through three lanes.
   assign result[0] = result_half ? lane_result[0] : bypass_result;
 
+  if (LANES == 6) begin : gen_six_results
+    assign result[3:1] = lane_result[2:0];
+    assign result[4] = bypass_result_y;
+    assign result[7:5] = lane_result[5:3];
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
-    if (lane > 0) begin : gen_result
+    if (lane > 0 && LANES != 6) begin : gen_result
       assign result[lane] = lane_result[lane];
     end
 

@@ -8,7 +8,7 @@ module dspc_fft_control
   input  logic             start,
   input  logic             source,
   input  logic [1:0]       first_shift,
-  input  logic [LANES-1:0][31:0] result,    // lane results, {im, re}
+  input  logic [RESULT_SOURCES-1:0][31:0] result,  // written results, {im, re}
   output logic             source_buffer,   // buffer read by pass 0 of the running transform
   output logic             twiddle_valid,
   output logic [3:0]       twiddle_span,
@@ -206,7 +206,7 @@ module dspc_fft_control
 
   always_comb begin
     result_flags = '0;
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < RESULT_SOURCES; lane++) begin
       result_flags = result_flags | magnitude(result[lane][15:0]) | magnitude(result[lane][31:16]);
     end
   end

@@ -15,6 +15,9 @@ module dspc_network
   output logic [LANES-1:0][35:0] operand,     // {im, re} lane operands
   output logic [31:0]      bypass_result,     // saturated B0, in step with the lane results
   output logic             result_half,       // lane 0 holds a second-half product
+  input  logic [3:0][33:0] lane_input_y,      // second tree at six lanes
+  input  logic [5:0][31:0] cube_twiddle,      // W^m of each lane's W^3m at six lanes
+  output logic [31:0]      bypass_result_y,
   // FIR SAMPLES
   input  logic [LANES-1:0][63:0] staging,
   input  logic             block_load,
@@ -179,6 +182,97 @@ module dspc_network
     end
 
     assign result_half = half_delay[4];
+  end else if (LANES == 6) begin : gen_six_lanes
+    // Lanes 0 to 2 take B1 to B3 of the first tree and lanes 3 to 5 those of the
+    // second. In the frame's free slot every lane takes the W^m of its W^3m.
+    // Each input part is a shifted sample and its rounding bit, {part, round}.
+    function automatic logic signed [16:0] combine(input logic [16:0] first, input logic [16:0] second,
+                                                   input logic difference);
+      logic signed [16:0] value;
+      value = 17'(signed'(first[16:1])) + 17'(first[0]);
+      if (difference) begin
+        combine = value - 17'(signed'(second[16:1])) - 17'(second[0]);
+      end else begin
+        combine = value + 17'(signed'(second[16:1])) + 17'(second[0]);
+      end
+    endfunction
+
+    // SECOND TREE
+    logic signed [16:0] sum02_re_y;
+    logic signed [16:0] sum02_im_y;
+    logic signed [16:0] difference02_re_y;
+    logic signed [16:0] difference02_im_y;
+    logic signed [16:0] sum13_re_y;
+    logic signed [16:0] sum13_im_y;
+    logic signed [16:0] difference13_re_y;
+    logic signed [16:0] difference13_im_y;
+    logic [3:0][35:0]   tree_y;
+    logic [3:0][35:0]   bypass_y;
+
+    always_ff @(posedge clk_network) begin
+      if (!fir) begin
+        sum02_re_y <= combine(lane_input_y[0][16:0], lane_input_y[2][16:0], 1'b0);
+        sum02_im_y <= combine(lane_input_y[0][33:17], lane_input_y[2][33:17], 1'b0);
+        difference02_re_y <= combine(lane_input_y[0][16:0], lane_input_y[2][16:0], 1'b1);
+        difference02_im_y <= combine(lane_input_y[0][33:17], lane_input_y[2][33:17], 1'b1);
+        sum13_re_y <= combine(lane_input_y[1][16:0], lane_input_y[3][16:0], 1'b0);
+        sum13_im_y <= combine(lane_input_y[1][33:17], lane_input_y[3][33:17], 1'b0);
+        difference13_re_y <= combine(lane_input_y[1][16:0], lane_input_y[3][16:0], 1'b1);
+        difference13_im_y <= combine(lane_input_y[1][33:17], lane_input_y[3][33:17], 1'b1);
+      end
+    end
+
+    always_comb begin
+      if (radix2) begin
+        tree_y[0] = {18'(sum02_im_y), 18'(sum02_re_y)};
+        tree_y[1] = {18'(difference02_im_y), 18'(difference02_re_y)};
+        tree_y[2] = {18'(sum13_im_y), 18'(sum13_re_y)};
+        tree_y[3] = {18'(difference13_im_y), 18'(difference13_re_y)};
+      end else begin
+        tree_y[0][17:0] = 18'(sum02_re_y) + 18'(sum13_re_y);
+        tree_y[0][35:18] = 18'(sum02_im_y) + 18'(sum13_im_y);
+        tree_y[1][17:0] = 18'(difference02_re_y) + 18'(difference13_im_y);
+        tree_y[1][35:18] = 18'(difference02_im_y) - 18'(difference13_re_y);
+        tree_y[2][17:0] = 18'(sum02_re_y) - 18'(sum13_re_y);
+        tree_y[2][35:18] = 18'(sum02_im_y) - 18'(sum13_im_y);
+        tree_y[3][17:0] = 18'(difference02_re_y) - 18'(difference13_im_y);
+        tree_y[3][35:18] = 18'(difference02_im_y) + 18'(difference13_re_y);
+      end
+    end
+
+    // B0 of the second tree, in step with the lane results
+    always_ff @(posedge clk_network) begin
+      if (!fir) begin
+        bypass_y[0] <= tree_y[0];
+        for (int stage = 1; stage < 4; stage++) begin
+          bypass_y[stage] <= bypass_y[stage - 1];
+        end
+        bypass_result_y <= {saturate(bypass_y[3][35:18]), saturate(bypass_y[3][17:0])};
+      end
+    end
+
+    // OPERANDS
+    always_ff @(posedge clk_network) begin
+      if (!fir) begin
+        if (cube_load) begin
+          for (int lane = 0; lane < 6; lane++) begin
+            operand[lane] <= {18'(signed'(cube_twiddle[lane][31:16])), 18'(signed'(cube_twiddle[lane][15:0]))};
+          end
+        end else begin
+          operand[2:0] <= tree[3:1];
+          operand[5:3] <= tree_y[3:1];
+        end
+      end else if (operand_load) begin
+        operand <= preload;
+      end else if (operand_shift) begin
+        operand[0] <= subfilter_sample(history_word, operand_stage);
+        for (int lane = 1; lane < LANES; lane++) begin
+          operand[lane] <= operand[lane - 1];
+        end
+      end
+    end
+
+    assign result_half = 1'b0;
   end else begin : gen_four_lanes
     always_ff @(posedge clk_network) begin
       if (!fir) begin
@@ -195,6 +289,10 @@ module dspc_network
     end
 
     assign result_half = 1'b0;
+  end
+
+  if (LANES != 6) begin : gen_one_tree
+    assign bypass_result_y = '0;
   end
 
   // B0 BYPASS

@@ -12,7 +12,12 @@ module dspc_twiddle
   input  logic [31:0]      cube,                // W^3m from lane 0, {im, re}
   input  logic [1:0]       coefficient_stage,   // FIR subfilter of the returned word
   output logic [31:0]      twiddle,             // W^m for lane 0, {im, re}
-  output logic [LANES-1:0][35:0] operand        // lane operand b, {im, re}
+  output logic [LANES-1:0][35:0] operand,       // lane operand b, {im, re}
+  // PAIRED TABLES AND SECOND TREE (SIX LANES)
+  input  logic             twiddle_swap,        // T1 holds the first butterfly's word
+  input  logic             unit_twiddle_y,      // m = 0 for the second tree
+  input  logic [LANES-1:0][31:0] cubes,         // lane results, {im, re}
+  output logic [5:0][31:0] cube_twiddle         // W^m of each lane's W^3m, {im, re}
 );
 
   // Multiplying by 2^15 stands for the skipped multiply when m = 0: it
@@ -86,6 +91,74 @@ module dspc_twiddle
         end
       end
     end
+  end else if (LANES == 6) begin : gen_six_lanes
+    // A job's two table words, the first butterfly's in bits 63:0. The frame's
+    // W^3m operands load from the delay line for jobs A and B and from the tables
+    // for job C. The products come out of the lanes as job A loads its operands,
+    // and B and C take theirs from the hold register one and two cycles later.
+    logic [127:0]      job_words;
+    logic [6:0][127:0] pair_delay;
+    logic [2:0][127:0] cube_words;
+    logic [5:0]        cube_delay;
+    logic [5:2][31:0]  cube_hold;
+    logic [31:0]       cube_first;
+    logic [31:0]       cube_second;
+
+    assign job_words = twiddle_swap ? {table_data[0], table_data[1]} : {table_data[1], table_data[0]};
+    assign twiddle = '0;
+
+    assign cube_words = {job_words, pair_delay[0], pair_delay[1]};
+
+    for (genvar job = 0; job < 3; job++) begin : gen_cube_twiddle
+      assign cube_twiddle[2 * job] = cube_words[job][31:0];
+      assign cube_twiddle[2 * job + 1] = cube_words[job][95:64];
+    end
+
+    always_comb begin
+      if (cube_delay[4]) begin
+        cube_first = cubes[0];
+        cube_second = cubes[1];
+      end else if (cube_delay[5]) begin
+        cube_first = cube_hold[2];
+        cube_second = cube_hold[3];
+      end else begin
+        cube_first = cube_hold[4];
+        cube_second = cube_hold[5];
+      end
+    end
+
+    always_ff @(posedge clk_twiddle) begin
+      if (!fir) begin
+        pair_delay[0] <= job_words;
+        for (int stage = 1; stage < 7; stage++) begin
+          pair_delay[stage] <= pair_delay[stage - 1];
+        end
+      end
+      cube_delay <= {cube_delay[4:0], cube_load};
+      if (cube_delay[4]) begin
+        cube_hold <= cubes[5:2];
+      end
+    end
+
+    always_ff @(posedge clk_twiddle) begin
+      if (fir) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          operand[lane] <= coefficient;
+        end
+      end else if (cube_load) begin
+        for (int job = 0; job < 3; job++) begin
+          operand[2 * job] <= widen(cube_words[job][63:32]);
+          operand[2 * job + 1] <= widen(cube_words[job][127:96]);
+        end
+      end else begin
+        operand[0] <= unit_twiddle ? UNIT : widen(pair_delay[6][31:0]);
+        operand[1] <= unit_twiddle ? UNIT : widen(pair_delay[6][63:32]);
+        operand[2] <= unit_twiddle ? UNIT : widen(cube_first);
+        operand[3] <= unit_twiddle_y ? UNIT : widen(pair_delay[6][95:64]);
+        operand[4] <= unit_twiddle_y ? UNIT : widen(pair_delay[6][127:96]);
+        operand[5] <= unit_twiddle_y ? UNIT : widen(cube_second);
+      end
+    end
   end else begin : gen_four_lanes
     assign twiddle = table_word[31:0];
 
@@ -101,6 +174,10 @@ module dspc_twiddle
         operand[3] <= unit_twiddle ? UNIT : widen(cube);
       end
     end
+  end
+
+  if (LANES != 6) begin : gen_single_table
+    assign cube_twiddle = '0;
   end
 
 endmodule
