@@ -106,7 +106,11 @@ module dspc_power_gate_check (
     .write_low        (),
     .write_high       (),
     .write_pair       (),
-    .write_rotate     ()
+    .write_rotate     (),
+    .read_bank_y      (),
+    .read_high_y      (),
+    .unit_twiddle_y   (),
+    .twiddle_swap     ()
   );
 
   // REGISTER COMPARE
@@ -179,6 +183,59 @@ module dspc_power_gate_check (
     assign agu_differs[19] = free_agu.gen_two_lane_modes.cube_delay
                              != dut.u_engine.u_agu.gen_two_lane_modes.cube_delay;
     assign agu_differs[20] = free_agu.cube_load != dut.u_engine.u_agu.cube_load;
+  end
+
+  // At six lanes the FFT control counts jobs, and the address generator has the second
+  // tree's selects, the table parity and the W^3m load besides.
+  if (LANES == 6) begin : gen_six_lane_copies
+    localparam int SIX_REGISTERS = 10;
+
+    logic [SIX_REGISTERS-1:0] six_differs;
+    logic                     six_differed;
+    string                    six_names [SIX_REGISTERS];
+
+    initial begin
+      six_names = '{"issue_job", "swap_delay", "twiddle_swap", "bank_delay_y", "high_delay_y",
+                    "read_bank_y", "read_high_y", "unit_twiddle_y", "read_before", "cube_load"};
+    end
+
+    assign six_differs[0] = free_fft_control.issue_job != dut.u_engine.u_fft_control.issue_job;
+    assign six_differs[1] = free_agu.gen_paired_tables.swap_delay
+                            != dut.u_engine.u_agu.gen_paired_tables.swap_delay;
+    assign six_differs[2] = free_agu.twiddle_swap != dut.u_engine.u_agu.twiddle_swap;
+    assign six_differs[3] = free_agu.gen_second_tree.bank_delay_y
+                            != dut.u_engine.u_agu.gen_second_tree.bank_delay_y;
+    assign six_differs[4] = free_agu.gen_second_tree.high_delay_y
+                            != dut.u_engine.u_agu.gen_second_tree.high_delay_y;
+    assign six_differs[5] = free_agu.read_bank_y != dut.u_engine.u_agu.read_bank_y;
+    assign six_differs[6] = free_agu.read_high_y != dut.u_engine.u_agu.read_high_y;
+    assign six_differs[7] = free_agu.unit_twiddle_y != dut.u_engine.u_agu.unit_twiddle_y;
+    assign six_differs[8] = free_agu.gen_six_lane_modes.read_before
+                            != dut.u_engine.u_agu.gen_six_lane_modes.read_before;
+    assign six_differs[9] = free_agu.cube_load != dut.u_engine.u_agu.cube_load;
+
+    always_ff @(posedge core_clk) begin
+      six_differed <= six_differs != '0;
+    end
+
+    function automatic string six_differing(input logic [SIX_REGISTERS-1:0] mask);
+      string text;
+      text = "";
+      for (int index = 0; index < SIX_REGISTERS; index++) begin
+        if (mask[index]) begin
+          text = {text, " ", six_names[index]};
+        end
+      end
+      return text;
+    endfunction
+
+    assert property (@(posedge core_clk) disable iff (!checks_on || dut.core_rst)
+                     six_differs == '0 || six_differed)
+      else begin
+        dspc_tb.assertion_errors++;
+        $error("six-lane registers of the FFT control or address generator parted from their free-running copies after a held edge:%s",
+               six_differing(six_differs));
+      end
   end
 
   // Only the first cycle of a difference is reported, since a lost edge often leaves a
