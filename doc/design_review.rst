@@ -569,3 +569,92 @@ waits and a lane-level sketch of the filter. No serious fault was found.
        not built or benched (six is modelled); open.
      - ``lanes-01``: refused at 3 and 6 by synthesis, both simulators and
        the RTL reader; netlists at 2 and 4 unchanged
+
+Six-lane derivative review
+--------------------------
+
+The plan's six-lane section was reviewed before the six-lane RTL by a reviewer who had the
+requirements, the interface document, the plan and the release 2.1 RTL. The reviewer worked
+the job schedule of every pass of 64 to 2048 points with a script of the planned entries,
+ran release 2.1's filter control and network at six lanes in the simulator, and worked the
+rest by hand. Four serious faults were found, one in the throughput estimate and three in
+filter widths that the plan did not list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The expected 2,126 cycles added the bench's 18 cycles to the model, but the model
+       spaces four-lane passes one cycle wider than the RTL. Counted from the RTL the overhead
+       is 20 cycles at two and four lanes, and the six-lane order's last write request comes
+       2,111 cycles after the first issue, so the bench would read about 2,131, with two
+       cycles of margin instead of seven.
+     - serious
+     - The plan gives the figure counted from the RTL. Every added pipeline stage costs six
+       cycles, so none was added beyond the planned entries. The bench reads 2,130 (three
+       cycles of margin). Handing the result buffer to the unload three cycles before the
+       last write, which the owner select does not allow today, is noted as the next saving.
+     - ``test=workload`` at 813.8 ps and 904 ps at six lanes (2,130), ``make model-check``
+   * - S2
+     - The staging gate compared two bits of the word count, so at six lanes words 4 and 5
+       took the gates of words 0 and 1 (words 100 to 105 staged as 104, 105, 102, 103, 104,
+       105).
+     - serious
+     - The compare takes a package width of three bits at six lanes and two elsewhere.
+     - ``test=fir32`` and ``test=fir_sizes`` at six lanes
+   * - S3
+     - The drain stopped at ``output_lane`` = 1 and the output select folded lanes 4 and 5
+       onto 0 and 1, so a six-word block gave four result words and no ``tlast``, and the
+       filter hung after three blocks.
+     - serious
+     - Counter, stop value and select follow the same three-bit package width.
+     - ``test=fir32`` and ``test=fir_sizes`` at six lanes
+   * - S4
+     - The carried ``Y1`` took ``second_sum`` at ``LANE_BITS`` = 2, so a six-word block
+       carried lane 1's sum and every following block's first even output was wrong.
+     - serious
+     - The carry select takes a three-bit package width at six lanes.
+     - ``test=fir_sizes`` at six lanes (partial blocks of four and five words, continued
+       packets)
+   * - S5
+     - The model's six-lane order was an abstract one, not the planned entries, so the
+       planned turnaround, window and cube slot were checked by nothing.
+     - minor
+     - The model checks the planned order, the twiddle tables and the lane slots at six
+       lanes, and was seen failing on a ten-cycle turnaround and on a cube load one cycle
+       late.
+     - ``make model-check``
+   * - S6
+     - The 32-tap window at six lanes spans 169 block periods plus one cycle for 2,030
+       outputs, 8,113 of the 8,120 cycles that 4.0 allows, so the margin is seven cycles less
+       the crossing to ``noc_clk``.
+     - minor
+     - The plan states the margin. No one-off stall may fall in the window.
+     - ``test=fir32`` at six lanes (3.998 at 813.8 ps, all 170 block gaps 48 cycles)
+   * - S7
+     - At 4 taps the six-lane block period is 8 cycles, not ``3T/2`` = 6, because the staging
+       refills one word a cycle.
+     - minor
+     - No figure changes, since the port is slower still. The interface document gives the
+       block period.
+     - ``test=fir_sizes``, interface document
+   * - S8
+     - The power clock-gate checker compared a fixed list of registers, so new six-lane
+       control registers would go unchecked.
+     - minor
+     - The checker has a six-lane branch with the job count, the second tree's selects, the
+       table parity and the cube load; seen failing on a cube register clocked outside the
+       gate's reach. The fault runs of both checkers stay at two and four lanes (the workload
+       fault run at six lanes is not run).
+     - ``make bench`` at six lanes
+
+No fault was found in the pass turnaround, the twiddle and cube timing, the cube hold, the
+radix-2 and span-2 passes at three words a cycle, the parity layout at every size (a table
+load cannot meet a running transform), the block exponent, the history writes in two
+cycles, the resets, the mode switch, the malformed packet or the FIFO under back-pressure.
