@@ -32,6 +32,7 @@ DESIGN_JSON = designs/dspc_lanes6.json
 SIGNOFF_LEVEL = dspc_lanes6
 LEVEL_SETTINGS = flow/settings_lanes6.tcl
 PINS_DEF = flow/pins_lanes6.def
+VIEWS_DIR = views/lanes6
 else
 $(error LEVEL is fast, lanes2 or lanes6, not $(LEVEL))
 endif

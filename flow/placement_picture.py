@@ -158,7 +158,7 @@ for number, (name, master, source, *_) in enumerate(cells):
                 kind[number] = "named"
             matched[position] += 1
             break
-# A two-lane build has no lanes 2 and 3; the lanes found must run from lane 0 up.
+# A build of two or four lanes has no lanes above its count; the lanes found must run from lane 0 up.
 lanes = sum(1 for position, (label, _, _) in enumerate(UNITS) if label.startswith("lane ") and matched[position])
 for position, (label, prefixes, _) in enumerate(UNITS):
     spare_lane = label.startswith("lane ") and int(label.split()[1]) >= max(lanes, 2)

@@ -108,7 +108,7 @@ foreach tag {L R SL} {
 }
 
 # LEVEL
-# A level other than release 2.0 (FLOW_LEVEL=lanes2) sets what differs in a file of its own.
+# A level other than release 2.0 (FLOW_LEVEL=lanes2 or lanes6) sets what differs in a file of its own.
 if {[info exists ::env(FLOW_LEVEL)] && $::env(FLOW_LEVEL) ni {"" fast}} {
     source [file join [file dirname [info script]] settings_$::env(FLOW_LEVEL).tcl]
 }

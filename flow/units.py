@@ -12,6 +12,8 @@ UNITS = [
     ("lane 1", ("u_engine.gen_lane[1].",), "#42d4f4"),
     ("lane 2", ("u_engine.gen_lane[2].",), "#3cb44b"),
     ("lane 3", ("u_engine.gen_lane[3].",), "#bfef45"),
+    ("lane 4", ("u_engine.gen_lane[4].",), "#aaffc3"),
+    ("lane 5", ("u_engine.gen_lane[5].",), "#dcbeff"),
     ("twiddle, FFT control", ("u_engine.u_twiddle.", "u_engine.u_fft_control."), "#ffe119"),
     ("FIR control", ("u_engine.u_fir_control.",), "#9a6324"),
     ("output path, FIFO", ("u_stream_out.", "u_fifo."), "#469990"),

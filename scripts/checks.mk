@@ -43,9 +43,9 @@ check-spares: $(CHECK_LAYOUT) flow/settings.tcl
 CHECK_POWER_CONFIG  ?= $(SIGNOFF_CONFIG)
 CHECK_POWER_DIR     ?= $(CHECK_DIR)/power
 CHECK_POWER_PERCENT ?= 15
-# Release targets, tighter than the specification: the 12% share at both levels; idle power from
-# release 1.1 and sustained power at 22.0 pJ a core cycle for the 1228.8 MHz grade.
-CHECK_POWER_TARGETS ?= --target-share 12 $(if $(filter lanes2,$(LEVEL)),,--target-idle 3.15 --target-sustained 27.0)
+# Release targets, tighter than the specification: the 12% share at every level; idle power from
+# release 1.1 and sustained power at 22.0 pJ a core cycle for the 1228.8 MHz grade alone.
+CHECK_POWER_TARGETS ?= --target-share 12 $(if $(filter fast,$(LEVEL)),--target-idle 3.15 --target-sustained 27.0)
 CHECK_POWER_JOBS     = $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 
 # The two windows run side by side, each on half the threads.
@@ -125,7 +125,7 @@ CHECK_TIMING_SPEF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_LEVEL)/parasitics
 CHECK_TIMING_DEF      ?=
 CHECK_TIMING_MODES    ?= func shift
 CHECK_TIMING_DIR      ?= $(CHECK_DIR)/timing
-# release bar of both levels, hold at FF in every mode
+# release bar of every level, hold at FF in every mode
 CHECK_HOLD_FLOOR_PS   ?= 6
 
 check-timing:

@@ -181,7 +181,7 @@ for text in [text for _, texts in unit_patterns for text in texts] + \
     if text not in compiled:
         compiled[text] = pattern(text)
 
-# A two-lane build has no lanes 2 and 3, so those two lanes alone may match nothing.
+# A build of two or four lanes has no lanes above its count, so those lanes alone may match nothing.
 lane_units = [(unit, texts) for unit, texts in unit_patterns if unit.startswith("lane ")]
 lanes = sum(1 for _, texts in lane_units if any(compiled[text].match(name) for text in texts for name in names))
 spare_lanes = {text for unit, texts in lane_units if int(unit.split()[1]) >= max(lanes, 2) for text in texts}
