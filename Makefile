@@ -137,6 +137,57 @@ signoff-level: gds handoff-files
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both levels: the derivative's folder lies in the build root
+# NETLISTS OF RELEASE 2.1
+# The head's RTL must synthesize to release 2.1's netlists at both of its levels, bit for bit.
+# release-netlist-record synthesizes the release commit's own tree, taken with git archive, in a
+# scratch folder with the flow of that commit, and writes the sums to RELEASE_NETLISTS.
+# check-release-netlists synthesizes each level at head (or takes the level's synthesis if it is
+# up to date) and fails on any sum that differs from the record's, or on a level that it lacks.
+RELEASE_COMMIT         = 96dc234
+RELEASE_NETLIST_LEVELS = fast lanes2
+RELEASE_NETLISTS       = tests/cases/release-2.1-netlists.sha256
+RELEASE_SCRATCH        = $(abspath $(BUILD_ROOT))/release-2.1
+level_folder = case $$level in fast) folder=$(1);; *) folder=$(1)/$$level;; esac
+
+.PHONY: release-netlist-record check-release-netlists
+release-netlist-record:
+	@rm -rf $(RELEASE_SCRATCH) && mkdir -p $(RELEASE_SCRATCH)/source
+	@git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SCRATCH)/source \
+	    || { echo "release-netlist-record: $(RELEASE_COMMIT) is not in this clone's history"; exit 1; }
+	@{ echo "# sha256 of release 2.1's synthesized netlists by level. Written by make release-netlist-record,"; \
+	   echo "# which synthesizes the tree of $(RELEASE_COMMIT) with its own flow in a scratch folder; do not edit."; \
+	 } > $(RELEASE_SCRATCH)/record; \
+	for level in $(RELEASE_NETLIST_LEVELS); do \
+	  $(MAKE) --no-print-directory -C $(RELEASE_SCRATCH)/source BUILD=$(RELEASE_SCRATCH)/build LEVEL=$$level \
+	      THREADS=$(THREADS) synth > $(RELEASE_SCRATCH)/$$level.log 2>&1 \
+	      || { tail -5 $(RELEASE_SCRATCH)/$$level.log; echo "release-netlist-record: $$level did not synthesize"; exit 1; }; \
+	  $(call level_folder,$(RELEASE_SCRATCH)/build); \
+	  sum=$$(sha256sum < $$folder/synth/$(TOP).v | cut -d ' ' -f 1); \
+	  echo "release-netlist-record: $$level $$sum"; \
+	  echo "$$sum  $$level" >> $(RELEASE_SCRATCH)/record; \
+	done
+	cp $(RELEASE_SCRATCH)/record $(RELEASE_NETLISTS)
+
+check-release-netlists:
+	@test -f $(RELEASE_NETLISTS) || { echo "check-release-netlists: no record $(RELEASE_NETLISTS)"; exit 1; }
+	@status=0; \
+	for level in $(RELEASE_NETLIST_LEVELS); do \
+	  recorded=$$(awk -v level=$$level '$$2 == level { print $$1 }' $(RELEASE_NETLISTS)); \
+	  if [ $$(echo "$$recorded" | wc -w) -ne 1 ]; then \
+	    echo "check-release-netlists: $$level: no single sum in $(RELEASE_NETLISTS)"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD_ROOT) LEVEL=$$level synth \
+	      || { echo "check-release-netlists: $$level did not synthesize"; status=1; continue; }; \
+	  $(call level_folder,$(BUILD_ROOT)); \
+	  sum=$$(sha256sum < $$folder/synth/$(TOP).v | cut -d ' ' -f 1); \
+	  if [ "$$sum" = "$$recorded" ]; then \
+	    echo "check-release-netlists: $$level $$sum, equal to release 2.1's"; \
+	  else \
+	    echo "check-release-netlists: $$level $$sum differs from release 2.1's $$recorded"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# every level: the derivatives' folders lie in the build root
 clean:
 	rm -rf $(BUILD_ROOT)/*
