@@ -96,26 +96,28 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST)
 	@rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/input
 	$(call equiv_run,$(EQUIV_SYNTH_DIR),$(EQUIV_SYNTH_NETLIST),$(EQUIV_SYNTH_STAGES),,)
 
-# RELEASE 2.0
-# The four-lane build at head against release 2.0's RTL. equiv-synth proves synthesis's netlist
-# of the head's RTL equal to that RTL; this proves the same netlist equal to the release's RTL,
-# taken from the repository's history. The lane root gates moved into a generate loop after the
-# release, so their instances take the release's names in a copy of the netlist: without that
-# the search was still at work after eleven minutes, with it the proof took two and a half.
-EQUIV_RELEASE_COMMIT ?= 97bd830
+# RELEASE 2.1
+# The level's netlist at head against release 2.1's RTL of the same level, with the files and
+# macros of the release's own design description, taken from the repository's history.
+# equiv-synth proves the same netlist equal to the head's RTL first. The release already builds
+# the lane root gates in their generate loop, so the netlist is compared as synthesis wrote it.
+EQUIV_RELEASE_COMMIT ?= 96dc234
 EQUIV_RELEASE_DIR    ?= $(BUILD)/equiv/release
-EQUIV_RELEASE_RTL     = $(addprefix $(EQUIV_RELEASE_DIR)/,$(shell git show $(EQUIV_RELEASE_COMMIT):design.json 2>/dev/null | \
-                          $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null))
+EQUIV_RELEASE_DESIGN  = git show $(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON) 2>/dev/null
+EQUIV_RELEASE_FILES   = $(shell $(EQUIV_RELEASE_DESIGN) | \
+                          $(PYTHON) -c 'import json, sys; print(" ".join(json.load(sys.stdin)["files"]))' 2>/dev/null)
+EQUIV_RELEASE_DEFINES = $(shell $(EQUIV_RELEASE_DESIGN) | $(PYTHON) -c 'import json, sys; \
+                          print(" ".join(f"{name}={value}" for name, value in (json.load(sys.stdin).get("defines") or {}).items()))' 2>/dev/null)
 
 .PHONY: equiv-release
-equiv-release: private EQUIV_RTL = $(EQUIV_RELEASE_RTL)
-equiv-release: private EQUIV_DEFINES =
+equiv-release: private EQUIV_RTL = $(addprefix $(EQUIV_RELEASE_DIR)/,$(EQUIV_RELEASE_FILES))
+equiv-release: private EQUIV_DEFINES = $(EQUIV_RELEASE_DEFINES)
 equiv-release: equiv-synth
-	@test "$(LEVEL)" = fast || { echo "equiv: release 2.0 builds four lanes, so this runs at LEVEL=fast"; exit 1; }
+	@git cat-file -e $(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON) 2>/dev/null \
+	    || { echo "equiv: release 2.1 ($(EQUIV_RELEASE_COMMIT)) has no $(DESIGN_JSON), so LEVEL=$(LEVEL) has no release RTL"; exit 1; }
+	@test -n "$(EQUIV_RELEASE_FILES)" || { echo "equiv: no RTL files in $(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON)"; exit 1; }
 	@rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/input
-	@git archive $(EQUIV_RELEASE_COMMIT) rtl | tar -x -C $(EQUIV_RELEASE_DIR) \
-	    || { echo "equiv: release 2.0's RTL ($(EQUIV_RELEASE_COMMIT)) is not in this clone's history"; exit 1; }
-	@sed -E 's/gen_cg_lane\[([0-9]+)\]\.u_cg/u_cg_lane\1/g' $(EQUIV_SYNTH_NETLIST) > $(EQUIV_RELEASE_DIR)/named.v
-	@test $$(grep -c 'u_cg_lane[0-3]\.u_icg' $(EQUIV_RELEASE_DIR)/named.v) -eq 4 \
-	    || { echo "equiv: the netlist does not hold the four lane root gates"; exit 1; }
-	$(call equiv_run,$(EQUIV_RELEASE_DIR),$(EQUIV_RELEASE_DIR)/named.v,$(EQUIV_SYNTH_STAGES),,)
+	@git archive $(EQUIV_RELEASE_COMMIT) $(EQUIV_RELEASE_FILES) | tar -x -C $(EQUIV_RELEASE_DIR) \
+	    || { echo "equiv: release 2.1's RTL ($(EQUIV_RELEASE_COMMIT)) is not in this clone's history"; exit 1; }
+	@echo "equiv: $(LEVEL) at head against release 2.1's RTL ($(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON), macros: $(or $(EQUIV_DEFINES),none))"
+	$(call equiv_run,$(EQUIV_RELEASE_DIR),$(EQUIV_SYNTH_NETLIST),$(EQUIV_SYNTH_STAGES),,)
