@@ -119,8 +119,9 @@ signoff:
 # with the routed netlist proved equal to the RTL. The hand-off is completed after the run,
 # because its reports are sign-off's. Every check runs; the target fails if any of them
 # failed, and the last line counts them. signoff-summary.txt keeps the verdict and the count.
+# The levels of release 2.1 are also proved equal to its RTL; the six-lane level has no release.
 SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing \
-                 equiv-final handoff check-handoff-sdc $(if $(filter fast,$(LEVEL)),equiv-release)
+                 equiv-final handoff check-handoff-sdc $(if $(filter fast lanes2,$(LEVEL)),equiv-release)
 SIGNOFF_FLAGS ?=                       # --record after a change that moves a level's figures
 signoff-level: gds handoff-files
 	@rm -f $(BUILD)/signoff-summary.txt
