@@ -89,31 +89,45 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# SIGN-OFF OF BOTH LEVELS
+# SIGN-OFF OF EVERY LEVEL
 # From a clean checkout, each level is built to GDS and signed off with its configuration and
-# the project's own checks (signoff-level), the two side by side. The four-lane grade keeps the
-# thread count of its record and the derivative takes SIGNOFF_LANES2_THREADS, so that the two
-# fit the machine's 15 cores at about 33 GB together. SIGNOFF_FLAGS (--record) applies to both.
-# The target fails unless both levels pass: the verdict SIGNOFF PASS, or SIGNOFF OPEN on rows
-# of signoff/pending alone, and every own check. Each level's time and peak memory go to
-# signoff-usage.txt in its build folder.
+# the project's own checks (signoff-level). The four-lane grade (THREADS, the thread count of its
+# record) and the two-lane derivative (SIGNOFF_LANES2_THREADS) run side by side, which fits the
+# machine's 15 cores at about 33 GB together. The six-lane level starts once both are done,
+# because the sign-off of its 80,000 or so cells can take about 30 GB alone. SIGNOFF_FLAGS
+# (--record) applies to all three. The target fails unless every level passes: the verdict
+# SIGNOFF PASS, or SIGNOFF OPEN on rows of signoff/pending alone, and every own check. Each
+# level's time and peak memory go to signoff-usage.txt in its build folder and are printed last.
 SIGNOFF_LANES2_THREADS ?= 6
+SIGNOFF_LANES6_THREADS ?= 8
+signoff_level_folder = $(BUILD_ROOT)$(if $(filter-out fast,$(1)),/$(1))
+signoff_measured = $(PYTHON) scripts/run_measured.py --label $(1) --out $(call signoff_level_folder,$(1))/signoff-usage.txt -- \
+                   $(MAKE) LEVEL=$(1) THREADS=$(2) signoff-level
+
 signoff:
-	@mkdir -p $(BUILD_ROOT)/lanes2
-	@$(PYTHON) scripts/run_measured.py --label lanes2 --out $(BUILD_ROOT)/lanes2/signoff-usage.txt -- \
-	    $(MAKE) LEVEL=lanes2 THREADS=$(SIGNOFF_LANES2_THREADS) signoff-level \
-	    > $(BUILD_ROOT)/lanes2/signoff.log 2>&1 & \
+	@mkdir -p $(BUILD_ROOT)/lanes2 $(BUILD_ROOT)/lanes6
+	@rm -f $(foreach level,fast lanes2 lanes6,$(call signoff_level_folder,$(level))/signoff-usage.txt)
+	@$(call signoff_measured,lanes2,$(SIGNOFF_LANES2_THREADS)) > $(BUILD_ROOT)/lanes2/signoff.log 2>&1 & \
 	lanes2=$$!; \
-	$(PYTHON) scripts/run_measured.py --label fast --out $(BUILD_ROOT)/signoff-usage.txt -- $(MAKE) LEVEL=fast signoff-level; \
+	$(call signoff_measured,fast,$(THREADS)); \
 	fast=$$?; \
 	wait $$lanes2; \
 	lanes2=$$?; \
-	echo "signoff: lanes2, log in $(BUILD_ROOT)/lanes2/signoff.log"; \
-	cat $(BUILD_ROOT)/lanes2/signoff-summary.txt 2>/dev/null || { echo "lanes2: no verdict"; tail -5 $(BUILD_ROOT)/lanes2/signoff.log; }; \
-	echo "signoff: fast"; \
-	cat $(BUILD_ROOT)/signoff-summary.txt 2>/dev/null || echo "fast: no verdict"; \
-	cat $(BUILD_ROOT)/signoff-usage.txt $(BUILD_ROOT)/lanes2/signoff-usage.txt; \
-	test $$fast -eq 0 -a $$lanes2 -eq 0
+	echo "signoff: fast and lanes2 done, lanes6 starts"; \
+	$(call signoff_measured,lanes6,$(SIGNOFF_LANES6_THREADS)) 2>&1 | tee $(BUILD_ROOT)/lanes6/signoff.log; \
+	lanes6=$${PIPESTATUS[0]}; \
+	failed=0; \
+	for level in fast lanes2 lanes6; do \
+	  case $$level in fast) folder=$(BUILD_ROOT); status=$$fast;; lanes2) folder=$(BUILD_ROOT)/lanes2; status=$$lanes2;; \
+	                  *) folder=$(BUILD_ROOT)/lanes6; status=$$lanes6;; esac; \
+	  echo "signoff: $$level"; \
+	  cat $$folder/signoff-summary.txt 2>/dev/null || { echo "$$level: no verdict"; tail -5 $$folder/signoff.log 2>/dev/null; }; \
+	  grep -qE '^[a-z0-9]+: SIGNOFF (PASS|OPEN)' $$folder/signoff-summary.txt 2>/dev/null || status=1; \
+	  test $$status -eq 0 || failed=$$((failed + 1)); \
+	done; \
+	cat $(foreach level,fast lanes2 lanes6,$(call signoff_level_folder,$(level))/signoff-usage.txt) 2>/dev/null; \
+	echo "signoff: $$((3 - failed)) of 3 levels passed"; \
+	test $$failed -eq 0
 
 # The whole sign-off of one level and the project's own checks, from a clean build to GDS,
 # with the routed netlist proved equal to the RTL. The hand-off is completed after the run,
