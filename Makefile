@@ -32,6 +32,7 @@ DESIGN_JSON = designs/dspc_lanes6.json
 SIGNOFF_LEVEL = dspc_lanes6
 LEVEL_SETTINGS = flow/settings_lanes6.tcl
 PINS_DEF = flow/pins_lanes6.def
+VIEWS_DIR = views/lanes6
 else
 $(error LEVEL is fast, lanes2 or lanes6, not $(LEVEL))
 endif
@@ -88,38 +89,53 @@ SIGNOFF_FUNCTION = lock,design,bench,coverage,mutants
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(SIGNOFF_FUNCTION) --out $(BUILD)/signoff/function
 
-# SIGN-OFF OF BOTH LEVELS
+# SIGN-OFF OF EVERY LEVEL
 # From a clean checkout, each level is built to GDS and signed off with its configuration and
-# the project's own checks (signoff-level), the two side by side. The four-lane grade keeps the
-# thread count of its record and the derivative takes SIGNOFF_LANES2_THREADS, so that the two
-# fit the machine's 15 cores at about 33 GB together. SIGNOFF_FLAGS (--record) applies to both.
-# The target fails unless both levels pass: the verdict SIGNOFF PASS, or SIGNOFF OPEN on rows
-# of signoff/pending alone, and every own check. Each level's time and peak memory go to
-# signoff-usage.txt in its build folder.
+# the project's own checks (signoff-level). The four-lane grade (THREADS, the thread count of its
+# record) and the two-lane derivative (SIGNOFF_LANES2_THREADS) run side by side, which fits the
+# machine's 15 cores at about 33 GB together. The six-lane level starts once both are done,
+# because the sign-off of its 80,000 or so cells can take about 30 GB alone. SIGNOFF_FLAGS
+# (--record) applies to all three. The target fails unless every level passes: the verdict
+# SIGNOFF PASS, or SIGNOFF OPEN on rows of signoff/pending alone, and every own check. Each
+# level's time and peak memory go to signoff-usage.txt in its build folder and are printed last.
 SIGNOFF_LANES2_THREADS ?= 6
+SIGNOFF_LANES6_THREADS ?= 8
+signoff_level_folder = $(BUILD_ROOT)$(if $(filter-out fast,$(1)),/$(1))
+signoff_measured = $(PYTHON) scripts/run_measured.py --label $(1) --out $(call signoff_level_folder,$(1))/signoff-usage.txt -- \
+                   $(MAKE) LEVEL=$(1) THREADS=$(2) signoff-level
+
 signoff:
-	@mkdir -p $(BUILD_ROOT)/lanes2
-	@$(PYTHON) scripts/run_measured.py --label lanes2 --out $(BUILD_ROOT)/lanes2/signoff-usage.txt -- \
-	    $(MAKE) LEVEL=lanes2 THREADS=$(SIGNOFF_LANES2_THREADS) signoff-level \
-	    > $(BUILD_ROOT)/lanes2/signoff.log 2>&1 & \
+	@mkdir -p $(BUILD_ROOT)/lanes2 $(BUILD_ROOT)/lanes6
+	@rm -f $(foreach level,fast lanes2 lanes6,$(call signoff_level_folder,$(level))/signoff-usage.txt)
+	@$(call signoff_measured,lanes2,$(SIGNOFF_LANES2_THREADS)) > $(BUILD_ROOT)/lanes2/signoff.log 2>&1 & \
 	lanes2=$$!; \
-	$(PYTHON) scripts/run_measured.py --label fast --out $(BUILD_ROOT)/signoff-usage.txt -- $(MAKE) LEVEL=fast signoff-level; \
+	$(call signoff_measured,fast,$(THREADS)); \
 	fast=$$?; \
 	wait $$lanes2; \
 	lanes2=$$?; \
-	echo "signoff: lanes2, log in $(BUILD_ROOT)/lanes2/signoff.log"; \
-	cat $(BUILD_ROOT)/lanes2/signoff-summary.txt 2>/dev/null || { echo "lanes2: no verdict"; tail -5 $(BUILD_ROOT)/lanes2/signoff.log; }; \
-	echo "signoff: fast"; \
-	cat $(BUILD_ROOT)/signoff-summary.txt 2>/dev/null || echo "fast: no verdict"; \
-	cat $(BUILD_ROOT)/signoff-usage.txt $(BUILD_ROOT)/lanes2/signoff-usage.txt; \
-	test $$fast -eq 0 -a $$lanes2 -eq 0
+	echo "signoff: fast and lanes2 done, lanes6 starts"; \
+	$(call signoff_measured,lanes6,$(SIGNOFF_LANES6_THREADS)) 2>&1 | tee $(BUILD_ROOT)/lanes6/signoff.log; \
+	lanes6=$${PIPESTATUS[0]}; \
+	failed=0; \
+	for level in fast lanes2 lanes6; do \
+	  case $$level in fast) folder=$(BUILD_ROOT); status=$$fast;; lanes2) folder=$(BUILD_ROOT)/lanes2; status=$$lanes2;; \
+	                  *) folder=$(BUILD_ROOT)/lanes6; status=$$lanes6;; esac; \
+	  echo "signoff: $$level"; \
+	  cat $$folder/signoff-summary.txt 2>/dev/null || { echo "$$level: no verdict"; tail -5 $$folder/signoff.log 2>/dev/null; }; \
+	  grep -qE '^[a-z0-9]+: SIGNOFF (PASS|OPEN)' $$folder/signoff-summary.txt 2>/dev/null || status=1; \
+	  test $$status -eq 0 || failed=$$((failed + 1)); \
+	done; \
+	cat $(foreach level,fast lanes2 lanes6,$(call signoff_level_folder,$(level))/signoff-usage.txt) 2>/dev/null; \
+	echo "signoff: $$((3 - failed)) of 3 levels passed"; \
+	test $$failed -eq 0
 
 # The whole sign-off of one level and the project's own checks, from a clean build to GDS,
 # with the routed netlist proved equal to the RTL. The hand-off is completed after the run,
 # because its reports are sign-off's. Every check runs; the target fails if any of them
 # failed, and the last line counts them. signoff-summary.txt keeps the verdict and the count.
+# The levels of release 2.1 are also proved equal to its RTL; the six-lane level has no release.
 SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing \
-                 equiv-final handoff check-handoff-sdc $(if $(filter fast,$(LEVEL)),equiv-release)
+                 equiv-final handoff check-handoff-sdc $(if $(filter fast lanes2,$(LEVEL)),equiv-release)
 SIGNOFF_FLAGS ?=                       # --record after a change that moves a level's figures
 signoff-level: gds handoff-files
 	@rm -f $(BUILD)/signoff-summary.txt
@@ -136,6 +152,57 @@ signoff-level: gds handoff-files
 	echo "signoff: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# both levels: the derivative's folder lies in the build root
+# NETLISTS OF RELEASE 2.1
+# The head's RTL must synthesize to release 2.1's netlists at both of its levels, bit for bit.
+# release-netlist-record synthesizes the release commit's own tree, taken with git archive, in a
+# scratch folder with the flow of that commit, and writes the sums to RELEASE_NETLISTS.
+# check-release-netlists synthesizes each level at head (or takes the level's synthesis if it is
+# up to date) and fails on any sum that differs from the record's, or on a level that it lacks.
+RELEASE_COMMIT         = 96dc234
+RELEASE_NETLIST_LEVELS = fast lanes2
+RELEASE_NETLISTS       = tests/cases/release-2.1-netlists.sha256
+RELEASE_SCRATCH        = $(abspath $(BUILD_ROOT))/release-2.1
+level_folder = case $$level in fast) folder=$(1);; *) folder=$(1)/$$level;; esac
+
+.PHONY: release-netlist-record check-release-netlists
+release-netlist-record:
+	@rm -rf $(RELEASE_SCRATCH) && mkdir -p $(RELEASE_SCRATCH)/source
+	@git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SCRATCH)/source \
+	    || { echo "release-netlist-record: $(RELEASE_COMMIT) is not in this clone's history"; exit 1; }
+	@{ echo "# sha256 of release 2.1's synthesized netlists by level. Written by make release-netlist-record,"; \
+	   echo "# which synthesizes the tree of $(RELEASE_COMMIT) with its own flow in a scratch folder; do not edit."; \
+	 } > $(RELEASE_SCRATCH)/record; \
+	for level in $(RELEASE_NETLIST_LEVELS); do \
+	  $(MAKE) --no-print-directory -C $(RELEASE_SCRATCH)/source BUILD=$(RELEASE_SCRATCH)/build LEVEL=$$level \
+	      THREADS=$(THREADS) synth > $(RELEASE_SCRATCH)/$$level.log 2>&1 \
+	      || { tail -5 $(RELEASE_SCRATCH)/$$level.log; echo "release-netlist-record: $$level did not synthesize"; exit 1; }; \
+	  $(call level_folder,$(RELEASE_SCRATCH)/build); \
+	  sum=$$(sha256sum < $$folder/synth/$(TOP).v | cut -d ' ' -f 1); \
+	  echo "release-netlist-record: $$level $$sum"; \
+	  echo "$$sum  $$level" >> $(RELEASE_SCRATCH)/record; \
+	done
+	cp $(RELEASE_SCRATCH)/record $(RELEASE_NETLISTS)
+
+check-release-netlists:
+	@test -f $(RELEASE_NETLISTS) || { echo "check-release-netlists: no record $(RELEASE_NETLISTS)"; exit 1; }
+	@status=0; \
+	for level in $(RELEASE_NETLIST_LEVELS); do \
+	  recorded=$$(awk -v level=$$level '$$2 == level { print $$1 }' $(RELEASE_NETLISTS)); \
+	  if [ $$(echo "$$recorded" | wc -w) -ne 1 ]; then \
+	    echo "check-release-netlists: $$level: no single sum in $(RELEASE_NETLISTS)"; status=1; continue; \
+	  fi; \
+	  $(MAKE) --no-print-directory BUILD=$(BUILD_ROOT) LEVEL=$$level synth \
+	      || { echo "check-release-netlists: $$level did not synthesize"; status=1; continue; }; \
+	  $(call level_folder,$(BUILD_ROOT)); \
+	  sum=$$(sha256sum < $$folder/synth/$(TOP).v | cut -d ' ' -f 1); \
+	  if [ "$$sum" = "$$recorded" ]; then \
+	    echo "check-release-netlists: $$level $$sum, equal to release 2.1's"; \
+	  else \
+	    echo "check-release-netlists: $$level $$sum differs from release 2.1's $$recorded"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
+# every level: the derivatives' folders lie in the build root
 clean:
 	rm -rf $(BUILD_ROOT)/*
