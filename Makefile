@@ -61,27 +61,51 @@ $(BENCH_DIR)/dspc_tb: SIM_BUILD += tb/dspc_power_gate_check.sv $(SIM_DEFINES)
 all: gds
 
 # CI
-# Both levels, one after the other, at the thread count that CI gives: sign-off's function
-# checks, the bench with the clock-gate checkers, the flow through global placement with the
-# early checks and the floorplan check, and the placed netlist proved equal to the RTL. The
-# model checks run once. Every step runs, each level's time is printed, and the last line
-# counts the steps.
+# Every level runs sign-off's function checks, the bench with the clock-gate checkers, the flow
+# through global placement with the early checks and the floorplan check, and the placed netlist
+# proved equal to the RTL. The levels run side by side, each at CI_LEVEL_THREADS whatever THREADS
+# is, so that a level's steps repeat alike, and each writes its output to ci/LEVEL.log in the
+# build root. The model checks run once before them, and the netlist identity with release 2.1
+# once after them, on the levels' own synthesis. Every step runs, each level's time and the
+# total are printed, and the last line counts the steps.
 CI_ONCE = model-check cases-check
-CI_LEVELS = fast lanes2
+CI_AFTER = check-release-netlists
+CI_LEVELS = fast lanes2 lanes6
+CI_LEVEL_THREADS ?= 5
 CI_STEPS = bench signoff-function place equiv-place early check-floorplan
+CI_DIR = $(BUILD_ROOT)/ci
+minutes = $$(( $(1) / 60 )) min $$(( $(1) % 60 )) s
+
 ci:
-	@passed=0; failed=0; \
+	@rm -rf $(CI_DIR) && mkdir -p $(CI_DIR)
+	@passed=0; failed=0; begin=$$(date +%s); \
 	for step in $(CI_ONCE); do \
 	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	for level in $(CI_LEVELS); do \
-	  start=$$(date +%s); \
-	  for step in $(CI_STEPS); do \
-	    if $(MAKE) LEVEL=$$level $$step; then passed=$$((passed + 1)); \
-	    else failed=$$((failed + 1)); echo "ci: $$level $$step failed"; fi; \
-	  done; \
-	  echo "ci: $$level took $$(( ($$(date +%s) - start) / 60 )) min $$(( ($$(date +%s) - start) % 60 )) s"; \
+	  ( start=$$(date +%s); ok=0; bad=0; \
+	    for step in $(CI_STEPS); do \
+	      if $(MAKE) LEVEL=$$level THREADS=$(CI_LEVEL_THREADS) $$step; then ok=$$((ok + 1)); \
+	      else bad=$$((bad + 1)); echo "ci: $$level $$step failed"; fi; \
+	    done; \
+	    echo "$$ok $$bad $$(( $$(date +%s) - start ))" > $(CI_DIR)/$$level.count \
+	  ) > $(CI_DIR)/$$level.log 2>&1 & \
 	done; \
+	wait; \
+	for level in $(CI_LEVELS); do \
+	  if read ok bad seconds < $(CI_DIR)/$$level.count; then \
+	    passed=$$((passed + ok)); failed=$$((failed + bad)); \
+	    grep -h '^ci: ' $(CI_DIR)/$$level.log; \
+	    echo "ci: $$level took $(call minutes,seconds), $$ok passed, $$bad failed, log in $(CI_DIR)/$$level.log"; \
+	  else \
+	    failed=$$((failed + $(words $(CI_STEPS)))); echo "ci: $$level stopped without a count, log in $(CI_DIR)/$$level.log"; \
+	  fi; \
+	done; \
+	for step in $(CI_AFTER); do \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	total=$$(( $$(date +%s) - begin )); \
+	echo "ci: total $(call minutes,total)"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
