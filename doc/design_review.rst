@@ -650,9 +650,9 @@ filter widths that the plan did not list.
      - minor
      - The checker has a six-lane branch with the job count, the second tree's selects, the
        table parity and the cube load; seen failing on a cube register clocked outside the
-       gate's reach. The fault runs of both checkers stay at two and four lanes (the workload
-       fault run at six lanes is not run).
-     - ``make bench`` at six lanes
+       gate's reach. The fault runs of both checkers cover six lanes too.
+     - ``make bench`` and ``make gate-check-faults`` at six lanes (all five expectations
+       caught)
 
 No fault was found in the pass turnaround, the twiddle and cube timing, the cube hold, the
 radix-2 and span-2 passes at three words a cycle, the parity layout at every size (a table

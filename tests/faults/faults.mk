@@ -4,7 +4,7 @@
 # copy of rtl/, and the bench with both checkers is built on the copy at each lane count. An
 # expectation is met only when its run fails and prints that line.
 FAULT_DIR     ?= $(BUILD)/faults
-FAULT_LANES   ?= 4 2
+FAULT_LANES   ?= 4 2 6
 FAULT_PATCHES := $(sort $(wildcard tests/faults/*.patch))
 
 .PHONY: gate-check-faults gate-check-faults-lanes
