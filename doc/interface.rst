@@ -326,51 +326,62 @@ unload time (see Cycle figures by level).
 Cycle figures by level
 ----------------------
 
-The block is built at two levels from the same sources: ``dspc_fast``, the
-1228.8 MHz grade with four lanes, and ``dspc_lanes2``, a derivative with two lanes for half
-the throughput. Both have the same ports, clocks and function. In a run without
-a reset every result packet holds the same beats in the same order at both
-levels; only the cycles differ. The figures below are in ``core_clk`` cycles at
-1228.8 MHz with ``noc_clk`` at 800 MHz, from the bench's FIGURE lines in
-sign-off's bench run at the 813.8 ps period (signoff-19). ``make bench`` runs the
-same bench at 904 ps, where the derivative prints 6,226 and 11.989 (fir-01), because
-the simulator's 1 ps step rounds 813.8 ps up to 814.0 ps.
+The block is built at three levels from the same sources: ``dspc_fast``, the
+1228.8 MHz grade with four lanes, and two derivatives at the same clocks,
+``dspc_lanes2`` with two lanes for half the throughput and ``dspc_lanes6`` with
+six lanes for one and a half times. All have the same ports, clocks and
+function. In a run without a reset every result packet holds the same beats in
+the same order at every level; only the cycles differ. The figures below are in
+``core_clk`` cycles at 1228.8 MHz with ``noc_clk`` at 800 MHz, from the bench's
+FIGURE lines at the 813.8 ps period, in sign-off's bench run (signoff-19) for
+the released levels and in the simulator for the six-lane derivative
+(lanes6-01). ``make bench`` runs the same bench at 904 ps, where the two-lane
+derivative prints 6,226 and 11.989 (fir-01) and the six-lane one 2,130 and
+3.996, because the simulator's 1 ps step rounds 813.8 ps up to 814.0 ps.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - ``dspc_fast``
      - ``dspc_lanes2``
+     - ``dspc_fast``
+     - ``dspc_lanes6``
    * - 2048-point transform, last input beat to first result beat, for a
        transform whose start does not wait for an unload
-     - 3,156
      - 6,228
+     - 3,156
+     - 2,130
    * - back-to-back 2048-point transforms, one every
-     - 4,709
      - 7,781
+     - 4,709
+     - 3,683
    * - issue cycles of one pass of ``N`` points
-     - ``N/4``
      - ``N/2``
+     - ``N/4``
+     - ``N/8`` jobs, three in every four cycles (341 cycles at 2048 points)
    * - unload of a 2048-point result (1,024 ``noc_clk`` beats)
      - about 1,573
      - about 1,573
+     - about 1,573
    * - FIR block (sample words), and cycles a block for ``T`` taps
-     - 4, ``3T/2``
      - 2, ``3T/2``
+     - 4, ``3T/2``
+     - 6, ``3T/2`` (8 at 4 taps, where the staging refills one word a cycle)
    * - FIR cycles an output sample for ``T`` taps (32 taps on the bench)
-     - ``3T/16`` (5.986)
      - ``3T/8`` (11.992)
+     - ``3T/16`` (5.986)
+     - ``T/8`` (3.998)
 
 The latency of a transform that waits for the previous result's unload grows
-by that wait. ``s_axis_tready`` is low for the same reasons at both levels, for
+by that wait. ``s_axis_tready`` is low for the same reasons at every level, for
 periods that follow the table: a sample packet's first beat waits while a
-transform computes, so for about 3,150 or 6,220 cycles after a 2048-point load,
-and in FIR mode the filter takes one sample word a lane every ``3T/2`` cycles
-once its staging is full. A reset in mid-traffic cuts whatever beats are in
-flight at that moment, so which beats it cuts depends on the level.
+transform computes, so for about 6,220, 3,150 or 2,120 cycles after a
+2048-point load, and in FIR mode the filter takes one sample word a lane every
+``3T/2`` cycles once its staging is full. A reset in mid-traffic cuts whatever
+beats are in flight at that moment, so which beats it cuts depends on the
+level.
 
-A testbench may expect the same result packets at both levels, the port rules
+A testbench may expect the same result packets at every level, the port rules
 of this document, and the throughput figures above against the goals of the
 level. It must not expect a given cycle for a beat, a given number of cycles
 with ``s_axis_tready`` low, or a given set of beats cut by a reset.

@@ -1360,34 +1360,41 @@ end, because its window is 10 cycles. It costs 2 cycles at the first pass,
 whose first data read waits for its table words. The data address generation
 moves from entry 3 at four lanes to entry 5.
 
+The bench's figure is best predicted from the RTL's own count, not from the
+model, since the model spaces four-lane passes one cycle wider than the RTL
+does. From the first issue to the last write request the RTL takes 3,136
+cycles at four lanes and 6,208 at two, and the bench reads 3,156 and 6,228
+(signoff-19). The 20 cycles between them lie outside the passes, in the load
+and the unload, where the lane count changes nothing.
+
 .. list-table::
    :header-rows: 1
 
    * - 2048 points at six lanes
      - Cycles
-   * - model, earlier six-lane order
-     - 2,118
-   * - 10-cycle window, five pass boundaries and the end
-     - -12
-   * - first data read behind the table words
-     - +2
-   * - model, planned order
-     - 2,108
-   * - bench less model at two and four lanes (6,228 - 6,210 and
-       3,156 - 3,138, signoff-19)
-     - +18
+   * - first issue to last write request, ``5 x 351 + 340 + 16``
+     - 2,111
+   * - load and unload, as at two and four lanes
+     - +20
    * - expected on the bench
-     - 2,126
+     - 2,131
+   * - measured, sign-off's bench at 813.8 ps and ``make bench`` at 904 ps
+       (lanes6-01)
+     - 2,130
    * - goal
      - 2,133
    * - margin
-     - 7
+     - 3
 
-The 18 cycles lie outside the passes, where the lane count changes nothing,
-as the equal figure at two and four lanes shows. We expect the same at six
-lanes until the bench shows otherwise. The margin holds one more cycle in the
-read-to-write window, which moves every pass boundary and the end (6 cycles),
-but not two. Each cycle added to the pass turnaround alone costs 5.
+Against the 2,136 cycles that the earlier order and the bench's offset gave,
+the planned order finds six cycles. The margin does not hold one more cycle in
+the read-to-write window, which would move every pass boundary and the end (6
+cycles). Each cycle added to the pass turnaround alone costs 5. A further 3
+cycles lie in the hand-over to the unload: the first unload read follows the
+last write by four cycles, because the owner select gives the result buffer to
+the output path only after the engine's last write has left it. Handing the
+buffer over earlier would need both owners selected for those cycles, and it
+is not built.
 
 Twiddle layout and reads
 """"""""""""""""""""""""
@@ -1451,8 +1458,8 @@ Sustained FFT rate
 The unload of a 2048-point result is 1,024 beats on ``noc_clk``, about 1,573
 core cycles, and it does not overlap the next transform's passes, because a
 transform holds both buffers. At both built levels the back-to-back period
-exceeds the single transform by 1,553 cycles (signoff-19). At six lanes we
-therefore expect about 2,126 + 1,553 = 3,680 cycles, which is 1.28 times the
+exceeds the single transform by 1,553 cycles (signoff-19). At six lanes the
+bench reads 2,130 + 1,553 = 3,683 cycles (lanes6-01), which is 1.28 times the
 four-lane rate and not 1.5. The lane count shortens only the passes.
 
 .. list-table::
@@ -1475,11 +1482,12 @@ four-lane rate and not 1.5. The lane count shortens only the passes.
      - 1
    * - ``dspc_lanes6``
      - 6
-     - about 2,126 (expected)
-     - about 3,680 (expected)
+     - 2,130
+     - 3,683
      - 1.28
 
-The built levels' figures are sign-off's bench at 813.8 ps (signoff-19). A
+The figures are the bench's at 813.8 ps, signoff-19 for the released levels
+and lanes6-01 for the derivative. A
 six-lane rate in proportion to the lanes would need the unload to overlap the
 passes, which the two buffers do not allow.
 
@@ -1579,10 +1587,48 @@ estimate may be low, because the second tree, the eight tree inputs of the
 crossbar, the cube hold register and the twiddle delay line are new at six
 lanes and not only a lane's share.
 
-FIRST SYNTHESIS: to be filled
+The first synthesis gives 75,792 cells (lanes6-01, ``scripts/unit_cells.py``,
+which names the six lane instances ``u_engine.gen_lane[0..5].u_lane`` and
+their root gates ``gen_cg_lane[0..5].u_cg``), 2% under the estimate and under
+half the limit:
 
-The unit table of the two-lane section (``scripts/unit_cells.py``) goes here
-from the first synthesis, with release 2.0's column beside it.
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 2.0
+     - Six lanes
+   * - lanes
+     - 22,313 (four)
+     - 29,951 (six)
+   * - network
+     - 14,295
+     - 19,894
+   * - address generators and crossbar
+     - 4,519
+     - 5,153
+   * - twiddle path and FFT control
+     - 2,338
+     - 4,647
+   * - FIR control
+     - 2,072
+     - 2,229
+   * - SRAM wrappers
+     - 6,606
+     - 7,377
+   * - output path and FIFO
+     - 4,857
+     - 4,721
+   * - input interface, sequencer, clock gates and others
+     - 1,858
+     - 1,820
+   * - total
+     - 58,858
+     - 75,792
+
+The lanes come to about 5,000 cells each, and the network grows by the second
+tree, its bypass and two more operand registers. The twiddle path doubles, for
+the seven-stage delay line of two table words (896 flops) and the cube hold.
 
 The outline is a rectangle near 1.4 : 1 at 53% starting utilization, as at
 both built levels. Release 2.0 holds 8,396.9 um2 of standard cells with scan
@@ -1591,8 +1637,12 @@ flops for 58,858 cells (lanes2-01) and the two-lane derivative 6,055.5 um2 for
 gives about 10,740 um2 of standard cells, and with the 7,022.4 um2 of SRAM a
 core of about 33,500 um2, about 217 x 155 um.
 
-FIRST SYNTHESIS: to be filled (core and die from ``scripts/outline.py`` on
-the six-lane netlist, and the floorplan check's ceiling)
+From the first synthesis ``scripts/outline.py`` gives 11,109.8 um2 of
+standard cells with scan flops and, with the SRAMs, a core of 218.862 x
+156.330 um (1.400 : 1, 53.00%). With release 2.0's margins the die is 221.454
+x 159.030 um, 35,217.8 um2. The floorplan check holds the utilization under a
+ceiling of 55%, from the same routability rule as release 2.0's 57% applied to
+the free core of 26,546 um2.
 
 Floorplan of the six-lane derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
