@@ -19,11 +19,18 @@ set pins_def pins_lanes6.def
 # four-lane grade does, with its cells at the same density.
 
 # PLACEMENT
+# The transform control's entry registers drive the address generator's selects, which fan out to
+# the crossbar at every bank. Left free, the placer put them in the south-east corner, east of
+# bank B3, and their nets crossed B3 into its wrapper channel, where the global route ran 2 tracks
+# over at the macro's pin edge (lanes6-01). They are held in the band's east end above B3, next to
+# the crossbar's selects; held in the centre, between T0 and T1, they crowded T1's east edge and
+# ran the route 13 tracks over (lanes6-03).
 # The input interface's port stage sits by the stream pins in the south-west corner, in the
 # derivative's region scaled to this die (x by 221.454 / 188.460, y by 159.030 / 135.540), as the
 # pins are.
 set placement_regions {
     input_port {1.296 1.350 35.3 52.8} {u_stream_in.skid_* u_stream_in.head_* u_stream_in.u_skid_gate.* u_stream_in.u_head_gate.* u_stream_in.ready_q*}
+    fft_control {165.0 47.0 205.0 85.0} {u_engine.u_fft_control.*}
 }
 
 # ROUTING
