@@ -13,24 +13,24 @@ set utilization_ceiling 0.55
 #         --level lanes6 --out flow/pins_lanes6.def
 set pins_def pins_lanes6.def
 
+# Each tree input's read select takes a word from all eight banks, so every SRAM's pin edge
+# carries more wires than at four lanes. With the four-lane halo the global route ran 1 or 2
+# tracks over in the gcell on a macro's pin edge, at B3 (lanes6-01, -02), then at T1, B2 and A1
+# once cells were moved (lanes6-03, -04). A halo of four sites keeps the rows clear of that gcell
+# column, and the route has no overflow (lanes6-05).
+set macro_halo_x 1.080
+
 # POWER GRID
 # Release 2.0's strap pitches are kept. The worst drop lies on an SRAM and is set by the straps
 # around it, and each SRAM still draws 2 mW, so the wider die takes ten M9 straps a rail, as the
 # four-lane grade does, with its cells at the same density.
 
 # PLACEMENT
-# The transform control's entry registers drive the address generator's selects, which fan out to
-# the crossbar at every bank. Left free, the placer put them in the south-east corner, east of
-# bank B3, and their nets crossed B3 into its wrapper channel, where the global route ran 2 tracks
-# over at the macro's pin edge (lanes6-01). They are held in the band's east end above B3, next to
-# the crossbar's selects; held in the centre, between T0 and T1, they crowded T1's east edge and
-# ran the route 13 tracks over (lanes6-03).
 # The input interface's port stage sits by the stream pins in the south-west corner, in the
 # derivative's region scaled to this die (x by 221.454 / 188.460, y by 159.030 / 135.540), as the
 # pins are.
 set placement_regions {
     input_port {1.296 1.350 35.3 52.8} {u_stream_in.skid_* u_stream_in.head_* u_stream_in.u_skid_gate.* u_stream_in.u_head_gate.* u_stream_in.ready_q*}
-    fft_control {165.0 47.0 205.0 85.0} {u_engine.u_fft_control.*}
 }
 
 # ROUTING
