@@ -8,9 +8,16 @@ synth = "build/lanes6/synth/dspc.v"
 def = "build/lanes6/finish/dspc.def"
 gds = "build/lanes6/finish/dspc.gds"
 
-# OUTLINE AND VIEWS
-# The outline and pins are fixed at the six-lane RTL freeze. Until then the level has no
-# [frozen] start, and no committed views for [[rebuilt]] to compare.
+# PINS AND OUTLINE OF THE FREEZE
+# The start holds the outline, rows, pins and SRAMs of the derivative's layout at its RTL
+# freeze (lanes6-06), taken from its routed DEF by scripts/pins_from_def.py. Its 165 signal
+# pins sit where flow/pins_lanes6.def, from which the floorplan places them, puts them.
+# The level has no committed views yet for [[rebuilt]] to compare.
+[frozen]
+start = "flow/start_lanes6.def"
+keep = ["pins", "pin_order", "outline", "ports"]
+reason = """the derivative's outline and pins are fixed at its RTL freeze, so that a chip can plan
+its place now. The cells and wires are new."""
 
 # MODES
 [[mode]]
