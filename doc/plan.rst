@@ -1678,6 +1678,22 @@ fenced at the start, release 2.0's routing margins stay, and the routability
 report of the first placement decides whether the band needs a lower
 placement density before any region is tried.
 
+The first full pass (lanes6-06, placement picture runs/lanes6-06-placement.png)
+departs from this plan. The placer spreads the lanes round the band rather than
+in a row: lanes 0, 1 and 3 north of the band's centre line and east of the
+middle (centres at x 108 to 184 um, y 110 to 130 um), lanes 2, 4 and 5 in the
+west and south-west (x 20 to 68 um, y 48 to 80 um). The network spreads over
+the north-west and the centre, the address generators, crossbar, FIR control
+and output path lie in the east by the ``m_axis`` pins, and the transform
+control and twiddle path across the middle. Held as they are, the lanes
+route with no overflow and time with +35.1 ps of setup at SS, against +28 to
++36 ps at the other levels, so no lane region is set. The global route's
+overflow came at the SRAMs' pin edges, not in the band: each tree input's read
+select takes a word from all eight banks, and a halo of four sites on the pin
+edges keeps the rows out of the gcell column where it ran over (lanes6-01 to
+lanes6-05, runs/lanes6-01.rst). A region for the transform control only moved
+the overflow and was dropped.
+
 Verification
 ------------
 
@@ -1922,3 +1938,14 @@ synthesis. At the freeze the derivative passed every check of its first whole
 sign-off but the record (lanes2-02), with 99.50% of lines and 98.22% of
 branches covered and 90% of all mutants and 75% of control mutants caught. The
 same rule holds for later changes to it.
+
+The six-lane derivative's RTL is frozen at dbd49b8, the last commit that
+changed rtl/, together with its outline: a core of 218.862 x 156.330 um in a
+die of 221.454 x 159.030 um (35,217.8 um2), pinned in the derivative's flow
+settings. Its pins and outline stand in the start file written from the first
+full pass's routed DEF (lanes6-06), which sign-off's frozen check holds. At the
+freeze the derivative passed every check of its first whole sign-off but the
+reset crossing and the record, with the goals met (2,130 cycles against 2,133
+and 3.998 against 4.0); its misses stand in signoff/pending. The same rule
+holds for later changes to it: a reason from a report, a review finding or a
+failing test.

@@ -326,6 +326,46 @@ margins.
      - 0
      - 71,277 (fast), 50,737 (lanes2)
      - 9,541 (fast), 7,019 (lanes2)
+   * - lanes6-01
+     - 628af5d
+     - route, stopped on overflow (six lanes)
+     - +36.1 (placed), +14.3 (after the tree)
+     - 0
+     - -0.2 (placed)
+     - 2
+     -
+     - 75,792 (synthesis)
+     -
+   * - lanes6-04
+     - 384ce5f
+     - route, stopped on overflow (six lanes)
+     - +28.1 (placed)
+     - 0
+     -
+     - 4
+     -
+     -
+     -
+   * - lanes6-05
+     - 582045b
+     - finish, GDS (six lanes)
+     - +28.0 (flow)
+     - 0
+     - +11.7 (flow, FF)
+     - 0
+     -
+     -
+     -
+   * - lanes6-06
+     - 582045b
+     - three levels, finish, GDS, whole sign-off (make signoff); lanes6 first pass, SIGNOFF FAIL
+     - +35.1 (lanes6, sign-off)
+     - 0
+     - +11.1 (lanes6, sign-off FF)
+     - 0
+     - 0
+     - 95,719 (lanes6, placed)
+     - 12,879 (lanes6)
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -372,3 +412,7 @@ derivative's one-track overflow), frozen-01.rst (the derivative's start file
 under the frozen check), handoff-sdc-01.rst (the hand-off SDC's reference
 register), release-2.1.rst (signoff-21 and signoff-22) and power-05.rst (power
 and clock trees of both levels at release 2.1).
+The lanes6 rows are of the six-lane derivative (``make LEVEL=lanes6``); lanes6-02
+and -03 tried settings that were not kept (runs/lanes6-01.rst). lanes6-06 is
+``make signoff`` at 582045b, with fast and lanes2 passing as in signoff-22
+(runs/lanes6-06.rst).

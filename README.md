@@ -1,7 +1,7 @@
 # Bareilly-DSPC
 
 `dspc` is one cluster of a massive-MIMO baseband chip. It is a complex-arithmetic SIMD block with
-four multiply-accumulate lanes (two in the derivative `dspc_lanes2`), an inter-lane network that
+four multiply-accumulate lanes (two in the derivative `dspc_lanes2`, six in the derivative `dspc_lanes6`), an inter-lane network that
 forms them into a radix-4/radix-2 FFT of 64 to 2048 points or a 2-parallel fast FIR of 4 to 64
 taps, a bank crossbar and ten 256x64 SRAMs. Samples and configuration packets arrive on a 64-bit
 AXI4-Stream in the 1228.8 MHz core clock, and results leave on a 64-bit AXI4-Stream in the 800 MHz
@@ -29,6 +29,14 @@ of 204.606 x 147.150 um. The derivative's RTL is frozen at 6f55606 with a core o
 132.840 um in a die of 188.460 x 135.540 um (25,543.9 um2, the plan, section RTL freeze), and
 sign-off holds its pins and outline to that freeze.
 
+The six-lane derivative `dspc_lanes6` is built from the same sources at its RTL freeze (dbd49b8)
+with a core of 218.862 x 156.330 um in a die of 221.454 x 159.030 um (35,217.8 um2, the plan,
+section RTL freeze). It is not signed off: its first full pass (lanes6-06, `make signoff` at
+582045b) ended SIGNOFF FAIL on the reset crossing and the missing record, and those misses, its own
+equivalence proofs (undecided) and its hand-off stand in signoff/pending with their figures. Its
+figures below are first-pass figures. `make signoff` builds all three levels; with those rows
+listed, the six-lane level is to end SIGNOFF OPEN.
+
 ## Targets
 
 | Target | Limit | dspc_fast | dspc_lanes2 |
@@ -47,7 +55,12 @@ sign-off holds its pins and outline to that freeze.
 | Spare cells, reach to a complete group | at least 1.0% of the instances, reach at most 15 um | 3.41%, 14.34 um | 4.22%, 14.54 um |
 | Utilization at the floorplan | ceiling 57% (fast), 59% (lanes2) | 52.84% | 52.97% |
 
-All figures are signoff-21's. Setup and hold are timed on the extracted layout with 5% OCV; in
+First-pass figures of `dspc_lanes6` (lanes6-06 at 582045b, not signed off, runs/lanes6-06.rst):
+setup +35.1 / +56.5 ps at SS, hold +11.1 ps at FF, 75,792 synthesized cells (limit 155,000),
+2,130 cycles for the 2048-point FFT (goal 2,133, back to back 3,683) and 3.998 cycles an output
+for the 32-tap FIR (goal 4.0), IR 0.85%, die 35,217.8 um2.
+
+All figures in the table are signoff-21's. Setup and hold are timed on the extracted layout with 5% OCV; in
 shift the worst setup is on the paths to outputs. The hold, idle share and spare limits are the
 release bars, tighter than sign-off's, and the project's own checks hold them at both levels.
 Cycles are core cycles on sign-off's bench at 813.8 ps.
@@ -70,18 +83,20 @@ files, which changed after it; release 2.1 is the signed-off four-lane grade.
 
 ## Open
 
-None of these is a sign-off item.
+Of these, only the six-lane derivative's misses are sign-off items (signoff/pending).
 
-- The requirements accept 2 to 6 lanes. The RTL builds and benches two and four and refuses any
-  other `DSPC_LANES` when it is elaborated (lanes-01); three, five and six lanes are not built or
-  benched, and six is modelled only.
+- The requirements accept 2 to 6 lanes. The RTL builds two, four and six and refuses three and
+  five when it is elaborated, naming the built values; three and five lanes stay an open
+  narrowing of the accepted range, for the cost of their design and verification.
+- The six-lane derivative is not signed off: the reset crossing, its record, its own equivalence
+  proofs and its hand-off are open (signoff/pending, runs/lanes6-06.rst).
+- The six-lane sustained FFT rate is 3,683 cycles a transform back to back, 1.28 times the
+  four-lane rate and not 1.5, because the unload does not overlap the next transform. Its
+  2048-point figure has 3 cycles of margin (2,130 against 2,133) and its 32-tap figure 0.002.
 - The derivative's 32-tap filter figure (11.992 against 12.0) has no slack in its steady rate:
   one cycle more per block gives 12.242 (the plan, section The 32-tap figure and its margin).
 - The derivative's global route keeps M2's reserve at 0.20 against the four-lane grade's 0.25
   (route-01); its clean detailed route is the evidence that this suffices.
-- `make equiv-release` proves the four-lane build equal to release 2.0's RTL only with the
-  release's lane gate names put back in a copy of the netlist (the integration notes, section
-  Levels and their builds).
 - Equivalence covers functional mode. Shift mode rests on the scan shift simulation.
 - Eight mutants survive sign-off's draws. Four of them are caught by the clock-gate checkers of
   `make bench`, which sign-off's bench may not hold (the plan, section Mutants).
@@ -113,16 +128,19 @@ None of these is a sign-off item.
     make timing-report      # setup slack by path class and unit, tree arrivals, hold buffers
     make placement-picture  # the finished layout's cells by unit
     make power-breakdown    # the power runs of check-power-ratio by unit and cell class
-    make signoff            # both levels to GDS, their sign-off, own checks and hand-off
+    make signoff            # all three levels to GDS, their sign-off, own checks and hand-off
     make signoff-level      # the same for the one level that LEVEL names
-    make equiv-release      # the four-lane build at head proved equal to release 2.0's RTL
+    make equiv-release      # the level's build at head proved equal to release 2.1's RTL (fast, lanes2)
+    make check-release-netlists  # both release 2.1 levels synthesize to release 2.1's netlists, bit for bit
     make clock-tree-report  # the routed clock tree by level and cell
-    make gate-check-faults  # each clock-gate checker seen to fail on a gate held open, at both lane counts
+    make gate-check-faults  # each clock-gate checker seen to fail on a gate held open, at 4, 2 and 6 lanes
     make handoff            # the hand-off, after a sign-off run
-    make ci                 # the test command, both levels
+    make ci                 # the test command, three levels side by side at CI_LEVEL_THREADS
 
 `LEVEL=fast` (the default) builds the four-lane grade in build/, and `LEVEL=lanes2` the two-lane
-derivative in build/lanes2/, as in `make LEVEL=lanes2 place`. The integration notes, section
+derivative in build/lanes2/, as in `make LEVEL=lanes2 place`, and `LEVEL=lanes6` the six-lane
+derivative in build/lanes6/. An own check or CI step that misses stands as a row LEVEL-CHECK in
+signoff/pending and counts as a listed miss. The integration notes, section
 Levels and their builds, give the configurations, pins files, sign-off of both levels and CI.
 
 ## Tools
@@ -143,8 +161,8 @@ each runs.
 | constraints/ | the SDC of each mode |
 | flow/ | one layout script a stage, both levels' settings and pins, GDS merge and pictures |
 | scripts/ | the approved cell list, the project's own checks, hand-off, outline and pins scripts |
-| designs/ | the design description of the two-lane derivative |
-| signoff/ | both levels' sign-off configurations and the locked limits |
+| designs/ | the design descriptions of the two-lane and six-lane derivatives |
+| signoff/ | the three levels' sign-off configurations, the locked limits and the pending list |
 | doc/ | plan, interface, design review, integration notes, spare-cell map, release notes |
 | runs/ | run records, layout and placement pictures, sign-off figures |
 | views/ | abstract LEF and timing views of the four-lane layout and, in views/lanes2, of the derivative (`make views`) |
