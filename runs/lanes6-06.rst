@@ -80,7 +80,7 @@ Failures by class
   and two-lane netlists reach only the two synchronizer flops. The six-lane
   netlist's reset path has not been traced yet.
 - Own equivalence proof: the routed netlist against the RTL was undecided
-  after 915 s (INCONCLUSIVE, 601 registers with no partner), as the placed
+  after 915 s (601 registers with no partner), as the placed
   netlist was in CI's step at five threads (928 s). Sign-off's own
   equivalence check of the same netlist passed, 6 of 6.
 - Hand-off: its reports are written from a PASS run only.
