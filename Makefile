@@ -66,7 +66,7 @@ all: gds
 # and prints its failure; it counts as a listed miss, not a failure. A listed step that passes fails
 # until its row is removed.
 PENDING = signoff/pending
-own_listed = grep -qE '^$(1)-$(2)[[:space:]]' $(PENDING) 2>/dev/null
+own_listed = grep -qE "^$(1)-$(2)[[:space:]]" $(PENDING) 2>/dev/null
 
 # CI
 # Every level runs sign-off's function checks, the bench with the clock-gate checkers, the flow
