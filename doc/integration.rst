@@ -1285,11 +1285,11 @@ windows, markers and compare points given in section What the checks covered.
 Levels and their builds
 -----------------------
 
-One source tree builds both levels, and make picks one with ``LEVEL``. The
+One source tree builds all three levels, and make picks one with ``LEVEL``. The
 derivative is the same RTL with the macro ``DSPC_LANES=2`` (the plan, section
 The two-lane derivative, reviewed as rows L1 to L10 of the design review). The
-top stops elaboration for any other value than 2 or 4 (lanes-01). The
-interface document gives both levels' cycle figures (Bareilly-DSPC interface,
+top stops elaboration for any other value than 2, 4 or 6. The
+interface document gives the levels' cycle figures (Bareilly-DSPC interface,
 section Cycle figures by level).
 
 .. list-table::
@@ -1310,6 +1310,16 @@ section Cycle figures by level).
      - ``designs/dspc_lanes2.json``
      - ``signoff/dspc_lanes2.toml``
      - ``build/lanes2/``
+   * - ``lanes6``
+     - the six-lane derivative, built with ``DSPC_LANES=6``, not signed off
+     - ``designs/dspc_lanes6.json``
+     - ``signoff/dspc_lanes6.toml``
+     - ``build/lanes6/``
+
+The top accepts 2, 4 and 6 lanes and stops elaboration for 3 and 5, naming
+the built values. The six-lane derivative has a routed layout and a first
+full sign-off (lanes6-06) but no release, record or committed views; its
+open items stand in signoff/pending.
 
 ``BUILD`` names the build root, and a lanes2 build goes to its lanes2 folder,
 so ``make LEVEL=lanes2 place BUILD=/scratch/build`` works in
