@@ -92,3 +92,14 @@ power ratio, scan, reset, timing and the hand-off SDC.
 
 The layout picture is runs/lanes6-layout.png and the placement by unit
 runs/lanes6-06-placement.png.
+
+After the freeze
+----------------
+
+At 7a3a48d, in the same clone and on the same layout, ``signoff run
+signoff/dspc_lanes6.toml --only lock,crossings,record,frozen`` passed lock and
+frozen (4 of 4 items, pins, pin order, outline and ports against the start
+file) and found crossings and record open on their rows of signoff/pending
+(SIGNOFF PARTIAL, as --only gives). A whole ``make signoff`` on the commits
+with the pending rows has not been run; the six-lane level is expected to end
+SIGNOFF OPEN, with equiv-final and handoff as listed misses.
