@@ -1406,30 +1406,39 @@ swapped (frozen-01), and counted 0 changes in signoff-21.
 Sign-off and CI
 ~~~~~~~~~~~~~~~
 
-``make signoff`` builds both levels from a clean checkout to GDS, side by
-side, and signs each off with its configuration and the project's own checks.
-``make signoff-level`` does the one level that ``LEVEL`` names. The four-lane
-grade keeps the eight threads of its record and the derivative takes six
-(``SIGNOFF_LANES2_THREADS``). ``SIGNOFF_FLAGS=--record`` applies to both
-levels. The target fails unless both levels pass, each with the verdict
-SIGNOFF PASS, or SIGNOFF OPEN with nothing open but the configuration's
-pending rows, and with every own check passed. Each level's verdict and count
-of own checks are kept in ``signoff-summary.txt`` of its build folder, its time
+``make signoff`` builds all three levels from a clean checkout to GDS and
+signs each off with its configuration and the project's own checks. The
+four-lane grade and the two-lane derivative run side by side at the thread
+counts of their records, eight and six (``SIGNOFF_LANES2_THREADS``); the
+six-lane derivative runs after them at eight (``SIGNOFF_LANES6_THREADS``), so
+that peak memory stays under about 40 GB. ``make signoff-level`` does the one
+level that ``LEVEL`` names. ``SIGNOFF_FLAGS=--record`` applies to every level.
+The target fails unless each level ends SIGNOFF PASS, or SIGNOFF OPEN with
+nothing open but the configuration's pending rows, and every own check passes
+or fails as a listed miss (a row ``LEVEL-CHECK`` of signoff/pending); a listed
+check that passes fails until its row goes. Each level's verdict and count of
+own checks are kept in ``signoff-summary.txt`` of its build folder, its time
 and peak memory in ``signoff-usage.txt`` beside it, and ``make signoff``
-prints them all at the end. The derivative's log goes to
-``build/lanes2/signoff.log``. In signoff-21 the four-lane grade took 56.8
-minutes at a peak of 18.9 GB and the derivative 46.7 minutes at 12.8 GB.
+prints them all at the end. The derivatives' logs go to
+``build/lanes2/signoff.log`` and ``build/lanes6/signoff.log``. In signoff-21
+the four-lane grade took 56.8 minutes at a peak of 18.9 GB and the two-lane
+derivative 46.7 minutes at 12.8 GB. In lanes6-07 (a fresh clone of a8bb4f1)
+the levels took 66.3 min at 19.5 GB, 56.5 min at 12.7 GB and 93.1 min at
+23.3 GB, 160 min in all, and the target exited 0 with the six-lane level
+SIGNOFF OPEN on its rows.
 
 ``make ci`` is the test command. It runs the model checks once and then, on
-each level in turn, the bench, sign-off's function checks (lock, design,
-bench, coverage, mutants), the flow through placement, equivalence of the
-placed netlist with the RTL, sign-off's early run on the placed layout, and
-the floorplan and scan target check. In a fresh clone of 9b7256d (release
-2.1's documents) with an empty HOME, ``.ci/run`` at CI's eight threads ended
-"ci: 14 passed, 0 failed" in 17.6 minutes, 9.8 for the four-lane grade and 7.6
-for the derivative, against an aim of 20 minutes. ``make
-equiv-release`` and ``make gate-check-faults`` are not in CI, and ``make
-signoff`` runs the first.
+each level, the bench, sign-off's function checks (lock, design, bench,
+coverage, mutants), the flow through placement, equivalence of the placed
+netlist with the RTL, sign-off's early run on the placed layout, and the
+floorplan and scan target check, and at the end the identity of the release
+2.1 netlists. The levels run side by side at ``CI_LEVEL_THREADS`` (five) each.
+In a fresh clone of 9b7256d (release 2.1's documents, two levels in turn at
+eight threads), ``.ci/run`` with an empty HOME ended "ci: 14 passed, 0 failed"
+in 17.6 minutes. With three levels, CI at a8bb4f1 passed in 1,709 s
+(28.5 minutes, against an aim of 20), with the six-lane placed-netlist proof
+as a listed miss. ``make equiv-release`` and ``make gate-check-faults`` are
+not in CI, and ``make signoff`` runs the first.
 
 Open items
 ----------

@@ -100,6 +100,7 @@ At 7a3a48d, in the same clone and on the same layout, ``signoff run
 signoff/dspc_lanes6.toml --only lock,crossings,record,frozen`` passed lock and
 frozen (4 of 4 items, pins, pin order, outline and ports against the start
 file) and found crossings and record open on their rows of signoff/pending
-(SIGNOFF PARTIAL, as --only gives). A whole ``make signoff`` on the commits
-with the pending rows has not been run; the six-lane level is expected to end
-SIGNOFF OPEN, with equiv-final and handoff as listed misses.
+(SIGNOFF PARTIAL, as --only gives). The whole ``make signoff`` on the commits
+with the pending rows is lanes6-07 (runs/lanes6-07.rst): the six-lane level
+ended SIGNOFF OPEN on those rows and make signoff exited 0. The reset path is
+traced there too.

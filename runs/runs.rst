@@ -366,6 +366,36 @@ margins.
      - 0
      - 95,719 (lanes6, placed)
      - 12,879 (lanes6)
+   * - lanes6-07
+     - a8bb4f1
+     - three levels, finish, GDS, whole sign-off (make signoff, fresh clone); lanes6 SIGNOFF OPEN on its pending rows, exit 0
+     - +35.1 (lanes6, sign-off)
+     - 0
+     - +11.1 (lanes6, sign-off FF)
+     - 0
+     - 0
+     - 95,719 (lanes6, placed)
+     - 12,879 (lanes6)
+   * - lanes6-08
+     - a8bb4f1
+     - lanes6 synthesis with the reset synchronizers held whole (not kept)
+     -
+     -
+     -
+     -
+     -
+     - about 81,000
+     -
+   * - lanes6-09
+     - a8bb4f1
+     - lanes6 synthesis with the reset synchronizer kept as its own module (not kept)
+     - -177 (estimate)
+     -
+     -
+     -
+     -
+     - 76,705
+     - 16,967 (estimate)
 
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
@@ -415,4 +445,7 @@ and clock trees of both levels at release 2.1).
 The lanes6 rows are of the six-lane derivative (``make LEVEL=lanes6``); lanes6-02
 and -03 tried settings that were not kept (runs/lanes6-01.rst). lanes6-06 is
 ``make signoff`` at 582045b, with fast and lanes2 passing as in signoff-22
-(runs/lanes6-06.rst).
+(runs/lanes6-06.rst). lanes6-07 is ``make signoff`` in a fresh clone of a8bb4f1,
+with the six-lane level SIGNOFF OPEN on its pending rows and the same layouts
+and figures, and lanes6-08 and -09 are trial syntheses on the six-lane reset
+crossing (runs/lanes6-07.rst).

@@ -34,8 +34,11 @@ with a core of 218.862 x 156.330 um in a die of 221.454 x 159.030 um (35,217.8 u
 section RTL freeze). It is not signed off: its first full pass (lanes6-06, `make signoff` at
 582045b) ended SIGNOFF FAIL on the reset crossing and the missing record, and those misses, its own
 equivalence proofs (undecided) and its hand-off stand in signoff/pending with their figures. Its
-figures below are first-pass figures. `make signoff` builds all three levels; with those rows
-listed, the six-lane level is to end SIGNOFF OPEN.
+figures below are first-pass figures. `make signoff` in a fresh clone of a8bb4f1 (lanes6-07,
+runs/lanes6-07.rst) built all three levels and exited 0 in 160 min: SIGNOFF PASS for `dspc_fast`
+and `dspc_lanes2` with their records compared, and SIGNOFF OPEN for `dspc_lanes6` on the reset
+crossing and its record alone, with its own equivalence proof and hand-off as listed misses. CI at
+a8bb4f1 ran the three levels side by side and passed in 1,709 s.
 
 ## Targets
 
@@ -89,7 +92,12 @@ Of these, only the six-lane derivative's misses are sign-off items (signoff/pend
   five when it is elaborated, naming the built values; three and five lanes stay an open
   narrowing of the accepted range, for the cost of their design and verification.
 - The six-lane derivative is not signed off: the reset crossing, its record, its own equivalence
-  proofs and its hand-off are open (signoff/pending, runs/lanes6-06.rst).
+  proofs and its hand-off are open (signoff/pending, runs/lanes6-06.rst). The reset crossing is
+  traced to a redundant term that synthesis built into the gate of the core reset's fan-out, the
+  consensus of the synchronizer's test-mode bypass, whose arc case analysis does not cut
+  (runs/lanes6-07.rst); its fix belongs to the derivative's closure.
+- CI with three levels side by side at five threads each took 1,709 s at a8bb4f1, against the
+  aim of 20 minutes; every step is kept.
 - The six-lane sustained FFT rate is 3,683 cycles a transform back to back, 1.28 times the
   four-lane rate and not 1.5, because the unload does not overlap the next transform. Its
   2048-point figure has 3 cycles of margin (2,130 against 2,133) and its 32-tap figure 0.002.
