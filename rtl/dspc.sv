@@ -368,6 +368,7 @@ module dspc
     .fft_dst       (fft_dst),
     .fft_exp       (fft_exp),
     .fir_clear     (fir_clear),
+    .tables_written (table_active),
     .fir_in_valid  (fir_in_valid),
     .fir_in_ready  (fir_in_ready),
     .fir_in_data   (fir_in_data),

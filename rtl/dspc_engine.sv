@@ -27,6 +27,7 @@ module dspc_engine
   output logic             fft_dst,
   output logic [4:0]       fft_exp,
   input  logic             fir_clear,
+  input  logic             tables_written,
   input  logic             fir_in_valid,
   output logic             fir_in_ready,
   input  logic [63:0]      fir_in_data,
@@ -121,6 +122,7 @@ module dspc_engine
   logic             preload_load;
   logic [1:0]       preload_stage;
   logic             operand_load;
+  logic             operand_carry;
   logic             operand_shift;
   logic [1:0]       operand_stage;
   logic             accumulate;
@@ -128,6 +130,7 @@ module dspc_engine
   logic             capture_first;
   logic             capture_second;
   logic             capture_last;
+  logic             capture_carry;
   logic [2:0]       capture_count;
   logic             capture_restart;
   logic [BLOCK_WORD_BITS-1:0] output_lane;
@@ -136,7 +139,10 @@ module dspc_engine
   logic             fir_clocks_needed;
   logic             fir_block_start;
 
-  dspc_fir_control u_fir_control (
+  // Six lanes keep four blocks in flight, so that short filters run at the output port's rate.
+  dspc_fir_control #(
+    .OUTPUT_DEPTH (LANES == 6 ? 32 : 16)
+  ) u_fir_control (
     .clk                  (clk),
     .rst                  (rst),
     .test_enable          (test_enable),
@@ -144,6 +150,7 @@ module dspc_engine
     .half                 (cfg_half),
     .continued            (cfg_continue),
     .clear                (fir_clear),
+    .tables_written       (tables_written),
     .in_valid             (fir_in_valid),
     .in_ready             (fir_in_ready),
     .in_data              (fir_in_data),
@@ -167,6 +174,7 @@ module dspc_engine
     .preload_load         (preload_load),
     .preload_stage        (preload_stage),
     .operand_load         (operand_load),
+    .operand_carry        (operand_carry),
     .operand_shift        (operand_shift),
     .operand_stage        (operand_stage),
     .accumulate           (accumulate),
@@ -174,6 +182,7 @@ module dspc_engine
     .capture_first        (capture_first),
     .capture_second       (capture_second),
     .capture_last         (capture_last),
+    .capture_carry        (capture_carry),
     .capture_count        (capture_count),
     .capture_restart      (capture_restart),
     .output_lane          (output_lane),
@@ -325,6 +334,7 @@ module dspc_engine
     .preload_load     (preload_load),
     .preload_stage    (preload_stage),
     .operand_load     (operand_load),
+    .operand_carry    (operand_carry),
     .operand_shift    (operand_shift),
     .operand_stage    (operand_stage),
     .history_data     (mem_rdata[3:0]),
@@ -333,6 +343,7 @@ module dspc_engine
     .capture_first    (capture_first),
     .capture_second   (capture_second),
     .capture_last     (capture_last),
+    .capture_carry    (capture_carry),
     .capture_count    (capture_count),
     .capture_restart  (capture_restart),
     .output_lane      (output_lane),

@@ -11,6 +11,7 @@ module dspc_fir_control
   input  logic [5:0]       half,
   input  logic             continued,
   input  logic             clear,
+  input  logic             tables_written,    // a table load since the last block
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [63:0]      in_data,
@@ -36,6 +37,7 @@ module dspc_fir_control
   output logic             preload_load,
   output logic [1:0]       preload_stage,
   output logic             operand_load,
+  output logic             operand_carry,     // the load shifts in history word k0 - 1
   output logic             operand_shift,
   output logic [1:0]       operand_stage,
   output logic             accumulate,
@@ -43,6 +45,7 @@ module dspc_fir_control
   output logic             capture_first,
   output logic             capture_second,
   output logic             capture_last,
+  output logic             capture_carry,
   output logic [2:0]       capture_count,
   output logic             capture_restart,
   output logic [BLOCK_WORD_BITS-1:0] output_lane,
@@ -111,6 +114,8 @@ module dspc_fir_control
   logic [2:0]            plan_count;
   logic                  plan_last;
   logic                  plan_restart;
+  logic                  plan_carry;
+  logic                  reload;
   logic                  plan_end;
   logic                  start;
   logic [9:0]            pointer;
@@ -124,11 +129,27 @@ module dspc_fir_control
   assign start = fir && plan_end && staging_full && !emptying && (32'(claimed) + 32'(staged) <= OUTPUT_DEPTH);
   assign kept_length = restart ? 6'd0 : history_length;
 
+  // CARRY STAGE
+  // Lane 0's even output adds Y1 of the word before the block, which the previous block
+  // formed with the taps of its time. After a table load the first block recomputes it
+  // with the new taps in a stage of its own (stage 3, between Y0 and Y1), with the chain
+  // shifted back by one word, so that it costs T/2 cycles once.
+  logic [1:0] next_stage;
+
+  always_comb begin
+    case (plan_stage)
+      2'd0: next_stage = plan_carry ? 2'd3 : 2'd1;
+      2'd3: next_stage = 2'd1;
+      default: next_stage = plan_stage + 2'd1;
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       staged <= '0;
       staged_last <= 1'b0;
       restart <= 1'b1;
+      reload <= 1'b0;
       plan_valid <= 1'b0;
       plan_stage <= '0;
       plan_tap <= '0;
@@ -139,6 +160,7 @@ module dspc_fir_control
       staged <= staged_base + 3'(accept);
       staged_last <= (staged_last && !emptying) || (accept && in_last);
       restart <= (restart && !start) || clear || (accept && in_first && !continued);
+      reload <= (reload && !start) || tables_written;
       claimed <= claimed + (start ? COUNT_BITS'(staged) : '0) - COUNT_BITS'(released);
       if (start) begin
         plan_valid <= 1'b1;
@@ -152,7 +174,7 @@ module dspc_fir_control
           plan_tap <= plan_tap + 5'd1;
         end else if (plan_stage != 2'd2) begin
           plan_tap <= '0;
-          plan_stage <= plan_stage + 2'd1;
+          plan_stage <= next_stage;
         end else begin
           plan_valid <= 1'b0;
         end
@@ -167,6 +189,7 @@ module dspc_fir_control
       plan_count <= staged;
       plan_last <= staged_last;
       plan_restart <= restart;
+      plan_carry <= reload && !restart;
     end
   end
 
@@ -176,8 +199,9 @@ module dspc_fir_control
   assign request_valid = plan_valid;
   assign request_stage = plan_stage;
   assign request_tap = plan_tap;
-  assign request_history = plan_tap != 5'd0 && 6'(plan_tap) <= plan_length;
-  assign request_history_word = plan_base - 10'(plan_tap);
+  assign request_history = plan_stage == 2'd3 ? 6'(plan_tap) < plan_length
+                                             : plan_tap != 5'd0 && 6'(plan_tap) <= plan_length;
+  assign request_history_word = plan_base - 10'(plan_tap) - 10'(plan_stage == 2'd3);
   assign request_write = plan_stage == 2'd0 && plan_tap == 5'd0;
   assign request_base = plan_base;
   assign request_count = plan_count;
@@ -216,6 +240,7 @@ module dspc_fir_control
   assign preload_load = stage_valid[PRELOAD_STAGE] && stage_first[PRELOAD_STAGE];
   assign preload_stage = stage_subfilter[PRELOAD_STAGE];
   assign operand_load = stage_valid[OPERAND_STAGE] && stage_first[OPERAND_STAGE];
+  assign operand_carry = stage_subfilter[OPERAND_STAGE] == 2'd3;
   assign operand_shift = stage_valid[OPERAND_STAGE] && !stage_first[OPERAND_STAGE];
   assign operand_stage = stage_subfilter[OPERAND_STAGE];
   assign accumulate = stage_valid[ACCUMULATE_STAGE];
@@ -227,6 +252,7 @@ module dspc_fir_control
   assign capture_first = finished && stage_subfilter[CAPTURE_STAGE] == 2'd0;
   assign capture_second = finished && stage_subfilter[CAPTURE_STAGE] == 2'd1;
   assign capture_last = finished && stage_subfilter[CAPTURE_STAGE] == 2'd2;
+  assign capture_carry = finished && stage_subfilter[CAPTURE_STAGE] == 2'd3;
   assign capture_count = stage_count[CAPTURE_STAGE];
   assign capture_restart = stage_restart[CAPTURE_STAGE];
 

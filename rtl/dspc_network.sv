@@ -25,6 +25,7 @@ module dspc_network
   input  logic             preload_load,
   input  logic [1:0]       preload_stage,
   input  logic             operand_load,      // first cycle of an accumulation
+  input  logic             operand_carry,     // of the carry stage, one word back
   input  logic             operand_shift,
   input  logic [1:0]       operand_stage,
   input  logic [3:0][63:0] history_data,      // read data of A0 to A3
@@ -34,6 +35,7 @@ module dspc_network
   input  logic             capture_first,     // end of the Y0 accumulation
   input  logic             capture_second,    // end of the Y1 accumulation
   input  logic             capture_last,      // end of the Y2 accumulation
+  input  logic             capture_carry,     // end of the carry stage's Y1
   input  logic [2:0]       capture_count,     // words in the block
   input  logic             capture_restart,   // the block starts a new history
   input  logic [BLOCK_WORD_BITS-1:0] output_lane,
@@ -53,7 +55,7 @@ module dspc_network
     odd_im = 18'(signed'(word[63:48]));
     case (stage)
       2'd0: subfilter_sample = {even_im, even_re};
-      2'd1: subfilter_sample = {odd_im, odd_re};
+      2'd1, 2'd3: subfilter_sample = {odd_im, odd_re};
       default: subfilter_sample = {even_im + odd_im, even_re + odd_re};
     endcase
   endfunction
@@ -169,8 +171,11 @@ module dspc_network
       if (!fir) begin
         operand[0] <= cube_load ? twiddle_operand : tree[2];
         operand[1] <= tree_half ? tree[3] : tree[1];
-      end else if (operand_load) begin
+      end else if (operand_load && !operand_carry) begin
         operand <= preload;
+      end else if (operand_load) begin
+        operand[0] <= subfilter_sample(history_word, operand_stage);
+        operand[1] <= preload[0];
       end else if (operand_shift) begin
         operand[0] <= subfilter_sample(history_word, operand_stage);
         operand[1] <= operand[0];
@@ -265,8 +270,13 @@ module dspc_network
           operand[2:0] <= tree[3:1];
           operand[5:3] <= tree_y[3:1];
         end
-      end else if (operand_load) begin
+      end else if (operand_load && !operand_carry) begin
         operand <= preload;
+      end else if (operand_load) begin
+        operand[0] <= subfilter_sample(history_word, operand_stage);
+        for (int lane = 1; lane < LANES; lane++) begin
+          operand[lane] <= preload[lane - 1];
+        end
       end else if (operand_shift) begin
         operand[0] <= subfilter_sample(history_word, operand_stage);
         for (int lane = 1; lane < LANES; lane++) begin
@@ -281,8 +291,13 @@ module dspc_network
       if (!fir) begin
         operand[0] <= twiddle_operand;
         operand[3:1] <= tree[3:1];
-      end else if (operand_load) begin
+      end else if (operand_load && !operand_carry) begin
         operand <= preload;
+      end else if (operand_load) begin
+        operand[0] <= subfilter_sample(history_word, operand_stage);
+        for (int lane = 1; lane < LANES; lane++) begin
+          operand[lane] <= preload[lane - 1];
+        end
       end else if (operand_shift) begin
         operand[0] <= subfilter_sample(history_word, operand_stage);
         for (int lane = 1; lane < LANES; lane++) begin
@@ -361,6 +376,9 @@ module dspc_network
     end
     if (capture_second) begin
       second_sum <= sum;
+    end
+    if (capture_carry) begin
+      carry <= sum[0];
     end
     if (capture_last) begin
       carry <= second_sum[SUM_SELECT_BITS'(capture_count - 3'd1)];

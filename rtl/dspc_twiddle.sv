@@ -45,7 +45,7 @@ module dspc_twiddle
   always_comb begin
     case (coefficient_stage)
       2'd0: coefficient = widen(table_word[31:0]);
-      2'd1: coefficient = widen(table_word[63:32]);
+      2'd1, 2'd3: coefficient = widen(table_word[63:32]);
       default: coefficient = {18'(signed'(table_word[48:32])), 18'(signed'(table_word[16:0]))};
     endcase
   end
