@@ -5,15 +5,25 @@ set block [ord::get_db_block]
 # ROOT GATES
 # The unit clock gates go to the middle of the core, where the trunk from the south pin ends.
 # A register that drives a gate's enable goes beside it, since the enable is launched at
-# leaf insertion delay and captured near the root.
+# leaf insertion delay and captured near the root. A root gate is an ICG on the clock port's
+# own net inside a gate unit (u_cg_* of a unit, u_cg of a lane); the word gates on that net
+# sit in other units. A level has one gate a lane and six unit gates.
 set core [$block getCoreArea]
 set middle_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set middle_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set step [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
 set row_step [expr {round($row_height * [$block getDbUnitsPerMicron])}]
-set gates [lsort [lmap inst [$block getInsts] {
-    expr {[string match u_cg_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}
+set root_net [[$block findBTerm core_clk] getNet]
+set gates [lsort [lmap iterm [$root_net getITerms] {
+    set inst [$iterm getInst]
+    expr {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"
+          && [regexp {(^|\.)u_cg(_[a-z]+)?\.[^.]+$} [$inst getName]] ? $inst : [continue]}
 }]]
+if {[llength $gates] != $lanes + 6} {
+    error "cts: [llength $gates] root clock gates on [$root_net getName], where $lanes lanes need [expr {$lanes + 6}]"
+}
+puts "cts: [llength $gates] root clock gates: [lmap gate $gates { $gate getName }]"
+
 proc output_driver {net} {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
     return ""

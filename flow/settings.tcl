@@ -12,6 +12,7 @@ set site asap7sc7p5t
 set site_width 0.054
 set row_height 0.270
 set top_module dspc
+set lanes 4
 
 # FLOORPLAN
 set utilization 0.53                 ;# standard cells and macros over the core, at RTL freeze

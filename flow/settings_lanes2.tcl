@@ -1,3 +1,6 @@
+# DESIGN
+set lanes 2
+
 # FLOORPLAN
 # Fixed at the derivative's RTL freeze (RTL of 6f55606). scripts/outline.py sizes the core at 53%
 # from that RTL's synthesis (40,258 cells, 6,055.5 um2 with scan flops, 7,022.4 um2 of SRAM).

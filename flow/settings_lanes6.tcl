@@ -1,3 +1,6 @@
+# DESIGN
+set lanes 6
+
 # FLOORPLAN
 # scripts/outline.py sizes the core at 53% from the derivative's own synthesis (75,792 cells,
 # 11,109.8 um2 with scan flops, and 7,022.4 um2 of SRAM):
