@@ -1,5 +1,6 @@
 set stage_input $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
+set ::scan_pins_free 0                 ;# functional views: test_mode and scan_en held at 0
 source [file join [file dirname [info script]] session.tcl]
 set out $::env(HANDOFF_DIR)
 set corner [lindex [dict keys $corners] 0]

@@ -39,7 +39,9 @@ if {[string match *.odb $stage_input]} {
 }
 
 # CONSTRAINTS
-set ::scan_pins_free 1                 ;# see the test pins in the SDC
+# The layout stages leave the test pins free, so that shift paths get repaired too. The hand-off
+# views set the variable to 0 first and are written under the functional case analysis.
+if {![info exists ::scan_pins_free]} { set ::scan_pins_free 1 }
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
