@@ -146,7 +146,7 @@ $(HANDOFF_SPEF) &: $(HANDOFF_FINISH)/$(TOP).def scripts/handoff_spef.tcl flow/se
 # drivers, which write_timing_model would count into every arc.
 HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/views/func.sdc
 $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(HANDOFF_FINISH)/$(TOP).odb $(HANDOFF_SPEF) flow/handoff.tcl $(FLOW_COMMON) \
-                                      scripts/check_views.py
+                                      scripts/check_views.py $(RTL_LIST)
 	@mkdir -p $(HANDOFF_WORK)/views
 	cp constraints/func.sdc $(HANDOFF_VIEW_SDC)
 	sed '/set_driving_cell/d' constraints/ports.sdc > $(HANDOFF_WORK)/views/ports.sdc
@@ -156,7 +156,8 @@ $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(HANDOFF_FINISH)/$(TOP).odb $(HANDOFF_S
 	      HANDOFF_DIR=$(HANDOFF) $(PNR_RUN) flow/handoff.tcl \
 	      > $(HANDOFF_WORK)/views/$$corner.log 2>&1 || { tail -5 $(HANDOFF_WORK)/views/$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/check_views.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib
+	$(PYTHON) scripts/check_views.py $(HANDOFF)/$(TOP)_slow.lib $(HANDOFF)/$(TOP)_fast.lib \
+	    --design $(RTL_LIST) --sdc constraints/func.sdc
 
 # SDC
 # Each mode's SDC is read at SS and at FF as sign-off reads it, and the two are joined into one

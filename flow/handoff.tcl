@@ -1,8 +1,12 @@
 set stage_input $::env(HANDOFF_ODB)
 set ::clock_tree_built 1
-set ::scan_pins_free 0                 ;# functional views: test_mode and scan_en held at 0
+# The views time the block in operation, with both test pins held low. Left free, the test
+# bypass of the reset synchronizers gives the view arcs from the resets and test_mode to the
+# stream outputs, and checks on the test pins.
+set ::scan_pins_free 0
 source [file join [file dirname [info script]] session.tcl]
 set out $::env(HANDOFF_DIR)
+if {[dict size $corners] != 1} { error "a timing view needs one corner loaded, not [dict keys $corners]" }
 set corner [lindex [dict keys $corners] 0]
 
 # The layout tool stamps its name and version on a view's first line. A fixed header takes its
@@ -23,6 +27,12 @@ proc stamp {path header} {
 # every arc of the view.
 read_spef $out/dspc_$corner.spef
 set_propagated_clock [all_clocks]
+
+# RESETS
+# Both edges of each reset are synchronized inside the block, so the chip can drive the resets
+# from any clock. The bound from each reset pin to its first synchronizer stage is the block's
+# own and is cut here, since the view would otherwise carry it as a setup check on the pin.
+set_false_path -from [get_ports {core_rst_n noc_rst_n}]
 
 # TIMING VIEW
 write_timing_model -library_name dspc_$corner $out/dspc_$corner.lib

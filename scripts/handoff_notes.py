@@ -50,7 +50,8 @@ both corners. They are the parasitics that sign-off timed.
 Timing views and abstract
 -------------------------
 {args.top}_slow.lib and {args.top}_fast.lib are written each in a session with its corner alone, from the
-functional constraints with the test pins left free and without input drivers. Paths through
+functional constraints with both test pins held at 0, without input drivers, and with the resets,
+which are synchronized inside the block, cut from every arc and check. Paths through
 an SRAM are estimates, because the SRAM has a typical timing view only. {args.top}.lef is the
 abstract, with every layer in use blocked over the die.
 

@@ -18,6 +18,7 @@ read_def $::env(HANDOFF_DEF)
 # the nets it reduced by then, so the parasitics are read again afterwards.
 read_spef $spef
 set ::clock_tree_built 1
+set ::scan_pins_free 0
 source $::env(HANDOFF_SDC)
 read_spef $spef
 set_propagated_clock [all_clocks]
