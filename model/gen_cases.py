@@ -99,6 +99,28 @@ def fir_sizes(rng):
         beats += fir_setup(10, 16, h, cont)
         for sample_packet in packets:
             beats += sample_packet
+
+    # New coefficients between continued packets. The history keeps the samples
+    # of the packets before the load, and every output after it uses the new taps.
+    for taps, out_shift, h_scale, words in ((4, 16, 8192, (5, 4)), (10, 17, 16384, (3, 3)),
+                                            (64, 20, 32768, (32, 3))):
+        beats += fir_setup(taps, out_shift, uniform(rng, taps, h_scale), 1)
+        beats += model.samples(*uniform(rng, 2 * words[0]))
+        beats += model.load_coefficients(*uniform(rng, taps, h_scale))
+        beats += model.samples(*uniform(rng, 2 * words[1]))
+
+    # a twiddle load, then coefficients, between continued packets
+    beats += fir_setup(8, 16, uniform(rng, 8, 16384), 1) + model.samples(*uniform(rng, 10))
+    beats += model.load_twiddles() + model.load_coefficients(*uniform(rng, 8, 16384))
+    beats += model.samples(*uniform(rng, 6))
+    return beats
+
+
+# one long packet at each of the shortest tap counts, for the filter rate
+def fir_rate(rng):
+    beats = []
+    for taps in (4, 6, 8):
+        beats += fir_setup(taps, 17, uniform(rng, taps, 16384)) + model.samples(*uniform(rng, 2400))
     return beats
 
 
@@ -194,7 +216,7 @@ def reset_fir(rng):
 
 
 CASES = [(fft2048, 11), (fft_sizes, 12), (fft_fullscale, 13), (fft_length, 14), (fir32, 21),
-         (fir_sizes, 22), (fir_fullscale, 23), (switch, 31), (malformed, 32), (workload, 41),
+         (fir_sizes, 22), (fir_fullscale, 23), (fir_rate, 24), (switch, 31), (malformed, 32), (workload, 41),
          (reset_cfg, 51), (reset_fir, 52)]
 
 

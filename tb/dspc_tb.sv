@@ -83,8 +83,16 @@ module dspc_tb;
   localparam logic [7:0]  OP_SET_FFT = 8'h01;
   localparam logic [7:0]  OP_SET_FIR = 8'h02;
   localparam logic [7:0]  OP_LOAD_TWIDDLES = 8'h03;
+  localparam logic [7:0]  OP_LOAD_COEFFICIENTS = 8'h04;
   localparam int          MODE_FFT = 1;
   localparam int          MODE_FIR = 2;
+
+  // The level's lane count comes from its macro, so that the bench builds on a netlist too.
+`ifdef DSPC_LANES
+  localparam int LANES = `DSPC_LANES;
+`else
+  localparam int LANES = 4;
+`endif
 
   // A configuration header may be accepted only when every earlier result is in the
   // output FIFO, so at most the FIFO (16 words), the east skid buffer (2) and the
@@ -792,9 +800,80 @@ module dspc_tb;
     $display("FIGURE fir32_cycles_per_output %0.3f", span / core_period / outputs);
   endtask
 
+  // Core cycles a filter block of LANES words takes. At six lanes the staging refills one
+  // word a cycle, which holds a 4-tap block to 8 cycles.
+  function automatic real block_cycles(int taps);
+    return (LANES == 6 && taps == 4) ? 8.0 : 1.5 * taps;
+  endfunction
+
+  // Each long FIR packet of fir_rate must leave at the slower of the block rate and one
+  // m_axis beat a noc_clk cycle, measured from result beat 120 to beat 1,080.
+  task automatic test_fir_rate();
+    localparam int FIRST_BEAT = 120;
+    localparam int LAST_BEAT = 1080;
+    localparam int OUTPUTS = 2 * (LAST_BEAT - FIRST_BEAT);
+    int       base;
+    bit [2:0] measured;
+    real      start;
+    real      period;
+    real      span;
+    real      rate;
+    real      block_rate;
+    real      port_rate;
+    real      bound;
+
+    base = results_taken;
+    run_case("fir_rate");
+    analyse(case_in, case_out);
+    if (!one_result_each()) begin
+      stop_now("fir_rate: results do not map onto sample packets");
+      return;
+    end
+
+    // The simulator rounds the core half period to its 1 ps step (813.8 ps runs at 814 ps),
+    // so the bounds take the period as run.
+    @(posedge core_clk);
+    start = $realtime;
+    repeat (8) @(posedge core_clk);
+    period = ($realtime - start) / 8.0;
+
+    measured = '0;
+    port_rate = NOC_PERIOD / 2.0 / period;
+    for (int p = 0, r = 0; p < pkt_first.size(); p++) begin
+      if (!pkt_config[p]) begin
+        if (pkt_mode[p] == MODE_FIR && pkt_size[p] inside {4, 6, 8} && res_length[r] > LAST_BEAT) begin
+          span = out_time[base + res_first[r] + LAST_BEAT] - out_time[base + res_first[r] + FIRST_BEAT];
+          rate = span / period / OUTPUTS;
+          block_rate = block_cycles(pkt_size[p]) / (2 * LANES);
+          bound = (block_rate > port_rate) ? block_rate : port_rate;
+          $display("fir rate, %0d lanes, %0d taps: %0.3f core cycles an output, bound %0.3f (block %0.3f, port %0.3f)",
+                   LANES, pkt_size[p], rate, bound, block_rate, port_rate);
+
+          // One noc_clk and one core_clk period of span cover the phase of the two clocks
+          // at the window's ends.
+          if (span > bound * OUTPUTS * period + NOC_PERIOD + period) begin
+            note_error($sformatf("fir rate at %0d taps: %0.3f core cycles an output, above the bound of %0.3f",
+                                 pkt_size[p], rate, bound));
+          end
+          measured[(pkt_size[p] - 4) / 2] = 1'b1;
+        end
+        r++;
+      end
+    end
+    if (measured != 3'b111) begin
+      stop_now($sformatf("fir_rate lacks a FIR result longer than %0d beats at 4, 6 or 8 taps", LAST_BEAT));
+    end
+  endtask
+
   task automatic test_fir_sizes();
     bit has_continue;
     bit has_odd;
+    bit has_reload;
+    bit has_twiddle_reload;
+    bit filtered;
+    bit twiddled;
+    int reload;
+    logic [7:0] opcode;
 
     load_case("fir_sizes", case_in, case_out);
     analyse(case_in, case_out);
@@ -810,6 +889,35 @@ module dspc_tb;
     end
     if (!has_continue || !has_odd) begin
       stop_now("fir_sizes lacks a continued packet or a packet of an odd number of beats");
+      return;
+    end
+
+    // coefficient loads between continued packets, alone and after a twiddle load
+    has_reload = 1'b0;
+    has_twiddle_reload = 1'b0;
+    filtered = 1'b0;
+    twiddled = 1'b0;
+    reload = 0;
+    foreach (pkt_first[p]) begin
+      opcode = case_in[pkt_first[p]].data[47:40];
+      if (pkt_config[p] && opcode == OP_SET_FIR) begin
+        filtered = 1'b0;
+        twiddled = 1'b0;
+        reload = 0;
+      end else if (pkt_config[p] && opcode == OP_LOAD_TWIDDLES) begin
+        twiddled = filtered;
+      end else if (pkt_config[p] && opcode == OP_LOAD_COEFFICIENTS) begin
+        reload = !filtered ? 0 : twiddled ? 2 : 1;
+      end else if (pkt_mode[p] == MODE_FIR) begin
+        has_reload |= pkt_continue[p] && reload == 1;
+        has_twiddle_reload |= pkt_continue[p] && reload == 2;
+        filtered = 1'b1;
+        twiddled = 1'b0;
+        reload = 0;
+      end
+    end
+    if (!has_reload || !has_twiddle_reload) begin
+      stop_now("fir_sizes lacks a coefficient load between continued packets, alone or after a twiddle load");
       return;
     end
     set_watchdog(case_in.size() + case_out.size(), 60);
@@ -1154,7 +1262,10 @@ module dspc_tb;
         reset_both();
         run_case("fir_fullscale");
       end
-      "fir32": test_fir32();
+      "fir32": begin
+        test_fir32();
+        test_fir_rate();
+      end
       "fir_sizes": test_fir_sizes();
       "switch": test_switch();
       "malformed": begin
