@@ -73,7 +73,7 @@ own_listed = grep -qE "^$(1)-$(2)[[:space:]]" $(PENDING) 2>/dev/null
 # through global placement with the early checks and the floorplan check, and the placed netlist
 # proved equal to the RTL. The levels run side by side, each at CI_LEVEL_THREADS whatever THREADS
 # is, so that a level's steps repeat alike, and each writes its output to ci/LEVEL.log in the
-# build root. The model checks run once before them, and the netlist identity with release 2.1
+# build root. The model checks run once before them, and the netlist identity with release 2.2
 # once after them, on the levels' own synthesis. Every step runs, each level's time and the
 # total are printed, and the last line counts the steps.
 CI_ONCE = model-check cases-check
@@ -168,7 +168,7 @@ signoff:
 # with the routed netlist proved equal to the RTL. The hand-off is completed after the run,
 # because its reports are sign-off's. Every check runs; the target fails if any of them
 # failed, and the last line counts them. signoff-summary.txt keeps the verdict and the count.
-# The levels of release 2.1 are also proved equal to its RTL; the six-lane level has no release.
+# The levels of release 2.2 are also proved equal to its RTL; the six-lane level has no release.
 SIGNOFF_CHECKS = check-cells check-vt check-spares check-power-ratio check-scan check-reset check-timing \
                  equiv-final handoff check-handoff-sdc $(if $(filter fast lanes2,$(LEVEL)),equiv-release)
 SIGNOFF_FLAGS ?=                       # --record after a change that moves a level's figures
@@ -191,16 +191,17 @@ signoff-level: gds handoff-files
 	echo "signoff: $$passed passed, $$failed failed, $$listed listed misses"; \
 	test $$failed -eq 0
 
-# NETLISTS OF RELEASE 2.1
-# The head's RTL must synthesize to release 2.1's netlists at both of its levels, bit for bit.
-# release-netlist-record synthesizes the release commit's own tree, taken with git archive, in a
+# NETLISTS OF RELEASE 2.2
+# The head's RTL must synthesize to release 2.2's netlists at both of its levels, bit for bit.
+# Release 2.2's RTL is that of b07bc1f, which its release commit lays out and signs off.
+# release-netlist-record synthesizes the RTL commit's own tree, taken with git archive, in a
 # scratch folder with the flow of that commit, and writes the sums to RELEASE_NETLISTS.
 # check-release-netlists synthesizes each level at head (or takes the level's synthesis if it is
 # up to date) and fails on any sum that differs from the record's, or on a level that it lacks.
-RELEASE_COMMIT         = 96dc234
+RELEASE_COMMIT         = b07bc1f
 RELEASE_NETLIST_LEVELS = fast lanes2
-RELEASE_NETLISTS       = tests/cases/release-2.1-netlists.sha256
-RELEASE_SCRATCH        = $(abspath $(BUILD_ROOT))/release-2.1
+RELEASE_NETLISTS       = tests/cases/release-2.2-netlists.sha256
+RELEASE_SCRATCH        = $(abspath $(BUILD_ROOT))/release-2.2
 level_folder = case $$level in fast) folder=$(1);; *) folder=$(1)/$$level;; esac
 
 .PHONY: release-netlist-record check-release-netlists
@@ -208,7 +209,7 @@ release-netlist-record:
 	@rm -rf $(RELEASE_SCRATCH) && mkdir -p $(RELEASE_SCRATCH)/source
 	@git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_SCRATCH)/source \
 	    || { echo "release-netlist-record: $(RELEASE_COMMIT) is not in this clone's history"; exit 1; }
-	@{ echo "# sha256 of release 2.1's synthesized netlists by level. Written by make release-netlist-record,"; \
+	@{ echo "# sha256 of release 2.2's synthesized netlists by level. Written by make release-netlist-record,"; \
 	   echo "# which synthesizes the tree of $(RELEASE_COMMIT) with its own flow in a scratch folder; do not edit."; \
 	 } > $(RELEASE_SCRATCH)/record; \
 	for level in $(RELEASE_NETLIST_LEVELS); do \
@@ -235,9 +236,9 @@ check-release-netlists:
 	  $(call level_folder,$(BUILD_ROOT)); \
 	  sum=$$(sha256sum < $$folder/synth/$(TOP).v | cut -d ' ' -f 1); \
 	  if [ "$$sum" = "$$recorded" ]; then \
-	    echo "check-release-netlists: $$level $$sum, equal to release 2.1's"; \
+	    echo "check-release-netlists: $$level $$sum, equal to release 2.2's"; \
 	  else \
-	    echo "check-release-netlists: $$level $$sum differs from release 2.1's $$recorded"; status=1; \
+	    echo "check-release-netlists: $$level $$sum differs from release 2.2's $$recorded"; status=1; \
 	  fi; \
 	done; \
 	exit $$status
