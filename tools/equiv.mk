@@ -96,12 +96,12 @@ equiv-synth: $(EQUIV_SYNTH_NETLIST)
 	@rm -rf $(EQUIV_SYNTH_DIR) && mkdir -p $(EQUIV_SYNTH_DIR)/input
 	$(call equiv_run,$(EQUIV_SYNTH_DIR),$(EQUIV_SYNTH_NETLIST),$(EQUIV_SYNTH_STAGES),,)
 
-# RELEASE 2.1
-# The level's netlist at head against release 2.1's RTL of the same level, with the files and
+# RELEASE 2.2
+# The level's netlist at head against release 2.2's RTL of the same level, with the files and
 # macros of the release's own design description, taken from the repository's history.
 # equiv-synth proves the same netlist equal to the head's RTL first. The release already builds
 # the lane root gates in their generate loop, so the netlist is compared as synthesis wrote it.
-EQUIV_RELEASE_COMMIT ?= 96dc234
+EQUIV_RELEASE_COMMIT ?= b07bc1f
 EQUIV_RELEASE_DIR    ?= $(BUILD)/equiv/release
 EQUIV_RELEASE_DESIGN  = git show $(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON) 2>/dev/null
 EQUIV_RELEASE_FILES   = $(shell $(EQUIV_RELEASE_DESIGN) | \
@@ -114,10 +114,10 @@ equiv-release: private EQUIV_RTL = $(addprefix $(EQUIV_RELEASE_DIR)/,$(EQUIV_REL
 equiv-release: private EQUIV_DEFINES = $(EQUIV_RELEASE_DEFINES)
 equiv-release: equiv-synth
 	@git cat-file -e $(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON) 2>/dev/null \
-	    || { echo "equiv: release 2.1 ($(EQUIV_RELEASE_COMMIT)) has no $(DESIGN_JSON), so LEVEL=$(LEVEL) has no release RTL"; exit 1; }
+	    || { echo "equiv: release 2.2 ($(EQUIV_RELEASE_COMMIT)) has no $(DESIGN_JSON), so LEVEL=$(LEVEL) has no release RTL"; exit 1; }
 	@test -n "$(EQUIV_RELEASE_FILES)" || { echo "equiv: no RTL files in $(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON)"; exit 1; }
 	@rm -rf $(EQUIV_RELEASE_DIR) && mkdir -p $(EQUIV_RELEASE_DIR)/input
 	@git archive $(EQUIV_RELEASE_COMMIT) $(EQUIV_RELEASE_FILES) | tar -x -C $(EQUIV_RELEASE_DIR) \
-	    || { echo "equiv: release 2.1's RTL ($(EQUIV_RELEASE_COMMIT)) is not in this clone's history"; exit 1; }
-	@echo "equiv: $(LEVEL) at head against release 2.1's RTL ($(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON), macros: $(or $(EQUIV_DEFINES),none))"
+	    || { echo "equiv: release 2.2's RTL ($(EQUIV_RELEASE_COMMIT)) is not in this clone's history"; exit 1; }
+	@echo "equiv: $(LEVEL) at head against release 2.2's RTL ($(EQUIV_RELEASE_COMMIT):$(DESIGN_JSON), macros: $(or $(EQUIV_DEFINES),none))"
 	$(call equiv_run,$(EQUIV_RELEASE_DIR),$(EQUIV_SYNTH_NETLIST),$(EQUIV_SYNTH_STAGES),,)
