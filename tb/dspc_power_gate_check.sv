@@ -6,6 +6,7 @@ module dspc_power_gate_check (
 );
 
   localparam int LANES = dspc_pkg::LANES;
+  localparam int RESULT_WORDS = (LANES == 6) ? 32 : 16;   // the engine's FIR result buffer
 
   localparam logic [2:0] STATE_TWIDDLE = 3'd2;  // input interface states
   localparam logic [2:0] STATE_COEF = 3'd3;
@@ -359,7 +360,7 @@ module dspc_power_gate_check (
   logic [LANES+5:0] root_open;
   logic [15:0]      fifo_open;
   logic [LANES-1:0] staging_open;
-  logic [15:0]      result_open;
+  logic [RESULT_WORDS-1:0] result_open;
 
   assign root_open = {dut.u_cg_control.enable_q, dut.u_cg_output.enable_q, dut.u_cg_history.enable_q,
                       dut.u_cg_twiddle.enable_q, dut.u_cg_crossbar.enable_q, dut.u_cg_network.enable_q,
@@ -367,6 +368,9 @@ module dspc_power_gate_check (
 
   for (genvar word = 0; word < 16; word++) begin : gen_fifo
     assign fifo_open[word] = dut.u_fifo.gen_entry[word].u_gate.enable;
+  end
+
+  for (genvar word = 0; word < RESULT_WORDS; word++) begin : gen_result
     assign result_open[word] = dut.u_engine.u_fir_control.gen_result[word].u_gate.enable;
   end
 
