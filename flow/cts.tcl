@@ -29,6 +29,7 @@ proc output_driver {net} {
     return ""
 }
 set offset [expr {-([llength $gates] - 1) * $step / 2}]
+set enable_registers {}
 foreach gate $gates {
     set x [expr {$middle_x + $offset}]
     $gate setLocation $x $middle_y
@@ -44,12 +45,17 @@ foreach gate $gates {
         foreach inst [concat $between [list $driver]] {
             $inst setLocation $x [expr {$middle_y + [incr row] * $row_step}]
         }
+        dict set enable_registers $gate $driver
     } else {
-        puts "cts: the enable of [$gate getName] does not come straight from a register"
+        error "cts: the enable of [$gate getName] does not come straight from a register"
     }
     incr offset $step
 }
 detailed_placement
+
+# The tree builder resizes a clock gate and moves it toward its sinks unless the gate is
+# locked, which took every root gate up to 75 um from the middle, so the gates stay locked.
+foreach gate $gates { $gate setPlacementStatus LOCKED }
 
 # SRAM CLOCKS
 # The macros come off the tree so that it balances the registers alone. Each is hung back on
@@ -149,9 +155,25 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 
+# ROOT GATES AFTER THE TREE
+# Each root gate must still stand in the middle with its enable register beside it.
+set far {}
+set gate_report {}
+foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set register [dict get $enable_registers $gate]
+    lassign [$register getLocation] register_x register_y
+    set distance [expr {double(abs($x - $register_x) + abs($y - $register_y)) / [$block getDbUnitsPerMicron]}]
+    lappend gate_report "root gate [$gate getName] at [format {%.3f %.3f} [expr {double($x) / [$block getDbUnitsPerMicron]}] \
+        [expr {double($y) / [$block getDbUnitsPerMicron]}]] um, enable register [format %.2f $distance] um away"
+    if {$distance > $enable_reach} { lappend far [$gate getName] }
+}
+if {[llength $far]} { error "cts: enable registers more than $enable_reach um from their root gates: $far" }
+
 # REPORT
 estimate_parasitics -placement
 set report [open $build/cts/report.txt w]
+puts $report [join $gate_report \n]
 puts $report [join $sram_report \n]
 foreach side {max min} name {setup hold} {
     puts $report "$name worst slack [format %.1f [worst_slack -$side]] ps, total [format %.1f [total_negative_slack -$side]] ps"

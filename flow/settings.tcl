@@ -88,6 +88,7 @@ set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12
 # of the same netlist, 657 or 393 leaves (cts-01).
 set clock_cluster_size 40              ;# sinks a leaf buffer drives at most
 set clock_cluster_diameter 60          ;# um, span of a leaf cluster
+set enable_reach 3.0                 ;# um from a root gate to its enable register, at most
 set sram_clock_lead 2                ;# buffer stages ahead of the wrapper registers
 set sram_clock_buffer BUFx8_ASAP7_75t_R
 set sram_clock_tap BUFx12f_ASAP7_75t_R
