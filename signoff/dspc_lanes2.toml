@@ -119,7 +119,7 @@ names = ["scan_lockup*"]
 reason = "lockup latches where a scan chain changes clock"
 
 # VIEWS
-# The committed views of release 2.1 equal the hand-off's.
+# The committed views of release 2.2 equal the hand-off's.
 [[rebuilt]]
 committed = "views/lanes2/dspc_slow.lib"
 built = "build/lanes2/handoff/dspc_slow.lib"
