@@ -641,9 +641,10 @@ filter widths that the plan did not list.
      - At 4 taps the six-lane block period is 8 cycles, not ``3T/2`` = 6, because the staging
        refills one word a cycle.
      - minor
-     - No figure changes, since the port is slower still. The interface document gives the
-       block period.
-     - ``test=fir_sizes``, interface document
+     - No figure changes, since the port is slower still (0.768 cycles an output). The
+       32-word result buffer at six lanes keeps enough blocks in flight for the port's rate to
+       bind at 4 and 6 taps and the block period at 8. The interface document gives both.
+     - ``test=fir32`` (its filter-rate check at 4, 6 and 8 taps), interface document
    * - S8
      - The power clock-gate checker compared a fixed list of registers, so new six-lane
        control registers would go unchecked.

@@ -239,7 +239,8 @@ is not FIR. A set FFT or set FIR with
 ``tlast`` = 0 on its header is applied, and its further beats are dropped with
 the flag set. A load of the wrong length is completed (a short load keeps what
 it wrote, a long one drops the extra beats), sets the dropped flag and leaves
-its table marked not loaded.
+its table marked not loaded. A dropped packet changes no state but the dropped
+flag, and a dropped sample packet does not enter the FIR history.
 
 The block is configured when a mode is set and, for FFT, the twiddles are
 loaded, or, for FIR, the coefficients are loaded. A sample packet that starts
@@ -355,10 +356,16 @@ derivative prints 6,226 and 11.989 (fir-01) and the six-lane one 2,130 and
      - 7,781
      - 4,709
      - 3,683
-   * - issue cycles of one pass of ``N`` points
+   * - issue cycles ``I`` of one pass of ``N`` points
      - ``N/2``
      - ``N/4``
-     - ``N/8`` jobs, three in every four cycles (341 cycles at 2048 points)
+     - ``N/8`` jobs, three in every four cycles (``N/6``, 341 cycles at 2048 points)
+   * - ``N``-point transform, last input beat to first result beat, for a
+       transform whose start does not wait for an unload, with ``P`` =
+       ``ceil(log2n/2)`` passes
+     - ``P (I + 10) + 23``, at most 2 more
+     - ``P (I + 10) + 23``, at most 2 more (101.3 at 64 points and 713.3 at 512 in fft-latency-01)
+     - ``P (I + 10) + 23``, at most 2 more
    * - unload of a 2048-point result (1,024 ``noc_clk`` beats)
      - about 1,573
      - about 1,573
@@ -370,7 +377,15 @@ derivative prints 6,226 and 11.989 (fir-01) and the six-lane one 2,130 and
    * - FIR cycles an output sample for ``T`` taps (32 taps on the bench)
      - ``3T/8`` (11.992)
      - ``3T/16`` (5.986)
-     - ``T/8`` (3.998)
+     - ``T/8`` (2/3 at 4 taps) (3.998)
+
+The output port sends one beat, two samples, a ``noc_clk`` cycle, so a filter
+leaves at the slower of its block rate and 0.768 cycles an output. That binds at
+4 taps at four lanes and at 4 and 6 taps at six lanes (0.768 on the bench's
+fir32 run, which also checks 4, 6 and 8 taps at every level). The first block
+of a continued packet after a coefficient or twiddle load takes ``T/2`` cycles
+more, because it forms the carried sum of the word before it again with the new
+taps.
 
 The latency of a transform that waits for the previous result's unload grows
 by that wait. ``s_axis_tready`` is low for the same reasons at every level, for
@@ -426,6 +441,11 @@ mode (``test_mode`` = 1) the reset inputs act on the functional flip-flops
 directly.
 
 No port accepts a transfer while the logic behind it is in reset.
+A reset acts through its synchronizers, so ``s_axis`` can still accept a beat
+at the first two ``core_clk`` edges after ``core_rst_n`` falls and at the first
+four after ``noc_rst_n`` falls, ``m_axis`` at the first two ``noc_clk`` edges
+after ``noc_rst_n`` falls, and after ``core_rst_n`` falls the east output
+register can still take a new beat at the first two ``noc_clk`` edges.
 ``s_axis_tready`` is low while the core domain is in reset and ``m_axis_tvalid``
 is low while the network domain is in reset.
 

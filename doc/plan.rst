@@ -287,12 +287,18 @@ and history reads fall in cycles 1 to ``K-1`` of each accumulation, one bank a
 cycle. A read reaches the lane four cycles after its request, so reads are
 requested ahead of use (for 4 and 6 taps, for the accumulation after next).
 Words before the start of the history read as zero, and ``Y1(k0-1)`` is
-carried from the previous block (zero at the start). A packet whose length is
+carried from the previous block (zero at the start). The carried sum holds the
+taps of the block that formed it, so the first block after a table load forms
+``Y1(k0-1)`` again with the new taps. It runs a fourth accumulation of ``K``
+cycles between ``Y0`` and ``Y1``, the carry stage, in which the chain starts one
+word back (lane 0 takes history word ``k0-1`` in cycle 0, lane ``l`` the block's
+word ``l-1``) with the ``X1`` forms and ``H1``, and lane 0's sum becomes the
+carry. A block that starts a new history skips it. A packet whose length is
 not a multiple of four words ends with a partial block whose missing words are
 zero; only the words of the packet are sent. The post-adders' results leave
 one lane a cycle: the output shift takes one cycle and the saturation the
-next, into a result buffer of 16 words, enough for one block every ``3K``
-cycles at every tap count. A block starts only when the buffer has room for its
+next, into a result buffer of 16 words (32 at six lanes), enough for one block
+every ``3K`` cycles at every tap count. A block starts only when the buffer has room for its
 four results, counting blocks in flight. With ``continue`` set, the next
 packet's first word takes the history position after the previous packet's
 last word, and ``Y1`` of that word is carried, so the zero words of a partial
@@ -429,7 +435,7 @@ arrives.
 
 Register words that load only on their own enable get one ``ICGx1`` gate each,
 opened by that word's load, so they hold still between loads: the FIFO's
-sixteen entries, the FIR result buffer's sixteen words and the four staging
+sixteen entries, the FIR result buffer's words (16, or 32 at six lanes) and the staging
 words, the lanes' FIR sums, and the input interface's data words (head, skid,
 data bank write, table write and FIR sample, 64 bits each). The head and skid
 words load only with a beat. The head word's enable is its own (a free head
@@ -527,6 +533,10 @@ Engine and sequencer:
      - in
      - one-cycle pulse, given while ``busy`` is low: the next block starts a
        new history with a zero ``Y1`` carry
+   * - ``tables_written``
+     - in
+     - high while a table load runs: the next block that continues the history
+       forms its ``Y1`` carry again (the carry stage)
    * - ``fir_in_valid``, ``fir_in_ready``, ``fir_in_data[63:0]``,
        ``fir_in_first``, ``fir_in_last``
      - in, out, in, in, in
@@ -587,6 +597,10 @@ settings from then on.
 - West end: input interface and packet decoder, next to the west ports. East
   end: output path and the FIFO, with the noc domain at the east edge.
 - Clock entry on the south edge at the middle, the root gates at the centre.
+  The clock-tree stage finds every root gate (one a lane and six unit gates),
+  places each with its enable register one row above it, and locks the gates,
+  since the tree builder otherwise resizes a gate and moves it toward its sinks.
+  It fails if an enable register ends more than 3 um from its gate.
 - Signals on M1 to M7; M8 and M9 carry only power. Grid: M1 rails, straps on
   M5 and M6 over the whole core and over the macros (whose supply pins are on
   M4), M7 joins to M8 and M9, and the block's supply pins are the M9 straps.
@@ -1513,11 +1527,13 @@ a block period of 48 cycles. The fast FIR itself is the four-lane one
   preload register in cycle 0, and the chain then shifts lane ``l-1`` into
   lane ``l``, with lane 0 fed from the history (word ``k0 - i``).
 - Six post-adder pairs form the outputs, and the result words leave one lane a
-  cycle, under a three-bit output lane counter, into the 16-word result buffer.
+  cycle, under a three-bit output lane counter, into the 32-word result buffer.
   A block starts only when the buffer has room for its six results, counting
-  blocks in flight. The buffer holds two blocks' results and four words more,
-  and at 32 taps the port drains a block's six words in about 9.2 of its 48
-  cycles.
+  blocks in flight. A block's words stay counted from its start until they
+  leave the buffer, about ``3T/2 + 15`` cycles, so 16 words (two blocks) would
+  hold 4 to 8 taps to ``max(3T, 3T/2 + 15)`` cycles a pair of blocks, slower
+  than the port. The 32 words hold five blocks' results and two words more, and
+  at 32 taps the port drains a block's six words in about 9.2 of its 48 cycles.
 
 The model's FIR check covers 4 to 64 taps at six lanes with these writes. It
 holds every history bank to one access a cycle and every read to the word it
@@ -1709,6 +1725,24 @@ The testbench's SRAM model writes plainly and puts a changing noise word on its
 output after every edge that is not a read, because the macro's output is
 undefined then. A unit that takes a word that no read asked for therefore gets
 wrong data.
+
+Two filter checks go beyond the model's values:
+
+- ``fir_sizes`` holds coefficient loads between continued packets at 4, 10 and
+  64 taps, and one at 8 taps after a twiddle load, with nonzero old and new
+  taps. The model's values are the direct convolution over the kept history
+  with the loaded taps, so a carried sum of the old taps fails the runs that
+  replay the case (``fir_sizes``, ``backpressure`` and ``ratio``). The
+  testbench stops if the case loses either kind of load.
+- ``test=fir32`` also runs ``fir_rate``, one packet of 1,200 words at each of
+  4, 6 and 8 taps, and fails when the time from result beat 120 to beat 1,080
+  exceeds the slower of the block period and one ``m_axis`` beat a ``noc_clk``
+  cycle, by more than a period of each clock.
+
+Before the carry stage and the 32-word six-lane result buffer, the first gave
+four errors at every level, each on the first sample after a load, and the
+second 0.875, 1.000 and 1.125 cycles an output at six lanes against 0.768, 0.768
+and 1.000.
 
 Clock-gate checks
 ~~~~~~~~~~~~~~~~~
