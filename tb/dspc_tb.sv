@@ -763,6 +763,31 @@ module dspc_tb;
     wait_done();
   endtask
 
+  // Last input beat to first result beat of each transform, for the interface document's
+  // latency row.
+  task automatic test_fft_sizes();
+    int in_base;
+    int out_base;
+
+    in_base = in_accepted;
+    out_base = results_taken;
+    run_case("fft_sizes");
+    analyse(case_in, case_out);
+    if (!one_result_each()) begin
+      stop_now("fft_sizes: results do not map onto sample packets");
+      return;
+    end
+    for (int p = 0, r = 0; p < pkt_first.size(); p++) begin
+      if (!pkt_config[p]) begin
+        if (pkt_mode[p] == MODE_FFT) begin
+          $display("fft latency, %0d points: %0.1f core cycles", 1 << pkt_size[p],
+                   (out_time[out_base + res_first[r]] - in_accept_time[in_base + pkt_last[p]]) / core_period);
+        end
+        r++;
+      end
+    end
+  endtask
+
   // Mean core cycles per output sample of every 32-tap result packet, from its ninth
   // beat on, with both streams running freely.
   task automatic test_fir32();
@@ -1256,7 +1281,7 @@ module dspc_tb;
     reset_both();
     case (test_name)
       "fft2048": run_case("fft2048");
-      "fft_sizes": run_case("fft_sizes");
+      "fft_sizes": test_fft_sizes();
       "fullscale": begin
         run_case("fft_fullscale");
         reset_both();
