@@ -11,19 +11,18 @@ same block with two lanes instead of four in a die of 188.460 x 135.540 um,
 for the chip's smaller part (section The two-lane derivative). The port
 behaviour is in the interface document and the derivations are in the plan.
 
-Release 2.1 ships both levels from one commit. Every figure here is from
-signoff-21, its release run, unless the text names another run. signoff-21 is
-``make signoff SIGNOFF_FLAGS=--record`` in a clean clone at commit 3868095,
-which built both levels to GDS side by side and signed each off with its
-configuration and the project's own checks. The release commit 96dc234
-adds its records and figures. These notes were written from the same run after
-that commit; a chip takes release 2.1's views and pins from 96dc234, which
-every later commit builds again. Figures taken from a
+Release 2.2 ships both levels from one commit. Every figure here is from
+signoff-24, its release run, unless the text names another run. signoff-24 is
+``make signoff SIGNOFF_FLAGS=--record`` at commit 64adb55, which built both
+levels to GDS side by side and signed each off with its configuration and the
+project's own checks. The release commit RELEASE_COMMIT adds its records and
+figures. These notes were written from the same run, and a chip takes release
+2.2's views and pins from RELEASE_COMMIT. Figures taken from a
 sign-off report (``build/signoff/dspc_fast/report.json``, and
 ``build/lanes2/signoff/dspc_lanes2/report.json`` for the derivative) name its
 key in the column "Figure", so that a later run can replace them row by row.
 
-.. list-table:: signoff-21 (3868095)
+.. list-table:: signoff-24 (64adb55)
    :header-rows: 1
 
    * - Level
@@ -34,107 +33,137 @@ key in the column "Figure", so that a later run can replace them row by row.
      - SIGNOFF PASS, 30 passed; not applicable: antenna, levels, faults,
        record
      - 12 passed, 0 failed
-     - 56.8 min, 18.9 GB
+     - 47.5 min, 18.7 GB
    * - ``dspc_lanes2``
      - SIGNOFF PASS, 30 passed; not applicable: antenna, levels, faults,
        record
-     - 11 passed, 0 failed
-     - 46.7 min, 12.8 GB
+     - 11 passed, 0 failed, 1 listed miss
+     - 44.1 min, 15.4 GB
 
-``make signoff`` ended with exit 0. The own checks are the sign-off run and
-the project's checks of cells, threshold, spares, power ratio, scan, reset,
-flat timing, final-netlist equivalence, hand-off and hand-off SDC. The
-four-lane grade has one more, the proof that its RTL equals release 2.0's
-(``make equiv-release``). With ``--record`` the record check writes 20 figures
-of each level to ``runs/signoff.csv`` and compares none, so it counts as not
+The runs of both levels ended with exit 0. ``make signoff`` goes on to the
+six-lane level (lanes6-10), which has no release, so the exit status of the
+whole target is not given here. The own checks are the sign-off run and the
+project's checks of cells, threshold, spares, power ratio, scan, reset, flat
+timing, final-netlist equivalence, hand-off and hand-off SDC, and the proof
+that the level's netlist equals release 2.2's RTL (``make equiv-release``). At
+two lanes the hand-off SDC's port slack lies up to 1.340 ps from sign-off's,
+against the check's limit of 1 ps, and the check counts as a listed miss (row
+``lanes2-check-handoff-sdc`` of signoff/pending, section Clocks and timing of
+the derivative). With ``--record`` the record check writes 20 figures of each
+level to ``runs/signoff.csv`` and compares none, so it counts as not
 applicable. The hand-off's ``reports/`` and ``NOTES.txt`` of both levels were
 written from this run.
 
-Release 2.1
+Release 2.2
 -----------
 
-For the four-lane grade, release 2.1 is a new layout of release 2.0's function
-at the same outline and pins. ``core_clk`` runs at 813.8 ps (1228.8 MHz),
-``noc_clk`` at 1250 ps and scan shift at 10 ns, with release 2.0's clock
-uncertainties, 5% OCV and port budgets. The root gates of the four lanes
-moved into a generate loop (``gen_cg_lane[i].u_cg``), and their new names
-change the placement (power-03). ``make equiv-release`` proved the RTL equal to release
-2.0's in signoff-21. Two flow changes came with the new layout:
+Release 2.2 is a new layout of both levels at release 2.1's outlines and pins,
+from RTL that mends the FIR carry after a table load (b07bc1f). After a table
+load, the first block of a continued FIR packet recomputes the post-adders'
+Y1 carry with the new taps in a fourth accumulation, which costs ``T/2`` cycles
+once. The function changes only in that the first output after a coefficient
+load between continued packets is now correct. The same commit gives the
+six-lane FIR result buffer 32 words, and two and four lanes keep 16.
+``core_clk`` runs at 813.8 ps (1228.8 MHz), ``noc_clk`` at 1250 ps and scan
+shift at 10 ns, with release 2.0's clock uncertainties, 5% OCV and port
+budgets. Two flow changes came with the new layouts:
 
-- The spare lattice went from 12 to 11.5 um, after one point of the cell area
-  lay 15.07 um from a complete group (signoff-18).
-- The clock tree's leaf clusters are bounded at 40 sinks within 60 um, so
-  that one netlist gives one tree size whatever the placement (cts-01).
+- The hand-off timing views are written with ``test_mode`` and ``scan_en``
+  held at 0 and the raw resets cut, so they carry no arc or check at the
+  resets or the test pins. The views' check, which ``make views`` and the
+  flow run, fails on any such arc or check.
+- The clock-tree stage finds every root clock gate, one a lane and six unit
+  gates, places each with its enable register in the middle of the core and
+  locks the gates before the tree is built. Without the lock the tree builder
+  resized them (ICGx2 to ICGx4 up to ICGx8DC) and moved them toward their
+  sinks. ``build/cts/report.txt``, and ``build/lanes2/cts/report.txt`` for the
+  derivative, give each gate's place and its distance to its enable register.
 
-Between the two releases, signoff-19 (064e056) signed off the renamed gates
-and the finer lattice before the tree was bounded (Bareilly-DSPC release
-notes, section After release 2.0).
+``make equiv-release`` and ``make check-release-netlists`` now refer to
+release 2.2's RTL (b07bc1f). Between the two releases, signoff-23 (82ac164)
+signed off the new RTL on layouts made before the gates were locked, and was
+not kept (run record release-2.2). Release 2.1's spare lattice of 11.5 um
+(signoff-18) and its leaf clusters of at most 40 sinks within 60 um (cts-01)
+stay as they were.
 
-.. list-table:: The four-lane grade, release 2.0 against release 2.1
+.. list-table:: The four-lane grade, release 2.1 against release 2.2
    :header-rows: 1
 
    * - Figure
-     - Release 2.0 (signoff-14, f7a1d2a)
      - Release 2.1 (signoff-21, 3868095)
+     - Release 2.2 (signoff-24, 64adb55)
    * - Views in ``views/``
-     - of layout fast-02
-     - of the new layout, equal to signoff-21's built views (``rebuilt``)
+     - of signoff-21's layout, with 24 arcs and checks at the resets and
+       test pins in each view
+     - of the new layout, with none, equal to signoff-24's built views
+       (``rebuilt``)
    * - Clock tree buffers, both clocks
-     - 679 (power-03)
      - 660, of which 647 on ``core_clk`` and 13 on ``noc_clk``
+     - 629, of which 613 on ``core_clk`` and 16 on ``noc_clk``
    * - ``core_clk`` insertion delay at SS, TT, FF
-     - 274.3, 192.5, 147.4 ps
      - 296.5, 206.7, 156.8 ps
+     - 299.9, 208.8, 158.1 ps
    * - ``noc_clk`` insertion delay at SS, TT, FF
-     - 99.2, 69.8, 53.3 ps
      - 103.2, 72.5, 55.4 ps
+     - 98.3, 69.3, 53.1 ps
    * - Skew over the whole tree at SS
-     - 35.8 ps
      - 27.8 ps
+     - 86.4 ps
    * - Setup at SS, func and shift
-     - +34.6, +44.4 ps
      - +36.2, +46.2 ps
+     - +25.3, +42.9 ps
    * - Hold at FF
-     - +12.0 ps
      - +11.9 ps
+     - +13.7 ps
+   * - Scan chains returning the pattern inverted
+     - 0 to 3, of 1,411 flops
+     - 0 to 5, of 1,411 flops
    * - Spare groups, spare cells
-     - 152, 2,736 (3.82%), 12 um lattice
      - 135, 2,430 (3.41%), 11.5 um lattice
+     - 135, 2,430 (3.47%), 11.5 um lattice
    * - Sustained standard-cell power at TT
-     - 23.53 mW, 19.2 pJ a core cycle
      - 23.57 mW, 19.2 pJ a core cycle
+     - 23.49 mW, 19.1 pJ a core cycle
    * - Idle standard-cell power, share of sustained
-     - 2.24 mW, 9.5%
      - 2.23 mW, 9.5%
+     - 2.06 mW, 8.8%
    * - Hand-off SDC against sign-off's port slack
-     - 0.158 ps
-     - 0.297 ps (limit 1 ps)
-   * - Pins, outline, function
+     - 0.297 ps
+     - 0.590 ps (limit 1 ps)
+   * - Pins and outline
      - release 1.3's
-     - unchanged (``frozen`` 0 changes, RTL proved equal)
+     - unchanged (``frozen`` 0 changes)
+   * - Function
+     - release 2.0's
+     - the first FIR output after a coefficient load between continued
+       packets mended
 
 Both tree counts take every buffer between a clock port and the clock pins,
-the SRAM clock buffers included. Release 2.0's is the power breakdown's count
-of its layout in power-03, and release 2.1's comes from
-``scripts/clock_tree_report.py`` on signoff-21's routed DEF.
+the SRAM clock buffers included, and come from
+``scripts/clock_tree_report.py`` on the routed DEF of each run. In signoff-24
+the ten root gates are ICGx2 cells in the middle of the core, from 88.7 to
+115.5 um in x and 73.2 to 73.7 um in y, and each lies within 1.40 um of its
+enable register.
 
-Pins, outline and function do not change, so a chip floorplan made for release
-2.0 holds as it stands. The cells, placement, wires and scan chains are new,
-so the chip must take every file of the hand-off again. Its clock tree must
-match the new insertion delays, which are 22.2 ps later on ``core_clk`` at SS,
-and its test patterns must be generated from release 2.1's ``dspc.v``.
+Pins and outline do not change, so a chip floorplan made for release 2.1
+holds as it stands. The cells, placement, wires and scan chains are new, so
+the chip must take every file of the hand-off again. Its clock tree must match
+the new insertion delays, which are 3.4 ps later on ``core_clk`` and 4.9 ps
+earlier on ``noc_clk`` at SS, and its test patterns must be generated from
+release 2.2's ``dspc.v``, which has two more inverting chains (section Scan
+chains).
 
 Every signal pin keeps release 1.3's place, layer and shape. The floorplan
 places every pin from ``flow/pins.def``, which ``scripts/pins_from_def.py``
 wrote from release 1.2's routed DEF (release 1.3 changed no pin). Sign-off's
 ``frozen`` check holds pins, pin order, outline and ports to that file and
-counted 0 changes in signoff-21. We also compared the PINS section of
-signoff-21's routed DEF with that of ``flow/pins.def``. Both hold the same 167
+counted 0 changes in signoff-24. We also compared the PINS section of
+signoff-24's routed DEF with that of ``flow/pins.def``. Both hold the same 167
 pins, 165 signal pins and the two supply pins, in the same order, and the two
 sections are identical line for line.
 
-Release 2.0's integration notes are this document at commit 97bd830, and
-release 1.3's at 421395b.
+Release 2.1's integration notes are this document at commit ee96070, release
+2.0's at 97bd830 and release 1.3's at 421395b.
 
 Hand-off
 --------
@@ -146,7 +175,7 @@ are taken from the whole sign-off run of the same layout and from the two
 power runs of check-power-ratio, so ``make signoff`` writes them after its
 run. The abstract and the timing views of the released layout are also
 committed under ``views/``, and sign-off's ``rebuilt`` check holds them to the
-built ones. In signoff-21 it found no entry that differs.
+built ones. In signoff-24 it found no entry that differs.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +203,8 @@ built ones. In signoff-21 it found no entry that differs.
      - flat timing of the chip
    * - ``dspc_slow.lib``, ``dspc_fast.lib``
      - timing views at SS and FF, each written in a session with its corner
-       alone and without input drivers
+       alone and without input drivers, with ``test_mode`` and ``scan_en``
+       at 0 and the raw resets cut
      - chip timing with the block as a macro
    * - ``dspc_func.sdc``, ``dspc_shift.sdc``
      - the block's constraints in each mode, in plain SDC that any timer reads
@@ -207,6 +237,13 @@ built ones. In signoff-21 it found no entry that differs.
 of ``reports/``. The folder ``work/`` beside them holds the intermediate files of
 ``make handoff-files`` and is not among them.
 
+The timing views hold no arc or check at ``core_rst_n``, ``noc_rst_n``,
+``test_mode`` or ``scan_en``. When signoff-24's views were written, the views'
+check found none at either level, and the fast view's clock-to-output arcs
+were at most 0.555 of the slow view's at four lanes and 0.569 at two (limit
+0.8). The raw resets' bound of 813.8 ps (section Resets and test mode) is
+therefore timed only flat, with ``dspc_func.sdc``.
+
 The pin and cell lists are generated. ``scripts/pin_order.py`` reads the
 routed DEF and the functional constraints, ``scripts/cell_report.py`` reads the
 routed DEF, the kit's LEF sizes and the cell lists that
@@ -216,7 +253,7 @@ with a line that names its generator. ``scripts/handoff_reports.py`` gathers
 ``reports/`` and stops if a run read another DEF or if the sign-off run failed
 or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 
-.. list-table:: Cell usage of the four-lane grade, signoff-21
+.. list-table:: Cell usage of the four-lane grade, signoff-24
    :header-rows: 1
 
    * - Group
@@ -224,32 +261,32 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
      - Area (um2)
      - Figure
    * - logic, LVT
-     - 14,893
-     - 1,910.8
+     - 15,325
+     - 1,978.0
      -
    * - logic, RVT
-     - 51,231
-     - 7,223.1
+     - 49,420
+     - 7,095.5
      -
    * - logic, SLVT
-     - 5,153 (7.2%)
-     - 407.3
+     - 5,317 (7.6%)
+     - 413.8
      -
    * - logic, all
-     - 71,277
-     - 9,541.2
+     - 70,062
+     - 9,487.4
      - ``placed_cells``, ``cell_area_um2``
    * - tap
      - 5,430
      - 158.3
      -
    * - fill
-     - 37,844
-     - 785.5
+     - 39,120
+     - 813.8
      -
    * - decap
-     - 54,295
-     - 11,080.1
+     - 55,123
+     - 11,105.6
      -
    * - SRAM
      - 10
@@ -261,30 +298,26 @@ take 352.3 um2 together (see Spare cells below).
 
 Each hand-off SDC counts the port budgets from one register of each clock, and
 its head gives how far the budgets can then be off at SS and FF. In
-signoff-21's four-lane hand-off that is 0.296 ps on ``core_clk`` and 0.116 ps
+signoff-24's four-lane hand-off that is 0.590 ps on ``core_clk`` and 0.022 ps
 on ``noc_clk``. ``make check-handoff-sdc``, which ``make signoff`` runs, reads
 each mode's SDC in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For
 setup and for hold, the worst slack of the paths from inputs and of the paths
 to outputs, and the slack at each of their endpoints, must lie within 1 ps of
-sign-off's timing tables of the same layout. In signoff-21 the worst slacks
-differed by at most 0.297 ps (func, setup at FF, from inputs and to outputs),
-and single endpoints by at most 0.297 ps as well.
+sign-off's timing tables of the same layout. In signoff-24 the worst slacks
+differed by at most 0.590 ps (func, setup at SS and at FF), and single
+endpoints by at most 0.590 ps as well. The derivative's SDCs do not
+meet the 1 ps on this layout (section Clocks and timing of the derivative).
 
-signoff-21's hand-off SDCs were written by ``scripts/handoff_sdc.py`` as it
-stood at 3868095. The script changed after the run, at d1ac4c1, so that the
-reference register is held to zero offset only on the setup side (run record
-handoff-sdc-01). signoff-22, ``make signoff`` in a clean clone of the release
-commit 96dc234, built the same layouts and wrote the hand-off with the fixed
-script; a chip takes that hand-off. Its four-lane SDCs lie at most 0.297 ps
-from sign-off's as before, and the derivative's at most 0.772 ps (setup from
-inputs at SS), where signoff-21's had 0.900 ps on hold.
+The SDCs of both levels were written by ``scripts/handoff_sdc.py``, which has
+held the reference register to zero offset on the setup side alone since
+d1ac4c1 (run record handoff-sdc-01).
 
 Pins
 ----
 
 Signal pins sit on M4 on the west and east edges (0.084 x 0.024 um) and on M3
 on the south edge (0.018 x 0.037 or 0.038 um), each touching the die edge. The
-north edge has no pins. The table sums up ``dspc_pins.txt`` of signoff-21 by
+north edge has no pins. The table sums up ``dspc_pins.txt`` of signoff-24 by
 bus. A position is the pin centre along its edge in um from the die's
 south-west corner, y on the west and east edges and x on the south edge. The
 clock is the one that the functional constraints time the pin against.
@@ -376,7 +409,7 @@ across the middle of the edge. Their southern 7 um (up to 55.500 um) hold
 ``noc_rst_n`` and the valid, ready, user and last pins, and the data bits
 follow to the north with ``noc_clk`` among them.
 
-These are the pins of releases 1.2 to 2.0, so a chip floorplan made for any of
+These are the pins of releases 1.2 to 2.2, so a chip floorplan made for any of
 them holds as it stands. Release 1.2's pin placer placed the stream pins
 freely on their edges, so they are not where release 1.1 had them (west 96.588
 to 117.228 um, east 76.044 to 117.516 um). ``scan_en``, ``core_rst_n`` and
@@ -386,7 +419,7 @@ positions again from ``dspc_pins.txt``.
 
 The bits of a bus are not in index order. Release 1.2's pin placer ordered them
 by the logic behind them (the west data pins start with ``s_axis_tdata[56]``,
-``[52]`` and ``[50]``), and releases 2.0 and 2.1 keep that order, so the chip's
+``[52]`` and ``[50]``), and releases 2.0 to 2.2 keep that order, so the chip's
 routing must take the order from ``dspc_pins.txt``.
 
 Every stream port has a flip-flop right behind it. The functional constraints
@@ -437,7 +470,7 @@ block should see its edge at the same time, and the port budgets above then
 hold as they stand. The same figures hold in shift mode (keys with ``shift``
 for ``func``).
 
-.. list-table:: Insertion delay of the four-lane grade, signoff-21
+.. list-table:: Insertion delay of the four-lane grade, signoff-24
    :header-rows: 1
 
    * - Clock
@@ -446,29 +479,35 @@ for ``func``).
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 296.5
-     - 206.7
-     - 156.8
+     - 299.9
+     - 208.8
+     - 158.1
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 103.2
-     - 72.5
-     - 55.4
+     - 98.3
+     - 69.3
+     - 53.1
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 10.9 ps of these means at SS (``port_skew_ns``,
+The port registers lie within 14.0 ps of these means at SS (``port_skew_ns``,
 154 registers on ``core_clk`` and 76 on ``noc_clk``), where sign-off allows
 40.7 ps on ``core_clk`` and 62.5 ps on ``noc_clk``. The worst of them is on
-``core_clk``, and the ``noc_clk`` port registers lie within 0.9 ps of their
-mean. The skew over the whole tree is 27.8 ps (``clock_skew_ns``) and the worst
-clock slew 34.0 ps at TT (``clock_slew_ps``). With these clocks the block meets
-setup by 36.2 ps in func at SS (``setup_slack_func_SS_ns``), 46.2 ps in shift
-(``setup_slack_shift_SS_ns``), and hold by 11.9 ps at FF
+``core_clk``, and the ``noc_clk`` port registers lie within 0.8 ps of their
+mean. The skew over the whole tree is 86.4 ps (``clock_skew_ns``) and the worst
+clock slew 31.9 ps at TT (``clock_slew_ps``). With these clocks the block meets
+setup by 25.3 ps in func at SS (``setup_slack_func_SS_ns``), 42.9 ps in shift
+(``setup_slack_shift_SS_ns``), and hold by 13.7 ps at FF
 (``hold_slack_func_FF_ns``).
 
-The tree has 647 buffers on ``core_clk``, the 20 SRAM clock buffers among them,
-in eight levels, and 13 on ``noc_clk``. Its 523 leaf nets
-drive 21.3 sinks each and 40 at most (``scripts/clock_tree_report.py`` on the
+Most of the skew lies between one branch and the rest. The 1,512 registers
+behind the crossbar gate, the data SRAM wrappers' among them, see their edge at
+363.5 to 368.6 ps at SS, and the other 9,632 at 282.2 to 305.8 ps (sign-off's
+timing table of func at SS). That gate, locked at ICGx2 like every root gate,
+drives 1,520 clock pins, those of the eight data SRAMs among them.
+
+The tree has 613 buffers on ``core_clk``, the 20 SRAM clock buffers among them,
+in eight levels, and 16 on ``noc_clk``. Its 482 leaf nets
+drive 23.1 sinks each and 40 at most (``scripts/clock_tree_report.py`` on the
 routed DEF).
 
 The port slack below is the worst over the paths from inputs and over the paths
@@ -477,7 +516,7 @@ tables that ``make check-handoff-sdc`` reads). In shift the worst setup path at
 the ports runs from ``noc_rst_n`` to ``m_axis_tvalid`` and counts both as from
 an input and as to an output.
 
-.. list-table:: Worst slack at the ports of the four-lane grade, signoff-21 (ps)
+.. list-table:: Worst slack at the ports of the four-lane grade, signoff-24 (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -486,25 +525,25 @@ an input and as to an output.
      - Hold from inputs
      - Hold to outputs
    * - func, SS
-     - 75.5
-     - 173.8
-     - 51.5
-     - 142.9
+     - 70.2
+     - 152.2
+     - 53.0
+     - 142.4
    * - func, FF
-     - 246.0
-     - 284.6
-     - 18.1
-     - 65.9
+     - 236.3
+     - 273.9
+     - 18.6
+     - 64.5
    * - shift, SS
-     - 46.2
-     - 46.2
-     - 51.5
-     - 143.3
+     - 42.9
+     - 42.9
+     - 53.0
+     - 143.2
    * - shift, FF
-     - 107.2
-     - 107.2
-     - 18.1
-     - 65.9
+     - 105.4
+     - 105.4
+     - 18.6
+     - 64.5
 
 Power
 -----
@@ -521,7 +560,7 @@ power only.
 The static drop was analysed at TT over the sustained transforms of the
 workload, with ideal supplies on each rail's ten straps.
 
-.. list-table:: Static IR drop of the four-lane grade, signoff-21
+.. list-table:: Static IR drop of the four-lane grade, signoff-24
    :header-rows: 1
 
    * - Rail
@@ -530,24 +569,23 @@ workload, with ideal supplies on each rail's ten straps.
      - Worst at
      - Figure
    * - VDD
-     - 0.80% (5.60 mV of 0.7 V)
+     - 0.80% (5.58 mV of 0.7 V)
      - 27%
      - ``u_sram_a1.u_macro`` at (80.558, 124.944) um
      - ``ir_drop_pct``, ``ir_drop_mv``
    * - VSS
-     - 0.71% (4.98 mV)
+     - 0.71% (4.97 mV)
      - 24%
-     - ``u_sram_a0.u_macro`` at (53.838, 124.560) um
+     - ``u_sram_a1.u_macro`` at (80.558, 124.560) um
      - item ``drop/VSS`` of the ir check
 
-Both worst points lie on SRAMs of the north row, ``u_sram_a1`` for VDD and
-``u_sram_a0`` beside it for VSS. In release 2.0 (signoff-14) the VDD point lay
-on ``u_sram_b1`` in the south row and the VSS point on ``u_sram_a1``.
+Both worst points lie on ``u_sram_a1`` in the north row. In release 2.1
+(signoff-21) the VSS point lay on ``u_sram_a0`` beside it.
 
 If the 3% is to hold from the chip's supplies to the cells, the chip's grid may
 drop at most 2.20% (15.4 mV) on VDD and 2.29% on VSS down to the straps.
 
-.. list-table:: Power of the four-lane grade at TT, signoff-21
+.. list-table:: Power of the four-lane grade at TT, signoff-24
    :header-rows: 1
 
    * - Window
@@ -556,41 +594,41 @@ drop at most 2.20% (15.4 mV) on VDD and 2.29% on VSS down to the straps.
      - Clock tree (mW)
      - Figure
    * - sustained transforms
-     - 76.47
-     - 52.90
-     - 4.64
+     - 76.37
+     - 52.88
+     - 4.46
      - ``power_mw``, ``macro_power_mw``, ``clock_power_mw``
    * - idle
-     - 23.52
+     - 23.35
      - 21.29
-     - 1.25
+     - 1.08
      - the same keys in the idle run of check-power-ratio
 
-The standard cells draw 23.57 mW in the sustained window and 2.23 mW in the
-idle one, 9.5% of sustained. The specification holds the idle share to 15%.
+The standard cells draw 23.49 mW in the sustained window and 2.06 mW in the
+idle one, 8.8% of sustained. The specification holds the idle share to 15%.
 The grade keeps release 2.0's targets, the lower idle figures of releases 1.1
-to 1.3 and 27.0 mW sustained (22.0 pJ a core cycle). In signoff-21's run of
+to 1.3 and 27.0 mW sustained (22.0 pJ a core cycle). In signoff-24's run of
 ``make signoff``, check-power-ratio found every limit met.
 
-.. list-table:: Standard-cell power of the four-lane grade at TT, signoff-21
+.. list-table:: Standard-cell power of the four-lane grade at TT, signoff-24
    :header-rows: 1
 
    * - Figure
      - Specification
      - Release target
-     - signoff-21
+     - signoff-24
    * - sustained
      - none
      - 27.0 mW at most
-     - 23.57 mW
+     - 23.49 mW
    * - idle
      - none
      - 3.15 mW at most
-     - 2.23 mW
+     - 2.06 mW
    * - idle share of sustained
      - 15% at most
      - 12% at most
-     - 9.5%
+     - 8.8%
 
 Release 1.1 takes registers that hold still off the clock, with the gates that
 the plan describes (Clock gating):
@@ -605,8 +643,9 @@ the plan describes (Clock gating):
 
 Release 1.2 keeps these gates and gives each root gate an enable flop of its
 own beside it. Synthesis had shared one enable flop among the gates with the
-same enable. Releases 2.0 and 2.1 keep both, and in release 2.1 the lane root
-gates carry their generate-loop names.
+same enable. Releases 2.0 to 2.2 keep both, and from release 2.1 the lane
+root gates carry their generate-loop names. From release 2.2 the clock-tree
+stage holds each root gate beside its enable register (section Release 2.2).
 
 Resets and test mode
 --------------------
@@ -617,7 +656,8 @@ The interface document (Resets, Test) gives the full behaviour. In short:
   stay asserted for at least four cycles of its own clock, and either may be
   applied alone. Both edges are synchronized inside the block in both clock
   domains, so the chip can drive them from any clock. The constraints bound
-  the raw inputs to one core period, 813.8 ps, with no hold check.
+  the raw inputs to one core period, 813.8 ps, with no hold check, and the
+  hand-off views carry no arc at them (section Hand-off).
 - While the core side is in reset ``s_axis_tready`` is low, and while the
   network side is in reset ``m_axis_tvalid`` is low. A core reset clears the
   configuration, so sample packets give no result until the chip has sent a
@@ -637,17 +677,17 @@ Eight chains run from ``scan_in[i]`` to ``scan_out[i]``. The scan flops
 odd length returns its pattern inverted. The synchronizer flops and the spare
 flops are not on the chains. The 159 ``noc_clk`` flops close chain 7, between
 two lockup latches (``DLLx1_ASAP7_75t_R``), which add no shift cycle. The
-lengths come from the placement report of signoff-21's four-lane build and
+lengths come from the placement report of signoff-24's four-lane build and
 agree with the chains that check-scan traced in the routed netlist and shifted
 end to end in simulation in the same run.
 
-Chains 0 to 3 are 1,411 flops long and return their pattern inverted, and
-chains 4 to 7 are 1,410 long and return it true. The test patterns must
-therefore expect ``scan_out[0]`` to ``scan_out[3]`` inverted. Releases 1.2 to
-2.0 had the same lengths and inversions, and in release 1.1 every chain was
-1,410 long and returned its pattern true. The chains were stitched again in
-the new placement, so the patterns must be generated from release 2.1's
-``dspc.v``.
+Chains 0 to 5 are 1,411 flops long and return their pattern inverted, and
+chains 6 and 7 are 1,410 long and return it true. The test patterns must
+therefore expect ``scan_out[0]`` to ``scan_out[5]`` inverted. Releases 1.2 to
+2.1 had four chains of 1,411 (0 to 3, inverted) and four of 1,410, and in
+release 1.1 every chain was 1,410 long and returned its pattern true. The
+chains were stitched again in the new placement, so the patterns must be
+generated from release 2.2's ``dspc.v``.
 
 .. list-table::
    :header-rows: 1
@@ -656,11 +696,11 @@ the new placement, so the patterns must be generated from release 2.1's
      - Flops (shift cycles)
      - ``scan_out`` against ``scan_in``
      - Lockup latches
-   * - 0 to 3
+   * - 0 to 5
      - 1,411
      - inverted
      - none
-   * - 4 to 6
+   * - 6
      - 1,410
      - true
      - none
@@ -670,7 +710,7 @@ the new placement, so the patterns must be generated from release 2.1's
      - ``scan_lockup_7.noc`` on ``core_clk`` ahead of the ``noc_clk`` flops,
        ``scan_lockup_7.out`` on ``noc_clk`` ahead of ``scan_out[7]``
 
-The eight chains hold 11,284 scan flops.
+The eight chains hold 11,286 scan flops.
 
 Spare cells
 -----------
@@ -678,7 +718,7 @@ Spare cells
 From release 1.2 the base layout holds spare cells, so that a fault or a late
 change found after the base masks can be mended in the metal and via layers
 alone. The spares come in identical groups of 18 RVT cells from the approved
-list, and each group has two tie-low cells of its own. Release 2.1's four-lane
+list, and each group has two tie-low cells of its own. Release 2.2's four-lane
 layout holds 135 groups.
 
 .. list-table::
@@ -742,24 +782,24 @@ their own. A group whose centre lies in a placement region joins the region,
 which matters for the derivative alone, since the four-lane grade has no
 region. The plan (Spare cells) derives the mix and the lattice.
 ``make check-spares``, which ``make signoff`` runs, measured these figures on
-the routed DEF of signoff-21, and ``scripts/check_spares.py`` gives the same
+the routed DEF of signoff-24, and ``scripts/check_spares.py`` gives the same
 on ``dspc.def`` of the hand-off, which is that DEF.
 
-.. list-table:: Spare cells of the four-lane grade, signoff-21
+.. list-table:: Spare cells of the four-lane grade, signoff-24
    :header-rows: 1
 
    * - Figure
      - Release target
-     - signoff-21
+     - signoff-24
    * - groups, complete
      -
      - 135, 135
-   * - spare cells, of the 71,277 instances without tap, fill and decap
+   * - spare cells, of the 70,062 instances without tap, fill and decap
      - 1.0% at least
-     - 2,430 (3.41%)
+     - 2,430 (3.47%)
    * - worst reach from the cell area to a complete group
      - 15 um at most
-     - 14.34 um, at (98.8, 85.7) um on the die
+     - 14.30 um, at (160.8, 103.0) um on the die
    * - spare cells used
      -
      - none
@@ -768,7 +808,7 @@ on ``dspc.def`` of the hand-off, which is that DEF.
      - 352.3 um2
 
 Release 1.3 used 48 spare cells of four groups for its FIR change. Releases
-2.0 and 2.1 have that change in their RTL and a new base layout each, so every
+2.0 to 2.2 have that change in their RTL and a new base layout each, so every
 group is complete.
 
 The groups need nothing from the chip. A chip flow that reads ``dspc.v`` flat
@@ -784,9 +824,15 @@ via layers. A spare flop takes its clock from the nearest leaf of the tree.
 its column "Used". The map gives each group's centre on the die as the mean of
 its cells' centres, so it lies near, but not on, the lattice point of the name,
 which counts from the core's corner (1.296 um in and 1.350 um up from the
-die's). The map was made from signoff-21's routed DEF::
+die's). The map was made with this command from signoff-21's routed DEF, the
+layout of release 2.1, and has not been written again for release 2.2::
 
     python3 scripts/check_spares.py build/finish/dspc.def --settings flow/settings.tcl --map doc/spare_map.rst
+
+Run on signoff-24's routed DEF, the same command gives the same 135 groups,
+each complete with 18 cells and none used. The centres of 74 groups differ
+from the map's, by at most 0.4 um in x and 0.3 um in y, so the map's centres
+are release 2.1's.
 
 .. include:: spare_map.rst
 
@@ -802,8 +848,8 @@ only. What rests on that view is an estimate, at both levels:
   ``dspc_fast.lib``, are estimates.
 - SRAM power. Sign-off counts each SRAM at its typical Liberty power plus
   2.0 mW (``power.macro_mw`` in the locked limits). Of the four-lane grade's
-  52.90 mW of SRAM power in the sustained window (``macro_power_mw``),
-  32.90 mW is the Liberty view's (3.5 to 3.6 mW for each data SRAM and 2.3 mW
+  52.88 mW of SRAM power in the sustained window (``macro_power_mw``),
+  32.88 mW is the Liberty view's (3.5 to 3.6 mW for each data SRAM and 2.3 mW
   for T0 and T1, in ``power/instances.tsv`` of the run) and 20.0 mW the added
   2.0 mW a macro. In the idle window the added power is 20.0 of the 21.29 mW.
 - IR drop. The same currents, 5.5 to 5.6 mW for each data SRAM and 4.3 mW for
@@ -821,7 +867,7 @@ What the checks covered
 - DRC. The KLayout deck of the kit's flow platform (258 rules) ran on 63 of
   the four-lane die's 315 windows of 10 um and on 54 of the derivative's 266,
   drawn by the run's seed, and found no violation (``drc_violations``). The
-  other windows were not checked. 55,531 markers at four lanes and 46,300 at
+  other windows were not checked. 55,658 markers at four lanes and 44,805 at
   two (``drc_stock_markers``) fell in 15 and 14 rules that the kit's stock
   blocks also break, and were counted but not judged.
 - LVS. The kit has no LVS deck. The GDS's metal and vias were traced to every
@@ -829,20 +875,23 @@ What the checks covered
   device was extracted.
 - Antenna. The kit has no antenna rules, so none was checked.
 - Parasitics. ASAP7 has one set of extraction rules, so the SS and FF SPEF come
-  from the same extraction (80.36 pF of wire at both corners at four lanes,
-  59.87 pF at two, ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
+  from the same extraction (79.80 pF of wire at both corners at four lanes,
+  60.52 pF at two, ``wire_capacitance_SS_pf`` and ``wire_capacitance_FF_pf``).
 - Equivalence. The routed netlist was proved equal to the synthesized one with
   ``scan_en`` and ``test_mode`` at 0, without the scan outputs. Sign-off's
-  check against the RTL left 1,041 of the four-lane grade's 34,856 compare
-  points to 20,000 random cycles (1,030 in the lane multipliers, 10 in the
-  address generator and 1 in the output stream), and 549 of the derivative's
-  27,662 (515, 31, one in the network and two in the output stream), as listed
-  in ``rtl/points.txt`` of each run. ``make equiv-final`` in signoff-21's run
+  check against the RTL left 1,073 of the four-lane grade's 34,862 compare
+  points to 20,000 random cycles (1,038 in the lane multipliers, 31 in the
+  address generator, 1 in the network and 3 in the output stream), and 549 of
+  the derivative's 27,668 (522, 22 and 5 in the output stream), as listed in
+  ``rtl/points.txt`` of each run. ``make equiv-final`` in signoff-24's run
   of ``make signoff`` proved each finished netlist equal to its RTL in the same
   mode without pairing its registers, so the outputs no longer rest on those
   cycles. Shift mode rests on the scan simulation of check-scan.
-- Release equivalence. ``make equiv-release`` proved the four-lane netlist
-  equal to release 2.0's RTL (EQUIVALENT after 93 s of proof).
+- Release equivalence. ``make equiv-release`` proved the synthesized netlist
+  of each level equal to release 2.2's RTL at b07bc1f (EQUIVALENT after 33 s
+  of proof at four lanes and 20 s at two).
+- Views. The views' check found no arc or check at the resets and the held
+  test pins in the timing views of either level (section Hand-off).
 - Power. The activity comes from a simulation without cell delays, so glitch
   power is left out of every power figure in these notes.
 
@@ -855,11 +904,12 @@ keeps the four-lane grade's ports, clocks, port budgets, memories, resets, test
 mode and function, and every result packet holds the same beats in the same
 order. A butterfly takes two issue cycles instead of one and a filter block two
 words instead of four, so only the cycle counts differ (the plan, section The
-two-lane derivative). Release 2.1 is its first release. Its figures are from
-signoff-21, in which the derivative was built and signed off at six threads
-beside the four-lane grade.
+two-lane derivative). Release 2.1 was its first release, and release 2.2 lays
+it out again from the mended RTL at the outline and pins of its RTL freeze.
+Its figures are from signoff-24, in which the derivative was built and signed
+off at six threads beside the four-lane grade.
 
-.. list-table:: The derivative against the four-lane grade, signoff-21
+.. list-table:: The derivative against the four-lane grade, signoff-24
    :header-rows: 1
 
    * - Figure
@@ -893,32 +943,32 @@ beside the four-lane grade.
      - 5.986 (``3T/16``)
      - 11.992 (``3T/8``)
    * - Synthesized cells (``synth_cells``)
-     - 58,858
-     - 40,258
+     - 57,030
+     - 40,249
    * - Routed cells without tap, fill and decap (``placed_cells``)
-     - 71,277
-     - 50,737
+     - 70,062
+     - 51,325
    * - Cell area (``cell_area_um2``)
-     - 9,541.2 um2
-     - 7,019.0 um2
+     - 9,487.4 um2
+     - 7,043.1 um2
    * - SLVT share of the routed cells
-     - 7.2%
-     - 5.6%
+     - 7.6%
+     - 4.4%
    * - Utilization at the floorplan
-     - 52.84%
-     - 52.97%
+     - 52.56%
+     - 52.90%
    * - Registers (``registers``), scan flops
-     - 11,316, 11,284
-     - 8,950, 8,918
+     - 11,318, 11,286
+     - 8,952, 8,920
    * - Sustained, idle standard-cell power at TT
-     - 23.57, 2.23 mW
-     - 19.06, 2.07 mW
+     - 23.49, 2.06 mW
+     - 19.31, 1.97 mW
    * - Whole power in the sustained window (``power_mw``)
-     - 76.47 mW
-     - 72.59 mW
+     - 76.37 mW
+     - 72.64 mW
    * - Static IR drop, VDD (``ir_drop_pct``)
      - 0.80%
-     - 0.92%
+     - 0.98%
 
 Both levels place the ten SRAMs in the same two rows of five, in the same order
 (A0, A1, T0, A2, A3 in the north row and B0, B1, T1, B2, B3 in the south row)
@@ -926,7 +976,7 @@ and with the same 10 um channels between them. The south row sits at
 y = 1.368 um at both levels. The derivative's rows start 8.046 um further west,
 and its north row sits 11.616 um lower, along the smaller die's north edge. The
 cycle figures are those of the interface document (Bareilly-DSPC interface,
-section Cycle figures by level), and signoff-21's bench gave the same. The
+section Cycle figures by level), and signoff-24's bench gave the same. The
 derivative's sustained window is longer than the four-lane grade's, because
 each transform takes longer, so the power of the two levels compares per
 window and not per transform.
@@ -1029,8 +1079,8 @@ routing must take the order from ``dspc_pins.txt``. Each rail's supply pins
 are nine vertical M9 straps, 1.6 um wide, from y = 1.341 to 134.199 um, at the
 four-lane grade's x positions for k = 0 to 8. The ``[frozen]`` table of the
 derivative's configuration holds pins, pin order, outline and ports to
-``flow/pins_lanes2.def``, and counted 0 changes in signoff-21. The PINS section
-of signoff-21's routed DEF is identical line for line to that file's.
+``flow/pins_lanes2.def``, and counted 0 changes in signoff-24. The PINS section
+of signoff-24's routed DEF is identical line for line to that file's.
 
 Clocks and timing of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1038,7 +1088,7 @@ Clocks and timing of the derivative
 The insertion delays are given as for the four-lane grade (section Clocks),
 and the same figures hold in shift mode.
 
-.. list-table:: Insertion delay of the derivative, signoff-21
+.. list-table:: Insertion delay of the derivative, signoff-24
    :header-rows: 1
 
    * - Clock
@@ -1047,25 +1097,29 @@ and the same figures hold in shift mode.
      - FF (ps)
      - Figure
    * - ``core_clk``
-     - 269.1
-     - 187.9
-     - 142.6
+     - 293.4
+     - 203.4
+     - 153.4
      - ``clock_arrival_core_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
    * - ``noc_clk``
-     - 101.0
-     - 71.2
-     - 54.6
+     - 111.1
+     - 77.7
+     - 59.1
      - ``clock_arrival_noc_clk_func_SS_ns``, ``_TT_ns``, ``_FF_ns``
 
-The port registers lie within 9.4 ps of these means at SS (``port_skew_ns``,
-151 registers on ``core_clk`` and 76 on ``noc_clk``), against sign-off's
-40.7 ps and 62.5 ps. The skew over the whole tree is 31.5 ps
-(``clock_skew_ns``) and the worst clock slew 31.2 ps at TT
-(``clock_slew_ps``). The tree has 490 buffers on ``core_clk``, the 20 SRAM
-clock buffers among them, and 15 on ``noc_clk``. Its 377 leaf nets drive 23.3
-sinks each and 40 at most.
+The port registers lie within 20.4 ps of these means at SS (``port_skew_ns``,
+152 registers on ``core_clk`` and 76 on ``noc_clk``), against sign-off's
+40.7 ps and 62.5 ps. The skew over the whole tree is 96.4 ps
+(``clock_skew_ns``) and the worst clock slew 31.3 ps at TT
+(``clock_slew_ps``). As at four lanes, the registers behind the crossbar gate
+arrive last: its 1,448 registers see their edge at 354.9 to 367.5 ps at SS,
+and the other 7,330 at 271.1 to 292.9 ps. The tree has 543 buffers on
+``core_clk``, the 20 SRAM clock buffers among them, and 14 on ``noc_clk``. Its
+424 leaf nets drive 20.7 sinks each and 40 at most. The eight root gates are
+ICGx2 cells from 83.6 to 105.1 um in x and 67.5 to 67.8 um in y, each within
+1.35 um of its enable register.
 
-.. list-table:: Slack of the derivative, signoff-21 (ps)
+.. list-table:: Slack of the derivative, signoff-24 (ps)
    :header-rows: 1
 
    * - Mode
@@ -1076,25 +1130,25 @@ sinks each and 40 at most.
      - Hold at TT
      - Hold at FF
    * - func
-     - +27.4
-     - +208.0
-     - +264.7
-     - +33.8
+     - +25.2
+     - +197.9
+     - +243.3
+     - +29.0
      - +20.5
-     - +13.1
+     - +13.0
    * - shift
-     - +36.4
-     - +77.8
-     - +101.2
-     - +33.8
+     - +26.8
+     - +73.6
+     - +99.6
+     - +29.0
      - +20.5
-     - +13.1
+     - +13.0
 
 The keys are ``setup_slack_MODE_CORNER_ns`` and ``hold_slack_MODE_CORNER_ns``.
 Hold at FF meets the release bar of +6 ps in each mode, which check-timing
-also holds in ``make signoff``. It passed in signoff-21.
+also holds in ``make signoff``. It passed in signoff-24.
 
-.. list-table:: Worst slack at the ports of the derivative, signoff-21 (ps)
+.. list-table:: Worst slack at the ports of the derivative, signoff-24 (ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -1103,39 +1157,45 @@ also holds in ``make signoff``. It passed in signoff-21.
      - Hold from inputs
      - Hold to outputs
    * - func, SS
-     - 82.3
-     - 172.9
-     - 38.8
-     - 141.2
+     - 90.3
+     - 117.9
+     - 48.3
+     - 144.5
    * - func, FF
-     - 264.7
-     - 285.0
-     - 18.8
-     - 65.1
+     - 256.8
+     - 243.3
+     - 13.6
+     - 63.5
    * - shift, SS
-     - 36.4
-     - 36.4
-     - 38.8
-     - 141.2
+     - 26.8
+     - 26.8
+     - 48.3
+     - 144.5
    * - shift, FF
-     - 101.2
-     - 101.2
-     - 18.8
-     - 65.1
+     - 99.6
+     - 99.6
+     - 13.6
+     - 63.5
 
 The port slack comes from sign-off's timing tables, as for the four-lane grade.
-The derivative's hand-off SDCs give 0.899 ps on ``core_clk`` and 0.096 ps on
-``noc_clk`` in their heads, and ``make check-handoff-sdc`` found their port
-slack at most 0.900 ps from sign-off's (hold at SS, in both modes), within its
-1 ps limit. They were written by the script at 3868095, as in the
-four-lane hand-off (section Hand-off). signoff-22's, written with the fixed
-script at the release commit, lie at most 0.772 ps from sign-off's (setup,
-func at SS, from inputs) and 0.395 ps on hold.
+The derivative's hand-off SDCs give 1.339 ps on ``core_clk`` and 0.093 ps on
+``noc_clk`` in their heads. ``make check-handoff-sdc`` found their port slack
+up to 1.340 ps from sign-off's, both for the worst slack and at single
+endpoints (hold at FF from inputs, in both modes), over its limit of 1 ps.
+Setup lies within 0.944 ps. The check fails at this level and stands as a
+listed miss in signoff/pending (``lanes2-check-handoff-sdc``). Sign-off counts
+each budget from the register nearest the clock's mean at each corner, and on
+this layout the two references sit on differently gated branches of
+``core_clk``, behind a FIR result word gate at SS and behind the twiddle gate
+at FF. One SDC names one reference register for both corners, here
+``u_sram_t1.rdata_q[48]``, which the head gives 0.943 ps off on setup and
+3.018 ps off on hold. A chip that times the derivative flat with these SDCs
+must allow for port slack up to 1.34 ps away from sign-off's.
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-.. list-table:: Power of the derivative at TT, signoff-21
+.. list-table:: Power of the derivative at TT, signoff-24
    :header-rows: 1
 
    * - Window
@@ -1144,20 +1204,20 @@ Power of the derivative
      - Clock tree (mW)
      - Standard cells (mW)
    * - sustained transforms, 6,342.2 to 25,339.7 ns
-     - 72.59
-     - 53.53
-     - 4.04
-     - 19.06
+     - 72.64
+     - 53.33
+     - 4.06
+     - 19.31
    * - idle, 27,118.4 to 29,619.0 ns
-     - 23.36
+     - 23.26
      - 21.29
-     - 1.12
-     - 2.07
+     - 1.03
+     - 1.97
 
-The standard cells draw 19.06 mW over the sustained transforms (15.5 pJ a
-core cycle) and 2.07 mW when idle, 10.8% of sustained, against the release
+The standard cells draw 19.31 mW over the sustained transforms (15.7 pJ a
+core cycle) and 1.97 mW when idle, 10.2% of sustained, against the release
 target of 12% and the specification's 15%. The derivative has no release
-target on the two figures themselves. The sustained figure is 19% below the
+target on the two figures themselves. The sustained figure is 18% below the
 four-lane grade's, not half, because the SRAM wrappers, the clock tree and the
 free-running control do not shrink with the lanes (run record power-04). The
 sustained row is the sign-off report's (``power_mw``, ``macro_power_mw``,
@@ -1165,12 +1225,12 @@ sustained row is the sign-off report's (``power_mw``, ``macro_power_mw``,
 check-power-ratio.
 
 The SRAM power and the IR drop are estimates, as at four lanes (section
-Estimates from the SRAM view). Of the 53.53 mW of SRAM power in the sustained
-window, 33.53 mW is the typical Liberty view's (about 3.5 mW for each data
+Estimates from the SRAM view). Of the 53.33 mW of SRAM power in the sustained
+window, 33.33 mW is the typical Liberty view's (about 3.5 mW for each data
 SRAM and 2.8 mW for T0 and T1) and 20.0 mW the added 2.0 mW a macro. In the
 idle window the added power is 20.0 of the 21.29 mW.
 
-.. list-table:: Static IR drop of the derivative, signoff-21
+.. list-table:: Static IR drop of the derivative, signoff-24
    :header-rows: 1
 
    * - Rail
@@ -1178,17 +1238,17 @@ idle window the added power is 20.0 of the 21.29 mW.
      - Share of the 3% limit
      - Worst at
    * - VDD
-     - 0.92% (6.43 mV of 0.7 V)
-     - 31%
-     - ``u_sram_a2.u_macro`` at (125.952, 113.328) um
+     - 0.98% (6.88 mV of 0.7 V)
+     - 33%
+     - ``u_sram_a1.u_macro`` at (72.512, 113.328) um
    * - VSS
-     - 0.66% (4.60 mV)
-     - 22%
-     - ``u_sram_b2.u_macro`` at (125.952, 22.584) um
+     - 0.68% (4.78 mV)
+     - 23%
+     - ``u_sram_a1.u_macro`` at (72.512, 112.944) um
 
 The drop was analysed as at four lanes, with each data SRAM drawing about
 5.5 mW and T0 and T1 4.8 mW each. The chip's grid may then
-drop at most 2.08% (14.6 mV) on VDD and 2.34% on VSS down to the straps.
+drop at most 2.02% (14.1 mV) on VDD and 2.32% on VSS down to the straps.
 
 Spare cells of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1199,21 +1259,21 @@ region join the region, because the legalizer keeps every other cell out of
 it. Without that the derivative's south-west corner lay 36 um from a group
 (signoff-18).
 
-.. list-table:: Spare cells of the derivative, signoff-21
+.. list-table:: Spare cells of the derivative, signoff-24
    :header-rows: 1
 
    * - Figure
      - Release target
-     - signoff-21
+     - signoff-24
    * - groups, complete
      -
      - 119, 119
-   * - spare cells, of the 50,737 instances without tap, fill and decap
+   * - spare cells, of the 51,325 instances without tap, fill and decap
      - 1.0% at least
-     - 2,142 (4.22%)
+     - 2,142 (4.17%)
    * - worst reach from the cell area to a complete group
      - 15 um at most
-     - 14.54 um, at (59.8, 70.6) um on the die
+     - 13.81 um, at (1.8, 113.8) um on the die
    * - spare cells used
      -
      - none
@@ -1222,21 +1282,25 @@ it. Without that the derivative's south-west corner lay 36 um from a group
      - 310.6 um2
 
 The map below was made from the derivative's routed DEF in signoff-21, in the
-same way as the four-lane map::
+same way as the four-lane map, and is release 2.1's as well::
 
     python3 scripts/check_spares.py build/lanes2/finish/dspc.def --settings flow/settings.tcl --map doc/spare_map_lanes2.rst
+
+On signoff-24's routed DEF the command gives the same 119 groups, each
+complete and unused, and the centres of 78 of them differ from the map's, by
+at most 1.2 um in x and 0.8 um in y.
 
 .. include:: spare_map_lanes2.rst
 
 Scan chains of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's 8,918 scan flops are stitched into eight chains in the same
+The derivative's 8,920 scan flops are stitched into eight chains in the same
 way, with the 159 ``noc_clk`` flops and the two lockup latches closing chain 7.
-Chains 0 to 5 are 1,115 flops long and return their pattern inverted, and
-chains 6 and 7 are 1,114 long and return it true (check-scan in signoff-21).
-The test patterns must be generated from the derivative's own ``dspc.v`` and
-must expect ``scan_out[0]`` to ``scan_out[5]`` inverted.
+Every chain is 1,115 flops long and returns its pattern inverted (check-scan in
+signoff-24). In release 2.1 chains 6 and 7 were 1,114 long and returned it
+true. The test patterns must be generated from the derivative's own
+``dspc.v`` and must expect every ``scan_out`` inverted.
 
 Hand-off and views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1246,35 +1310,35 @@ Hand-off) into ``build/lanes2/handoff/``, and ``NOTES.txt`` there lists the
 33 files with their sizes and SHA-256. The derivative's abstract and timing
 views are committed under ``views/lanes2/`` (``views/lanes2/dspc_slow.lib``,
 ``views/lanes2/dspc_fast.lib`` and ``views/lanes2/dspc.lef``), and sign-off's
-``rebuilt`` check found no entry that differs from signoff-21's built views.
+``rebuilt`` check found no entry that differs from signoff-24's built views.
 
-.. list-table:: Cell usage of the derivative, signoff-21
+.. list-table:: Cell usage of the derivative, signoff-24
    :header-rows: 1
 
    * - Group
      - Instances
      - Area (um2)
    * - logic, LVT
-     - 8,542
-     - 1,078.3
+     - 8,223
+     - 1,036.3
    * - logic, RVT
-     - 39,360
-     - 5,727.8
+     - 40,836
+     - 5,838.2
    * - logic, SLVT
-     - 2,835 (5.6%)
-     - 213.0
+     - 2,266 (4.4%)
+     - 168.7
    * - logic, all
-     - 50,737
-     - 7,019.0
+     - 51,325
+     - 7,043.1
    * - tap
      - 5,085
      - 148.3
    * - fill
-     - 28,924
-     - 597.8
+     - 28,978
+     - 599.7
    * - decap
-     - 44,236
-     - 9,309.8
+     - 44,252
+     - 9,283.8
    * - SRAM
      - 10
      - 7,022.4
@@ -1332,14 +1396,21 @@ region of the input port stage and the M2 routing reserve (route-01).
 
 The four-lane grade keeps its paths. Its synthesized netlist and placed DEF
 came out the same bytes with and without the level selection (lanes2-01).
-They are not the bytes of release 2.0's commit, because the lane root gates
-moved into a generate loop and their new names change the placement
-(power-03). ``make equiv-release`` proves the four-lane build at head equal to
-release 2.0's RTL. The proof works on a copy of the synthesized netlist in
-which the four gates carry the release's names, because without them the
-search had not ended after eleven minutes. Given release 1.2's RTL instead, it
-ended undecided (exit 2) after 982 s of proof rather than with a
-counterexample, and the target failed. In signoff-21 it ended EQUIVALENT.
+
+Two targets hold the released levels to release 2.2's RTL (b07bc1f).
+``make equiv-release`` proves the level's synthesized netlist at head equal to
+that RTL, with the files and macros of that commit's design description, at
+four and at two lanes. It compares the netlist as synthesis wrote it, since
+the release already builds the lane root gates in their generate loop. In
+signoff-24 it ended EQUIVALENT at both levels. When the target moved to
+release 2.1's RTL without renaming the gates (c3f5f91), a four-lane netlist
+with a changed write-slot term was left undecided after 779 s, and the target
+failed. ``make check-release-netlists`` synthesizes both
+levels at head and compares the sha256 of each netlist with the record that
+``make release-netlist-record`` wrote from b07bc1f's own tree
+(``tests/cases/release-2.2-netlists.sha256``). It is a CI step and did not run
+in signoff-24, but the synthesized netlists of signoff-24 carry the recorded
+sums at both levels.
 
 Configurations
 ~~~~~~~~~~~~~~
@@ -1401,7 +1472,7 @@ floorplan makes. ``make check-floorplan`` holds each edge's pins and their
 order, and the die, against it (``CHECK_PINS`` names another file), and was
 seen to fail on a copy with two pins swapped (lanes2-01). Sign-off's
 ``frozen`` check reads the same file. It failed on a copy with two pins
-swapped (frozen-01), and counted 0 changes in signoff-21.
+swapped (frozen-01), and counted 0 changes in signoff-24.
 
 Sign-off and CI
 ~~~~~~~~~~~~~~~
@@ -1420,9 +1491,9 @@ check that passes fails until its row goes. Each level's verdict and count of
 own checks are kept in ``signoff-summary.txt`` of its build folder, its time
 and peak memory in ``signoff-usage.txt`` beside it, and ``make signoff``
 prints them all at the end. The derivatives' logs go to
-``build/lanes2/signoff.log`` and ``build/lanes6/signoff.log``. In signoff-21
-the four-lane grade took 56.8 minutes at a peak of 18.9 GB and the two-lane
-derivative 46.7 minutes at 12.8 GB. In lanes6-07 (a fresh clone of a8bb4f1)
+``build/lanes2/signoff.log`` and ``build/lanes6/signoff.log``. In signoff-24
+the four-lane grade took 47.5 minutes at a peak of 18.7 GB and the two-lane
+derivative 44.1 minutes at 15.4 GB. In lanes6-07 (a fresh clone of a8bb4f1)
 the levels took 66.3 min at 19.5 GB, 56.5 min at 12.7 GB and 93.1 min at
 23.3 GB, 160 min in all, and the target exited 0 with the six-lane level
 SIGNOFF OPEN on its rows.
@@ -1432,13 +1503,14 @@ each level, the bench, sign-off's function checks (lock, design, bench,
 coverage, mutants), the flow through placement, equivalence of the placed
 netlist with the RTL, sign-off's early run on the placed layout, and the
 floorplan and scan target check, and at the end the identity of the release
-2.1 netlists. The levels run side by side at ``CI_LEVEL_THREADS`` (five) each.
-In a fresh clone of 9b7256d (release 2.1's documents, two levels in turn at
-eight threads), ``.ci/run`` with an empty HOME ended "ci: 14 passed, 0 failed"
-in 17.6 minutes. With three levels, CI at a8bb4f1 passed in 1,709 s
-(28.5 minutes, against an aim of 20), with the six-lane placed-netlist proof
-as a listed miss. ``make equiv-release`` and ``make gate-check-faults`` are
-not in CI, and ``make signoff`` runs the first.
+2.2 netlists (``make check-release-netlists``). The levels run side by side at
+``CI_LEVEL_THREADS`` (five) each. In a fresh clone of 9b7256d (release 2.1's
+documents, two levels in turn at eight threads), ``.ci/run`` with an empty
+HOME ended "ci: 14 passed, 0 failed" in 17.6 minutes. With three levels, CI at
+a8bb4f1 passed in 1,709 s (28.5 minutes, against an aim of 20), with the
+six-lane placed-netlist proof as a listed miss. Both runs predate release
+2.2's RTL, and no CI run on it is recorded. ``make equiv-release`` and
+``make gate-check-faults`` are not in CI, and ``make signoff`` runs the first.
 
 Open items
 ----------
@@ -1448,8 +1520,13 @@ Open items
   must then be run again.
 - DRC has covered about a fifth of each die's windows (63 of 315 at four
   lanes, 54 of 266 at two).
-- The hand-off SDCs made at the release commit come from the script as changed
-  at d1ac4c1, and were not checked on release 2.1's layouts (section
-  Hand-off).
+- The derivative's hand-off SDCs give port slack up to 1.340 ps from
+  sign-off's, against the 1 ps limit of ``make check-handoff-sdc``, a listed
+  miss (section Clocks and timing of the derivative). A hand-off SDC for each
+  corner would remove the error, but it changes the files of the hand-off.
+- The registers behind the crossbar gate see their edge at SS about 77 ps
+  after the mean of the other ``core_clk`` registers, and 78 ps at two lanes
+  (sections Clocks and Clocks and timing of the derivative). Sign-off passes
+  with it, and a locked gate of another size was not tried.
 - The chip's flat timing has not been run with either level, so how much of
   the hold margin the chip's own clocking takes is not known.

@@ -1983,3 +1983,10 @@ reset crossing and the record, with the goals met (2,130 cycles against 2,133
 and 3.998 against 4.0); its misses stand in signoff/pending. The same rule
 holds for later changes to it: a reason from a report, a review finding or a
 failing test.
+
+The RTL of every level changed after these freezes at b07bc1f, for two failing
+bench cases: the carry stage after a table load (``fir_sizes``, all levels) and
+the 32-word result buffer at six lanes (the filter-rate check of
+``test=fir32``). The outlines and pins stay those of the freezes, and the six-lane
+floorplan's utilization rose from the 53% that sized the outline to 54.38% (11,583.1 um2
+of cells) under its 55% ceiling.

@@ -6,6 +6,59 @@ with the newest first. The repository carries no tags, so a tag exists only
 where a fresh checkout shows one. Every figure names the run that made it and
 the commit it ran on, and the run records hold the reports behind them.
 
+Release 2.2
+-----------
+
+Release 2.2 ships the four-lane grade and the two-lane derivative from one
+commit, laid out again from RTL that forms the FIR carry again after a table
+load. Before it, the first output of a continued filter packet after a
+coefficient load was wrong at every level; every other result is unchanged. Pins and outlines are release 2.1's.
+
+The release commit is RELEASE_COMMIT. Its figures are signoff-24's, ``make signoff
+SIGNOFF_FLAGS=--record`` at 64adb55, which ended SIGNOFF PASS at both levels
+with 30 checks each, 12 of 12 own checks at four lanes and 11 of 12 at two
+(run record release-2.2). The two-lane miss is listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dspc_fast
+     - dspc_lanes2
+   * - Setup at SS, func / shift
+     - +25.3 / +42.9 ps
+     - +25.2 / +26.8 ps
+   * - Hold at FF, both modes (bar +6 ps)
+     - +13.7 ps
+     - +13.0 ps
+   * - Idle share (bar 12%)
+     - 8.8% (2.06 of 23.49 mW)
+     - 10.2% (1.97 of 19.31 mW)
+   * - Static IR drop, VDD / VSS
+     - 0.80 / 0.71%
+     - 0.98 / 0.68%
+   * - Spare cells, reach
+     - 3.47%, 14.30 um
+     - 4.17%, 13.81 um
+   * - Hand-off SDC against sign-off (bar 1 ps)
+     - at most 0.590 ps
+     - at most 1.340 ps, a listed miss
+
+What changed from release 2.1:
+
+- After a coefficient or twiddle load, the first block of a continued filter
+  packet forms the carried ``Y1`` sum again with the new taps, in ``T/2`` more
+  cycles. The bench's ``fir_sizes`` case holds such loads, with its values from
+  the direct convolution.
+- The hand-off timing views are written with the test pins held at 0 and the
+  raw resets cut, so they hold no arc or check at the resets or test pins, and
+  the views' check fails on one.
+- The clock-tree stage finds every root gate, places it in the middle with its
+  enable register beside it and locks it before the tree is built. Without
+  the lock the tree builder moved every root gate toward its sinks.
+- ``make equiv-release`` and ``make check-release-netlists`` compare with
+  release 2.2's RTL (b07bc1f).
+
 Release 2.1
 -----------
 

@@ -396,7 +396,36 @@ margins.
      -
      - 76,705
      - 16,967 (estimate)
-
+   * - signoff-23
+     - 82ac164
+     - three levels, finish, GDS, whole sign-off (make signoff, --record) before the root gates were locked; fast and lanes2 SIGNOFF PASS, lanes6 stopped (not kept)
+     - +29.3 (fast), +29.1 (lanes2), sign-off
+     - 0
+     - +11.6 (fast), +12.0 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 69,361 (fast), 51,224 (lanes2)
+     - 9,445 (fast), 7,053.5 (lanes2)
+   * - signoff-24
+     - 64adb55
+     - release 2.2: both levels, finish, GDS, whole sign-off (make signoff, --record); SIGNOFF PASS at both
+     - +25.3 (fast), +25.2 (lanes2), sign-off
+     - 0
+     - +13.7 (fast), +13.0 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 70,062 (fast), 51,325 (lanes2)
+     - 9,487.4 (fast), 7,043.1 (lanes2)
+   * - lanes6-10
+     - 64adb55
+     - lanes6 of signoff-24: finish, GDS, whole sign-off (--record); SIGNOFF FAIL on the stale record row, crossings open
+     - +24.0 (lanes6, sign-off)
+     - 0
+     - +11.3 (lanes6, sign-off FF)
+     - 0
+     - 0
+     - 77,771 (lanes6, synthesized)
+     - 13,275 (lanes6)
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
 the same layout as flow-04, with the same figures.
@@ -441,7 +470,9 @@ cts-01.rst (the clock tree's leaf clusters bounded), route-01.rst (the
 derivative's one-track overflow), frozen-01.rst (the derivative's start file
 under the frozen check), handoff-sdc-01.rst (the hand-off SDC's reference
 register), release-2.1.rst (signoff-21 and signoff-22) and power-05.rst (power
-and clock trees of both levels at release 2.1).
+and clock trees of both levels at release 2.1), release-2.2.rst (release 2.2:
+the FIR carry, the six-lane result buffer, the views, the root gates and their
+runs).
 The lanes6 rows are of the six-lane derivative (``make LEVEL=lanes6``); lanes6-02
 and -03 tried settings that were not kept (runs/lanes6-01.rst). lanes6-06 is
 ``make signoff`` at 582045b, with fast and lanes2 passing as in signoff-22
@@ -449,3 +480,6 @@ and -03 tried settings that were not kept (runs/lanes6-01.rst). lanes6-06 is
 with the six-lane level SIGNOFF OPEN on its pending rows and the same layouts
 and figures, and lanes6-08 and -09 are trial syntheses on the six-lane reset
 crossing (runs/lanes6-07.rst).
+signoff-23, signoff-24 and lanes6-10 are of release 2.2 (runs/release-2.2.rst):
+signoff-23 ran on layouts whose root gates the tree builder had moved, and
+signoff-24 with lanes6-10 is the same ``make signoff`` with the gates locked.
