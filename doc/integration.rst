@@ -15,9 +15,9 @@ Release 2.2 ships both levels from one commit. Every figure here is from
 signoff-24, its release run, unless the text names another run. signoff-24 is
 ``make signoff SIGNOFF_FLAGS=--record`` at commit 64adb55, which built both
 levels to GDS side by side and signed each off with its configuration and the
-project's own checks. The release commit RELEASE_COMMIT adds its records and
+project's own checks. The release commit 14f5117 adds its records and
 figures. These notes were written from the same run, and a chip takes release
-2.2's views and pins from RELEASE_COMMIT. Figures taken from a
+2.2's views and pins from 14f5117. Figures taken from a
 sign-off report (``build/signoff/dspc_fast/report.json``, and
 ``build/lanes2/signoff/dspc_lanes2/report.json`` for the derivative) name its
 key in the column "Figure", so that a later run can replace them row by row.

@@ -14,7 +14,7 @@ commit, laid out again from RTL that forms the FIR carry again after a table
 load. Before it, the first output of a continued filter packet after a
 coefficient load was wrong at every level; every other result is unchanged. Pins and outlines are release 2.1's.
 
-The release commit is RELEASE_COMMIT. Its figures are signoff-24's, ``make signoff
+The release commit is 14f5117. Its figures are signoff-24's, ``make signoff
 SIGNOFF_FLAGS=--record`` at 64adb55, which ended SIGNOFF PASS at both levels
 with 30 checks each, 12 of 12 own checks at four lanes and 11 of 12 at two
 (run record release-2.2). The two-lane miss is listed in signoff/pending.

@@ -84,7 +84,7 @@ derivative.
 | 1.3 | 421395b | 1105.92 MHz | FIR results clamp at -32767: a metal-only ECO on 1.2's base layers (M1 to M5 and V1 to V4 changed), 48 spare cells used |
 | 2.0 | 97bd830 | 1228.8 MHz | the faster grade on 1.3's function, outline and pins; SRAM clocks tapped at their gate; hold repaired to a 12 ps margin |
 | 2.1 | 96dc234 | 1228.8 MHz | both levels from one commit: the four-lane grade with renamed lane gates, an 11.5 um spare lattice and bounded clock-tree leaves, and the two-lane derivative on its frozen outline and pins |
-| 2.2 | RELEASE_COMMIT | 1228.8 MHz | both levels laid out again: the FIR carry formed again after a table load, hand-off views under the functional case analysis, root gates locked in the middle beside their enable registers |
+| 2.2 | 14f5117 | 1228.8 MHz | both levels laid out again: the FIR carry formed again after a table load, hand-off views under the functional case analysis, root gates locked in the middle beside their enable registers |
 
 ## Open
 
