@@ -1381,9 +1381,9 @@ section Cycle figures by level).
      - ``build/lanes6/``
 
 The top accepts 2, 4 and 6 lanes and stops elaboration for 3 and 5, naming
-the built values. The six-lane derivative has a routed layout and a first
-full sign-off (lanes6-06) but no release, record or committed views; its
-open items stand in signoff/pending.
+the built values. The six-lane derivative has a routed layout, a first
+full sign-off (lanes6-06) and a record, which lanes6-10 wrote, but no release
+or committed views; its open items stand in signoff/pending.
 
 ``BUILD`` names the build root, and a lanes2 build goes to its lanes2 folder,
 so ``make LEVEL=lanes2 place BUILD=/scratch/build`` works in

@@ -1140,14 +1140,14 @@ Its goals are therefore the four-lane goals divided by 1.5, at most 2,133
 cycles for a 2048-point transform and 4.0 cycles an output for the 32-tap
 filter. It is built from the same RTL files with the define
 ``DSPC_LANES=6`` (designs/dspc_lanes6.json). Function, ports, clocks, port
-budgets, memories and the data bank mapping are release 2.1's. In a run
+budgets, memories and the data bank mapping are release 2.2's. In a run
 without a reset every result packet holds the same beats in the same order at
 every lane count.
 
 Every six-lane change sits in logic that only ``LANES`` = 6 elaborates: a
 generate branch or block of its own, or a constant whose value at two and four
 lanes is today's. Synthesis of the two released levels must still give release
-2.1's netlists byte for byte.
+2.2's netlists byte for byte.
 
 Units that follow ``LANES``:
 
@@ -1738,11 +1738,6 @@ Two filter checks go beyond the model's values:
   4, 6 and 8 taps, and fails when the time from result beat 120 to beat 1,080
   exceeds the slower of the block period and one ``m_axis`` beat a ``noc_clk``
   cycle, by more than a period of each clock.
-
-Before the carry stage and the 32-word six-lane result buffer, the first gave
-four errors at every level, each on the first sample after a load, and the
-second 0.875, 1.000 and 1.125 cycles an output at six lanes against 0.768, 0.768
-and 1.000.
 
 Clock-gate checks
 ~~~~~~~~~~~~~~~~~
