@@ -121,7 +121,7 @@ STA            ?= sta
 
 HANDOFF_VIEWS = $(addprefix $(HANDOFF)/,$(TOP)_slow.lib $(TOP)_fast.lib $(TOP).lef)
 HANDOFF_SPEF  = $(addprefix $(HANDOFF)/,$(TOP)_slow.spef $(TOP)_fast.spef)
-HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(TOP)_$(mode).sdc)
+HANDOFF_SDC   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,slow fast,$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 # The pin order, the cell list and the cell-usage report come from scripts/handoff.mk, which
 # the Makefile includes ahead of this file. NOTES.txt lists whatever the folder holds.
 HANDOFF_FILES = $(addprefix $(HANDOFF)/,$(TOP).def $(TOP).gds $(TOP).v) $(HANDOFF_SPEF) $(HANDOFF_VIEWS) $(HANDOFF_SDC) \
@@ -160,8 +160,9 @@ $(HANDOFF_VIEWS) $(HANDOFF)/$(TOP).v &: $(HANDOFF_FINISH)/$(TOP).odb $(HANDOFF_S
 	    --design $(RTL_LIST) --sdc constraints/func.sdc
 
 # SDC
-# Each mode's SDC is read at SS and at FF as sign-off reads it, and the two are joined into one
-# file whose port budgets hold numbers and pins only.
+# Each mode's SDC is read at SS and at FF as sign-off reads it, and each corner's session gives
+# that corner's file, whose port budgets hold numbers and pins only and count from the register
+# that sign-off takes at the corner.
 HANDOFF_LIBERTY = $(HANDOFF_WORK)/liberty
 HANDOFF_SEQ_LIBS = $(foreach corner,SS FF,$(foreach vt,LVT RVT SLVT,\
                        $(firstword $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_*.lib*)))))
@@ -181,8 +182,10 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode),SS,$(HANDOFF)/$(TOP)_slow.spef)))
 $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rule,$(mode),FF,$(HANDOFF)/$(TOP)_fast.spef)))
 
-$(HANDOFF)/$(TOP)_%.sdc: $(HANDOFF_WORK)/sdc/%_SS.tsv $(HANDOFF_WORK)/sdc/%_FF.tsv scripts/handoff_sdc.py
-	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/sdc/$*_SS $(HANDOFF_WORK)/sdc/$*_FF --mode $* --out $@
+$(HANDOFF)/$(TOP)_%_slow.sdc $(HANDOFF)/$(TOP)_%_fast.sdc &: $(HANDOFF_WORK)/sdc/%_SS.tsv $(HANDOFF_WORK)/sdc/%_FF.tsv \
+                                                   scripts/handoff_sdc.py
+	$(PYTHON) scripts/handoff_sdc.py $(HANDOFF_WORK)/sdc/$*_SS $(HANDOFF_WORK)/sdc/$*_FF --mode $* \
+	    --out-slow $(HANDOFF)/$(TOP)_$*_slow.sdc --out-fast $(HANDOFF)/$(TOP)_$*_fast.sdc
 
 # REPORTS AND NOTES
 # handoff-files is all that needs the layout alone, which a whole sign-off run reads first.
@@ -204,9 +207,9 @@ views: $(HANDOFF_VIEWS)
 	cp $(HANDOFF_VIEWS) $(VIEWS_DIR)/
 
 # HAND-OFF SDC AGAINST SIGN-OFF
-# OpenSTA reads each hand-off SDC with the hand-off netlist and parasitics, and the slack of the
-# paths from inputs and to outputs must equal sign-off's on the same layout. CHECK_HANDOFF_SDC_DIR
-# points it at other copies of the SDC.
+# OpenSTA reads each mode's hand-off SDC of a corner with the hand-off netlist and that corner's
+# parasitics, and the slack of the paths from inputs and to outputs must equal sign-off's on the
+# same layout. CHECK_HANDOFF_SDC_DIR points it at other copies of the SDCs.
 CHECK_HANDOFF_SDC_DIR ?= $(HANDOFF)
 CHECK_HANDOFF_MODES   ?= $(HANDOFF_MODES)
 CHECK_HANDOFF_CORNERS ?= SS FF
@@ -216,9 +219,9 @@ check-handoff-sdc: $(HANDOFF_LIBERTY)/copied $(HANDOFF)/$(TOP).v $(HANDOFF_SPEF)
 	@rm -rf $(CHECK_HANDOFF_OUT) && mkdir -p $(CHECK_HANDOFF_OUT)
 	@for mode in $(CHECK_HANDOFF_MODES); do \
 	  for corner in $(CHECK_HANDOFF_CORNERS); do \
-	    spef=$(HANDOFF)/$(TOP)_$$( [ $$corner = SS ] && echo slow || echo fast ).spef; \
-	    CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(TOP)_$$mode.sdc CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
-	    CHECK_SPEF=$$spef CHECK_OUT=$(CHECK_HANDOFF_OUT)/$${mode}_$$corner.tsv ICG_LIBERTY=$(HANDOFF_LIBERTY) \
+	    name=$$( [ $$corner = SS ] && echo slow || echo fast ); \
+	    CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_HANDOFF_SDC_DIR)/$(TOP)_$${mode}_$$name.sdc CHECK_NETLIST=$(HANDOFF)/$(TOP).v \
+	    CHECK_SPEF=$(HANDOFF)/$(TOP)_$$name.spef CHECK_OUT=$(CHECK_HANDOFF_OUT)/$${mode}_$$corner.tsv ICG_LIBERTY=$(HANDOFF_LIBERTY) \
 	    $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/check_handoff_sdc.tcl \
 	        > $(CHECK_HANDOFF_OUT)/$${mode}_$$corner.log 2>&1; \
 	    grep -h '^check_handoff_sdc' $(CHECK_HANDOFF_OUT)/$${mode}_$$corner.log || true; \

@@ -20,6 +20,11 @@ close $file
 foreach word {source at_mean_arrival mean_clock_arrival sdc.tcl} {
     if {[regexp "\\m[string map {. \\.} $word]\\M" $text]} { fail "$sdc names $word" }
 }
+# Each file counts its port budgets from the register that sign-off takes at one corner, and its
+# first line names that corner.
+if {![regexp -line "^# \\S+, mode \\S+, corner $liberty_corner:" $text]} {
+    fail "$sdc is not an SDC of corner $liberty_corner"
+}
 
 # DESIGN
 source [file join [file dirname [info script]] handoff_libs.tcl]

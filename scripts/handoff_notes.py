@@ -57,11 +57,12 @@ abstract, with every layer in use blocked over the die.
 
 Constraints
 -----------
-{args.top}_func.sdc and {args.top}_shift.sdc time the block on its own with the netlist and the SPEF,
+{args.top}_func_slow.sdc and {args.top}_shift_slow.sdc time the block on its own at SS, and
+{args.top}_func_fast.sdc and {args.top}_shift_fast.sdc at FF, with the netlist and the corner's SPEF,
 clocks propagated, and need no other file. Sign-off counts the port budgets from the register
-nearest each clock's mean arrival, which is another register at each corner. Here one register
-of each clock stands in at both corners, with the port delays moved by a fixed time, so that the
-budgets hold at SS and FF to within the figure that the head of each file gives.
+nearest each clock's mean arrival at each corner, which is another register at SS than at FF, and
+each file names the register of its corner, with its arrival in the head. The two files of a mode
+differ in these reference pins alone. Time each corner with its own file.
 In shift mode the clock passes the ICG cells only once the kit's condition on the CLK to GCLK
 arc of the open gate is taken off, as scripts/icg_liberty.py does; OpenSTA otherwise leaves the
 gated registers untimed.
