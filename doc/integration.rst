@@ -17,42 +17,58 @@ signoff-24, its release run, unless the text names another run. signoff-24 is
 levels to GDS side by side and signed each off with its configuration and the
 project's own checks. The release commit 14f5117 adds its records and
 figures. These notes were written from the same run, and a chip takes release
-2.2's views and pins from 14f5117. Figures taken from a
+2.2's views and pins from 14f5117, and its hand-off SDCs, one for each mode
+and corner, from 068c58c or later. Figures taken from a
 sign-off report (``build/signoff/dspc_fast/report.json``, and
 ``build/lanes2/signoff/dspc_lanes2/report.json`` for the derivative) name its
 key in the column "Figure", so that a later run can replace them row by row.
 
-.. list-table:: signoff-24 (64adb55)
+.. list-table:: signoff-24 (64adb55) and signoff-25 (1d04bf3), same layouts
    :header-rows: 1
 
    * - Level
+     - Run
      - Sign-off verdict
      - Own checks
      - Time, peak memory
    * - ``dspc_fast``
+     - signoff-24
      - SIGNOFF PASS, 30 passed; not applicable: antenna, levels, faults,
        record
      - 12 passed, 0 failed
      - 47.5 min, 18.7 GB
+   * - ``dspc_fast``
+     - signoff-25
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, levels, faults
+     - 12 passed, 0 failed
+     - 50.7 min, 22.0 GB
    * - ``dspc_lanes2``
+     - signoff-24
      - SIGNOFF PASS, 30 passed; not applicable: antenna, levels, faults,
        record
      - 11 passed, 0 failed, 1 listed miss
      - 44.1 min, 15.4 GB
+   * - ``dspc_lanes2``
+     - signoff-25
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, levels, faults
+     - 12 passed, 0 failed
+     - 45.7 min, 12.2 GB
 
 The runs of both levels ended with exit 0. ``make signoff`` goes on to the
 six-lane level (lanes6-10), which has no release, so the exit status of the
 whole target is not given here. The own checks are the sign-off run and the
 project's checks of cells, threshold, spares, power ratio, scan, reset, flat
 timing, final-netlist equivalence, hand-off and hand-off SDC, and the proof
-that the level's netlist equals release 2.2's RTL (``make equiv-release``). At
-two lanes the hand-off SDC's port slack lies up to 1.340 ps from sign-off's,
-against the check's limit of 1 ps, and the check counts as a listed miss (row
-``lanes2-check-handoff-sdc`` of signoff/pending, section Clocks and timing of
-the derivative). With ``--record`` the record check writes 20 figures of each
-level to ``runs/signoff.csv`` and compares none, so it counts as not
-applicable. The hand-off's ``reports/`` and ``NOTES.txt`` of both levels were
-written from this run.
+that the level's netlist equals release 2.2's RTL (``make equiv-release``).
+With ``--record`` the record check writes 20 figures of each level to
+``runs/signoff.csv`` and compares none, so it counts as not applicable.
+signoff-25 is the two released levels' part of ``make signoff``, without
+``--record``, at 1d04bf3, which writes the hand-off with an SDC for each mode
+and corner (section Hand-off). It read the same routed DEFs as signoff-24,
+compared the record and gave the same figures. signoff-24's listed miss was the
+hand-off SDC check on release 2.2's one SDC a mode (run record
+handoff-sdc-02). The hand-off's files, ``reports/`` and
+``NOTES.txt`` of both levels were written by signoff-25.
 
 Release 2.2
 -----------
@@ -206,10 +222,12 @@ built ones. In signoff-24 it found no entry that differs.
        alone and without input drivers, with ``test_mode`` and ``scan_en``
        at 0 and the raw resets cut
      - chip timing with the block as a macro
-   * - ``dspc_func.sdc``, ``dspc_shift.sdc``
-     - the block's constraints in each mode, in plain SDC that any timer reads
-       without the sign-off helper
-     - chip constraints, flat timing
+   * - ``dspc_func_slow.sdc``, ``dspc_func_fast.sdc``,
+       ``dspc_shift_slow.sdc``, ``dspc_shift_fast.sdc``
+     - the block's constraints in each mode for SS and for FF, in plain SDC
+       that any timer reads without the sign-off helper; each counts the port
+       budgets from the register that sign-off takes at its corner
+     - chip constraints, flat timing, each corner with its own file
    * - ``reports/``
      - sign-off's setup, hold, slew and capacitance reports of each mode at SS
        and FF, the clock insertion delay and skew, and the power of the
@@ -233,7 +251,7 @@ built ones. In signoff-24 it found no entry that differs.
        with its size and SHA-256
      - checking the delivery
 
-``NOTES.txt`` lists 33 files at each level, the others above and the 20 files
+``NOTES.txt`` lists 35 files at each level, the others above and the 20 files
 of ``reports/``. The folder ``work/`` beside them holds the intermediate files of
 ``make handoff-files`` and is not among them.
 
@@ -242,7 +260,7 @@ The timing views hold no arc or check at ``core_rst_n``, ``noc_rst_n``,
 check found none at either level, and the fast view's clock-to-output arcs
 were at most 0.555 of the slow view's at four lanes and 0.569 at two (limit
 0.8). The raw resets' bound of 813.8 ps (section Resets and test mode) is
-therefore timed only flat, with ``dspc_func.sdc``.
+therefore timed only flat, with the ``func`` SDCs.
 
 The pin and cell lists are generated. ``scripts/pin_order.py`` reads the
 routed DEF and the functional constraints, ``scripts/cell_report.py`` reads the
@@ -296,21 +314,23 @@ or left checks out, and ``scripts/handoff_notes.py`` writes ``NOTES.txt``.
 The RVT logic includes the 2,430 spare cells and their 270 tie cells, which
 take 352.3 um2 together (see Spare cells below).
 
-Each hand-off SDC counts the port budgets from one register of each clock, and
-its head gives how far the budgets can then be off at SS and FF. In
-signoff-24's four-lane hand-off that is 0.590 ps on ``core_clk`` and 0.022 ps
-on ``noc_clk``. ``make check-handoff-sdc``, which ``make signoff`` runs, reads
-each mode's SDC in OpenSTA with ``dspc.v`` and the SPEF at SS and FF. For
-setup and for hold, the worst slack of the paths from inputs and of the paths
-to outputs, and the slack at each of their endpoints, must lie within 1 ps of
-sign-off's timing tables of the same layout. In signoff-24 the worst slacks
-differed by at most 0.590 ps (func, setup at SS and at FF), and single
-endpoints by at most 0.590 ps as well. The derivative's SDCs do not
-meet the 1 ps on this layout (section Clocks and timing of the derivative).
+Sign-off counts each clock's port budgets from the register whose clock
+arrival lies nearest the clock's mean, at each corner on its own, and the two
+corners may take registers on differently gated branches of the tree. Each mode
+therefore has an SDC for each corner, which names that corner's register of
+each clock and gives its early and late arrival in its head; the two files of a
+mode differ in these reference pins alone. A chip times the block at SS with
+the ``_slow`` files and ``dspc_slow.spef``, and at FF with the ``_fast`` files
+and ``dspc_fast.spef``. ``scripts/handoff_sdc.py`` writes them from a session
+of each corner that reads the mode's SDC as sign-off reads it.
 
-The SDCs of both levels were written by ``scripts/handoff_sdc.py``, which has
-held the reference register to zero offset on the setup side alone since
-d1ac4c1 (run record handoff-sdc-01).
+``make check-handoff-sdc``, which ``make signoff`` runs, reads each mode's SDC
+of a corner in OpenSTA with ``dspc.v`` and that corner's SPEF. For setup and
+for hold, the worst slack of the paths from inputs and of the paths to
+outputs, and the slack at each of their endpoints, must lie within 1 ps of
+sign-off's timing tables of the same layout. In signoff-25 the hand-off SDCs
+lie at most 0.000 ps from sign-off's at four lanes and 0.001 ps at two, for
+the worst slacks and at single endpoints.
 
 Pins
 ----
@@ -1178,19 +1198,11 @@ also holds in ``make signoff``. It passed in signoff-24.
      - 63.5
 
 The port slack comes from sign-off's timing tables, as for the four-lane grade.
-The derivative's hand-off SDCs give 1.339 ps on ``core_clk`` and 0.093 ps on
-``noc_clk`` in their heads. ``make check-handoff-sdc`` found their port slack
-up to 1.340 ps from sign-off's, both for the worst slack and at single
-endpoints (hold at FF from inputs, in both modes), over its limit of 1 ps.
-Setup lies within 0.944 ps. The check fails at this level and stands as a
-listed miss in signoff/pending (``lanes2-check-handoff-sdc``). Sign-off counts
-each budget from the register nearest the clock's mean at each corner, and on
-this layout the two references sit on differently gated branches of
-``core_clk``, behind a FIR result word gate at SS and behind the twiddle gate
-at FF. One SDC names one reference register for both corners, here
-``u_sram_t1.rdata_q[48]``, which the head gives 0.943 ps off on setup and
-3.018 ps off on hold. A chip that times the derivative flat with these SDCs
-must allow for port slack up to 1.34 ps away from sign-off's.
+The derivative's hand-off SDCs count from sign-off's reference registers of
+each corner, as the four-lane grade's do (section Hand-off). On this layout
+those of ``core_clk`` sit on differently gated branches, behind a FIR result
+word gate at SS and behind the twiddle gate at FF, and the port slack of the
+hand-off SDCs lies at most 0.001 ps from sign-off's (signoff-25).
 
 Power of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1307,7 +1319,7 @@ Hand-off and views of the derivative
 
 ``make LEVEL=lanes2 handoff`` writes the same files as at four lanes (section
 Hand-off) into ``build/lanes2/handoff/``, and ``NOTES.txt`` there lists the
-33 files with their sizes and SHA-256. The derivative's abstract and timing
+35 files with their sizes and SHA-256. The derivative's abstract and timing
 views are committed under ``views/lanes2/`` (``views/lanes2/dspc_slow.lib``,
 ``views/lanes2/dspc_fast.lib`` and ``views/lanes2/dspc.lef``), and sign-off's
 ``rebuilt`` check found no entry that differs from signoff-24's built views.
@@ -1520,10 +1532,6 @@ Open items
   must then be run again.
 - DRC has covered about a fifth of each die's windows (63 of 315 at four
   lanes, 54 of 266 at two).
-- The derivative's hand-off SDCs give port slack up to 1.340 ps from
-  sign-off's, against the 1 ps limit of ``make check-handoff-sdc``, a listed
-  miss (section Clocks and timing of the derivative). A hand-off SDC for each
-  corner would remove the error, but it changes the files of the hand-off.
 - The registers behind the crossbar gate see their edge at SS about 77 ps
   after the mean of the other ``core_clk`` registers, and 78 ps at two lanes
   (sections Clocks and Clocks and timing of the derivative). Sign-off passes

@@ -752,11 +752,10 @@ Timing plan
   (power-05).
 - Hand-off SDC. Sign-off counts each port budget from the register whose
   clock arrival lies nearest the mean, at each corner on its own, and may take
-  registers on a gated and an ungated branch at SS and FF. The hand-off SDC
-  holds one register for both corners, chosen so that its offset is near zero
-  on the setup side only, where ``-ignore_clock_latency`` path delays need it.
-  Its port slack then lies within 0.27 ps of sign-off's on signoff-19's
-  four-lane layout (handoff-sdc-01), where it had reached 0.904 ps.
+  registers on differently gated branches at SS and FF. The hand-off therefore
+  has an SDC for each mode and corner, each naming its corner's register, and
+  its port slack equals sign-off's to 0.001 ps at every level
+  (handoff-sdc-02).
 
 The 1228.8 MHz grade
 ~~~~~~~~~~~~~~~~~~~~

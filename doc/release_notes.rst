@@ -17,7 +17,9 @@ coefficient load was wrong at every level; every other result is unchanged. Pins
 The release commit is 14f5117. Its figures are signoff-24's, ``make signoff
 SIGNOFF_FLAGS=--record`` at 64adb55, which ended SIGNOFF PASS at both levels
 with 30 checks each, 12 of 12 own checks at four lanes and 11 of 12 at two
-(run record release-2.2). The two-lane miss is listed in signoff/pending.
+(run record release-2.2). The two-lane miss was the hand-off SDC, which has an
+SDC for each mode and corner from 068c58c (below); signoff-25 at 1d04bf3, on
+the same layouts, passes 12 of 12 own checks at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -40,9 +42,9 @@ with 30 checks each, 12 of 12 own checks at four lanes and 11 of 12 at two
    * - Spare cells, reach
      - 3.47%, 14.30 um
      - 4.17%, 13.81 um
-   * - Hand-off SDC against sign-off (bar 1 ps)
-     - at most 0.590 ps
-     - at most 1.340 ps, a listed miss
+   * - Hand-off SDC against sign-off (bar 1 ps), signoff-25
+     - at most 0.000 ps
+     - at most 0.001 ps
 
 What changed from release 2.1:
 
@@ -58,6 +60,12 @@ What changed from release 2.1:
   the lock the tree builder moved every root gate toward its sinks.
 - ``make equiv-release`` and ``make check-release-netlists`` compare with
   release 2.2's RTL (b07bc1f).
+- The hand-off has an SDC for each mode and corner (``dspc_func_slow.sdc``,
+  ``dspc_func_fast.sdc``, ``dspc_shift_slow.sdc``, ``dspc_shift_fast.sdc``),
+  each counting the port budgets from the register that sign-off takes at its
+  corner, in place of one SDC a mode. It came after the release commit, at
+  068c58c, and signoff-25 wrote the hand-off of both levels again on the same
+  layouts (handoff-sdc-02); the layouts and views are unchanged.
 
 Release 2.1
 -----------

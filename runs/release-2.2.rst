@@ -182,11 +182,20 @@ Runs
      - 40,258
      - 40,249
 
+Hand-off SDC for each corner
+----------------------------
+
+At the release commit the two-lane hand-off SDC missed its 1 ps bar (above): one register could
+not stand for both corners' references on this layout. From 068c58c the hand-off has an SDC for
+each mode and corner, each with its corner's reference register. ``make check-handoff-sdc``
+passes at every level, at most 0.001 ps from sign-off's, and the pending row
+``lanes2-check-handoff-sdc`` is removed. signoff-25, the two released levels of ``make signoff``
+at 1d04bf3 on signoff-24's layouts, wrote the hand-off of both levels again (run record
+handoff-sdc-02).
+
 Open
 ----
 
-- The two-lane hand-off SDC misses its 1 ps bar (above); one register cannot stand for both
-  corners' references on this layout.
 - The crossbar gate's 1,512 registers see their edge about 77 ps after the other registers at SS
   (78 ps at two lanes), so the tree's skew is 86.4 ps; sign-off passes, and another size of the
   locked gate was not tried.

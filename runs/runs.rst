@@ -426,6 +426,16 @@ margins.
      - 0
      - 77,771 (lanes6, synthesized)
      - 13,275 (lanes6)
+   * - signoff-25
+     - 1d04bf3
+     - fast and lanes2 of make signoff on signoff-24's layouts, hand-off SDC for each corner; SIGNOFF PASS at both, 12 of 12 own checks
+     - +25.3 (fast), +25.2 (lanes2), sign-off
+     - 0
+     - +13.7 (fast), +13.0 (lanes2), sign-off FF
+     - 0
+     - 0
+     - 70,062 (fast), 51,325 (lanes2)
+     - 9,487.4 (fast), 7,043.1 (lanes2)
 signoff-05 and the release run (runs/release-1.0.rst) are ``make signoff`` and
 ``signoff run --release`` from clean clones of the release commit 2204a19, on
 the same layout as flow-04, with the same figures.
@@ -472,7 +482,7 @@ under the frozen check), handoff-sdc-01.rst (the hand-off SDC's reference
 register), release-2.1.rst (signoff-21 and signoff-22) and power-05.rst (power
 and clock trees of both levels at release 2.1), release-2.2.rst (release 2.2:
 the FIR carry, the six-lane result buffer, the views, the root gates and their
-runs).
+runs), handoff-sdc-02.rst (the hand-off SDC for each corner and signoff-25).
 The lanes6 rows are of the six-lane derivative (``make LEVEL=lanes6``); lanes6-02
 and -03 tried settings that were not kept (runs/lanes6-01.rst). lanes6-06 is
 ``make signoff`` at 582045b, with fast and lanes2 passing as in signoff-22
@@ -483,3 +493,5 @@ crossing (runs/lanes6-07.rst).
 signoff-23, signoff-24 and lanes6-10 are of release 2.2 (runs/release-2.2.rst):
 signoff-23 ran on layouts whose root gates the tree builder had moved, and
 signoff-24 with lanes6-10 is the same ``make signoff`` with the gates locked.
+signoff-25 is the two released levels' part of ``make signoff`` on signoff-24's
+layouts with the hand-off SDC for each corner (runs/handoff-sdc-02.rst).

@@ -19,10 +19,12 @@ clean checkout builds all three levels to GDS and signs each off with its config
 project's own checks, and fails unless every level passes or stands open on its listed rows.
 
 Release 2.2's figures come from signoff-24, `make signoff SIGNOFF_FLAGS=--record` at 64adb55
-(runs/release-2.2.rst): SIGNOFF PASS dspc_fast with 30 checks and 12 of 12 own checks, and
-SIGNOFF PASS dspc_lanes2 with 30 checks and 11 of 12 own checks. The two-lane miss is the
-hand-off SDC's port slack, 1.340 ps from sign-off's against the project's 1 ps bar, which stands
-in signoff/pending with its cause.
+(runs/release-2.2.rst): SIGNOFF PASS at both levels with 30 checks. The hand-off has an SDC for
+each mode and corner, each counting the port budgets from the register that sign-off takes at its
+corner, from 068c58c. signoff-25, the two levels' part of `make signoff` at 1d04bf3 on the same
+layouts, reads SIGNOFF PASS with 31 checks (the record compared) and 12 of 12 own checks at both
+levels, with the hand-off SDCs' port slack at most 0.001 ps from sign-off's
+(runs/handoff-sdc-02.rst).
 
 The four-lane grade keeps release 1.3's pins and outline, 202.014 x 144.450 um of core in a die
 of 204.606 x 147.150 um. The derivatives keep the pins and outlines of their RTL freezes
@@ -88,8 +90,7 @@ derivative.
 
 ## Open
 
-Of these, the six-lane derivative's misses and the two-lane hand-off SDC's are listed in
-signoff/pending.
+Of these, the six-lane derivative's misses are listed in signoff/pending.
 
 - The requirements accept 2 to 6 lanes. The RTL builds two, four and six and refuses three and
   five when it is elaborated, naming the built values; three and five lanes stay an open
@@ -123,12 +124,6 @@ signoff/pending.
   (signoff-24). The gate, locked at ICGx2 like every root gate, drives the eight data SRAMs'
   wrappers across the die. Sign-off passes with it; a locked gate of another size and useful
   skew were not tried.
-- The hand-off SDC counts each clock's port budgets from one register for both corners, so its
-  port slack differs from sign-off's: at most 0.590 ps at four lanes and 1.340 ps at two lanes in
-  signoff-24, against the 1 ps limit of `make check-handoff-sdc` (handoff-sdc-01). The two-lane
-  figure is a listed miss. Sign-off's references at SS and FF sit on differently gated branches
-  of that layout's tree, and no register (nor clock-tree pin, 1.301 ps at best) matches both. A
-  hand-off SDC for each corner would remove the error; it changes the hand-off's files.
 - The locked clock-gate checker reads 16 FIR result words, so at six lanes words 16 to 31 are
   read by the project's power gate checker alone (the fault result_gate_open).
 - The DRC deck runs on 63 of the die's 315 windows, as sign-off draws them.
