@@ -100,7 +100,7 @@ Of these, the six-lane derivative's misses are listed in signoff/pending.
   traced to a redundant term that synthesis built into the gate of the core reset's fan-out, the
   consensus of the synchronizer's test-mode bypass, whose arc case analysis does not cut
   (runs/lanes6-07.rst); its fix belongs to the derivative's closure.
-- CI with three levels side by side at five threads each passed in 1,818 s at 7a2052d (a fresh
+- CI with three levels side by side at five threads each passed in 1,785 s at 312515d (a fresh
   clone, `.ci/run` with an empty HOME), against the aim of 20 minutes; every step is kept.
 - The six-lane sustained FFT rate is 3,683 cycles a transform back to back, 1.28 times the
   four-lane rate and not 1.5, because the unload does not overlap the next transform. Its
